@@ -268,7 +268,9 @@ that clears bypass is always reached, since the temporal stream keeps moving.
 
 Between fields, and through a bypassed field, the engines and the top's data-path units
 are stopped at their root clock gates and every SRAM is deselected. Only the configuration
-decoder, the TAP and the port handshakes keep their clocks.
+decoder, the TAP, the port handshakes and each engine's ungated branch (its port registers
+for ``eng_active``, configuration and BIST, its configuration registers and its BIST
+controller) keep their clocks.
 
 Pixel beats
 ~~~~~~~~~~~
@@ -516,7 +518,8 @@ Resets
      - 4 cycles of ``clk``
      - every ``clk`` register of both levels, including the engines and an unfinished
        BIST run; readies go low at once and rise two ``clk`` cycles after release
-     - the TAP and its ``run`` bit; SRAM contents
+     - the TAP and its ``run`` bit; the two synchronizer stages and the core's copy of
+       ``run``, which have no reset; SRAM contents
    * - ``trst_n``
      - 80 ns
      - the TAP controller, its instruction and ``run``, and the synchronized copies of

@@ -1,0 +1,666 @@
+Cepheus-ME plan
+===============
+
+Cepheus-ME refines the block motion vectors of each 1080p field for the 60 to 120 Hz
+frame-rate converter. Four identical engines (``me_engine``, placed as ``u_engine0`` to
+``u_engine3``) each refine the 8x8 blocks of one quarter-width stripe in raster order. The
+top (``cepheus_me``) splits the pixel stream, upsamples the coarse field, keeps the vector
+line buffers, merges the four stripes back into raster order and decodes configuration.
+The kit is IHP SG13G2 with one supply, and the core clock is 155 MHz at the slow corner
+(1.08 V, 125 C). What is seen at the ports and registers is set by the Cepheus-ME interface
+specification. These notes add the schedule, the window store, the floorplan, the clocks and
+the power grid, and derive their sizes.
+
+The four engines are one layout, so nothing tells them apart except their ports and
+configuration. The stripe index arrives with the field start.
+
+Design
+------
+
+An engine contains these units, in data-flow order:
+
+- window fill, which writes each 256-bit fill group in one cycle, assembles the edge words
+  and reloads the window at each block row start
+- window store, four 256x64 SRAMs, two banks for each frame
+- candidate generation, which adds zero, left and the random update to the five external
+  candidates, clamps them and forms each one's fetch descriptor
+- fetch sequencer, which reads one window line of both frames per cycle
+- one patch aligner per frame, with the read data captured at the SRAM pins
+- ``LANES`` evaluation lanes (bilinear interpolation of both frames, absolute difference,
+  eight-input sum, accumulation over eight lines)
+- decision, which adds the penalty, keeps the first minimum and feeds the chosen vector
+  back to candidate generation as the next block's left candidate
+- control, configuration registers, the BIST controller of the four SRAMs and the root
+  clock gate
+
+The top contains the stream splitter (an input register at the pins, then one previous and
+one next beat register per engine, regrouped into fill groups), the coarse-field upsampler,
+the vector line buffers (the above-row SRAM and two previous-field-row SRAMs, with a
+candidate queue per engine), the output merge with its reorder buffer SRAM, the
+configuration decoder and the test logic (TAP, BIST controller of the top's four SRAMs,
+test clock mux, reset synchronizer). The top's four SRAMs are 256x32.
+
+Every SRAM is the kit's single-port macro with a BIST port, behind a wrapper, with
+``A_DLY`` tied high and ``A_BIST_CLK`` on the same clock as ``A_CLK``. SRAM contents are
+never reset.
+
+Block schedule
+--------------
+
+Each window SRAM does one access a cycle. A read cycle fetches one line of both frames and
+uses all four SRAMs, so fill writes and reads take turns. A fill group writes one word into
+each of the four SRAMs, so each group costs one read cycle. The only free cycles in a block
+are the two bubble cycles of the decision loop (below), and fill writes may use them.
+
+A candidate with an integer y needs 10 lines and one with a fractional y needs 9. The zero
+candidate is always integer.
+
+.. list-table:: Worst case per block at 9 lanes, steady state within a block row
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - eight candidates of 10 lines
+     - 80
+   * - loop bubble after the zero candidate
+     - 2
+   * - fill writes (20 data and 10 edge cycles)
+     - 30
+   * - fill writes that land in the bubble
+     - -2
+   * - total, against the specification's 112
+     - 110
+
+When the seven candidates after zero all have a fractional y, a block takes
+10 + 2 + 7 x 9 + 28 = 103 cycles. That is the shortest steady-state block at 9 lanes, so
+a typical block takes between 103 and 110 cycles, near the low end when most vectors are
+fractional in y.
+
+With fewer lanes the neighborhood takes ceil(9 / ``LANES``) passes of whole neighborhood
+rows. One row of three positions needs at most 9 lines and two adjacent rows also need at
+most 9, because two positions a quarter pel apart share all but one tap line. A candidate
+then takes longer than the 13-cycle loop, so no bubble remains and every fill write costs a
+cycle.
+
+.. list-table:: Worst case per block by lane count
+   :header-rows: 1
+
+   * - ``LANES``
+     - passes
+     - reads per candidate
+     - block, worst case
+     - specification bound
+   * - 9
+     - 1
+     - 10
+     - 110
+     - 112
+   * - 6
+     - 2
+     - 9 + 9
+     - 8 x 18 + 30 = 174
+     - none stated
+   * - 3
+     - 3
+     - 9 + 9 + 9
+     - 8 x 27 + 30 = 246
+     - 260
+
+Load at 1080p60
+~~~~~~~~~~~~~~~
+
+A field time of 1/60 s is 2,583,333 cycles of ``clk``. Each engine refines 60 x 135 = 8,100
+blocks per pass. A block row start reloads the window. Block 0 needs its nine live columns,
+180 beats an engine and 720 stream cycles when the four engines reload together. We count
+the whole window of ten columns, about 800 cycles, which is 108,000 cycles per pass over
+135 rows.
+
+.. list-table:: Share of the field time
+   :header-rows: 1
+
+   * - case
+     - cycles
+     - share
+   * - two passes at 112 cycles a block
+     - 1,814,400
+     - 70.2%
+   * - two passes at 110 cycles a block
+     - 1,782,000
+     - 69.0%
+   * - two passes at 110 cycles with row-start reloads
+     - 1,998,000
+     - 77.3%
+   * - one pass at 246 cycles (3 lanes) with reloads
+     - 2,100,600
+     - 81.3%
+   * - one pass at 174 cycles (6 lanes) with reloads
+     - 1,517,400
+     - 58.7%
+
+Per block step each engine needs one new column of 40 lines of both frames, which is 20
+beats. Four engines take 80 beats in 110 cycles, so the pixel stream is loaded to 73%. The
+stream keeps up only with the beats in strict rotation (the specification's port rule), as
+the splitter holds just one previous and one next beat per engine.
+
+Decision loop
+~~~~~~~~~~~~~
+
+The left candidate of block n + 1 is block n's decision, and its first line address must
+reach the SRAM 13 cycles after block n's last patch line was addressed. No stage can be
+added to this loop, and the first synthesis and placement time it before anything else.
+Block n + 1's zero candidate needs no decision, so it is read in cycles 1 to 10 of the loop.
+
+.. list-table:: Loop stages (clock edges after block n's last read address)
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - last patch line address at the SRAM
+   * - 1
+     - read data captured at the SRAM pins
+   * - 2
+     - align (16 to 10 pixel select with the edge pixels)
+   * - 3
+     - horizontal interpolation
+   * - 4
+     - vertical interpolation
+   * - 5
+     - absolute difference
+   * - 6, 7
+     - eight-input sum
+   * - 8
+     - accumulate over the block's lines
+   * - 9, 10
+     - penalty and position compare
+   * - 11
+     - candidate compare
+   * - 12
+     - left fetch descriptor
+   * - 13
+     - left candidate's first address at the SRAM
+
+Edges 11 and 12 are the bubble. The left candidate's first read is never delayed by a fill
+write.
+
+Window store
+------------
+
+Each frame's window holds 10 column slots of 8 pixels by 40 lines (``8 by - 16`` to
+``8 by + 23``). For block column ``bx`` nine slots are live (columns ``bx - 4`` to
+``bx + 4``) and the tenth is being filled with column ``bx + 5``. Columns go round the ten
+slots in order. Ten is even, so adjacent columns always sit in slots of opposite parity,
+also across the wrap.
+
+The layout follows the tile-based encoding of Low Power Memory Mapping of Behavioral
+Arrays (section 4.1, Encoding Schemes). Each slot is a tile stored in consecutive words,
+and the tiles are spread over two banks by slot and line parity. On every line the even and
+odd columns lie in different banks, and the assignment swaps from one line to the next, so
+every column's fill spreads evenly over both banks.
+
+.. list-table:: Word placement in the SRAMs of one frame
+   :header-rows: 1
+
+   * - word
+     - bank
+     - address
+     - contents
+   * - data, slot ``s``, line ``l``
+     - ``(s + l) mod 2``
+     - ``20 s + (l >> 1)``
+     - the column's 8 pixels of line ``l``
+   * - edge, slot ``s``, parity ``p``, ``k`` = 0 to 4
+     - ``(s + p + 1) mod 2``
+     - ``200 + 5 s + k``
+     - lines ``8k + p + 2j`` for j = 0 to 3, with byte ``2j`` the last pixel of the
+       column before and byte ``2j + 1`` the first pixel of the column after
+
+.. list-table:: Capacity of one bank
+   :header-rows: 1
+
+   * - words
+     - count
+   * - data, 10 slots x 20
+     - 200
+   * - edge, 10 slots x 5
+     - 50
+   * - used of 256
+     - 250
+
+The edge words of a line lie in the bank opposite its data word, so a line that needs its
+middle word and both edge pixels reads them in the same cycle.
+
+While column ``c`` is filled, its first pixels go into the odd bytes of slot ``c - 1``'s
+edge words and its last pixels into the even bytes of slot ``c + 1``'s, with the SRAM bit
+mask. Per frame that is 10 edge words in each bank, so each SRAM takes 20 data and 10 edge
+writes per block, 30 in all. Slot ``c - 1`` holds the newest live column and slot ``c + 1``
+the oldest. Neither one's edge words are read in that block, because a straddle needs a
+live column on each side of its middle word (see the footprint below).
+
+Fetch footprint and clamps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is evaluated at the nine positions ``center + (dx, dy)``, a quarter pel apart,
+with bilinear taps. For an integer component the two outer positions each need one pixel
+beyond the block's eight, one on each side, which gives 10 pixels or 10 lines. For a
+fractional component the three positions share a single extra tap, which gives 9.
+
+A 9-pixel line always lies in two adjacent column words, which are in different banks. A
+10-pixel line lies in two words too unless it starts at the last pixel of a column. It then
+needs the last pixel of one column, all of the next and the first of the one after, and it
+is read as the middle word plus that slot's edge word. The zero vector always straddles in
+this way.
+
+The engine clamps each center to x within [-123, 123] and y within [-59, 59] quarter pels.
+The outermost positions are then 124 quarter pels (31 pixels) and 60 quarter pels (15
+lines) from the block. With the block at ``(x0, y0)``, a position at 124 samples the
+previous frame at ``x0 - 31`` with no fraction, and one at 123 samples ``x0 - 31`` and
+``x0 - 30``. The next frame is the mirror image, ending at ``x0 + 7 + 31``.
+
+.. list-table:: Reach of the clamped candidates
+   :header-rows: 1
+
+   * - 
+     - horizontal
+     - vertical
+   * - center clamp (quarter pels)
+     - 123
+     - 59
+   * - outermost position
+     - 124, 31 pixels
+     - 60, 15 lines
+   * - taps reached
+     - ``x0 - 31`` to ``x0 + 38``
+     - ``y0 - 15`` to ``y0 + 22``
+   * - window
+     - ``x0 - 32`` to ``x0 + 39`` (nine live columns)
+     - ``y0 - 16`` to ``y0 + 23`` (40 lines)
+   * - spare on each side
+     - 1 pixel
+     - 1 line
+
+Every tap therefore lies in the live columns and window lines. A straddling line needs a
+live column on each side of its middle word, so its edge word has been completed by the
+fill of both neighbors. The upsampler saturates doubled coarse vectors to 12 bits before
+the clamp, so a large coarse vector never wraps.
+
+Floorplan
+---------
+
+The die is about 2.3:1. The engines stand in a row along the north, and the top's logic and
+SRAMs fill a band along the south. All interfaces are on the south edge, toward the memory
+controller and the interpolator. The figures below are a first cut from the cell
+estimates. We recompute them from the first synthesis and fill in the measured column from
+the runs.
+
+.. list-table:: Area, first cut
+   :header-rows: 1
+
+   * - item
+     - first cut
+     - measured
+   * - engine cells
+     - 27,000 at about 18 um2, 0.486 mm2, taken as 0.50
+     - not yet measured
+   * - engine rows at 62% starting utilization
+     - 0.81 mm2
+     - not yet measured
+   * - window SRAMs, 4 x 784.48 x 118.78 um
+     - 0.373 mm2
+     - 
+   * - SRAM halos, 5 um
+     - 0.034 mm2
+     - 
+   * - engine core, rows plus macros and halos, at 1:1.4
+     - 1.21 mm2, 0.93 by 1.30 mm
+     - not yet measured
+   * - top cells
+     - 25,000, 0.45 mm2
+     - not yet measured
+   * - top SRAMs, 4 x 416.64 x 118.78 um
+     - 0.198 mm2
+     - 
+   * - top band height
+     - 0.30 mm
+     - not yet measured
+   * - die, with 25 um channels and 20 um edges
+     - 3.835 by 1.665 mm, 6.39 mm2 against 7
+     - not yet measured
+
+The engine floorplan computes its core in the same way from the synthesized cell area, so
+the outline follows the first synthesis. The die stays within 7 mm2 for an engine of up to
+about 0.98 by 1.37 mm.
+
+Engine
+~~~~~~
+
+The window SRAMs stand upright in the north part (W and E orientations, 118.78 by
+784.48 um). The previous-frame pair is against the west edge and the next-frame pair
+against the east edge. The two macros of a pair face each other across a channel of about
+90 um, which holds that frame's capture registers, aligner, write registers and the hold
+delay of the SRAM inputs (about 35,900 um2 of cells in 70,600 um2). The channels open south,
+so fill data and read addresses reach them without crossing a macro.
+
+The lanes fill the central column between the pairs (about 275 um wide) and the band south
+of the macros, in three groups by horizontal phase. The aligned pixels reach the central
+lanes over the inner macros on Metal5. Candidate generation, the fetch sequencer, decision,
+fill and the port registers lie along the south edge. The engine has 359 signal pins on its
+930 um south edge, about 2.6 um apart, each registered next to its pin.
+
+Top
+~~~
+
+The engines sit along the north with their pins facing the band. The four 256x32 SRAMs
+stand against the south edge in two side-by-side pairs at its west and east ends, in FS
+orientation with their pins facing north into the band, so no signal to an engine crosses
+a macro. The west pair holds the two previous-field rows and the east pair the above row
+and the reorder buffer.
+
+The port pins take the 2.13 mm of south edge between the pairs, 421 signals at about 5 um.
+The pixel pins are in the middle under the splitter, with ``clk`` and ``rst_n`` at the
+center. The temporal and coarse vector pins are next to the west pair and the refined
+vector and test pins next to the east pair. The flow's pin order file holds the exact
+order. Each engine's fill registers, candidate queue and result register lie in the band
+under it. The channels between engines are 25 um, the specification's limit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 6.45 ns (155 MHz)
+     - south edge, middle
+   * - ``tck``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - south edge, test group
+
+``clk`` passes the test clock mux and a root buffer, then runs as a trunk along the band to
+the four engine clock pins and the top's leaf clusters. We plan an engine insertion delay of
+1.0 ns from pin to leaf, and the top's registers that talk to an engine are balanced to it.
+``clk`` and ``tck`` are asynchronous clock groups, because every crossing between them goes
+through a two-stage synchronizer or is held static until read.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Every SRAM clock is tapped about 0.4 ns ahead of the register tree, because the macro's
+clock-to-output takes nearly the whole period.
+
+.. list-table:: Read data to the capture register, slow corner
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 6.45
+   * - SRAM clock to output
+     - 5.04 to 5.46
+   * - setup uncertainty
+     - 0.2
+   * - left for wire and capture setup, same clock
+     - 0.79
+   * - left with the SRAM clock 0.4 ns early
+     - 1.19
+
+The gain costs only address and data setup, which has several nanoseconds to spare. It also
+takes 0.4 ns off the delay that the SRAM inputs need for hold. The address hold at slow is
+about 1.0 ns for a clock slew under 0.2 ns and grows to 1.38 ns at the slowest clock slew of
+the macro's table, so the SRAM clock nets must be kept sharp. Both margins are checked with
+the sign-off's 5% OCV, which takes about 0.27 ns of the read path.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each engine has an ungated branch right after its clock pin. It carries the port registers
+of ``eng_active``, ``cfg_*`` and ``mbist_*``, the configuration registers and the BIST
+controller. The root clock gate follows, on the kit's scan-enabled latch gate, enabled by
+``eng_active`` or a BIST run, and everything else sits behind it. A gate that clocked its
+own enable register would never open again.
+
+The top is arranged in the same way. It has one root gate per unit, except the
+configuration decoder and the TAP, which stay ungated. The small port stages that accept
+and drop a bypassed field, and the handshake registers at the pins, are also ungated.
+Between fields and through a bypassed field, the engines and the top's data-path units stop
+at their roots and every SRAM is deselected. Leaf gates on register banks come on top of
+that, as the idle target cannot be met with leaf gates alone.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks timed
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST disabled
+     - ``clk`` 6.45 ns, ``tck`` 40 ns on the TAP
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``tck`` 40 ns on every scanned register, through the mux to the engines' ``clk``
+       pins
+   * - ``mbist``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enabled
+     - ``clk`` 6.45 ns on the BIST controllers and SRAM BIST pins, ``tck`` on the TAP
+
+``rst_n`` asserts asynchronously and is released by a two-stage synchronizer on ``clk``,
+which ``test_mode`` bypasses. The engines get the synchronized reset. ``trst_n`` resets the
+TAP alone. The core's copy of the TAP's BIST run bit has no reset of its own and follows
+the bit through a core reset, so a core reset never starts a run.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rails and straps
+     - pins or feed
+   * - ``me_engine``
+     - Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical straps, a macro grid
+       down to the SRAMs' Metal4 pins
+     - the TopMetal1 straps as pins
+   * - ``cepheus_me``
+     - Metal1 rails, Metal5 and TopMetal1 straps in the band, TopMetal2 horizontal straps
+       over the die joining the engines' TopMetal1 pins
+     - five TopMetal2 taps per rail from the chip's core ring
+
+The taps are at the south edge's quarter points (about 0.96, 1.92 and 2.88 mm from the west
+edge) and at the north edge's thirds (about 1.28 and 2.56 mm).
+
+The static drop limit is 2% per rail at 1.25 times peak power, where peak is the sustained
+workload on noise-textured, high-motion video. Static drop is linear in current, so this is
+1.6% at peak. The drops of the two levels add, and we share them out as below. The top
+takes the larger part because it carries every engine's current from the taps.
+
+.. list-table:: Static drop budget per rail
+   :header-rows: 1
+
+   * - level
+     - at peak
+     - at 1.25 times peak
+   * - top, tap to engine pin
+     - 1.0%
+     - 1.25%
+   * - engine, pin to cell
+     - 0.6%
+     - 0.75%
+   * - sum
+     - 1.6%
+     - 2.0%
+
+Current density at 1.25 times peak must stay under 70% of the technology LEF's DC limit.
+
+.. list-table:: DC limits of the grid layers
+   :header-rows: 1
+
+   * - layer
+     - LEF limit (mA/um)
+     - 70% of it
+   * - Metal5
+     - 2
+     - 1.4
+   * - TopMetal1
+     - 15
+     - 10.5
+   * - TopMetal2
+     - 16
+     - 11.2
+
+A resistive estimate of this floorplan puts 21 to 24% of a rail's current through one
+north tap. With straps sized for a fifth of the current, those taps would run at 73 to 84%
+of the limit. The straps at every tap are therefore sized for 30% of the rail's current,
+and each tap is checked on its own. The strap widths follow from the peak workload's power
+once it is measured.
+
+Engine boundary budgets
+-----------------------
+
+Both sides of the engine boundary register at the pins, and the top's registers that face
+an engine are balanced to the engine's insertion delay. A path across the boundary
+therefore has the full period, less the launching register's clock-to-output, the wire
+across the channel and band, the capture setup and the uncertainty. We split it at the
+engine pin. An engine input gets an input delay of the top's clock-to-output plus the wire,
+and the engine's own path from pin to register takes the rest. Outputs are split the same
+way. The figures come with the constraints and are filled in from the first placement of
+both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+   * - engine input delay, ``func`` and ``mbist``
+     - to be filled in
+   * - engine output delay, ``func`` and ``mbist``
+     - to be filled in
+   * - engine pins in ``shift``
+     - to be filled in
+
+Flat timing across the hierarchy checks the split, since a budget met on both sides can
+still hide a skew at the port registers.
+
+Sizing
+------
+
+``LANES`` is the engine's sizing parameter, with 9 planned and 3 to 9 accepted. It is set
+in the RTL default and never overridden. We set it from the first synthesis's cell count.
+We keep 9 unless an engine at 9 lanes does not fit, at 62% starting utilization, an outline
+that keeps the die within 7 mm2. We then step to 6 and then to 3, the sizes at which the
+lanes divide the neighborhood into whole rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``LANES``
+     - 9, to be confirmed
+   * - engine cells at that size, first synthesis
+     - not yet measured
+   * - top cells, first synthesis
+     - not yet measured
+
+Verification
+------------
+
+The interface specification and a reference model come before the RTL. The model, in
+Python (``model/``), writes the test pictures, vector fields, configuration and expected
+refined vectors into ``tests/cases/``. A self-checking SystemVerilog testbench, written
+from the specification independently of the RTL, drives the top's ports and compares every
+refined vector with the model. The engines are tested where they stand, through the top.
+Every run asserts the beat rotation on its own stimulus.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - result
+   * - ``+test=workload``
+     - sustained fields of noise-textured, high-motion video, beats in rotation, no
+       back-pressure
+     - ``FIGURE block_cycles N`` (the longest gap between stripe 0's vectors within a
+       block row, row starts left out) and the activity for peak power
+   * - ``+test=idle``
+     - vertical blanking and bypassed fields with configuration writes and all three
+       streams arriving, then a normal field
+     - the idle activity, and no refined vector for a bypassed field
+   * - ``+test=integer``
+     - every candidate with integer x and y
+     - the longest block, with every candidate reading 10 lines and straddling
+   * - ``+test=straddle``
+     - straddling candidates in both frames at several columns
+     - every vector against the model
+   * - ``+test=edges``
+     - vectors pointing off the first and last rows and columns, every stripe start
+     - every vector against the model
+   * - ``+test=config``
+     - penalty and seed changes between fields, and writes that the specification ignores
+     - every vector against the model
+   * - ``+test=small``
+     - small pictures (few blocks per stripe, few rows)
+     - every vector against the model
+   * - ``+test=stalls``
+     - random back-pressure on ``rvec`` and random gaps on the three input streams
+     - every vector against the model
+   * - ``+test=resets``
+     - ``rst_n`` and ``trst_n`` alone and together, at their minimum length, mid-traffic
+       and from a random start state, with an access in the first cycle after each
+     - readies low in reset, the following field against the model
+   * - ``+test=bist``
+     - BIST runs through the TAP, started while idle, with a core reset and a TAP reset
+       during a run
+     - done and fail in MBIST_STATUS, the quiet cycles around ``A_BIST_EN``
+
+The workload run gives the throughput figure against the specification's 112 cycles, and
+its activity and that of the idle run give the power figures.
+
+.. list-table:: Flow runs and scripts
+   :header-rows: 1
+
+   * - run or script
+     - checks
+     - where it runs
+   * - engine placement (``make place-me_engine``)
+     - channel density and the decision loop's timing at the first placement
+     - CI
+   * - top placement (``make place-cepheus_me``)
+     - macro positions, pin sides, the band's density, and overflow once the global
+       route is added in the next flow step
+     - CI
+   * - ``scripts/check_floorplan.py``
+     - utilization, keep-outs, pin sides, macro orientation, channel widths, scan chains,
+       routing layers
+     - CI
+   * - current density and drop per rail and per tap on the routed top, at 1.25 times
+       peak
+     - the drop budget and the 70% density limit
+     - to come, under ``scripts/``
+   * - idle power ratio from the workload and idle activity
+     - standard-cell idle power at most 15% of full load
+     - to come
+   * - scan shift through every chain on the final netlists
+     - all 24 chains
+     - to come
+   * - memory BIST on the final netlists
+     - every SRAM passes
+     - to come
+   * - four-state reset simulation
+     - no control output unknown after reset
+     - to come
+   * - flat timing across the hierarchy
+     - the engine boundary budgets
+     - to come
+
+Sign-off runs the installed sign-off command with one configuration per level in
+``signoff/``. Nothing in this document has been measured yet. Every figure above is derived
+from the specification, the kit's macro views and the cell estimates, and the runs in
+``runs/`` replace them as they are made.
