@@ -37,4 +37,14 @@ module cm_sram_256x32 (
     .A_BIST_BM   (bist_bit_mask)
   );
 
+  // ASSERTIONS
+  // The macro allows no access in the cycle before or after A_BIST_EN changes.
+  // A change from an unknown value is skipped, because it is seen only at the
+  // first edges after power-up.
+  bist_switch_quiet : assert property (
+    @(posedge clk)
+    !$isunknown($past(bist_enable)) && $changed(bist_enable)
+      |-> !mem_enable && !bist_mem_enable && !$past(mem_enable) && !$past(bist_mem_enable)
+  );
+
 endmodule
