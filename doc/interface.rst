@@ -476,7 +476,8 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register, which captures
      - 32 bits, ``32'h0CE9_0001``
    * - MBIST_CTRL
      - ``4'b1000``
-     - 1 bit, ``run``; captures its own value, updated at Update-DR
+     - 1 bit, ``run``; captures its own value, updated at Update-DR, cleared only by
+       ``trst_n`` (Test-Logic-Reset through ``tms`` leaves it)
    * - MBIST_STATUS
      - ``4'b1001``
      - 10 bits, captured: done of the top and of engines 0 to 3 (bits 0 to 4), fail alike
