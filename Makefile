@@ -1,0 +1,119 @@
+NUM_THREADS ?= 4
+BUILD_DIR   ?= build
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+PYTHON      ?= python3
+OPENROAD    ?= openroad
+
+LEVELS := me_engine cepheus_me
+STAGES := synth floorplan place
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all ci FORCE build-root pictures check-floorplan tool-versions \
+        $(foreach s,$(STAGES) clock,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
+
+all: place-cepheus_me pictures
+
+# BUILD FOLDER
+# build is usually a link into /var/cache. Only its target is created here, never a folder in its place.
+build-root:
+	@if [ -L build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir -p build; fi
+
+# INPUT HASHES
+# A stage reruns when the hash of its inputs and settings changes, not when a file only looks newer.
+# $(call write_hash,SETTINGS) hashes the prerequisites and SETTINGS into the target, and touches it
+# only if the content differs.
+define write_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE build-root,$^)); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+COMMON_FLOW = $(sort $(wildcard flow/common/*.tcl))
+level_flow  = $(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.cfg))
+
+.SECONDEXPANSION:
+
+# SYNTHESIS
+SRAM_MASTERS_me_engine  := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_MASTERS_cepheus_me := RM_IHPSG13_1P_256x32_c2_bm_bist
+BLACKBOXES_me_engine    :=
+BLACKBOXES_cepheus_me   := me_engine
+
+$(BUILD_DIR)/%/synth.hash: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/%/func.sdc FORCE | build-root
+	$(call write_hash,$(SYNTH_EFFORT) $(CLOCK_GATING) $(CLOCK_GATE_MIN_BITS) $(BLACKBOXES_$*))
+
+$(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.hash
+	$(call run_synthesis,$*,$(BLACKBOXES_$*),$(SRAM_MASTERS_$*))
+
+# FLOORPLAN, SCAN SWAP AND POWER GRID
+$(BUILD_DIR)/%/floorplan.hash: $(BUILD_DIR)/%/synth.v $(COMMON_FLOW) $$(call level_flow,$$*) constraints/%/func.sdc FORCE
+	$(call write_hash,floorplan)
+
+$(BUILD_DIR)/%/floorplan.odb: $(BUILD_DIR)/%/floorplan.hash
+	$(call run_layout,$*,flow/$*/floorplan.tcl,floorplan)
+
+# PLACEMENT
+$(BUILD_DIR)/%/place.hash: $(BUILD_DIR)/%/floorplan.odb flow/%/place.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/func.sdc FORCE
+	$(call write_hash,place)
+
+$(BUILD_DIR)/%/place.odb: $(BUILD_DIR)/%/place.hash
+	$(call run_layout,$*,flow/$*/place.tcl,place)
+
+$(BUILD_DIR)/%/place.def: $(BUILD_DIR)/%/place.odb ;
+
+# CLOCK TREE
+$(BUILD_DIR)/%/clock.hash: $(BUILD_DIR)/%/place.odb flow/%/clock.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/func.sdc FORCE
+	$(call write_hash,clock)
+
+$(BUILD_DIR)/%/clock.odb: $(BUILD_DIR)/%/clock.hash
+	$(call run_layout,$*,flow/$*/clock.tcl,clock)
+
+# ENGINE ABSTRACT
+# Each corner's timing view is written in a session of its own, with only that corner loaded, so that
+# no view takes another corner's delays. The slow session also writes the LEF.
+ENGINE_ABSTRACT := $(BUILD_DIR)/me_engine/abstract
+ENGINE_VIEWS    := $(foreach c,slow typ fast,$(ENGINE_ABSTRACT)/me_engine_$(c).lib) $(ENGINE_ABSTRACT)/me_engine.lef
+
+$(BUILD_DIR)/me_engine/abstract.hash: $(BUILD_DIR)/me_engine/place.odb flow/me_engine/abstract.tcl \
+                                      flow/me_engine/setup.tcl constraints/me_engine/func.sdc FORCE
+	$(call write_hash,abstract)
+
+$(ENGINE_ABSTRACT)/me_engine_%.lib: $(BUILD_DIR)/me_engine/abstract.hash
+	$(call run_layout,me_engine,flow/me_engine/abstract.tcl,abstract_$*,CORNER=$*)
+
+$(ENGINE_ABSTRACT)/me_engine.lef: $(ENGINE_ABSTRACT)/me_engine_slow.lib ;
+
+abstract-me_engine: $(ENGINE_VIEWS) ;
+
+# The top reads the engine's abstract from the floorplan on.
+$(BUILD_DIR)/cepheus_me/floorplan.hash: $(ENGINE_VIEWS)
+$(BUILD_DIR)/cepheus_me/place.hash: $(ENGINE_VIEWS)
+$(BUILD_DIR)/cepheus_me/clock.hash: $(ENGINE_VIEWS)
+
+# STAGE TARGETS
+$(foreach level,$(LEVELS),$(foreach stage,synth floorplan place clock,\
+  $(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(if $(filter synth,$(stage)),synth.v,$(stage).odb))))
+
+# PICTURES
+runs/%_placed.png: $(BUILD_DIR)/%/place.def scripts/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD_DIR) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/picture.tcl > $(BUILD_DIR)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$*/picture.log; exit 1; }
+
+pictures: $(foreach l,$(LEVELS),runs/$(l)_placed.png)
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/me_engine/place.odb $(BUILD_DIR)/cepheus_me/place.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD_DIR) me_engine cepheus_me
+
+# CI
+# Other parts of the project add their own prerequisites to ci.
+ci: check-floorplan
+
+clean-%:
+	rm -rf $(BUILD_DIR)/$*

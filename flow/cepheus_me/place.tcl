@@ -1,0 +1,45 @@
+source flow/cepheus_me/setup.tcl
+
+read_db $build/floorplan.odb
+read_sdc constraints/cepheus_me/func.sdc
+set_wire_estimates
+
+# PLANNED CLOCK ARRIVALS
+# Clocks stay ideal until the tree is built. The engines' views carry their planned 1.0 ns of
+# insertion, and the top's registers will be balanced to it, so the engines' clk pins are reached
+# 1.0 ns ahead of the top's registers. The SRAM clocks are tapped 0.4 ns ahead of the registers.
+set engine_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == me_engine"] -filter "name == clk"]
+set sram_clock_pins   [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_256x32*"] \
+                           -filter "name == A_CLK || name == A_BIST_CLK"]
+set_clock_latency -1.0 $engine_clock_pins
+set_clock_latency -0.4 $sram_clock_pins
+
+# BIST COMPARE REGISTERS
+# One BIST controller serves all four SRAMs, 2.8 mm apart, and compares their read data in the cycle
+# of the read. Each compare register is kept in the band just north of its own SRAM.
+set block [ord::get_db_block]
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_1P_256x32*"] {
+    set macro [$block findInst [get_full_name $sram]]
+    set registers [macro_read_registers $block $sram {u_mbist.lane_fail*/D}]
+    set name compare_[string map {. _} [get_full_name $sram]]
+    puts "$name: [fence_capture_registers $block $macro $registers 40.0 $name] registers"
+}
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density 0.60
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing $build place $timing_groups
+report_design_area
+
+save_stage $build place

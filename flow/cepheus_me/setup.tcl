@@ -1,0 +1,26 @@
+foreach script [glob flow/common/*.tcl] { source $script }
+
+set design cepheus_me
+set build  $::env(BUILD_DIR)/$design
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set srams  {RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+read_kit $corner $srams
+
+# The engine comes in as its abstract, one Liberty view for each corner.
+set engine_views $::env(BUILD_DIR)/me_engine/abstract
+read_lef $engine_views/me_engine.lef
+read_liberty $engine_views/me_engine_$corner.lib
+
+set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+set_thread_count $::env(NUM_THREADS)
+
+# Timing groups reported at each stage.
+set timing_groups {
+    "line buffer SRAM read" *u_prevfield*_ram*  *
+    "above row SRAM read"   *u_above_ram*       *
+    "reorder SRAM read"     *u_reorder_ram*     *
+    "into the engines"      *                   u_engine*
+    "out of the engines"    u_engine*           *
+}

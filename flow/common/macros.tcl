@@ -1,0 +1,85 @@
+# MACRO QUERIES
+# The one instance of a master pattern whose name matches a pattern. Anything but exactly one is an
+# error, so a renamed instance in the RTL stops the floorplan instead of moving a macro.
+proc find_macro {block master_pattern name_pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+        if {[string match $name_pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] instances of $master_pattern match $name_pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Snaps a length in um down to a multiple of a step.
+proc snap {value step} {
+    expr {floor($value / $step + 1e-9) * $step}
+}
+
+# SUPPLY PIN LATTICE
+# Commonest step in um between neighbouring supply pin straps of a macro, across x in its own frame.
+proc supply_pin_pitch {master pin layer} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set centers {}
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq $layer} { lappend centers [expr {[$box xMin] + [$box xMax]}] }
+        }
+    }
+    set centers [lsort -integer -unique $centers]
+    set steps {}
+    foreach left [lrange $centers 0 end-1] right [lrange $centers 1 end] { dict incr steps [expr {$right - $left}] }
+    set step [lindex [lsort -integer -decreasing -stride 2 -index 1 $steps] 0]
+    expr {$step / 2.0 / $dbu}
+}
+
+# Centers, modulo the pitch, of the two commonest positions of a macro's supply pin straps across x
+# in the macro's own frame, in um. The kit's SRAMs have one lattice for each half of the array.
+proc supply_pin_phases {master pin layer pitch} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count {}
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne $layer} continue
+            set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            dict incr count [format %.2f [expr {fmod($center, $pitch)}]]
+        }
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $count]
+    list [lindex $ranked 0] [lindex $ranked 2]
+}
+
+# CAPTURE REGIONS
+# Keeps the registers that capture a macro's read data within a box on the macro's pin side, so that
+# the read path, which has only what the macro's clock-to-output leaves, stays short.
+proc fence_capture_registers {block macro registers depth name} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set box  [$macro getBBox]
+    set reach [expr {round($depth * $dbu)}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]
+    set group [odb::dbGroup_create $region $name]
+    foreach register $registers { $group addInst $register }
+    return [llength $registers]
+}
+
+# Registers whose data input the macro's outputs reach within one cycle.
+proc macro_read_registers {block macro pattern} {
+    set found {}
+    foreach pin [get_pins -quiet $pattern] {
+        set starts [get_fanin -to $pin -startpoints_only -only_cells -flat]
+        if {[get_full_name $macro] in [lmap cell $starts { get_full_name $cell }]} {
+            lappend found [$block findInst [get_full_name [$pin instance]]]
+        }
+    }
+    return $found
+}

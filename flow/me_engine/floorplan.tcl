@@ -1,0 +1,82 @@
+source flow/me_engine/setup.tcl
+
+read_verilog $build/synth.v
+link_design $design
+read_sdc constraints/me_engine/func.sdc
+set_wire_estimates
+set block [ord::get_db_block]
+
+# WINDOW SRAMS
+# Previous-frame pair on the west edge, next-frame pair on the east edge. In each pair the even
+# macro lies west of its channel in W orientation and the odd macro east of it in E orientation,
+# so both face their pins into the channel.
+set sram_master RM_IHPSG13_1P_256x64*
+set prev_even [find_macro $block $sram_master *u_prev_even*]
+set prev_odd  [find_macro $block $sram_master *u_prev_odd*]
+set next_even [find_macro $block $sram_master *u_next_even*]
+set next_odd  [find_macro $block $sram_master *u_next_odd*]
+lassign [macro_size $prev_even] sram_length sram_depth
+
+# CORE SIZE
+# The core is sized for 62% of the cells, scan flops counted, outside the macros and their halos,
+# at a height of 1.4 times the width.
+set utilization 0.62
+set aspect      1.4
+set halo        5.0
+set channel     90.0
+set site_width  0.48
+set row_height  3.78
+
+set cell_area    [scan_cell_area $block]
+set blocked_area [expr {4 * ($sram_depth + 2 * $halo) * ($sram_length + $halo)}]
+set core_area    [expr {$cell_area / $utilization + $blocked_area}]
+set core_width   [snap [expr {sqrt($core_area / $aspect)}] $site_width]
+set core_height  [snap [expr {$aspect * $core_width}] $row_height]
+set margin_x     [expr {8 * $site_width}]
+set margin_y     $row_height
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+
+set pair_width [expr {2 * $sram_depth + $channel}]
+if {$core_width < 2 * $pair_width + 100.0 || $core_height < $sram_length + 150.0} {
+    error "core $core_width x $core_height um leaves no room for the window SRAMs"
+}
+puts "core [format %.2f $core_width] x [format %.2f $core_height] um, cells [format %.0f $cell_area] um2"
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_kit_tracks
+
+# The macros stand flush with the core's north edge and the outer ones with its west and east edges.
+set core_left   $margin_x
+set core_right  [expr {$margin_x + $core_width}]
+set sram_bottom [expr {$margin_y + $core_height - $sram_length}]
+place_macro -macro_name [$prev_even getName] -orientation R90 \
+    -location [list $core_left $sram_bottom]
+place_macro -macro_name [$prev_odd getName] -orientation R270 \
+    -location [list [expr {$core_left + $sram_depth + $channel}] $sram_bottom]
+place_macro -macro_name [$next_even getName] -orientation R90 \
+    -location [list [expr {$core_right - $pair_width}] $sram_bottom]
+place_macro -macro_name [$next_odd getName] -orientation R270 \
+    -location [list [expr {$core_right - $sram_depth}] $sram_bottom]
+
+# KEEP-OUTS
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+# Every port is on the south edge. Metal2 and Metal4 run north into the core.
+set_io_pin_constraint -region bottom:* -pin_names [lmap port [concat [all_inputs] [all_outputs]] { get_name $port }]
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10 -min_distance 0.96
+
+# SCAN FLOPS AND CLOCK GATES
+# The swap comes before the grid, because swapping masters on IHP fails once the grid is built.
+puts "scan flops swapped: [swap_scan_flops $block scan_en]"
+puts "leaf gate test enables joined: [join_gate_test_enables $block sg13g2_slgcp_1 scan_en]"
+if {[count_plain_flops $block]} {
+    error "[count_plain_flops $block] flops have no scan twin"
+}
+
+source flow/me_engine/pdn.tcl
+
+save_stage $build floorplan

@@ -1,0 +1,32 @@
+source flow/me_engine/setup.tcl
+
+read_db $build/floorplan.odb
+read_sdc constraints/me_engine/func.sdc
+set_wire_estimates
+
+# PLANNED CLOCK ARRIVALS
+# Clocks stay ideal until the tree is built. The tree will clock the window SRAMs about 0.4 ns ahead
+# of the registers, so their clock pins carry that lead here and the read capture is judged as it
+# will be.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_256x64*"] \
+                         -filter "name == A_CLK || name == A_BIST_CLK"]
+set_clock_latency -0.4 $sram_clock_pins
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density 0.70
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing $build place $timing_groups
+report_design_area
+
+save_stage $build place

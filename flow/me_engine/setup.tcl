@@ -1,0 +1,27 @@
+foreach script [glob flow/common/*.tcl] { source $script }
+
+set design me_engine
+set build  $::env(BUILD_DIR)/$design
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set srams  {RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+read_kit $corner $srams
+
+# Probe, spare-hold and the second-drive reset flop stay out, as in synthesis. The clock gates are
+# placed by the RTL and by synthesis only.
+set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+set_thread_count $::env(NUM_THREADS)
+
+# Timing groups reported at each stage: the window SRAMs' read capture and the stages of the 13-cycle
+# decision loop, from the lane sums through the decision and the left fetch descriptor to the SRAM
+# address.
+set timing_groups {
+    "SRAM read capture"      u_store.u_*  u_store.*
+    "SRAM read, any end"     u_store.u_*  *
+    "lanes to decision"      g_lane*      u_decision.*
+    "decision"               u_decision.* u_decision.*
+    "decision to fetch"      u_decision.* u_fetch.*
+    "fetch to SRAM address"  u_fetch.*    u_store.u_*
+    "SRAM address, any start" *           u_store.u_*
+}
