@@ -1,0 +1,290 @@
+// Result collection from the engines and raster-order output through the reorder buffer.
+module cme_output_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic             bist_busy,
+  input  logic             scan_en,
+
+  input  logic [7:0]       stripe_start1,
+  input  logic [7:0]       stripe_start2,
+  input  logic [7:0]       stripe_start3,
+  input  logic [5:0]       stripe_last,
+  input  logic [7:0]       last_col,
+  input  logic [7:0]       last_row,
+
+  input  logic [3:0]       res_valid,
+  output logic [3:0]       res_ready,
+  input  logic [3:0][31:0] res_data,
+
+  output logic [3:0]       above_write_req,
+  output logic [3:0][7:0]  above_write_col,
+  output logic [3:0][23:0] above_write_data,
+  output logic [3:0]       above_write_left,
+  input  logic [3:0]       above_write_grant,
+
+  output logic             rvec_valid,
+  input  logic             rvec_ready,
+  output logic [31:0]      rvec_data,
+  output logic             done,
+
+  output logic             ram_enable,
+  output logic             ram_write,
+  output logic             ram_read,
+  output logic [7:0]       ram_addr,
+  output logic [31:0]      ram_write_data,
+  input  logic [31:0]      ram_read_data
+);
+
+  logic [3:0][7:0] start;
+
+  assign start = {stripe_start3, stripe_start2, stripe_start1, 8'd0};
+
+  // RESULT SLOTS
+  logic [3:0]       slot_full;
+  logic [3:0][26:0] slot_data;
+  logic [3:0][7:0]  slot_col;
+  logic [3:0]       need_reorder;
+  logic [3:0]       need_above;
+  logic [3:0]       slot_left;
+  logic [3:0][5:0]  next_local;
+  logic [3:0][7:0]  next_col;
+  logic [3:0][7:0]  next_row;
+  logic [3:0]       take;
+  logic [3:0]       entry_free;
+  logic [3:0]       entry_settle;
+  logic [3:0]       reorder_grant;
+  logic [239:0]     written;
+
+  assign take = res_valid & res_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full    <= '0;
+      need_reorder <= '0;
+      need_above   <= '0;
+      slot_left    <= '0;
+      slot_col     <= '0;
+      next_local   <= '0;
+      next_col     <= '0;
+      next_row     <= '0;
+      res_ready    <= '0;
+      entry_settle <= '0;
+    end else if (clear) begin
+      slot_full    <= '0;
+      need_reorder <= '0;
+      need_above   <= '0;
+      next_local   <= '0;
+      next_col     <= start;
+      next_row     <= '0;
+      res_ready    <= '1;
+      entry_settle <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        entry_settle[e] <= take[e];
+        if (take[e]) begin
+          slot_full[e]    <= 1'b1;
+          need_reorder[e] <= 1'b1;
+          need_above[e]   <= (next_row[e] != last_row);
+          slot_left[e]    <= (e != 3) && (next_local[e] == stripe_last) && (next_row[e] != last_row);
+          slot_col[e]     <= next_col[e];
+          res_ready[e]    <= 1'b0;
+          if (next_local[e] == stripe_last) begin
+            next_local[e] <= 6'd0;
+            next_col[e]   <= start[e];
+            next_row[e]   <= next_row[e] + 8'd1;
+          end else begin
+            next_local[e] <= next_local[e] + 6'd1;
+            next_col[e]   <= next_col[e] + 8'd1;
+          end
+        end else begin
+          if (reorder_grant[e])     need_reorder[e] <= 1'b0;
+          if (above_write_grant[e]) need_above[e]   <= 1'b0;
+          if (slot_full[e] && (!need_reorder[e] || reorder_grant[e]) &&
+              (!need_above[e] || above_write_grant[e])) begin
+            slot_full[e] <= 1'b0;
+            res_ready[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_data <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (take[e]) slot_data[e] <= res_data[e][26:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_free <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) entry_free[e] <= !written[slot_col[e]];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      above_write_req[e]  = slot_full[e] && need_above[e];
+      above_write_col[e]  = slot_col[e];
+      above_write_data[e] = slot_data[e][23:0];
+      above_write_left[e] = slot_left[e];
+    end
+  end
+
+  // REORDER WRITES
+  logic [3:0] write_ok;
+  logic       write_any;
+  logic [1:0] write_id;
+
+  always_comb begin
+    write_ok = slot_full & need_reorder & entry_free & ~entry_settle;
+    write_id = 2'd0;
+    for (int e = 3; e >= 0; e--) begin
+      if (write_ok[e]) write_id = 2'(e);
+    end
+    write_any     = |write_ok && !bist_busy;
+    reorder_grant = '0;
+    if (write_any) reorder_grant[write_id] = 1'b1;
+  end
+
+  // RASTER READS
+  logic [7:0]  out_col;
+  logic [7:0]  out_row;
+  logic        out_finished;
+  logic        out_written;
+  logic        out_settle;
+  logic        read_issue;
+  logic        read_stage1;
+  logic        read_stage2;
+  logic [31:0] captured;
+  logic [1:0]  fifo_count;
+  logic [2:0]  occupancy;
+
+  assign occupancy  = {1'b0, fifo_count} + {2'd0, read_stage1} + {2'd0, read_stage2};
+  assign read_issue = out_written && !out_settle && !out_finished && !write_any &&
+                      !bist_busy && (occupancy < 3'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_written <= 1'b0;
+    end else begin
+      out_written <= written[out_col];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written      <= '0;
+      out_col      <= 8'd0;
+      out_row      <= 8'd0;
+      out_finished <= 1'b0;
+      out_settle   <= 1'b0;
+      read_stage1  <= 1'b0;
+      read_stage2  <= 1'b0;
+    end else if (clear) begin
+      written      <= '0;
+      out_col      <= 8'd0;
+      out_row      <= 8'd0;
+      out_finished <= 1'b0;
+      out_settle   <= 1'b1;
+      read_stage1  <= 1'b0;
+      read_stage2  <= 1'b0;
+    end else begin
+      out_settle  <= read_issue;
+      read_stage1 <= read_issue;
+      read_stage2 <= read_stage1;
+      if (write_any) written[slot_col[write_id]] <= 1'b1;
+      if (read_issue) begin
+        written[out_col] <= 1'b0;
+        if (out_col == last_col) begin
+          out_col <= 8'd0;
+          out_row <= out_row + 8'd1;
+          if (out_row == last_row) out_finished <= 1'b1;
+        end else begin
+          out_col <= out_col + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) captured <= 32'd0;
+    else        captured <= ram_read_data;
+  end
+
+  // OUTPUT REGISTERS
+  logic        tail_valid;
+  logic [31:0] tail;
+  logic        pop;
+  logic        push;
+
+  assign pop  = rvec_valid && rvec_ready;
+  assign push = read_stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rvec_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      fifo_count <= 2'd0;
+    end else if (clear) begin
+      rvec_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      fifo_count <= 2'd0;
+    end else begin
+      fifo_count <= fifo_count + {1'b0, push} - {1'b0, pop};
+      if (pop) begin
+        rvec_valid <= tail_valid || push;
+        tail_valid <= tail_valid && push;
+      end else if (push) begin
+        if (rvec_valid) tail_valid <= 1'b1;
+        else            rvec_valid <= 1'b1;
+      end
+    end
+  end
+
+  // The output registers have clock gates of their own, so rvec_ready reaches two gate
+  // enables and a few flags instead of every data bit.
+  logic head_load;
+  logic tail_load;
+  logic head_clk;
+  logic tail_clk;
+
+  assign head_load = pop || (push && !rvec_valid);
+  assign tail_load = push && (pop ? tail_valid : rvec_valid);
+
+  cm_clock_gate u_gate_head (
+    .clk (clk), .enable (head_load), .test_enable (scan_en), .gated_clk (head_clk)
+  );
+
+  cm_clock_gate u_gate_tail (
+    .clk (clk), .enable (tail_load), .test_enable (scan_en), .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) rvec_data <= 32'd0;
+    else        rvec_data <= (rvec_valid && tail_valid) ? tail : captured;
+  end
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) tail <= 32'd0;
+    else        tail <= captured;
+  end
+
+  assign done = out_finished && (fifo_count == 2'd0) && !read_stage1 && !read_stage2;
+
+  // SRAM PORT
+  always_comb begin
+    ram_write      = write_any;
+    ram_read       = read_issue;
+    ram_enable     = write_any || read_issue;
+    ram_addr       = write_any ? slot_col[write_id] : out_col;
+    ram_write_data = {5'd0, slot_data[write_id]};
+  end
+
+endmodule

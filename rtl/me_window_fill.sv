@@ -1,0 +1,207 @@
+// Window fill: takes fill groups, writes their data words and assembles each column's edge words.
+module me_window_fill (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         active,
+  input  logic         field_start,
+
+  // PINS
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [255:0] fill_data,
+  input  logic         fill_row_start,
+
+  // PROGRESS
+  input  logic [5:0]   fetch_done,        // blocks of the fetch row with every read issued
+  input  logic         fetch_row,
+  output logic [6:0]   columns_done,      // columns of the fill row fully written
+  output logic         fill_row,
+
+  // WRITE REQUEST
+  output logic         request,
+  output logic [7:0]   request_addr,
+  input  logic         grant,
+
+  // WRITE DATA OF THE GRANTED WRITE
+  output logic [255:0] write_data,
+  output logic [255:0] bit_mask
+);
+
+  localparam logic [1:0] KIND_DATA  = 2'd0;
+  localparam logic [1:0] KIND_RIGHT = 2'd1;     // first pixel of the column into slot c-1
+  localparam logic [1:0] KIND_LEFT  = 2'd2;     // last pixel of the column into slot c+1
+
+  localparam logic [63:0] MASK_ODD_BYTES  = 64'hFF00_FF00_FF00_FF00;
+  localparam logic [63:0] MASK_EVEN_BYTES = 64'h00FF_00FF_00FF_00FF;
+
+  logic [255:0] slot_data [2];
+  logic [1:0]   slot_valid;
+  logic [1:0]   slot_row_start;
+  logic         in_slot;
+  logic         out_slot;
+  logic [255:0] group;
+  logic         group_valid;
+  logic         group_row_start;
+  logic         op_slot;
+  logic [4:0]   group_index;                    // r / 2 within the column
+  logic [3:0]   slot;
+  logic [1:0]   edges_pending;
+  logic [2:0]   edge_group;
+  logic [63:0]  edge_word [4];                  // prev p0, prev p1, next p0, next p1
+  logic [1:0]   op_kind;
+  logic         op_swap;
+  logic         data_allowed;
+  logic         data_request;
+  logic         data_grant;
+  logic         edge_grant;
+  logic [3:0]   edge_slot;
+  logic [6:0]   column_limit;
+  logic [1:0]   edge_pair;
+
+  // PORT REGISTERS
+  // Two group registers on the pins, so a column can write two groups in the loop bubble.
+  always_ff @(posedge clk) begin
+    if (fill_ready) begin
+      slot_data[in_slot]      <= fill_data;
+      slot_row_start[in_slot] <= fill_row_start;
+    end
+  end
+
+  // A group may land one cycle after ready, so ready rises only for a register that stays free that long.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      in_slot    <= 1'b0;
+      out_slot   <= 1'b0;
+      fill_ready <= 1'b0;
+    end else if (field_start) begin
+      slot_valid <= '0;
+      in_slot    <= 1'b0;
+      out_slot   <= 1'b0;
+      fill_ready <= 1'b0;
+    end else begin
+      if (data_grant) begin
+        slot_valid[out_slot] <= 1'b0;
+        out_slot             <= ~out_slot;
+      end
+      if (fill_ready && fill_valid) begin
+        slot_valid[in_slot] <= 1'b1;
+        in_slot             <= ~in_slot;
+      end
+      fill_ready <= active && !fill_ready &&
+                    (!slot_valid[in_slot] || (data_grant && out_slot == in_slot));
+    end
+  end
+
+  assign group           = slot_data[out_slot];
+  assign group_valid     = slot_valid[out_slot];
+  assign group_row_start = slot_row_start[out_slot];
+
+  // REQUESTS
+  // Column W overwrites column W-10, which block W-10 reads last.
+  assign column_limit = 7'(fetch_done) + 7'd10;
+  assign data_allowed = group_row_start ? (fill_row != fetch_row) : (columns_done < column_limit);
+  assign data_request = group_valid && data_allowed && !field_start;
+  assign edge_slot    = (edges_pending == 2'd2) ? me_pkg::slot_add(slot, -3'sd1) : me_pkg::slot_next(slot);
+
+  always_comb begin
+    if (edges_pending != 2'd0) begin
+      request      = !field_start;
+      request_addr = me_pkg::edge_base(edge_slot) + 8'(edge_group);
+    end else begin
+      request      = data_request;
+      request_addr = me_pkg::data_base(group_row_start ? 4'd6 : slot) + 8'(group_row_start ? 5'd0 : group_index);
+    end
+  end
+
+  assign edge_grant = grant && edges_pending != 2'd0;
+  assign data_grant = grant && edges_pending == 2'd0;
+
+  // COLUMN PROGRESS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      columns_done  <= '0;
+      fill_row      <= 1'b1;
+      group_index   <= '0;
+      slot          <= 4'd6;
+      edges_pending <= '0;
+      edge_group    <= '0;
+    end else if (field_start) begin
+      columns_done  <= '0;
+      fill_row      <= 1'b1;
+      group_index   <= '0;
+      slot          <= 4'd6;
+      edges_pending <= '0;
+      edge_group    <= '0;
+    end else if (data_grant) begin
+      if (group_row_start) begin
+        fill_row     <= fetch_row;
+        columns_done <= '0;
+        slot         <= 4'd6;
+        group_index  <= 5'd1;
+        edge_group   <= 3'd0;
+      end else begin
+        group_index <= group_index + 5'd1;
+        edge_group  <= 3'(group_index[4:2]);
+        if (group_index[1:0] == 2'd3) edges_pending <= 2'd2;
+      end
+    end else if (edge_grant) begin
+      edges_pending <= edges_pending - 2'd1;
+      if (edges_pending == 2'd1 && edge_group == 3'd4) begin
+        columns_done <= columns_done + 7'd1;
+        group_index  <= '0;
+        slot         <= me_pkg::slot_next(slot);
+      end
+    end
+  end
+
+  // EDGE WORD ASSEMBLY
+  assign edge_pair = group_row_start ? 2'd0 : group_index[1:0];
+
+  // Byte 2j holds the last pixel of line 8k+p+2j and byte 2j+1 its first pixel.
+  always_ff @(posedge clk) begin
+    if (data_grant) begin
+      for (int frame = 0; frame < 2; frame++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          edge_word[2*frame+parity][16*edge_pair +: 16] <=
+            {group[128*frame+64*parity +: 8], group[128*frame+64*parity+56 +: 8]};
+        end
+      end
+    end
+  end
+
+  // GRANTED OPERATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_kind <= KIND_DATA;
+      op_swap <= 1'b0;
+      op_slot <= 1'b0;
+    end else if (grant) begin
+      op_slot <= out_slot;
+      if (edges_pending == 2'd2)      op_kind <= KIND_RIGHT;
+      else if (edges_pending == 2'd1) op_kind <= KIND_LEFT;
+      else                            op_kind <= KIND_DATA;
+      op_swap <= group_row_start && edges_pending == 2'd0 ? 1'b0 : slot[0];
+    end
+  end
+
+  // WRITE DATA
+  // Line r goes to bank slot mod 2 and line r+1 to the other, and edge words of parity p alike.
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (op_kind == KIND_DATA) begin
+          write_data[128*frame+64*bank +: 64] = slot_data[op_slot][128*frame + 64*(bank ^ int'(op_swap)) +: 64];
+        end else begin
+          write_data[128*frame+64*bank +: 64] = edge_word[2*frame + (bank ^ int'(op_swap))];
+        end
+        case (op_kind)
+          KIND_RIGHT: bit_mask[128*frame+64*bank +: 64] = MASK_ODD_BYTES;
+          KIND_LEFT:  bit_mask[128*frame+64*bank +: 64] = MASK_EVEN_BYTES;
+          default:    bit_mask[128*frame+64*bank +: 64] = '1;
+        endcase
+      end
+    end
+  end
+
+endmodule
