@@ -9,7 +9,8 @@ import streams
 from streams import BROADCAST, TOP, config_word, input_vector_word, marker_word
 
 FLAG_WORKLOAD = 1
-BLOCK_GAP_LIMIT = 112
+# Longest block the specification allows at three lanes, the size set from the first synthesis.
+BLOCK_GAP_LIMIT = 260
 
 
 # TEXTURES
