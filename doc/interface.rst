@@ -355,7 +355,8 @@ longest gap between consecutive vectors of stripe 0 within a block row is the en
 block time.
 
 With the beats in rotation and no back-pressure, a block takes at most 112 cycles in the
-steady state of a block row at nine lanes, and 260 at three.
+steady state of a block row at nine lanes, and 260 at three. The engine is built with three
+lanes, the size set from the first synthesis, so 260 cycles is the limit of this design.
 
 Engine ports
 ------------

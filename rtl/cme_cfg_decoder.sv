@@ -240,9 +240,10 @@ module cme_cfg_decoder (
   assign bist_clock_next = (bist_state != B_IDLE) ||
                            (bist_pending && state == F_IDLE && phase == T_HOLD);
 
-  // The BIST and SRAM clocks run through reset. The controller's bist_enable flop has no
-  // reset and clears only on an edge in reset, and the SRAMs must see a quiet edge on each
-  // side of that change.
+  // Every root clock runs through reset. The controller's bist_enable flop has no reset and
+  // clears only on an edge in reset, and the SRAMs must see a quiet edge on each side of that
+  // change. The data-path clocks run too, so that a register behind a gate is reset on an edge
+  // even when the synchronized reset shows no falling edge, as after a random power-up state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= F_IDLE;
@@ -251,7 +252,7 @@ module cme_cfg_decoder (
       opened        <= 1'b0;
       clear         <= 1'b0;
       eng_active    <= 1'b0;
-      data_clock_en <= 1'b0;
+      data_clock_en <= 1'b1;
       sram_clock_en <= 1'b1;
       bist_clock_en <= 1'b1;
     end else begin
