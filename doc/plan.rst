@@ -281,8 +281,10 @@ previous frame at ``x0 - 31`` with no fraction, and one at 123 samples ``x0 - 31
 
 Every tap therefore lies in the live columns and window lines. A straddling line needs a
 live column on each side of its middle word, so its edge word has been completed by the
-fill of both neighbors. The upsampler saturates doubled coarse vectors to 12 bits before
-the clamp, so a large coarse vector never wraps.
+fill of both neighbors. The upsampler stores each coarse vector clamped to x within
+[-62, 62] and y within [-30, 30] and sends twice the stored value. After the engine's clamp
+this equals doubling with saturation, so a large coarse vector never wraps, and each stored
+entry takes 13 bits instead of 24.
 
 Floorplan
 ---------

@@ -24,8 +24,8 @@ module cm_mbist #(
     SETTLE,   // owners take their functional enables down
     ENTER,    // bist_enable just rose, no access yet
     MARCH,    // one access every cycle
-    DRAIN,    // last read compared in the lanes, bist_enable falls
-    LEAVE     // lanes gathered into fail, owners still held off
+    DRAIN,    // last read word registered, bist_enable falls
+    LEAVE     // last word compared into fail, owners still held off
   } state_t;
 
   state_t      state;
@@ -147,27 +147,15 @@ module cm_mbist #(
   end
 
   // READ COMPARE
-  // Read data arrives late in the cycle after the read, so each SRAM's word is
-  // compared in byte lanes registered next to it, and the lanes are gathered
-  // into fail one cycle later.
-  localparam int LANE  = 8;
-  localparam int LANES = (WIDTH + LANE - 1) / LANE;
+  // Clock-to-output of the macros takes most of the period, so the read word is registered
+  // straight from read_data and compared in the next cycle. The compare and the gather into
+  // fail then have a whole cycle from registers.
+  logic [COUNT*WIDTH-1:0] read_word;
+  logic                   compare;      // read_word holds a read
+  logic                   compare_one;
 
-  logic [COUNT*LANES-1:0] lane_fail;
-
-  for (genvar k = 0; k < COUNT; k++) begin : g_sram
-    for (genvar j = 0; j < LANES; j++) begin : g_lane
-      localparam int LOW  = k * WIDTH + j * LANE;
-      localparam int BITS = (WIDTH - j * LANE < LANE) ? WIDTH - j * LANE : LANE;
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          lane_fail[k * LANES + j] <= 1'b0;
-        end else begin
-          lane_fail[k * LANES + j] <= check && |(read_data[LOW +: BITS] ^ {BITS{expect_one}});
-        end
-      end
-    end
+  always_ff @(posedge clk) begin
+    read_word <= read_data;
   end
 
   // An unknown read word leaves fail unknown rather than passing it. Fail
@@ -175,16 +163,20 @@ module cm_mbist #(
   // that sees done also sees the final fail.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check      <= 1'b0;
-      expect_one <= 1'b0;
-      fail       <= 1'b0;
+      check       <= 1'b0;
+      expect_one  <= 1'b0;
+      compare     <= 1'b0;
+      compare_one <= 1'b0;
+      fail        <= 1'b0;
     end else begin
-      check      <= bist_read_enable;
-      expect_one <= read_value;
+      check       <= bist_read_enable;
+      expect_one  <= read_value;
+      compare     <= check;
+      compare_one <= expect_one;
       if (state == IDLE && start) begin
         fail <= 1'b0;
-      end else begin
-        fail <= fail | (|lane_fail);
+      end else if (compare) begin
+        fail <= fail | (|(read_word ^ {COUNT*WIDTH{compare_one}}));
       end
     end
   end

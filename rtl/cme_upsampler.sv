@@ -1,4 +1,4 @@
-// Coarse vector rows in registers, read back doubled with saturation.
+// Coarse vector rows in registers, stored clamped and read back doubled.
 module cme_upsampler (
   input  logic            clk,
   input  logic            gated_clk,
@@ -102,7 +102,7 @@ module cme_upsampler (
   // ROW STORE
   // Row y lives in slot y mod 3. It overwrites row y - 3, whose last user is block row
   // 2y - 4, so every engine must have fetched past that row first.
-  logic [2:0][119:0][23:0] coarse;
+  logic [2:0][119:0][12:0] coarse;   // y in 12:7, x in 6:0
   logic [6:0]              write_col;
   logic [1:0]              write_slot;
   logic                    row_free;
@@ -150,12 +150,32 @@ module cme_upsampler (
     end
   end
 
+  // STORE CLAMP
+  // Vectors are stored clamped to x within [-62, 62] and y within [-30, 30] (7 and 6 bits) and
+  // read back doubled. The engine clamps every candidate center to +-123 and +-59, so a component
+  // at or past the store bound gives that limit either way, and one inside it doubles exactly.
+  function automatic logic [6:0] clamp_x(input logic signed [11:0] value);
+    if (value > 12'sd62)       clamp_x = 7'sd62;
+    else if (value < -12'sd62) clamp_x = -7'sd62;
+    else                       clamp_x = value[6:0];
+  endfunction
+
+  function automatic logic [5:0] clamp_y(input logic signed [11:0] value);
+    if (value > 12'sd30)       clamp_y = 6'sd30;
+    else if (value < -12'sd30) clamp_y = -6'sd30;
+    else                       clamp_y = value[5:0];
+  endfunction
+
+  logic [12:0] clamped;
+
+  assign clamped = {clamp_y(head[23:12]), clamp_x(head[11:0])};
+
   // Each entry is written once a field, so it has a clock gate of its own in place of a
   // hold multiplexer.
   for (genvar s = 0; s < 3; s++) begin : g_slot
     for (genvar c = 0; c < 120; c++) begin : g_col
       logic        entry_clk;
-      logic [23:0] entry;
+      logic [12:0] entry;
 
       cm_clock_gate u_gate_entry (
         .clk         (gated_clk),
@@ -165,8 +185,8 @@ module cme_upsampler (
       );
 
       always_ff @(posedge entry_clk or negedge rst_n) begin
-        if (!rst_n) entry <= 24'd0;
-        else        entry <= head;
+        if (!rst_n) entry <= 13'd0;
+        else        entry <= clamped;
       end
 
       assign coarse[s][c] = entry;
@@ -176,13 +196,13 @@ module cme_upsampler (
   // READ PORT
   logic [6:0]  read_col_q;
   logic [1:0]  read_slot_q;
-  logic [23:0] picked;
+  logic [12:0] picked;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_col_q  <= 7'd0;
       read_slot_q <= 2'd0;
-      picked      <= 24'd0;
+      picked      <= 13'd0;
     end else begin
       if (read_valid) begin
         read_col_q  <= (read_col > 7'd119) ? 7'd119 : read_col;
@@ -192,11 +212,6 @@ module cme_upsampler (
     end
   end
 
-  function automatic logic [11:0] doubled(input logic [11:0] value);
-    if (value[11] != value[10]) doubled = value[11] ? 12'h800 : 12'h7FF;
-    else                        doubled = {value[10:0], 1'b0};
-  endfunction
-
-  assign read_data = {doubled(picked[23:12]), doubled(picked[11:0])};
+  assign read_data = {{5{picked[12]}}, picked[12:7], 1'b0, {4{picked[6]}}, picked[6:0], 1'b0};
 
 endmodule

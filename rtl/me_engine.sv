@@ -108,9 +108,20 @@ module me_engine #(
     .read_data         (sram_out)
   );
 
+  // ROOT GATE
+  // The root gate stays open through a core reset, as the top's SRAM and BIST clocks do. A reset
+  // in mid-run clears bist_enable at the first edge in reset, and the macros must see that fall
+  // at a clock edge while every enable is still low.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) in_reset <= 1'b1;
+    else        in_reset <= 1'b0;
+  end
+
   cm_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | in_reset),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );

@@ -10,6 +10,10 @@ gds = "build/me_engine/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the top's SRAMs, which the bench around the engine simulates
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # MODES
 [[mode]]
 name = "func"

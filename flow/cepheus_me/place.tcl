@@ -14,13 +14,14 @@ set sram_clock_pins   [get_pins -of_objects [get_cells -filter "ref_name =~ RM_I
 set_clock_latency -1.0 $engine_clock_pins
 set_clock_latency -0.4 $sram_clock_pins
 
-# BIST COMPARE REGISTERS
-# One BIST controller serves all four SRAMs, 2.8 mm apart, and compares their read data in the cycle
-# of the read. Each compare register is kept in the band just north of its own SRAM.
+# BIST CAPTURE REGISTERS
+# One BIST controller serves all four SRAMs, 2.8 mm apart, and captures their read data in the cycle
+# after the read, with 5.2 ns of clock-to-output gone. Each capture register is kept in the band just
+# north of its own SRAM.
 set block [ord::get_db_block]
 foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_1P_256x32*"] {
     set macro [$block findInst [get_full_name $sram]]
-    set registers [macro_read_registers $block $sram {u_mbist.lane_fail*/D}]
+    set registers [macro_read_registers $block $sram {u_mbist.read_word*/D}]
     set name compare_[string map {. _} [get_full_name $sram]]
     puts "$name: [fence_capture_registers $block $macro $registers 40.0 $name] registers"
 }

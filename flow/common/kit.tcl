@@ -4,10 +4,19 @@ proc read_kit {corner srams} {
     set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
     set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+    # The sign-off reads the flow platform's technology and cell LEFs, whose via rules differ
+    # from the kit's copies, so the layout is built on those. An SRAM that the platform lacks
+    # comes from the kit.
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+    read_lef $platform/sg13g2_tech.lef
+    read_lef $platform/sg13g2_stdcell.lef
     foreach sram $srams {
-        read_lef $kit/sg13g2_sram/lef/$sram.lef
+        if {[file exists $platform/$sram.lef]} {
+            read_lef $platform/$sram.lef
+        } else {
+            read_lef $kit/sg13g2_sram/lef/$sram.lef
+        }
     }
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
     foreach sram $srams {
