@@ -71,8 +71,12 @@ module me_engine_regs (
       stripe  <= 2'd0;
     end else if (cfg_valid_q) begin
       case (cfg_addr_q)
+        // Constant slices only, because a variable part-select write becomes a negative shift in
+        // the synthesized netlist, which some simulators read wrongly.
         4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7:
-          penalty[10*cfg_addr_q[2:0] +: 10] <= cfg_data_q[9:0];
+          for (int index = 0; index < 8; index++) begin
+            if (cfg_addr_q[2:0] == 3'(index)) penalty[10*index +: 10] <= cfg_data_q[9:0];
+          end
         4'd8:    seed   <= cfg_data_q;
         4'd9:    blocks <= cfg_data_q[5:0];
         4'd15:   stripe <= cfg_data_q[1:0];

@@ -161,10 +161,16 @@ module me_window_fill (
   // Byte 2j holds the last pixel of line 8k+p+2j and byte 2j+1 its first pixel.
   always_ff @(posedge clk) begin
     if (data_grant) begin
+      // Each pair is written through a constant slice, because a variable part-select on an
+      // array element becomes a negative shift that some simulators of the netlist get wrong.
       for (int frame = 0; frame < 2; frame++) begin
         for (int parity = 0; parity < 2; parity++) begin
-          edge_word[2*frame+parity][16*edge_pair +: 16] <=
-            {group[128*frame+64*parity +: 8], group[128*frame+64*parity+56 +: 8]};
+          for (int pair = 0; pair < 4; pair++) begin
+            if (edge_pair == 2'(pair)) begin
+              edge_word[2*frame+parity][16*pair +: 16] <=
+                {group[128*frame+64*parity +: 8], group[128*frame+64*parity+56 +: 8]};
+            end
+          end
         end
       end
     end

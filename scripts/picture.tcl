@@ -4,10 +4,16 @@ set build $::env(BUILD_DIR)/$level
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef] {
-    read_lef $lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+read_lef $platform/sg13g2_tech.lef
+read_lef $platform/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    if {[file exists $platform/$sram.lef]} {
+        read_lef $platform/$sram.lef
+    } else {
+        read_lef $kit/sg13g2_sram/lef/$sram.lef
+    }
 }
 if {$level eq "cepheus_me"} {
     read_lef $::env(BUILD_DIR)/me_engine/abstract/me_engine.lef
