@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# usage: tools/equiv.sh LEVEL STAGE
+# Proves the netlist of a stage's database equal to the RTL. Exit 0 only on a proof.
+set -euo pipefail
+
+level=$1
+stage=$2
+root=$(pwd)
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+case $level in
+  me_engine)  srams=(RM_IHPSG13_1P_256x64_c2_bm_bist); boxes=(); clocks="[clk]"; extra="" ;;
+  cepheus_me) srams=(RM_IHPSG13_1P_256x32_c2_bm_bist); boxes=(--blackbox me_engine); clocks="[clk, tck]"; extra=$'control_rule: off\nreset: {rst_n: 0, trst_n: 0}\nreset_cycles: 4\nunset_registers: chosen_after_reset' ;;
+  *) echo "equiv: unknown level $level" >&2; exit 2 ;;
+esac
+libs=(--lib "$cell_lib")
+lib_list="'$cell_lib'"
+for sram in "${srams[@]}"; do
+  libs+=(--lib "$kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib")
+  lib_list="$lib_list, '$kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib'"
+done
+
+# The checker refuses paths through a link and inputs in its working folder.
+build=$(realpath build)
+work=$build/$level/equiv
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# REFERENCE
+rtl=$(ls "$root"/rtl/*_pkg.sv; ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$')
+gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" -o "$work/in/ref.v" \
+  --findings "$work/findings.txt" $rtl > "$work/ref.log" 2>&1
+
+# CANDIDATE
+cat > "$work/write_netlist.tcl" <<TCL
+read_db $build/$level/$stage.odb
+write_verilog $work/in/net.v
+TCL
+laypnr -exit -no_init "$work/write_netlist.tcl" > "$work/netlist.log" 2>&1
+
+# JOB
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: $clocks
+constants: {scan_en: 0, test_mode: 0}
+clock_gates: as_enables
+report_json: report.json
+log_file: eqcheck.log
+budget_wall_s: ${EQUIV_BUDGET_S:-1200}
+$extra
+YAML
+
+cd "$work"
+set +e
+eqcheck --config job.yaml > run.log 2>&1
+status=$?
+set -e
+tail -5 run.log
+if [ $status -eq 0 ]; then
+  echo "EQUIV PASS $level $stage"
+else
+  echo "EQUIV FAIL $level $stage (exit $status)"
+fi
+exit $status
