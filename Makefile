@@ -1,7 +1,7 @@
 NUM_THREADS ?= 4
 BUILD_DIR   ?= build
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
-PYTHON      ?= python3
+PYTHON      ?= /usr/bin/python3
 OPENROAD    ?= openroad
 
 LEVELS := me_engine cepheus_me
@@ -13,6 +13,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
+
+.PHONY: model model-test xcheck
 .PHONY: all ci FORCE build-root pictures check-floorplan tool-versions \
         $(foreach s,$(STAGES) clock,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
 
@@ -111,9 +113,37 @@ pictures: $(foreach l,$(LEVELS),runs/$(l)_placed.png)
 check-floorplan: $(BUILD_DIR)/me_engine/place.odb $(BUILD_DIR)/cepheus_me/place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD_DIR) me_engine cepheus_me
 
+# MODEL
+model:
+	$(PYTHON) model/cases.py --out tests/cases
+
+model-test:
+	$(PYTHON) -m pytest model -q -p no:cacheprovider
+
+# SIGN-OFF
+# Each run gets a folder of its own, since a run empties its folder first.
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*.function
+
+early-me_engine: $(BUILD_DIR)/me_engine/place.def
+early-cepheus_me: $(BUILD_DIR)/cepheus_me/place.def $(ENGINE_VIEWS)
+early-%:
+	signoff run signoff/$*.toml --early $(BUILD_DIR)/$*/place.def --out $(SIGNOFF_OUT)/$*.early
+
+# OWN CHECKS
+# A check that fails is passed over only where signoff/pending lists its key, and is then printed
+# as a listed miss.
+equiv-%: $(BUILD_DIR)/%/place.odb
+	scripts/listed_miss.sh equiv_$* tools/equiv.sh $* place
+
+xcheck:
+	scripts/xcheck/run.sh
+
 # CI
-# Other parts of the project add their own prerequisites to ci.
-ci: check-floorplan
+ci: model-test function-me_engine function-cepheus_me all check-floorplan \
+    early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck
 
 clean-%:
 	rm -rf $(BUILD_DIR)/$*

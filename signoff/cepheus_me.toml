@@ -13,6 +13,50 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# PORT BUDGETS
+# Budgets for the ports and modes that the specification's table leaves open: the clocks' and
+# resets' drivers, the scan pins in the functional modes (as the vector ports), and every data
+# port in shift, which a quarter of the 40 ns test clock bounds as it does the scan pins.
+[[timing.port]]
+name = "tck"
+driver = "sg13g2_buf_8"
+load_ff = 15
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "trst_n"
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+# ENGINE PARTITION
+# The views come from the engine's own flow; the LEF and each corner's timing view are written
+# in sessions of their own.
+[[macro]]
+name = "me_engine"
+lef = "build/me_engine/abstract/me_engine.lef"
+gds = "build/me_engine/final.gds"
+lib = { slow = "build/me_engine/abstract/me_engine_slow.lib", typical = "build/me_engine/abstract/me_engine_typ.lib", fast = "build/me_engine/abstract/me_engine_fast.lib" }
+
 # MODES
 [[mode]]
 name = "func"
