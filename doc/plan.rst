@@ -303,10 +303,10 @@ the runs.
      - measured
    * - engine cells
      - 27,000 at about 18 um2, 0.486 mm2, taken as 0.50
-     - not yet measured
+     - 35,820 at three lanes, 0.547 mm2 after synthesis
    * - engine rows at 62% starting utilization
      - 0.81 mm2
-     - not yet measured
+     - 0.89 mm2 (61.7% at the floorplan)
    * - window SRAMs, 4 x 784.48 x 118.78 um
      - 0.373 mm2
      - 
@@ -315,22 +315,24 @@ the runs.
      - 
    * - engine core, rows plus macros and halos, at 1:1.4
      - 1.21 mm2, 0.93 by 1.30 mm
-     - not yet measured
+     - 1.42 mm2, 1.01 by 1.41 mm
    * - top cells
      - 25,000, 0.45 mm2
-     - not yet measured
+     - 32,498, 0.741 mm2 after synthesis
    * - top SRAMs, 4 x 416.64 x 118.78 um
      - 0.198 mm2
      - 
    * - top band height
      - 0.30 mm
-     - not yet measured
+     - 0.50 mm
    * - die, with 25 um channels and 20 um edges
      - 3.835 by 1.665 mm, 6.39 mm2 against 7
-     - not yet measured
+     - 4.140 by 1.953 mm, 8.08 mm2, over the limit
 
 The engine floorplan computes its core in the same way from the synthesized cell area, so
-the outline follows the first synthesis. The die stays within 7 mm2 for an engine of up to
+the outline follows the synthesis. The measured column is the third placement run of the run
+table. Both levels are over their planned cell counts, and the die is over 7 mm2 until the
+engine's horizontal filters and fill path and the top's data path shrink. The die stays within 7 mm2 for an engine of up to
 about 0.98 by 1.37 mm.
 
 Engine
@@ -531,8 +533,9 @@ therefore has the full period, less the launching register's clock-to-output, th
 across the channel and band, the capture setup and the uncertainty. We split it at the
 engine pin. An engine input gets an input delay of the top's clock-to-output plus the wire,
 and the engine's own path from pin to register takes the rest. Outputs are split the same
-way. The figures come with the constraints and are filled in from the first placement of
-both levels.
+way. The top takes 3.0 ns from its register to an engine pin, and the engine keeps
+6.45 - 3.0 - 0.2 = 3.25 ns from the pin to its register. In ``shift`` the chain pins have the
+top's 10 ns outside plus 3 ns across the band.
 
 .. list-table::
    :header-rows: 1
@@ -540,11 +543,11 @@ both levels.
    * - budget
      - value
    * - engine input delay, ``func`` and ``mbist``
-     - to be filled in
+     - 0 to 3.0 ns
    * - engine output delay, ``func`` and ``mbist``
-     - to be filled in
+     - 0 to 3.0 ns
    * - engine pins in ``shift``
-     - to be filled in
+     - 0 to 13.0 ns
 
 Flat timing across the hierarchy checks the split, since a budget met on both sides can
 still hide a skew at the port registers.
@@ -553,10 +556,10 @@ Sizing
 ------
 
 ``LANES`` is the engine's sizing parameter, with 9 planned and 3 to 9 accepted. It is set
-in the RTL default and never overridden. We set it from the first synthesis's cell count.
-We keep 9 unless an engine at 9 lanes does not fit, at 62% starting utilization, an outline
-that keeps the die within 7 mm2. We then step to 6 and then to 3, the sizes at which the
-lanes divide the neighborhood into whole rows.
+in the RTL default and never overridden. We set it from the first synthesis's cell count, to
+the value that comes nearest 27,000 cells an engine. Only 3, 6 and 9 divide the neighborhood
+into whole rows. At 9 lanes the engine had 46,072 logic cells, at 6 it had 43,298 and at 3 it
+had 36,227, so ``LANES`` is 3 and a block takes at most 260 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -564,11 +567,11 @@ lanes divide the neighborhood into whole rows.
    * - item
      - value
    * - ``LANES``
-     - 9, to be confirmed
-   * - engine cells at that size, first synthesis
-     - not yet measured
-   * - top cells, first synthesis
-     - not yet measured
+     - 3
+   * - engine logic cells at that size, first synthesis
+     - 36,227
+   * - top logic cells, first synthesis
+     - 35,878
 
 Verification
 ------------
