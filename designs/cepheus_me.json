@@ -83,7 +83,8 @@
  "model": "model/cepheus_model.py",
  "macros": [
   "RM_IHPSG13_1P_256x32_c2_bm_bist",
-  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "me_engine"
  ],
  "platform": "ihp-sg13g2",
  "flow": {
