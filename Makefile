@@ -142,7 +142,7 @@ xcheck:
 	scripts/xcheck/run.sh
 
 # CI
-ci: model-test function-me_engine function-cepheus_me all check-floorplan \
+ci: model-test all check-floorplan function-me_engine function-cepheus_me \
     early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck
 
 clean-%:
