@@ -29,8 +29,8 @@ with its old version and with its own Yosys reading under random stimulus, with 
      - 19 of 20 caught
    * - me_engine (tested in the top's bench)
      - 12 of 12 runs pass
-     - pass
-     - pass
+     - 26 of 30 caught
+     - 14 of 20 caught, at the floor of 70%
 
 The top's survivors are a leaf clock-gate enable stuck at 1, the BIST term of a functional SRAM
 enable, a penalty bit stuck at 1 (which adds the same to every cost), the engine's active term in

@@ -80,4 +80,4 @@ it. No level has been routed yet, so overflow and router DRC counts do not exist
      - 741,000 (synthesis, SRAMs aside)
 
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``mutant_base.rst`` (the
-function checks).
+function checks). Sign-off lines are in ``signoff_excerpts.rst``.
