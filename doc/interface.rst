@@ -262,8 +262,11 @@ mark, and the first field needs no drain. A field marker must be followed by the
 configuration writes, if any, and then by at least one vector.
 
 While the top control register has bypass set when the field opens, that whole field is
-accepted and dropped on all three streams, up to the next mark of each, and no refined
-vector is sent for it. The engines and the top's data path stay stopped. A later packet
+accepted and dropped on all three streams, and no refined vector is sent for it. A bypassed
+field must still carry its full length at the current ``B`` and ``R`` on every stream
+(``80 (B + 8) R`` beats, the coarse marker and ``2B ceil(R / 2)`` vectors, and ``4B R``
+temporal vectors), because the top counts each stream to that length rather than looking
+ahead for the next mark. The engines and the top's data path stay stopped. A later packet
 that clears bypass is always reached, since the temporal stream keeps moving.
 
 Between fields, and through a bypassed field, the engines and the top's data-path units
