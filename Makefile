@@ -16,7 +16,7 @@ include tools/tools.mk
 
 .PHONY: model model-test xcheck
 .PHONY: all ci FORCE build-root pictures check-floorplan tool-versions \
-        $(foreach s,$(STAGES) clock,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
+        $(foreach s,$(STAGES) clock route final,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
 
 all: place-cepheus_me pictures
 
@@ -53,14 +53,14 @@ $(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.hash
 	$(call run_synthesis,$*,$(BLACKBOXES_$*),$(SRAM_MASTERS_$*))
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
-$(BUILD_DIR)/%/floorplan.hash: $(BUILD_DIR)/%/synth.v $(COMMON_FLOW) $$(call level_flow,$$*) constraints/%/func.sdc FORCE
+$(BUILD_DIR)/%/floorplan.hash: $(BUILD_DIR)/%/synth.v $(COMMON_FLOW) $$(call level_flow,$$*) constraints/%/func.sdc constraints/%/flow.sdc FORCE
 	$(call write_hash,floorplan)
 
 $(BUILD_DIR)/%/floorplan.odb: $(BUILD_DIR)/%/floorplan.hash
 	$(call run_layout,$*,flow/$*/floorplan.tcl,floorplan)
 
 # PLACEMENT
-$(BUILD_DIR)/%/place.hash: $(BUILD_DIR)/%/floorplan.odb flow/%/place.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/func.sdc FORCE
+$(BUILD_DIR)/%/place.hash: $(BUILD_DIR)/%/floorplan.odb flow/%/place.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/func.sdc constraints/%/flow.sdc FORCE
 	$(call write_hash,place)
 
 $(BUILD_DIR)/%/place.odb: $(BUILD_DIR)/%/place.hash
@@ -69,11 +69,46 @@ $(BUILD_DIR)/%/place.odb: $(BUILD_DIR)/%/place.hash
 $(BUILD_DIR)/%/place.def: $(BUILD_DIR)/%/place.odb ;
 
 # CLOCK TREE
-$(BUILD_DIR)/%/clock.hash: $(BUILD_DIR)/%/place.odb flow/%/clock.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/func.sdc FORCE
+$(BUILD_DIR)/%/clock.hash: $(BUILD_DIR)/%/place.odb flow/%/clock.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/func.sdc constraints/%/flow.sdc FORCE
 	$(call write_hash,clock)
 
 $(BUILD_DIR)/%/clock.odb: $(BUILD_DIR)/%/clock.hash
 	$(call run_layout,$*,flow/$*/clock.tcl,clock)
+
+# ROUTING
+$(BUILD_DIR)/%/route.hash: $(BUILD_DIR)/%/clock.odb flow/%/route.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/func.sdc constraints/%/flow.sdc FORCE
+	$(call write_hash,route)
+
+$(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/route.hash
+	$(call run_layout,$*,flow/$*/route.tcl,route)
+
+# FINAL DATABASE, PARASITICS AND GDS
+$(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/route.odb flow/%/final.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/flow.sdc FORCE
+	$(call write_hash,final)
+
+$(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/final.hash
+	$(call run_layout,$*,flow/$*/final.tcl,final)
+
+$(BUILD_DIR)/%/final.def: $(BUILD_DIR)/%/final.odb ;
+
+KIT_LIBS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+GDS_LEFS       = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+                 $(firstword $(wildcard $(PLATFORM)/lef/$(SRAM_MASTERS_$(1)).lef) \
+                             $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_MASTERS_$(1)).lef)
+GDS_CELLS      = $(PLATFORM)/gds/sg13g2_stdcell.gds \
+                 $(firstword $(wildcard $(PLATFORM)/gds/$(SRAM_MASTERS_$(1)).gds) \
+                             $(KIT_LIBS)/sg13g2_sram/gds/$(SRAM_MASTERS_$(1)).gds)
+
+$(BUILD_DIR)/me_engine/final.gds: $(BUILD_DIR)/me_engine/final.def scripts/gds_merge.py
+	$(KLAYOUT_PY) scripts/gds_merge.py --def $< --map $(PLATFORM)/sg13g2.map --out $@ \
+	  $(addprefix --lef ,$(call GDS_LEFS,me_engine)) $(addprefix --gds ,$(call GDS_CELLS,me_engine))
+
+$(BUILD_DIR)/cepheus_me/final.gds: $(BUILD_DIR)/cepheus_me/final.def $(BUILD_DIR)/me_engine/final.gds scripts/gds_merge.py
+	$(KLAYOUT_PY) scripts/gds_merge.py --def $< --map $(PLATFORM)/sg13g2.map --out $@ \
+	  $(addprefix --lef ,$(call GDS_LEFS,cepheus_me) $(ENGINE_ABSTRACT)/me_engine.lef) \
+	  $(addprefix --gds ,$(call GDS_CELLS,cepheus_me) $(BUILD_DIR)/me_engine/final.gds)
 
 # ENGINE ABSTRACT
 # Each corner's timing view is written in a session of its own, with only that corner loaded, so that
@@ -81,7 +116,7 @@ $(BUILD_DIR)/%/clock.odb: $(BUILD_DIR)/%/clock.hash
 ENGINE_ABSTRACT := $(BUILD_DIR)/me_engine/abstract
 ENGINE_VIEWS    := $(foreach c,slow typ fast,$(ENGINE_ABSTRACT)/me_engine_$(c).lib) $(ENGINE_ABSTRACT)/me_engine.lef
 
-$(BUILD_DIR)/me_engine/abstract.hash: $(BUILD_DIR)/me_engine/place.odb flow/me_engine/abstract.tcl \
+$(BUILD_DIR)/me_engine/abstract.hash: $(BUILD_DIR)/me_engine/final.odb flow/me_engine/abstract.tcl \
                                       flow/me_engine/setup.tcl constraints/me_engine/func.sdc FORCE
 	$(call write_hash,abstract)
 
@@ -98,7 +133,7 @@ $(BUILD_DIR)/cepheus_me/place.hash: $(ENGINE_VIEWS)
 $(BUILD_DIR)/cepheus_me/clock.hash: $(ENGINE_VIEWS)
 
 # STAGE TARGETS
-$(foreach level,$(LEVELS),$(foreach stage,synth floorplan place clock,\
+$(foreach level,$(LEVELS),$(foreach stage,synth floorplan place clock route final,\
   $(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(if $(filter synth,$(stage)),synth.v,$(stage).odb))))
 
 # PICTURES

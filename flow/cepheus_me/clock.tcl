@@ -1,7 +1,7 @@
 source flow/cepheus_me/setup.tcl
 
 read_db $build/place.odb
-read_sdc constraints/cepheus_me/func.sdc
+read_sdc constraints/cepheus_me/flow.sdc
 set_wire_estimates
 set block [ord::get_db_block]
 
@@ -13,10 +13,10 @@ set sram_clocks [detach_macro_clocks $block RM_IHPSG13_1P_256x32* {A_CLK A_BIST_
 # clk enters at the middle of the south edge, passes the clock mux and a root buffer, and runs along
 # the band to the engines' clk pins and the top's leaf clusters. The tree balances the top's registers
 # against the engines' own insertion delay, which their timing views carry.
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_options {}
 if {[info exists ::env(TREE_HOOK)]} { source $::env(TREE_HOOK) }
-clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_8 \
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -24,7 +24,7 @@ puts "top SRAM clock leads: [attach_macro_clocks $block $sram_clocks 0.4]"
 
 # PORT BUDGETS BEHIND THE TREE
 set ::clock_tree_built 1
-read_sdc constraints/cepheus_me/func.sdc
+read_sdc constraints/cepheus_me/flow.sdc
 estimate_parasitics -placement
 
 # REPAIR

@@ -2,7 +2,7 @@ source flow/cepheus_me/setup.tcl
 
 read_verilog $build/synth.v
 link_design $design
-read_sdc constraints/cepheus_me/func.sdc
+read_sdc constraints/cepheus_me/flow.sdc
 set_wire_estimates
 set block [ord::get_db_block]
 
@@ -127,10 +127,10 @@ foreach group $pin_groups {
 puts "[llength $placed] pins at a pitch of $pin_pitch um from $pin_left to [format %.2f $x] um"
 
 # SCAN FLOPS AND CLOCK GATES
-puts "scan flops swapped: [swap_scan_flops $block scan_en]"
+puts "scan flops swapped: [swap_scan_flops $block scan_en $scan_exclude]"
 puts "leaf gate test enables joined: [join_gate_test_enables $block sg13g2_slgcp_1 scan_en]"
-if {[count_plain_flops $block]} {
-    error "[count_plain_flops $block] flops have no scan twin"
+if {[count_plain_flops $block $scan_exclude]} {
+    error "[count_plain_flops $block $scan_exclude] flops have no scan twin"
 }
 
 source flow/cepheus_me/pdn.tcl

@@ -1,17 +1,18 @@
 source flow/cepheus_me/setup.tcl
 
 read_db $build/floorplan.odb
-read_sdc constraints/cepheus_me/func.sdc
+read_sdc constraints/cepheus_me/flow.sdc
 set_wire_estimates
 
 # PLANNED CLOCK ARRIVALS
-# Clocks stay ideal until the tree is built. The engines' views carry their planned 1.0 ns of
-# insertion, and the top's registers will be balanced to it, so the engines' clk pins are reached
-# 1.0 ns ahead of the top's registers. The SRAM clocks are tapped 0.4 ns ahead of the registers.
+# Clocks stay ideal until the tree is built. The engines' routed trees take about 1.6 ns from the
+# clk pin to the registers at slow, and the top's registers will be balanced to them, so the engines'
+# clk pins are reached 1.6 ns ahead of the top's registers. The SRAM clocks are tapped 0.4 ns ahead
+# of the registers.
 set engine_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == me_engine"] -filter "name == clk"]
 set sram_clock_pins   [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_256x32*"] \
                            -filter "name == A_CLK || name == A_BIST_CLK"]
-set_clock_latency -1.0 $engine_clock_pins
+set_clock_latency -1.6 $engine_clock_pins
 set_clock_latency -0.4 $sram_clock_pins
 
 # BIST CAPTURE REGISTERS
@@ -30,6 +31,14 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_1P_256x32*"] {
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.60
+
+# SCAN CHAINS
+# Stitched by location once the cells have places. Repair then buffers the chain wires and scan_en.
+set block [ord::get_db_block]
+set chain_lengths [stitch_scan_chains $block \
+    [lmap chain $scan_chains { format {scan_in[%d]} $chain }] \
+    [lmap chain $scan_chains { format {scan_out[%d]} $chain }] $scan_exclude]
+puts "scan chains: $chain_lengths"
 
 # REPAIR
 estimate_parasitics -placement

@@ -24,3 +24,8 @@ set timing_groups {
     "into the engines"      *                   u_engine*
     "out of the engines"    u_engine*           *
 }
+
+# The TAP keeps its plain registers and stays out of the chains, so that it works in every mode. The
+# top's own registers form chains 16 to 23.
+set scan_exclude {u_tap.*}
+set scan_chains  {16 17 18 19 20 21 22 23}

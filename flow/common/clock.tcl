@@ -16,6 +16,15 @@ proc detach_macro_clocks {block master_pattern pins} {
     return $detached
 }
 
+# Loads on a net, the pin just joined included.
+proc net_fanout {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+
 # Mean of the early and late arrival at a pin, in ns.
 proc mid_arrival {pin_name} {
     set pin [get_pins $pin_name]
@@ -23,9 +32,9 @@ proc mid_arrival {pin_name} {
 }
 
 # Joins each detached pin to the tree that grew from its old net, at the last net up from the leaf
-# buffer nearest the pin that leads the registers' mean arrival by the given time. Returns the lead
-# that each pin got, as {instance/pin lead ..}.
-proc attach_macro_clocks {block detached lead} {
+# buffer nearest the pin that leads the registers' mean arrival by the given time and has room under
+# the fanout limit. Returns the lead that each pin got, as {instance/pin lead ..}.
+proc attach_macro_clocks {block detached lead {max_fanout 8}} {
     set dbu [$block getDbUnitsPerMicron]
     set joined {}
     foreach {inst_name pin net_name} $detached {
@@ -76,7 +85,7 @@ proc attach_macro_clocks {block detached lead} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
             set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-            if {$register_arrival - [mid_arrival $source] >= $lead} break
+            if {$register_arrival - [mid_arrival $source] >= $lead && [net_fanout $net] < $max_fanout} break
             if {![dict exists $parent [[$driver getInst] getName]]} break
             set net [dict get $parent [[$driver getInst] getName]]
         }
@@ -89,9 +98,9 @@ proc attach_macro_clocks {block detached lead} {
             $iterm connect $net
             estimate_parasitics -placement
             set got [expr {$register_arrival - [mid_arrival $inst_name/$pin]}]
-            if {$got > $best_got} { set best_net $net; set best_got $got }
+            if {$got > $best_got && [net_fanout $net] <= $max_fanout} { set best_net $net; set best_got $got }
             set driver [$net getFirstOutput]
-            if {$got >= $lead || $driver eq "NULL" || ![dict exists $parent [[$driver getInst] getName]]} break
+            if {($got >= $lead && [net_fanout $net] <= $max_fanout) || $driver eq "NULL" || ![dict exists $parent [[$driver getInst] getName]]} break
             $iterm disconnect
             set net [dict get $parent [[$driver getInst] getName]]
         }

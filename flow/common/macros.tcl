@@ -83,3 +83,38 @@ proc macro_read_registers {block macro pattern} {
     }
     return $found
 }
+
+# EDGE DIODES
+# Puts a diode cell beside each input pin of the blocks of a master and beside each gate that their
+# outputs drive, on the same net. Returns the number placed; detailed placement legalizes them.
+proc place_edge_diodes {block master_name diode_name} {
+    set diode [[ord::get_db] findMaster $diode_name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$iterm isInputSignal]} {
+                set targets [list $iterm]
+            } elseif {[$iterm isOutputSignal]} {
+                set targets {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$inst getMaster]} { lappend targets $load }
+                }
+            } else {
+                continue
+            }
+            foreach target $targets {
+                set box [$target getBBox]
+                set name "edge_diode_$count"
+                set cell [odb::dbInst_create $block $diode $name]
+                $cell setLocation [$box xMin] [$box yMin]
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+                incr count
+            }
+        }
+    }
+    return $count
+}

@@ -26,3 +26,26 @@ proc report_stage_timing {build stage groups} {
         report_checks -path_delay max {*}$ends -fields {slew fanout} -digits 3 >> $file
     }
 }
+
+# ROUTE SUMMARY
+# Router violations from the DRC report and nets without wires, into the stage's summary.
+proc report_route_summary {build stage} {
+    set violations 0
+    if {[file exists $build/${stage}_drc.rpt]} {
+        set source [open $build/${stage}_drc.rpt]
+        foreach line [split [read $source] \n] {
+            if {[string match "violation type:*" [string trim $line]]} { incr violations }
+        }
+        close $source
+    }
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    set out [open $build/${stage}_summary.rpt w]
+    puts $out "router violations $violations"
+    puts $out "unrouted nets $unrouted"
+    close $out
+}

@@ -1,6 +1,6 @@
 source flow/me_engine/setup.tcl
 
-read_db $build/place.odb
+read_db $build/final.odb
 file mkdir $build/abstract
 
 # The views are written from the functional constraints without their driving cells, which name the
@@ -13,17 +13,12 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $views_sdc
-set_wire_estimates
 
-# PLANNED INSERTION DELAY
-# Until the tree is built the clock is ideal. The views carry the planned 1.0 ns from the clk pin
-# to the registers and 0.6 ns to the window SRAMs, so that the top balances against them.
-set_clock_latency 1.0 [get_clocks clk]
-set_clock_latency 0.6 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_256x64*"] \
-                           -filter "name == A_CLK || name == A_BIST_CLK"]
-
-estimate_parasitics -placement
+# The routed tree and the extracted wires give the views their real insertion delay and arcs.
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 write_timing_model -library_name me_engine_$corner $build/abstract/me_engine_$corner.lib
 
 if {$corner eq "slow"} {

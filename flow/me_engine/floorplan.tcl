@@ -2,7 +2,7 @@ source flow/me_engine/setup.tcl
 
 read_verilog $build/synth.v
 link_design $design
-read_sdc constraints/me_engine/func.sdc
+read_sdc constraints/me_engine/flow.sdc
 set_wire_estimates
 set block [ord::get_db_block]
 
@@ -71,10 +71,10 @@ place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10 -
 
 # SCAN FLOPS AND CLOCK GATES
 # The swap comes before the grid, because swapping masters on IHP fails once the grid is built.
-puts "scan flops swapped: [swap_scan_flops $block scan_en]"
+puts "scan flops swapped: [swap_scan_flops $block scan_en $scan_exclude]"
 puts "leaf gate test enables joined: [join_gate_test_enables $block sg13g2_slgcp_1 scan_en]"
-if {[count_plain_flops $block]} {
-    error "[count_plain_flops $block] flops have no scan twin"
+if {[count_plain_flops $block $scan_exclude]} {
+    error "[count_plain_flops $block $scan_exclude] flops have no scan twin"
 }
 
 source flow/me_engine/pdn.tcl

@@ -1,7 +1,7 @@
 source flow/me_engine/setup.tcl
 
 read_db $build/floorplan.odb
-read_sdc constraints/me_engine/func.sdc
+read_sdc constraints/me_engine/flow.sdc
 set_wire_estimates
 
 # PLANNED CLOCK ARRIVALS
@@ -16,6 +16,14 @@ set_clock_latency -0.4 $sram_clock_pins
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.70
+
+# SCAN CHAINS
+# Stitched by location once the cells have places. Repair then buffers the chain wires and scan_en.
+set block [ord::get_db_block]
+set chain_lengths [stitch_scan_chains $block \
+    [lmap chain $scan_chains { format {scan_in[%d]} $chain }] \
+    [lmap chain $scan_chains { format {scan_out[%d]} $chain }] $scan_exclude]
+puts "scan chains: $chain_lengths"
 
 # REPAIR
 estimate_parasitics -placement

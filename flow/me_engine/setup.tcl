@@ -25,3 +25,7 @@ set timing_groups {
     "fetch to SRAM address"  u_fetch.*    u_store.u_*
     "SRAM address, any start" *           u_store.u_*
 }
+
+# Every register of the engine is scanned, in four chains.
+set scan_exclude {}
+set scan_chains  {0 1 2 3}

@@ -1,0 +1,60 @@
+source flow/me_engine/setup.tcl
+
+read_db $build/clock.odb
+set ::clock_tree_built 1
+read_sdc constraints/me_engine/flow.sdc
+set_wire_estimates
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Metal1 carries the rails and the cells' pins only. Metal2 is cut back most, because the cells'
+# pins crowd it and detailed routing slows where it is full.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $build/route_congestion.rpt -allow_congestion
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# FILL
+# Plain fill cells only, since the kit's decap cells break the Metal1 spacing rule.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -save_guide_updates -verbose 1
+
+# ANTENNAS ON THE ROUTED WIRES
+# Global routing does not foresee every long Metal2 and Metal3 run, so diodes go in once more where
+# the routed wires break the ratio, and the router mends around them.
+for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets"
+    if {!$violations} break
+    repair_antennas
+    check_placement -verbose
+    detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+}
+check_antennas -report_file $build/route_antennas.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage_timing $build route $timing_groups
+report_route_summary $build route
+
+save_stage $build route
