@@ -5,7 +5,8 @@ source constraints/cepheus_me/func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # scan enable
-# Timed on clk with the functional budget, which is far tighter than shift needs.
-set scan_enable [at_mean_arrival clk]
-set_input_delay {*}$scan_enable -max 3.0 [get_ports scan_en]
-set_input_delay {*}$scan_enable -min 0.0 [get_ports scan_en]
+# Timed on clk from the clock's source, since it also reaches the clock gates at the root of the
+# tree. The budget is far tighter than shift needs. scan_en only changes while the clocks are
+# stopped between shift and capture, so its hold is not timed, which keeps hold repair off its tree.
+set_input_delay -clock clk -max 1.0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

@@ -128,7 +128,7 @@ puts "[llength $placed] pins at a pitch of $pin_pitch um from $pin_left to [form
 
 # SCAN FLOPS AND CLOCK GATES
 puts "scan flops swapped: [swap_scan_flops $block scan_en $scan_exclude]"
-puts "leaf gate test enables joined: [join_gate_test_enables $block sg13g2_slgcp_1 scan_en]"
+puts "leaf gate test enables joined: [join_gate_test_enables $block sg13g2_slgcp_1 scan_en $scan_exclude]"
 if {[count_plain_flops $block $scan_exclude]} {
     error "[count_plain_flops $block $scan_exclude] flops have no scan twin"
 }

@@ -42,7 +42,9 @@ puts "scan chains: $chain_lengths"
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+# The SRAMs' inputs take at most 0.6 ns of slew at slow, and extraction reads a little slower
+# than the estimates, so repair keeps a fifth in hand.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -2,15 +2,21 @@ foreach script [glob flow/common/*.tcl] { source $script }
 
 set design cepheus_me
 set build  $::env(BUILD_DIR)/$design
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+# Layout sessions time the slow and fast corners together. A timing view is written with its
+# corner alone.
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow fast"}]
+set corner  [lindex $corners 0]
 set srams  {RM_IHPSG13_1P_256x32_c2_bm_bist}
 
-read_kit $corner $srams
+read_kit $corners $srams
 
 # The engine comes in as its abstract, one Liberty view for each corner.
 set engine_views $::env(BUILD_DIR)/me_engine/abstract
 read_lef $engine_views/me_engine.lef
-read_liberty $engine_views/me_engine_$corner.lib
+foreach view_corner $corners {
+    set which [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    read_liberty {*}$which $engine_views/me_engine_$view_corner.lib
+}
 
 set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
 

@@ -31,15 +31,22 @@ proc mid_arrival {pin_name} {
     expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
 }
 
-# Joins each detached pin to the tree that grew from its old net, at the last net up from the leaf
-# buffer nearest the pin that leads the registers' mean arrival by the given time and has room under
-# the fanout limit. Returns the lead that each pin got, as {instance/pin lead ..}.
-proc attach_macro_clocks {block detached lead {max_fanout 8}} {
-    set dbu [$block getDbUnitsPerMicron]
-    set joined {}
+# Gives each macro's detached clock pins a buffer of their own beside the macro, so that the pins see
+# a sharp edge, and joins the buffer to the tree that grew from the pins' old net, at the last net up
+# from the leaf buffer nearest the macro that leads the registers' mean arrival by the given time and
+# has room under the fanout limit. Pins of one macro on different old nets get separate buffers.
+# Returns the lead that each buffer gave, as {instance/pins lead ..}.
+proc attach_macro_clocks {block detached lead buffer_master {max_fanout 8}} {
+    set groups [dict create]
     foreach {inst_name pin net_name} $detached {
+        dict lappend groups [list $inst_name $net_name] $pin
+    }
+    set joined {}
+    set index 0
+    dict for {key pins} $groups {
+        lassign $key inst_name net_name
         set inst [$block findInst $inst_name]
-        set box [[$inst findITerm $pin] getBBox]
+        set box [[$inst findITerm [lindex $pins 0]] getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
@@ -69,11 +76,23 @@ proc attach_macro_clocks {block detached lead {max_fanout 8}} {
             }
         }
         if {![llength $leaves]} {
-            error "no leaf buffer grew from $net_name for $inst_name/$pin"
+            error "no leaf buffer grew from $net_name for $inst_name"
         }
         set register_arrival [expr {[tcl::mathop::+ {*}[lmap sink $sinks { mid_arrival $sink }]] / [llength $sinks]}]
 
-        # nearest leaf, then up the tree to the first net that leads enough
+        # the macro's own clock buffer
+        set name macro_clock_buffer_$index
+        incr index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block ${name}_net]
+        $buffered setSigType CLOCK
+        [$buffer findITerm X] connect $buffered
+        foreach pin $pins { [$inst findITerm $pin] connect $buffered }
+        set input [$buffer findITerm A]
+
+        # nearest leaf, then up the tree until the buffer leads enough from a net with room
         set best ""
         foreach leaf $leaves {
             lassign [$leaf getLocation] x y
@@ -81,35 +100,29 @@ proc attach_macro_clocks {block detached lead {max_fanout 8}} {
             if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
         }
         set net [dict get $parent [$best getName]]
-        while {1} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-            if {$register_arrival - [mid_arrival $source] >= $lead && [net_fanout $net] < $max_fanout} break
-            if {![dict exists $parent [[$driver getInst] getName]]} break
-            set net [dict get $parent [[$driver getInst] getName]]
-        }
-        # the wire to the pin takes back some of the lead, so go up again while it falls short, and
-        # keep the best net if none leads enough
-        set iterm [$inst findITerm $pin]
-        set best_net $net
+        set best_net ""
         set best_got -1e9
         while {1} {
-            $iterm connect $net
+            $input connect $net
             estimate_parasitics -placement
-            set got [expr {$register_arrival - [mid_arrival $inst_name/$pin]}]
-            if {$got > $best_got && [net_fanout $net] <= $max_fanout} { set best_net $net; set best_got $got }
+            set got [expr {$register_arrival - [mid_arrival $inst_name/[lindex $pins 0]]}]
+            set room [expr {[net_fanout $net] <= $max_fanout}]
+            if {$room && $got > $best_got} { set best_net $net; set best_got $got }
+            if {$room && $got >= $lead} break
             set driver [$net getFirstOutput]
-            if {($got >= $lead && [net_fanout $net] <= $max_fanout) || $driver eq "NULL" || ![dict exists $parent [[$driver getInst] getName]]} break
-            $iterm disconnect
+            if {$driver eq "NULL" || ![dict exists $parent [[$driver getInst] getName]]} break
+            $input disconnect
             set net [dict get $parent [[$driver getInst] getName]]
         }
+        if {$best_net eq ""} {
+            error "no net of the tree has room for the clock buffer of $inst_name"
+        }
         if {$net ne $best_net} {
-            $iterm disconnect
-            $iterm connect $best_net
+            $input disconnect
+            $input connect $best_net
             estimate_parasitics -placement
         }
-        dict set joined $inst_name/$pin [format %.3f $best_got]
+        dict set joined $inst_name/[join $pins ,] [format %.3f $best_got]
     }
     return $joined
 }

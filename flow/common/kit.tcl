@@ -1,6 +1,7 @@
 # KIT VIEWS
-# The SRAMs' fast corner is characterized at -55 C, the cells' at -40 C.
-proc read_kit {corner srams} {
+# The SRAMs' fast corner is characterized at -55 C, the cells' at -40 C. With more than one corner
+# the session times them all, so that hold is repaired at the fast corner as well as the slow one.
+proc read_kit {corners srams} {
     set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
     set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -18,9 +19,16 @@ proc read_kit {corner srams} {
             read_lef $kit/sg13g2_sram/lef/$sram.lef
         }
     }
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
-    foreach sram $srams {
-        read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corner $corner].lib
+
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$which $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+        foreach sram $srams {
+            read_liberty {*}$which $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corner $corner].lib
+        }
     }
 }
 

@@ -60,11 +60,17 @@ proc swap_scan_flops {block scan_enable {exclude {}}} {
 # CLOCK GATE TEST ENABLES
 # Synthesis ties the test enable of the leaf gates that it infers low. Joining them to scan_en
 # lets the shift clock through every gate.
-proc join_gate_test_enables {block gate_master scan_enable} {
+# A gate whose registers are all excluded from scan, such as the TAP's, keeps its test enable low.
+proc join_gate_test_enables {block gate_master scan_enable {exclude {}}} {
     set enable_net [$block findNet $scan_enable]
     set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $gate_master} continue
+        set excluded 1
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal] && ![matches_any [[$load getInst] getName] $exclude]} { set excluded 0 }
+        }
+        if {[llength $exclude] && $excluded} continue
         set test [$inst findITerm SCE]
         if {[$test getNet] eq $enable_net} continue
         $test disconnect
@@ -133,7 +139,8 @@ proc order_strip {flops band} {
 
 # The net that a port's logic sees: the port's own net, or the far side of the buffer that
 # buffer_ports put on it.
-# An input that had no load when the ports were buffered gets its buffer here, beside the pin.
+# An input that had no load when the ports were buffered gets its buffer here, beside the pin, kept
+# from the repair steps, which take away buffers that they find no use for.
 proc port_logic_net {block port_name} {
     set port [$block findBTerm $port_name]
     set net [$port getNet]
@@ -156,6 +163,7 @@ proc port_logic_net {block port_name} {
     set buffered [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
+    $buffer setDoNotTouch 1
     return $buffered
 }
 

@@ -21,7 +21,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "window SRAM clock leads: [attach_macro_clocks $block $sram_clocks 0.4]"
+puts "window SRAM clock leads: [attach_macro_clocks $block $sram_clocks 0.4 sg13g2_buf_8]"
 
 # PORT BUDGETS BEHIND THE TREE
 set ::clock_tree_built 1

@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $build/final.spef
+read_spef $build/final.spef
 
 # REPORTS
 report_stage_timing $build final $timing_groups

@@ -72,7 +72,7 @@ place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10 -
 # SCAN FLOPS AND CLOCK GATES
 # The swap comes before the grid, because swapping masters on IHP fails once the grid is built.
 puts "scan flops swapped: [swap_scan_flops $block scan_en $scan_exclude]"
-puts "leaf gate test enables joined: [join_gate_test_enables $block sg13g2_slgcp_1 scan_en]"
+puts "leaf gate test enables joined: [join_gate_test_enables $block sg13g2_slgcp_1 scan_en $scan_exclude]"
 if {[count_plain_flops $block $scan_exclude]} {
     error "[count_plain_flops $block $scan_exclude] flops have no scan twin"
 }

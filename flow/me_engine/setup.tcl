@@ -2,10 +2,13 @@ foreach script [glob flow/common/*.tcl] { source $script }
 
 set design me_engine
 set build  $::env(BUILD_DIR)/$design
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+# Layout sessions time the slow and fast corners together. A timing view is written with its
+# corner alone.
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow fast"}]
+set corner  [lindex $corners 0]
 set srams  {RM_IHPSG13_1P_256x64_c2_bm_bist}
 
-read_kit $corner $srams
+read_kit $corners $srams
 
 # Probe, spare-hold and the second-drive reset flop stay out, as in synthesis. The clock gates are
 # placed by the RTL and by synthesis only.
