@@ -378,7 +378,43 @@ def edges_case():
         scene, 0, blocks, rows, coarse_words, vector_words(temporal, rng, garbage=0.3),
         geometry_writes(blocks, rows) + penalty_writes(BROADCAST, penalties),
         coarse_marker=marker_word(0x2ABCDEF), temporal_marker=marker_word(0x1234567))]
-    return Case("edges", fields, streams.build(fields))
+    fields.append(full_width_field(rng))
+    return Case("edges", fields, streams.build(fields), field_sizes=True)
+
+
+def full_width_field(rng):
+    """Full width for three block rows, so that every block and coarse column is reached.
+
+    Penalties lie on both sides of 512, so bit 9 decides some blocks. Engine 3 gives the
+    coarse candidates penalties at least 512 below the others, so its stripe mostly reports
+    the right half of the coarse field.
+    """
+    blocks, rows = 60, 3
+    scene = make_scene(rng, blocks, rows, motion=(-21, 6), objects=[
+        ((90, 2, 60, 14), (44, -11)),
+        ((610, 6, 80, 12), (-52, 9)),
+        ((1180, 0, 72, 16), (30, 17)),
+        ((1560, 4, 96, 14), (-37, -8)),
+        ((1830, 8, 64, 12), (58, 3)),
+    ])
+    coarse = plausible_coarse(rng, scene, 0, blocks, rows, spread=0, wrong=0.1)
+    # The last 20 columns of coarse row 1 hold distinct vectors, so that an entry overwritten
+    # by a later word of its row gives a wrong candidate.
+    width = 2 * blocks
+    nudges = sorted(((dx, dy) for dx in range(-2, 3) for dy in range(-2, 3)),
+                    key=lambda step: (abs(step[0]) + abs(step[1]), step))
+    seen = set()
+    for index in range(2 * width - 20, 2 * width):
+        x, y = coarse[index]
+        x, y = next((x + dx, y + dy) for dx, dy in nudges if (x + dx, y + dy) not in seen)
+        seen.add((x, y))
+        coarse[index] = (x, y)
+    packet = (geometry_writes(blocks, rows)
+              + penalty_writes(BROADCAST, [530, 6, 520, 4, 516, 600, 10, 12])
+              + penalty_writes(3, [700, 560, 580, 540, 520, 610, 0, 4]))
+    return field_from_scene(scene, 0, blocks, rows, vector_words(coarse),
+                            vector_words(plausible_temporal(rng, scene, 0, blocks, rows)),
+                            packet)
 
 
 def config_case():
