@@ -451,6 +451,13 @@ module cepheus_me_tb;
     held_tvec = tvec_data;
   end
 
+  // The falling-edge sample decides which words the bench counts as taken, so stimulus that
+  // changes while clk is low can be taken by the design unseen. A session started from the
+  // TAP's timing must first wait for a clk edge.
+  always @(pix_valid, pix_sof, pix_frame, pix_engine, pix_data, cvec_valid, cvec_data, tvec_valid, tvec_data)
+    if (checks_on && clk === 1'b0)
+      fail("bench: stream stimulus changed while clk was low, where the falling-edge sample misses a transfer");
+
   // Concurrent forms of the output rules, for simulators that report assertions.
   rvec_held: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                               rvec_valid && !rvec_ready |=> rvec_valid && $stable(rvec_data));
