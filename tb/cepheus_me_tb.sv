@@ -1251,12 +1251,17 @@ module cepheus_me_tb;
     if (status != 10'b00000_11111)
       fail($sformatf("MBIST_STATUS is %b after the field; done must stay until a run or core reset", status));
 
-    // core reset alone after a run, with run still high
+    // a field offered after a finished run
     tap_ir(IrMbistCtrl);
     write_run(1'b1);
     request_time = update_dr_time;
     wait_bist_done(request_time, last_busy);
-    session_last = 0;
+    @(posedge clk);
+    start_session(0);
+    finish_session();
+    $display("%t  field 0 correct when offered after a finished BIST run", $realtime);
+
+    // core reset alone after a run, with run still high
     fork
       core_reset(300, 1'b0, 1'b1);
       begin
