@@ -451,6 +451,13 @@ module cepheus_me_tb;
     held_tvec = tvec_data;
   end
 
+  // The falling-edge sample decides which words the bench counts as taken, so stimulus that
+  // changes while clk is low can be taken by the design unseen. A session started from the
+  // TAP's timing must first wait for a clk edge.
+  always @(pix_valid, pix_sof, pix_frame, pix_engine, pix_data, cvec_valid, cvec_data, tvec_valid, tvec_data)
+    if (checks_on && clk === 1'b0)
+      fail("bench: stream stimulus changed while clk was low, where the falling-edge sample misses a transfer");
+
   // Concurrent forms of the output rules, for simulators that report assertions.
   rvec_held: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                               rvec_valid && !rvec_ready |=> rvec_valid && $stable(rvec_data));
@@ -1244,12 +1251,17 @@ module cepheus_me_tb;
     if (status != 10'b00000_11111)
       fail($sformatf("MBIST_STATUS is %b after the field; done must stay until a run or core reset", status));
 
-    // core reset alone after a run, with run still high
+    // a field offered after a finished run
     tap_ir(IrMbistCtrl);
     write_run(1'b1);
     request_time = update_dr_time;
     wait_bist_done(request_time, last_busy);
-    session_last = 0;
+    @(posedge clk);
+    start_session(0);
+    finish_session();
+    $display("%t  field 0 correct when offered after a finished BIST run", $realtime);
+
+    // core reset alone after a run, with run still high
     fork
       core_reset(300, 1'b0, 1'b1);
       begin
