@@ -58,3 +58,8 @@ report_design_area > $out_dir/synth_area.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt
 write_register_record $out_dir/synth_registers.tsv
 write_netlist $out_dir/synth.v
+
+# EQUIVALENCE HINTS
+# The hints are the stages together with notes on the registers that were gated or moved, which
+# the proof of a clock-gated netlist reads.
+write_hints $out_dir/hints
