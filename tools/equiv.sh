@@ -8,9 +8,27 @@ stage=$2
 root=$(pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# The top's RTL reads past the end of three arrays: the upsampler's coarse store, whose indexes are
+# clamped as they are loaded, and above_written and written, whose indexes pass 239 when
+# stripe_blocks is set outside 1 to 60. The RTL gives x there and the checker does not prove the
+# clamps, so the top takes golden_x: dont_care. Its search also needs the synthesis stages as hints
+# to finish. The engine proves faster without them.
 case $level in
-  me_engine)  srams=(RM_IHPSG13_1P_256x64_c2_bm_bist); boxes=(); clocks="[clk]"; extra="" ;;
-  cepheus_me) srams=(RM_IHPSG13_1P_256x32_c2_bm_bist); boxes=(--blackbox me_engine); clocks="[clk, tck]"; extra=$'control_rule: off\nreset: {rst_n: 0, trst_n: 0}\nreset_cycles: 4\nunset_registers: chosen_after_reset' ;;
+  me_engine)
+    srams=(RM_IHPSG13_1P_256x64_c2_bm_bist)
+    boxes=()
+    clocks="[clk]"
+    hints=0
+    extra="golden_x: free"
+    ;;
+  cepheus_me)
+    srams=(RM_IHPSG13_1P_256x32_c2_bm_bist)
+    boxes=(--blackbox me_engine)
+    clocks="[clk, tck]"
+    hints=1
+    extra=$'golden_x: dont_care\ncontrol_rule: off\nreset: {rst_n: 0, trst_n: 0}\nreset_cycles: 4\nunset_registers: chosen_after_reset'
+    ;;
   *) echo "equiv: unknown level $level" >&2; exit 2 ;;
 esac
 libs=(--lib "$cell_lib")
@@ -31,6 +49,16 @@ rtl=$(ls "$root"/rtl/*_pkg.sv; ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$')
 gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" -o "$work/in/ref.v" \
   --findings "$work/findings.txt" $rtl > "$work/ref.log" 2>&1
 
+# HINTS
+if [ $hints = 1 ]; then
+  if [ ! -f "$build/$level/hints/hints.lec" ]; then
+    echo "equiv: no hints from synthesis in $build/$level/hints" >&2
+    exit 2
+  fi
+  cp -r "$build/$level/hints" "$work/in/hints"
+  extra=$'hints: [\'in/hints\']\n'"$extra"
+fi
+
 # CANDIDATE
 cat > "$work/write_netlist.tcl" <<TCL
 read_db $build/$level/$stage.odb
@@ -47,14 +75,14 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: free
 coarse_cells: true
 clock: $clocks
 constants: {scan_en: 0, test_mode: 0}
 clock_gates: as_enables
 report_json: report.json
 log_file: eqcheck.log
-budget_wall_s: ${EQUIV_BUDGET_S:-1200}
+budget_wall_s: ${EQUIV_BUDGET_S:-600}
+threads: ${NUM_THREADS:-4}
 $extra
 YAML
 
