@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# usage: tools/equiv.sh LEVEL STAGE
+# usage: tools/equiv.sh LEVEL STAGE [INSTANCE=CELL]
 # Proves the netlist of a stage's database equal to the RTL. Exit 0 only on a proof.
+# INSTANCE=CELL swaps the cell of one instance in the netlist first, to see the proof fail.
 set -euo pipefail
 
 level=$1
 stage=$2
+fault=${3:-}
 root=$(pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -40,7 +42,7 @@ done
 
 # The checker refuses paths through a link and inputs in its working folder.
 build=$(realpath build)
-work=$build/$level/equiv
+work=$build/$level/equiv${fault:+_fault}
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -65,6 +67,19 @@ read_db $build/$level/$stage.odb
 write_verilog $work/in/net.v
 TCL
 laypnr -exit -no_init "$work/write_netlist.tcl" > "$work/netlist.log" 2>&1
+
+# FAULT
+if [ -n "$fault" ]; then
+  instance=${fault%%=*}
+  cell=${fault#*=}
+  count=$(grep -cE "^ *sg13g2_[a-z0-9_]+ $instance \(" "$work/in/net.v" || true)
+  if [ "$count" != 1 ]; then
+    echo "equiv: instance $instance found $count times in the netlist" >&2
+    exit 2
+  fi
+  sed -i -E "s/^( *)sg13g2_[a-z0-9_]+ $instance \(/\1$cell $instance (/" "$work/in/net.v"
+  echo "fault: $(grep -E "^ *$cell $instance \(" "$work/in/net.v")"
+fi
 
 # JOB
 cat > "$work/job.yaml" <<YAML
