@@ -136,7 +136,17 @@ early-%:
 # A check that fails is passed over only where signoff/pending lists its key, and is then printed
 # as a listed miss.
 equiv-%: $(BUILD_DIR)/%/place.odb
-	scripts/listed_miss.sh equiv_$* tools/equiv.sh $* place
+	NUM_THREADS=$(NUM_THREADS) scripts/listed_miss.sh equiv_$* tools/equiv.sh $* place
+
+# The proof has to find a difference (exit 1) in the placed netlist with one gate swapped. The
+# instances are named by synthesis, so a new netlist can need new ones.
+EQUIV_FAULT_me_engine  := _51493_=sg13g2_nor2_1
+EQUIV_FAULT_cepheus_me := _42727_=sg13g2_nand2_1
+
+equiv-fault-%: $(BUILD_DIR)/%/place.odb
+	@NUM_THREADS=$(NUM_THREADS) tools/equiv.sh $* place $(EQUIV_FAULT_$*); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "EQUIV FAULT FOUND $*"; \
+	else echo "EQUIV FAULT MISSED $* (exit $$status)"; exit 1; fi
 
 xcheck:
 	scripts/xcheck/run.sh
