@@ -1,7 +1,8 @@
 // March C- controller for a group of SRAMs that share one BIST port.
 module cm_mbist #(
-  parameter int COUNT = 4,
-  parameter int WIDTH = 64
+  parameter int COUNT    = 4,
+  parameter int WIDTH    = 64,
+  parameter bit CAPTURED = 1'b0           // read_data already comes from registers at the macro pins
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -148,14 +149,19 @@ module cm_mbist #(
 
   // READ COMPARE
   // Clock-to-output of the macros takes most of the period, so the read word is registered
-  // straight from read_data and compared in the next cycle. The compare and the gather into
-  // fail then have a whole cycle from registers.
+  // straight from the macro outputs and compared in the next cycle. The compare and the gather
+  // into fail then have a whole cycle from registers. An owner that already captures its reads
+  // at the pins passes them in with CAPTURED set, and they are compared as they are.
   logic [COUNT*WIDTH-1:0] read_word;
   logic                   compare;      // read_word holds a read
   logic                   compare_one;
 
-  always_ff @(posedge clk) begin
-    read_word <= read_data;
+  if (CAPTURED) begin : g_captured
+    assign read_word = read_data;
+  end else begin : g_capture
+    always_ff @(posedge clk) begin
+      read_word <= read_data;
+    end
   end
 
   // An unknown read word leaves fail unknown rather than passing it. Fail

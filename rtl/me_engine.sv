@@ -63,7 +63,7 @@ module me_engine #(
   logic [7:0]  bist_addr;
   logic [63:0] bist_write_data;
   logic [63:0] bist_bit_mask;
-  logic [255:0] sram_out;
+  logic [255:0] read_data;
   logic        gclk;
 
   me_engine_regs u_regs (
@@ -89,8 +89,9 @@ module me_engine #(
   );
 
   cm_mbist #(
-    .COUNT (4),
-    .WIDTH (64)
+    .COUNT    (4),
+    .WIDTH    (64),
+    .CAPTURED (1'b1)
   ) u_mbist (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -105,7 +106,7 @@ module me_engine #(
     .bist_addr         (bist_addr),
     .bist_write_data   (bist_write_data),
     .bist_bit_mask     (bist_bit_mask),
-    .read_data         (sram_out)
+    .read_data         (read_data)
   );
 
   // ROOT GATE
@@ -313,8 +314,6 @@ module me_engine #(
   end
 
   // WINDOW STORE
-  logic [255:0] read_data;
-
   me_window_store u_store (
     .clk               (gclk),
     .rst_n             (rst_n),
@@ -325,7 +324,6 @@ module me_engine #(
     .write_data        (write_data),
     .bit_mask          (bit_mask),
     .read_data         (read_data),
-    .sram_out          (sram_out),
     .bist_active       (bist_active),
     .bist_enable       (bist_enable),
     .bist_mem_enable   (bist_mem_enable),

@@ -10,8 +10,7 @@ module me_window_store (
   input  logic [31:0]  addr,              // SRAM k at bits 8k +: 8
   input  logic [255:0] write_data,        // SRAM k at bits 64k +: 64
   input  logic [255:0] bit_mask,
-  output logic [255:0] read_data,         // captured one cycle after the read
-  output logic [255:0] sram_out,
+  output logic [255:0] read_data,         // captured one cycle after the read, also for BIST
 
   // BIST PORT
   input  logic         bist_active,
@@ -25,6 +24,7 @@ module me_window_store (
 );
 
   logic         func_enable;
+  logic [255:0] sram_out;
 
   // The functional port is shut while BIST owns the macros.
   assign func_enable = mem_enable & ~bist_active;
