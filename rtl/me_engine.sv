@@ -351,23 +351,61 @@ module me_engine #(
     .pixels    (pixels[1])
   );
 
-  // HORIZONTAL INTERPOLATION
-  logic [79:0] h_current  [2][3];
-  logic [79:0] h_previous [2][3];
+  // VERTICAL INTERPOLATION
+  // Each row of a pass interpolates both frames between the aligned line and the valid line before
+  // it, in all ten columns, and the lanes of that row share the result. The frame whose first sample
+  // comes a line early is delayed here by one valid line, so the lanes see both frames aligned.
+  localparam int ROWS = rows_per_pass(LANES);
 
-  for (genvar frame = 0; frame < 2; frame++) begin : g_frame
-    for (genvar step = 0; step < 3; step++) begin : g_step
-      me_hfilter #(
-        .FRAME (frame[0]),
-        .STEP  (step - 1)
-      ) u_hfilter (
-        .clk      (gclk),
-        .valid    (tag_q[3][0]),
-        .phase    (tag_q[2][14:13]),
-        .pixels   (pixels[frame]),
-        .current  (h_current[frame][step]),
-        .previous (h_previous[frame][step])
-      );
+  logic [79:0] pixels_before [2];
+  logic [99:0] columns [ROWS][2];
+
+  always_ff @(posedge gclk) begin
+    if (tag_q[3][0]) begin
+      pixels_before[0] <= pixels[0];
+      pixels_before[1] <= pixels[1];
+    end
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic [1:0]  weight [2];
+    logic        delay  [2];
+    logic [99:0] columns_now [2];
+    logic [99:0] columns_held;
+
+    // phase and alignment decoded a cycle early, off the path of the sums
+    always_ff @(posedge gclk) begin
+      for (int frame = 0; frame < 2; frame++) begin
+        weight[frame] <= tap_phase(frame_rho(tag_q[2][16:15], frame[0]),
+                                   frame_delta(pass_row(LANES, tag_q[2][4:3], row) - 1, frame[0]));
+        delay[frame]  <= frame_early(LANES, pass_row(LANES, tag_q[2][4:3], row), tag_q[2][16:15],
+                                     tag_q[2][4:3], frame[0]);
+      end
+    end
+
+    // (4 - f) P[Y] + f P[Y + 1] as a sum of three shifted pixels, with a zero phase on the newer line
+    always_comb begin
+      logic [7:0] older;
+      logic [7:0] newer;
+      for (int frame = 0; frame < 2; frame++) begin
+        for (int column = 0; column < 10; column++) begin
+          older = pixels_before[frame][8*column +: 8];
+          newer = pixels[frame][8*column +: 8];
+          case (weight[frame])
+            2'd0:    columns_now[frame][10*column +: 10] = {newer, 2'b00};
+            2'd1:    columns_now[frame][10*column +: 10] = {1'b0, older, 1'b0} + 10'(older) + 10'(newer);
+            2'd2:    columns_now[frame][10*column +: 10] = {1'b0, older, 1'b0} + {1'b0, newer, 1'b0};
+            default: columns_now[frame][10*column +: 10] = {1'b0, newer, 1'b0} + 10'(newer) + 10'(older);
+          endcase
+        end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      for (int frame = 0; frame < 2; frame++) begin
+        columns[row][frame] <= delay[frame] ? columns_held : columns_now[frame];
+      end
+      if (tag_q[3][0]) columns_held <= delay[0] ? columns_now[0] : columns_now[1];
     end
   end
 
@@ -379,21 +417,15 @@ module me_engine #(
       .LANES (LANES),
       .LANE  (lane)
     ) u_lane (
-      .clk           (gclk),
-      .prev_current  (h_current[0][lane % 3]),
-      .prev_previous (h_previous[0][lane % 3]),
-      .next_current  (h_current[1][lane % 3]),
-      .next_previous (h_previous[1][lane % 3]),
-      .vert_phase    (tag_q[3][16:15]),
-      .vert_pass     (tag_q[3][4:3]),
-      .diff_phase    (tag_q[4][16:15]),
-      .diff_pass     (tag_q[4][4:3]),
-      .diff_valid    (tag_q[5][0]),
-      .acc_phase     (tag_q[7][16:15]),
-      .acc_pass      (tag_q[7][4:3]),
-      .acc_line      (tag_q[7][8:5]),
-      .acc_valid     (tag_q[8][0]),
-      .sad           (lane_sad[lane*SAD_W +: SAD_W])
+      .clk              (gclk),
+      .prev_columns     (columns[lane / 3][0]),
+      .next_columns     (columns[lane / 3][1]),
+      .horizontal_phase (tag_q[3][14:13]),
+      .acc_phase        (tag_q[7][16:15]),
+      .acc_pass         (tag_q[7][4:3]),
+      .acc_line         (tag_q[7][8:5]),
+      .acc_valid        (tag_q[8][0]),
+      .sad              (lane_sad[lane*SAD_W +: SAD_W])
     );
   end
 

@@ -1,14 +1,12 @@
-// Horizontal interpolation of one frame at one horizontal neighbor step, shared by the lanes of that step.
+// Horizontal interpolation and rounding of one frame's vertical samples at one horizontal neighbor step.
 module me_hfilter #(
   parameter logic FRAME = 1'b0,           // 0 previous, 1 next
   parameter int   STEP  = 0               // horizontal neighbor step, -1 to 1
 ) (
   input  logic        clk,
-  input  logic        valid,
-  input  logic [1:0]  phase,              // center x mod 4, one stage ahead of the pixels
-  input  logic [79:0] pixels,
-  output logic [79:0] current,            // eight 10-bit samples of this line
-  output logic [79:0] previous            // and of the line before
+  input  logic [1:0]  phase,              // center x mod 4, one stage ahead of the columns
+  input  logic [99:0] columns,            // ten 10-bit vertical samples of this line
+  output logic [63:0] samples             // eight interpolated 8-bit samples
 );
 
   import me_pkg::*;
@@ -16,7 +14,7 @@ module me_hfilter #(
   logic [1:0]  rho;
   logic        shift;
   logic [1:0]  weight;
-  logic [79:0] samples;
+  logic [63:0] rounded;
 
   assign rho = frame_rho(phase, FRAME);
 
@@ -26,27 +24,26 @@ module me_hfilter #(
     weight <= tap_phase(rho, frame_delta(STEP, FRAME));
   end
 
-  // (4 - f) P[X] + f P[X + 1] as a sum of three shifted pixels
+  // ((4 - f) v[X] + f v[X + 1] + 8) >> 4 as a sum of three shifted samples and the rounding
   always_comb begin
-    logic [7:0] near;
-    logic [7:0] far;
+    logic [9:0]  near;
+    logic [9:0]  far;
+    logic [11:0] sum;
     for (int i = 0; i < 8; i++) begin
-      near = shift ? pixels[8*(i+1) +: 8] : pixels[8*i +: 8];
-      far  = shift ? pixels[8*(i+2) +: 8] : pixels[8*(i+1) +: 8];
+      near = shift ? columns[10*(i+1) +: 10] : columns[10*i +: 10];
+      far  = shift ? columns[10*(i+2) +: 10] : columns[10*(i+1) +: 10];
       case (weight)
-        2'd0:    samples[10*i +: 10] = {near, 2'b00};
-        2'd1:    samples[10*i +: 10] = {1'b0, near, 1'b0} + 10'(near) + 10'(far);
-        2'd2:    samples[10*i +: 10] = {1'b0, near, 1'b0} + {1'b0, far, 1'b0};
-        default: samples[10*i +: 10] = {1'b0, far, 1'b0} + 10'(far) + 10'(near);
+        2'd0:    sum = {near, 2'b00} + 12'd8;
+        2'd1:    sum = {1'b0, near, 1'b0} + 12'(near) + 12'(far) + 12'd8;
+        2'd2:    sum = {1'b0, near, 1'b0} + {1'b0, far, 1'b0} + 12'd8;
+        default: sum = {1'b0, far, 1'b0} + 12'(far) + 12'(near) + 12'd8;
       endcase
+      rounded[8*i +: 8] = sum[11:4];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid) begin
-      current  <= samples;
-      previous <= current;
-    end
+    samples <= rounded;
   end
 
 endmodule

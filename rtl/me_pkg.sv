@@ -36,6 +36,11 @@ package me_pkg;
     rows_per_pass = lanes / 3;
   endfunction
 
+  // neighborhood row of a pass's row
+  function automatic int pass_row(input int lanes, input logic [1:0] pass, input int row);
+    pass_row = int'(pass) * rows_per_pass(lanes) + row;
+  endfunction
+
   function automatic int pass_count(input int lanes);
     pass_count = (3 + lanes / 3 - 1) / (lanes / 3);
   endfunction
@@ -70,6 +75,12 @@ package me_pkg;
     start_prev = row_start(lanes, row, ry, pass, FRAME_PREV);
     start_next = row_start(lanes, row, ry, pass, FRAME_NEXT);
     row_align  = (start_prev > start_next) ? start_prev : start_next;
+  endfunction
+
+  // a frame whose first sample comes a line before the other's is delayed by one line
+  function automatic logic frame_early(input int lanes, input int row, input logic [1:0] ry,
+                                       input logic [1:0] pass, input logic frame);
+    frame_early = row_start(lanes, row, ry, pass, frame) < row_start(lanes, row, ry, pass, !frame);
   endfunction
 
   function automatic logic [3:0] pass_lines(input int lanes, input logic [1:0] ry, input logic [1:0] pass);
