@@ -34,15 +34,9 @@ module me_window_fill (
   localparam logic [63:0] MASK_ODD_BYTES  = 64'hFF00_FF00_FF00_FF00;
   localparam logic [63:0] MASK_EVEN_BYTES = 64'h00FF_00FF_00FF_00FF;
 
-  logic [255:0] slot_data [2];
-  logic [1:0]   slot_valid;
-  logic [1:0]   slot_row_start;
-  logic         in_slot;
-  logic         out_slot;
   logic [255:0] group;
   logic         group_valid;
   logic         group_row_start;
-  logic         op_slot;
   logic [4:0]   group_index;                    // r / 2 within the column
   logic [3:0]   slot;
   logic [1:0]   edges_pending;
@@ -58,44 +52,29 @@ module me_window_fill (
   logic [6:0]   column_limit;
   logic [1:0]   edge_pair;
 
-  // PORT REGISTERS
-  // Two group registers on the pins, so a column can write two groups in the loop bubble.
+  // PORT REGISTER
   always_ff @(posedge clk) begin
     if (fill_ready) begin
-      slot_data[in_slot]      <= fill_data;
-      slot_row_start[in_slot] <= fill_row_start;
+      group           <= fill_data;
+      group_row_start <= fill_row_start;
     end
   end
 
-  // A group may land one cycle after ready, so ready rises only for a register that stays free that long.
+  // A group lands at the end of the cycle in which ready is high, so ready rises only when the
+  // register is empty by then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-      in_slot    <= 1'b0;
-      out_slot   <= 1'b0;
-      fill_ready <= 1'b0;
+      group_valid <= 1'b0;
+      fill_ready  <= 1'b0;
     end else if (field_start) begin
-      slot_valid <= '0;
-      in_slot    <= 1'b0;
-      out_slot   <= 1'b0;
-      fill_ready <= 1'b0;
+      group_valid <= 1'b0;
+      fill_ready  <= 1'b0;
     end else begin
-      if (data_grant) begin
-        slot_valid[out_slot] <= 1'b0;
-        out_slot             <= ~out_slot;
-      end
-      if (fill_ready && fill_valid) begin
-        slot_valid[in_slot] <= 1'b1;
-        in_slot             <= ~in_slot;
-      end
-      fill_ready <= active && !fill_ready &&
-                    (!slot_valid[in_slot] || (data_grant && out_slot == in_slot));
+      if (data_grant)               group_valid <= 1'b0;
+      if (fill_ready && fill_valid) group_valid <= 1'b1;
+      fill_ready <= active && !fill_ready && (!group_valid || data_grant);
     end
   end
-
-  assign group           = slot_data[out_slot];
-  assign group_valid     = slot_valid[out_slot];
-  assign group_row_start = slot_row_start[out_slot];
 
   // REQUESTS
   // Column W overwrites column W-10, which block W-10 reads last.
@@ -181,9 +160,7 @@ module me_window_fill (
     if (!rst_n) begin
       op_kind <= KIND_DATA;
       op_swap <= 1'b0;
-      op_slot <= 1'b0;
     end else if (grant) begin
-      op_slot <= out_slot;
       if (edges_pending == 2'd2)      op_kind <= KIND_RIGHT;
       else if (edges_pending == 2'd1) op_kind <= KIND_LEFT;
       else                            op_kind <= KIND_DATA;
@@ -197,7 +174,7 @@ module me_window_fill (
     for (int frame = 0; frame < 2; frame++) begin
       for (int bank = 0; bank < 2; bank++) begin
         if (op_kind == KIND_DATA) begin
-          write_data[128*frame+64*bank +: 64] = slot_data[op_slot][128*frame + 64*(bank ^ int'(op_swap)) +: 64];
+          write_data[128*frame+64*bank +: 64] = group[128*frame + 64*(bank ^ int'(op_swap)) +: 64];
         end else begin
           write_data[128*frame+64*bank +: 64] = edge_word[2*frame + (bank ^ int'(op_swap))];
         end
