@@ -65,8 +65,8 @@ module me_decision #(
   logic [SAD_W-1:0] row_sad_q [ROWS];
   logic [1:0]       row_step_q[ROWS];
   logic [ROWS-1:0]  row_live_q;
-  logic [11:0]      step_x_q [4];          // the fourth entry is never picked
-  logic [11:0]      step_y_q [4];
+  logic [11:0]      center_x_q;
+  logic [11:0]      center_y_q;
   logic [2:0]       type_q;
   logic             rows_valid;
   logic [1:0]       rows_pass;
@@ -102,10 +102,8 @@ module me_decision #(
         row_step_q[row] <= row_step[row];
         row_live_q[row] <= int'(pass_index) * ROWS + row < 3;
       end
-      for (int step = 0; step < 4; step++) begin
-        step_x_q[step] <= entry_x[pass_tag] + 12'(step - 1);
-        step_y_q[step] <= entry_y[pass_tag] + 12'(step - 1);
-      end
+      center_x_q     <= entry_x[pass_tag];
+      center_y_q     <= entry_y[pass_tag];
       type_q         <= entry_type[pass_tag];
       rows_pass      <= pass_index;
       rows_last      <= pass_last;
@@ -115,12 +113,13 @@ module me_decision #(
   end
 
   // CANDIDATE MINIMUM OVER ITS PASSES
+  // The passes of a candidate share its center, so the running minimum keeps only the steps.
   logic [SAD_W-1:0] run_sad;
-  logic [11:0]      run_x;
-  logic [11:0]      run_y;
+  logic [1:0]       run_step_x;
+  logic [1:0]       run_step_y;
   logic [SAD_W-1:0] pick_sad;
-  logic [11:0]      pick_x;
-  logic [11:0]      pick_y;
+  logic [1:0]       pick_step_x;
+  logic [1:0]       pick_step_y;
   logic             pick_any;
   logic             cand_valid;
   logic [SAD_W-1:0] cand_sad;
@@ -131,19 +130,16 @@ module me_decision #(
   logic             cand_is_last;
 
   always_comb begin
-    logic [1:0] dy_index;
-    dy_index = 2'd0;
-    pick_any = rows_pass != 2'd0;
-    pick_sad = run_sad;
-    pick_x   = run_x;
-    pick_y   = run_y;
+    pick_any    = rows_pass != 2'd0;
+    pick_sad    = run_sad;
+    pick_step_x = run_step_x;
+    pick_step_y = run_step_y;
     for (int row = 0; row < ROWS; row++) begin
       if (row_live_q[row] && (!pick_any || row_sad_q[row] < pick_sad)) begin
-        pick_any = 1'b1;
-        pick_sad = row_sad_q[row];
-        pick_x   = step_x_q[row_step_q[row]];
-        dy_index = 2'(int'(rows_pass) * ROWS + row);
-        pick_y   = step_y_q[dy_index];
+        pick_any    = 1'b1;
+        pick_sad    = row_sad_q[row];
+        pick_step_x = row_step_q[row];
+        pick_step_y = 2'(int'(rows_pass) * ROWS + row);
       end
     end
   end
@@ -158,13 +154,13 @@ module me_decision #(
 
   always_ff @(posedge clk) begin
     if (rows_valid) begin
-      run_sad <= pick_sad;
-      run_x   <= pick_x;
-      run_y   <= pick_y;
+      run_sad    <= pick_sad;
+      run_step_x <= pick_step_x;
+      run_step_y <= pick_step_y;
       if (rows_last) begin
         cand_sad      <= pick_sad;
-        cand_x        <= pick_x;
-        cand_y        <= pick_y;
+        cand_x        <= center_x_q + 12'(pick_step_x) - 12'd1;
+        cand_y        <= center_y_q + 12'(pick_step_y) - 12'd1;
         cand_type     <= type_q;
         cand_is_first <= rows_first;
         cand_is_last  <= rows_cand_last;
@@ -202,11 +198,20 @@ module me_decision #(
   assign cand_cost = COST_W'(cand_sad) + COST_W'(penalty[10*cand_type +: 10]);
   assign take      = cand_is_first || cand_cost < best_cost;
 
-  // a position is at most one step past the clamp range
-  assign cand_left_x = (cand_x == 12'd124) ? 12'd123 : (cand_x == -12'sd124) ? -12'sd123 : cand_x;
-  assign cand_left_y = (cand_y == 12'd60)  ? 12'd59  : (cand_y == -12'sd60)  ? -12'sd59  : cand_y;
+  // A position is at most one step past the clamp range, and the next block's center takes it back
+  // by that step.
+  function automatic logic [11:0] pull_in(input logic [11:0] value, input int limit);
+    if (value == 12'(limit + 1))       pull_in = 12'(limit);
+    else if (value == 12'(-limit - 1)) pull_in = 12'(-limit);
+    else                               pull_in = value;
+  endfunction
 
-  me_fetch_desc u_desc (
+  assign cand_left_x = pull_in(cand_x, 123);
+  assign cand_left_y = pull_in(cand_y, 59);
+  assign best_left_x = pull_in(best_x, 123);
+  assign best_left_y = pull_in(best_y, 59);
+
+  me_fetch_desc u_cand_desc (
     .center_x    (cand_left_x[7:0]),
     .center_y    (cand_left_y[6:0]),
     .column_prev (cand_column_prev),
@@ -217,24 +222,27 @@ module me_decision #(
     .top_next    (cand_top_next)
   );
 
+  me_fetch_desc u_best_desc (
+    .center_x    (best_left_x[7:0]),
+    .center_y    (best_left_y[6:0]),
+    .column_prev (best_column_prev),
+    .offset_prev (best_offset_prev),
+    .column_next (best_column_next),
+    .offset_next (best_offset_next),
+    .top_prev    (best_top_prev),
+    .top_next    (best_top_next)
+  );
+
   assign kept_type = take ? cand_type : best_type;
   assign kept_x    = take ? cand_x : best_x;
   assign kept_y    = take ? cand_y : best_y;
 
   always_ff @(posedge clk) begin
     if (cand_valid && take) begin
-      best_cost        <= cand_cost;
-      best_x           <= cand_x;
-      best_y           <= cand_y;
-      best_type        <= cand_type;
-      best_left_x      <= cand_left_x;
-      best_left_y      <= cand_left_y;
-      best_column_prev <= cand_column_prev;
-      best_offset_prev <= cand_offset_prev;
-      best_column_next <= cand_column_next;
-      best_offset_next <= cand_offset_next;
-      best_top_prev    <= cand_top_prev;
-      best_top_next    <= cand_top_next;
+      best_cost <= cand_cost;
+      best_x    <= cand_x;
+      best_y    <= cand_y;
+      best_type <= cand_type;
     end
   end
 
