@@ -116,11 +116,6 @@ module me_fetch_seq #(
 
   // LINE STATE PER FRAME
   logic [5:0]  window_line [2];
-  logic [7:0]  addr_left [2];
-  logic [7:0]  addr_right [2];
-  logic [7:0]  addr_edge [2];
-  logic        bank_left [2];
-  logic        straddle [2];
 
   // NEXT READ
   next_t       next_kind;
@@ -259,58 +254,43 @@ module me_fetch_seq #(
                          32'(start ? new_pass : pass) == PASSES - 1 && new_line + 4'd1 == new_lines;
 
   // SLOTS AROUND THE BLOCK
-  // Word bases of columns bx-4 to bx+4, loaded with the block's slot so the first-line adders start from registers.
+  // Word bases of columns bx-4 to bx+4, decoded from the block's slot.
   logic [7:0] slot_data [9];
   logic [7:0] slot_edge [9];
   logic       slot_odd  [9];
-  logic [3:0] slot_load;
-  logic       slot_change;
 
-  assign slot_change = field_start || (issue && last_of_block);
-  assign slot_load   = (field_start || fetch_done + 6'd1 >= blocks) ? 4'd0 : slot_next(block_slot);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int column = 0; column < 9; column++) begin
-        slot_data[column] <= data_base(slot_add_wide(4'd0, column - 4));
-        slot_edge[column] <= edge_base(slot_add_wide(4'd0, column - 4));
-        slot_odd[column]  <= slot_add_wide(4'd0, column - 4) % 2 == 1;
-      end
-    end else if (slot_change) begin
-      for (int column = 0; column < 9; column++) begin
-        slot_data[column] <= data_base(slot_add_wide(slot_load, column - 4));
-        slot_edge[column] <= edge_base(slot_add_wide(slot_load, column - 4));
-        slot_odd[column]  <= slot_add_wide(slot_load, column - 4) % 2 == 1;
-      end
+  always_comb begin
+    for (int column = 0; column < 9; column++) begin
+      slot_data[column] = data_base(slot_add_wide(block_slot, column - 4));
+      slot_edge[column] = edge_base(slot_add_wide(block_slot, column - 4));
+      slot_odd[column]  = slot_add_wide(block_slot, column - 4) % 2 == 1;
     end
   end
 
   // ADDRESSES OF THE NEXT LINE
+  // Every line is addressed from its column's base, so the select between a new fetch and the next
+  // line comes early, from next_kind, and not from the arbitration.
+  logic fresh;
+
+  assign fresh = next_kind != NEXT_LINE;
+
   always_comb begin
     logic [3:0] column;
     logic [3:0] column_right;
-    logic [5:0] first;
     for (int frame = 0; frame < 2; frame++) begin
       column       = {1'b0, ~source_column[frame][2], source_column[frame][1:0]};
       column_right = column + 4'd1;
-      first        = source_top[frame] + 6'(pass_base(LANES, source_y[1:0], new_pass, frame[0]));
-      if (start) begin
-        issue_line[frame]     = first;
-        issue_left[frame]     = slot_data[column] + 8'(first[5:1]);
-        issue_right[frame]    = slot_data[column_right] + 8'(first[5:1]);
-        issue_edge[frame]     = slot_edge[column_right] + 8'(first[5:3]);
-        issue_bank[frame]     = slot_odd[column];
-        issue_straddle[frame] = source_offset[frame] == 3'd7;
-        issue_offset[frame]   = source_offset[frame];
+      if (fresh) begin
+        issue_line[frame] = source_top[frame] + 6'(pass_base(LANES, source_y[1:0], new_pass, frame[0]));
       end else begin
-        issue_line[frame]     = window_line[frame] + 6'd1;
-        issue_left[frame]     = addr_left[frame] + 8'(window_line[frame][0]);
-        issue_right[frame]    = addr_right[frame] + 8'(window_line[frame][0]);
-        issue_edge[frame]     = addr_edge[frame] + 8'(window_line[frame][2:0] == 3'd7);
-        issue_bank[frame]     = bank_left[frame];
-        issue_straddle[frame] = straddle[frame];
-        issue_offset[frame]   = current_offset[frame];
+        issue_line[frame] = window_line[frame] + 6'd1;
       end
+      issue_left[frame]     = slot_data[column] + 8'(issue_line[frame][5:1]);
+      issue_right[frame]    = slot_data[column_right] + 8'(issue_line[frame][5:1]);
+      issue_edge[frame]     = slot_edge[column_right] + 8'(issue_line[frame][5:3]);
+      issue_bank[frame]     = slot_odd[column];
+      issue_straddle[frame] = source_offset[frame] == 3'd7;
+      issue_offset[frame]   = source_offset[frame];
       // a straddling line reads its edge word from the bank of the left word
       issue_bank_line[frame] = issue_bank[frame] ^ issue_line[frame][0];
       if (issue_bank_line[frame]) begin
@@ -429,12 +409,7 @@ module me_fetch_seq #(
   always_ff @(posedge clk) begin
     if (issue) begin
       for (int frame = 0; frame < 2; frame++) begin
-        window_line[frame]   <= issue_line[frame];
-        addr_left[frame]  <= issue_left[frame];
-        addr_right[frame] <= issue_right[frame];
-        addr_edge[frame]  <= issue_edge[frame];
-        bank_left[frame]  <= issue_bank[frame];
-        straddle[frame]   <= issue_straddle[frame];
+        window_line[frame] <= issue_line[frame];
       end
     end
     if (start) begin
