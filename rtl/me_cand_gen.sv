@@ -32,17 +32,19 @@ module me_cand_gen (
   output logic [5:0]  desc_top_next
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH   = 4;                 // a power of two, so the indices wrap by themselves
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic              word_valid;
-  logic [2:0]        word_type;
-  logic [23:0]       word_data;
-  logic [26:0]       queue [DEPTH];
-  logic [2:0]        queue_head;
-  logic [2:0]        queue_tail;
-  logic [3:0]        queue_count;
-  logic              queue_pop;
-  logic [26:0]       queue_word;
+  logic               word_valid;
+  logic [2:0]         word_type;
+  logic [23:0]        word_data;
+  logic [26:0]        queue [DEPTH];
+  logic [INDEX_W-1:0] queue_head;
+  logic [INDEX_W-1:0] queue_tail;
+  logic [COUNT_W-1:0] queue_count;
+  logic               queue_pop;
+  logic [26:0]        queue_word;
 
   logic [5:0]        block;
   logic [2:0]        kind;              // next candidate to prepare, 1 to 7
@@ -105,9 +107,9 @@ module me_cand_gen (
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      if (word_valid) queue_tail <= queue_tail + 3'd1;
-      if (queue_pop)  queue_head <= queue_head + 3'd1;
-      queue_count <= queue_count + 4'(word_valid) - 4'(queue_pop);
+      if (word_valid) queue_tail <= queue_tail + 1'b1;
+      if (queue_pop)  queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + COUNT_W'(word_valid) - COUNT_W'(queue_pop);
     end
   end
 
@@ -141,7 +143,7 @@ module me_cand_gen (
       source_x     = $signed({left_x[11], left_x}) + offset_x;
       source_y     = $signed({left_y[11], left_y}) + offset_y;
     end else begin
-      source_ready = queue_count != 4'd0;
+      source_ready = queue_count != '0;
       source_type  = queue_word[26:24];
     end
   end
