@@ -47,25 +47,28 @@ module me_lane #(
     .samples (samples[1])
   );
 
-  // DIFFERENCE
-  // A negative difference is kept as its complement, and its carry is added back in the sum.
-  logic [63:0] magnitude;
-  logic [7:0]  negative;
-  logic [63:0] magnitude_q;
-  logic [7:0]  negative_q;
+  // DIFFERENCE AND PAIR SUMS
+  // A negative difference is taken as its complement, and its carry is added in the pair's sum.
+  logic [35:0] pair_sum;
+  logic [35:0] pair_q;
 
   always_comb begin
     logic [8:0] delta;
+    logic [7:0] magnitude [8];
+    logic       negative  [8];
     for (int i = 0; i < 8; i++) begin
-      delta                = {1'b0, samples[0][8*i +: 8]} - {1'b0, samples[1][8*i +: 8]};
-      negative[i]          = delta[8];
-      magnitude[8*i +: 8]  = delta[8] ? ~delta[7:0] : delta[7:0];
+      delta        = {1'b0, samples[0][8*i +: 8]} - {1'b0, samples[1][8*i +: 8]};
+      negative[i]  = delta[8];
+      magnitude[i] = delta[8] ? ~delta[7:0] : delta[7:0];
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_sum[9*pair +: 9] = 9'(magnitude[2*pair]) + 9'(magnitude[2*pair+1]) +
+                              9'(negative[2*pair]) + 9'(negative[2*pair+1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    magnitude_q <= magnitude;
-    negative_q  <= negative;
+    pair_q <= pair_sum;
   end
 
   // EIGHT-INPUT SUM
@@ -74,10 +77,7 @@ module me_lane #(
 
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
-      half_q[half] <= 10'(magnitude_q[32*half +: 8]) + 10'(magnitude_q[32*half+8 +: 8]) +
-                      10'(magnitude_q[32*half+16 +: 8]) + 10'(magnitude_q[32*half+24 +: 8]) +
-                      10'(negative_q[4*half]) + 10'(negative_q[4*half+1]) +
-                      10'(negative_q[4*half+2]) + 10'(negative_q[4*half+3]);
+      half_q[half] <= 10'(pair_q[18*half +: 9]) + 10'(pair_q[18*half+9 +: 9]);
     end
     line_sum_q <= 11'(half_q[0]) + 11'(half_q[1]);
   end
