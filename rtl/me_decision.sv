@@ -275,11 +275,11 @@ module me_decision #(
   end
 
   // RESULT PORT
-  // The output register and one holding entry. The fetch lets at most two blocks
-  // be started and unsent, so a result always has room. res_ready goes straight into
-  // the load of the output register, because a registered copy would send a word twice.
+  // The output register, with the chosen vector behind it as the one holding entry. The fetch lets
+  // at most two blocks be started and unsent, so no block is decided while a result waits in the
+  // chosen vector. res_ready goes straight into the load of the output register, because a
+  // registered copy would send a word twice.
   logic        hold_valid;
-  logic [31:0] hold_data;
   logic [31:0] result_word;
   logic        out_free;
 
@@ -295,7 +295,7 @@ module me_decision #(
       res_taken <= res_valid && res_ready;
       if (out_free) begin
         res_valid  <= hold_valid || decided;
-        hold_valid <= hold_valid && decided;
+        hold_valid <= 1'b0;
       end else if (decided) begin
         hold_valid <= 1'b1;
       end
@@ -303,12 +303,11 @@ module me_decision #(
   end
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      res_data <= hold_valid ? hold_data : result_word;
-      if (hold_valid && decided) hold_data <= result_word;
-    end else if (decided) begin
-      hold_data <= result_word;
-    end
+    if (out_free) res_data <= result_word;
   end
+
+  a_hold_kept: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      hold_valid |-> !decided);
 
 endmodule
