@@ -24,7 +24,7 @@ module me_hfilter #(
     weight <= tap_phase(rho, frame_delta(STEP, FRAME));
   end
 
-  // ((4 - f) v[X] + f v[X + 1] + 8) >> 4 as a sum of three shifted samples and the rounding
+  // ((4 - f) v[X] + f v[X + 1] + 8) >> 4, with (4 - f) a + f b = 2 (f[1] ? b : a) + a + (f[0] ? b : a)
   always_comb begin
     logic [9:0]  near;
     logic [9:0]  far;
@@ -32,12 +32,7 @@ module me_hfilter #(
     for (int i = 0; i < 8; i++) begin
       near = shift ? columns[10*(i+1) +: 10] : columns[10*i +: 10];
       far  = shift ? columns[10*(i+2) +: 10] : columns[10*(i+1) +: 10];
-      case (weight)
-        2'd0:    sum = {near, 2'b00} + 12'd8;
-        2'd1:    sum = {1'b0, near, 1'b0} + 12'(near) + 12'(far) + 12'd8;
-        2'd2:    sum = {1'b0, near, 1'b0} + {1'b0, far, 1'b0} + 12'd8;
-        default: sum = {1'b0, far, 1'b0} + 12'(far) + 12'(near) + 12'd8;
-      endcase
+      sum  = {1'b0, weight[1] ? far : near, 1'b0} + 12'(near) + 12'(weight[0] ? far : near) + 12'd8;
       rounded[8*i +: 8] = sum[11:4];
     end
   end
