@@ -32,7 +32,7 @@ module me_cand_gen (
   output logic [5:0]  desc_top_next
 );
 
-  localparam int DEPTH   = 4;                 // a power of two, so the indices wrap by themselves
+  localparam int DEPTH   = 2;                 // a power of two, so the indices wrap by themselves
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
