@@ -107,9 +107,8 @@ module me_fetch_seq #(
   logic [1:0]  credit;
 
   // CURRENT CANDIDATE
-  logic [2:0]  current_type;
-  logic [11:0] current_x;
-  logic [11:0] current_y;
+  logic [1:0]  current_phase_x;
+  logic [1:0]  current_phase_y;
   logic [2:0]  current_column [2];
   logic [2:0]  current_offset [2];
   logic [5:0]  current_top    [2];
@@ -131,6 +130,8 @@ module me_fetch_seq #(
   logic [2:0]  source_type;
   logic [11:0] source_x;
   logic [11:0] source_y;
+  logic [1:0]  source_phase_x;
+  logic [1:0]  source_phase_y;
   logic [2:0]  source_column [2];
   logic [2:0]  source_offset [2];
   logic [5:0]  source_top    [2];
@@ -193,15 +194,31 @@ module me_fetch_seq #(
   assign new_cand_start = start && next_kind != NEXT_PASS;
 
   // SOURCE DESCRIPTOR
+  // A new candidate's vector goes into the decision's table. Its later passes need only its phases.
   always_comb begin
-    new_pass = 2'd0;
-    new_cand = cand + 3'd1;
+    if (next_kind == NEXT_BLOCK) begin
+      source_type = 3'd0;
+      source_x    = '0;
+      source_y    = '0;
+    end else if (from_left) begin
+      source_type = 3'd1;
+      source_x    = left_x;
+      source_y    = left_y;
+    end else begin
+      source_type = desc_type;
+      source_x    = desc_x;
+      source_y    = desc_y;
+    end
+  end
+
+  always_comb begin
+    new_pass       = 2'd0;
+    new_cand       = cand + 3'd1;
+    source_phase_x = source_x[1:0];
+    source_phase_y = source_y[1:0];
     case (next_kind)
       NEXT_BLOCK: begin
-        new_cand      = 3'd0;
-        source_type      = 3'd0;
-        source_x         = '0;
-        source_y         = '0;
+        new_cand         = 3'd0;
         source_column[0] = ZERO_COLUMN;
         source_offset[0] = ZERO_OFFSET;
         source_top[0]    = ZERO_TOP;
@@ -211,9 +228,6 @@ module me_fetch_seq #(
       end
       NEXT_CAND: begin
         if (from_left) begin
-          source_type      = 3'd1;
-          source_x         = left_x;
-          source_y         = left_y;
           source_column[0] = left_column_prev;
           source_offset[0] = left_offset_prev;
           source_top[0]    = left_top_prev;
@@ -221,9 +235,6 @@ module me_fetch_seq #(
           source_offset[1] = left_offset_next;
           source_top[1]    = left_top_next;
         end else begin
-          source_type      = desc_type;
-          source_x         = desc_x;
-          source_y         = desc_y;
           source_column[0] = desc_column_prev;
           source_offset[0] = desc_offset_prev;
           source_top[0]    = desc_top_prev;
@@ -233,11 +244,10 @@ module me_fetch_seq #(
         end
       end
       default: begin
-        new_pass      = pass + 2'd1;
-        new_cand      = cand;
-        source_type      = current_type;
-        source_x         = current_x;
-        source_y         = current_y;
+        new_pass         = pass + 2'd1;
+        new_cand         = cand;
+        source_phase_x   = current_phase_x;
+        source_phase_y   = current_phase_y;
         source_column[0] = current_column[0];
         source_offset[0] = current_offset[0];
         source_top[0]    = current_top[0];
@@ -248,7 +258,7 @@ module me_fetch_seq #(
     endcase
   end
 
-  assign new_lines = start ? pass_lines(LANES, source_y[1:0], new_pass) : lines;
+  assign new_lines = start ? pass_lines(LANES, source_phase_y, new_pass) : lines;
   assign new_line  = start ? 4'd0 : line + 4'd1;
   assign last_of_block = issue && (start ? new_cand : cand) == 3'd7 &&
                          32'(start ? new_pass : pass) == PASSES - 1 && new_line + 4'd1 == new_lines;
@@ -281,7 +291,7 @@ module me_fetch_seq #(
       column       = {1'b0, ~source_column[frame][2], source_column[frame][1:0]};
       column_right = column + 4'd1;
       if (fresh) begin
-        issue_line[frame] = source_top[frame] + 6'(pass_base(LANES, source_y[1:0], new_pass, frame[0]));
+        issue_line[frame] = source_top[frame] + 6'(pass_base(LANES, source_phase_y, new_pass, frame[0]));
       end else begin
         issue_line[frame] = window_line[frame] + 6'd1;
       end
@@ -340,8 +350,8 @@ module me_fetch_seq #(
       line_pass_last  <= 32'(start ? new_pass : pass) == PASSES - 1;
       line_cand_first <= (start ? new_cand : cand) == 3'd0;
       line_cand_last  <= (start ? new_cand : cand) == 3'd7;
-      line_phase_x    <= start ? source_x[1:0] : current_x[1:0];
-      line_phase_y    <= start ? source_y[1:0] : current_y[1:0];
+      line_phase_x    <= start ? source_phase_x : current_phase_x;
+      line_phase_y    <= start ? source_phase_y : current_phase_y;
       line_align      <= {align_frame[1], align_frame[0]};
     end
   end
@@ -413,9 +423,8 @@ module me_fetch_seq #(
       end
     end
     if (start) begin
-      current_type <= source_type;
-      current_x    <= source_x;
-      current_y    <= source_y;
+      current_phase_x <= source_phase_x;
+      current_phase_y <= source_phase_y;
       for (int frame = 0; frame < 2; frame++) begin
         current_column[frame] <= source_column[frame];
         current_offset[frame] <= source_offset[frame];
