@@ -47,15 +47,26 @@ module me_decision #(
   localparam int ROWS = rows_per_pass(LANES);
 
   // CANDIDATE TABLE
-  logic [2:0]  entry_type [4];
-  logic [11:0] entry_x    [4];
-  logic [11:0] entry_y    [4];
+  // A candidate of two or three passes reads more lines than the pipeline is deep, so only it and
+  // the next one are between their table writes and their last pass ends. With one pass four
+  // candidates can be, one for each tag.
+  localparam int ENTRIES = (pass_count(LANES) > 1) ? 2 : 4;
+  localparam int ENTRY_W = $clog2(ENTRIES);
+
+  logic [ENTRY_W-1:0] write_entry;
+  logic [ENTRY_W-1:0] read_entry;
+  logic [2:0]         entry_type [ENTRIES];
+  logic [11:0]        entry_x    [ENTRIES];
+  logic [11:0]        entry_y    [ENTRIES];
+
+  assign write_entry = table_index[ENTRY_W-1:0];
+  assign read_entry  = pass_tag[ENTRY_W-1:0];
 
   always_ff @(posedge clk) begin
     if (table_write) begin
-      entry_type[table_index] <= table_type;
-      entry_x[table_index]    <= table_x;
-      entry_y[table_index]    <= table_y;
+      entry_type[write_entry] <= table_type;
+      entry_x[write_entry]    <= table_x;
+      entry_y[write_entry]    <= table_y;
     end
   end
 
@@ -102,9 +113,9 @@ module me_decision #(
         row_step_q[row] <= row_step[row];
         row_live_q[row] <= int'(pass_index) * ROWS + row < 3;
       end
-      center_x_q     <= entry_x[pass_tag];
-      center_y_q     <= entry_y[pass_tag];
-      type_q         <= entry_type[pass_tag];
+      center_x_q     <= entry_x[read_entry];
+      center_y_q     <= entry_y[read_entry];
+      type_q         <= entry_type[read_entry];
       rows_pass      <= pass_index;
       rows_last      <= pass_last;
       rows_first     <= cand_first;
