@@ -48,7 +48,9 @@ mkdir -p "$work/in"
 
 # REFERENCE
 rtl=$(ls "$root"/rtl/*_pkg.sv; ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$')
-gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" -o "$work/in/ref.v" \
+# The chains are stitched in the layout while the RTL ties the scan outputs low, so scan_out is
+# compared at neither side. The chain order is checked by the scan shift simulation.
+gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" --remove-port scan_out -o "$work/in/ref.v" \
   --findings "$work/findings.txt" $rtl > "$work/ref.log" 2>&1
 
 # HINTS
@@ -64,6 +66,9 @@ fi
 # CANDIDATE
 cat > "$work/write_netlist.tcl" <<TCL
 read_db $build/$level/$stage.odb
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_out*} [\$port getName]]} { odb::dbBTerm_destroy \$port }
+}
 write_verilog $work/in/net.v
 TCL
 laypnr -exit -no_init "$work/write_netlist.tcl" > "$work/netlist.log" 2>&1
