@@ -1,7 +1,7 @@
 source flow/cepheus_me/setup.tcl
 
 read_db $build/place.odb
-read_sdc constraints/cepheus_me/flow.sdc
+read_modes cepheus_me func
 set_wire_estimates
 set block [ord::get_db_block]
 
@@ -18,13 +18,14 @@ set tree_options {}
 if {[info exists ::env(TREE_HOOK)]} { source $::env(TREE_HOOK) }
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$tree_options
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 puts "top SRAM clock leads: [attach_macro_clocks $block $sram_clocks 0.4 sg13g2_buf_8]"
 
-# PORT BUDGETS BEHIND THE TREE
+# PORT BUDGETS AND TEST MODES BEHIND THE TREE
 set ::clock_tree_built 1
-read_sdc constraints/cepheus_me/flow.sdc
+read_modes cepheus_me $layout_modes
+propagate_clocks
 estimate_parasitics -placement
 
 # REPAIR

@@ -2,8 +2,8 @@ source flow/cepheus_me/setup.tcl
 
 read_db $build/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/cepheus_me/flow.sdc
-set_propagated_clock [all_clocks]
+read_modes cepheus_me $layout_modes
+propagate_clocks
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X

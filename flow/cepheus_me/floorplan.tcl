@@ -2,7 +2,7 @@ source flow/cepheus_me/setup.tcl
 
 read_verilog $build/synth.v
 link_design $design
-read_sdc constraints/cepheus_me/flow.sdc
+read_modes cepheus_me func
 set_wire_estimates
 set block [ord::get_db_block]
 
@@ -134,5 +134,6 @@ if {[count_plain_flops $block $scan_exclude]} {
 }
 
 source flow/cepheus_me/pdn.tcl
+puts "SRAM edge blockages: [block_macro_edges $block RM_IHPSG13_1P_256x32* Metal1 0.5]"
 
 save_stage $build floorplan

@@ -1,7 +1,7 @@
 source flow/cepheus_me/setup.tcl
 
 read_db $build/floorplan.odb
-read_sdc constraints/cepheus_me/flow.sdc
+read_modes cepheus_me func
 set_wire_estimates
 
 # PLANNED CLOCK ARRIVALS

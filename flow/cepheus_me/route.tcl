@@ -2,9 +2,9 @@ source flow/cepheus_me/setup.tcl
 
 read_db $build/clock.odb
 set ::clock_tree_built 1
-read_sdc constraints/cepheus_me/flow.sdc
+read_modes cepheus_me $layout_modes
 set_wire_estimates
-set_propagated_clock [all_clocks]
+propagate_clocks
 set block [ord::get_db_block]
 
 # ENGINE EDGE DIODES

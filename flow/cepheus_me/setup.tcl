@@ -2,8 +2,8 @@ foreach script [glob flow/common/*.tcl] { source $script }
 
 set design cepheus_me
 set build  $::env(BUILD_DIR)/$design
-# Layout sessions time the slow and fast corners together. A timing view is written with its
-# corner alone.
+# Layout sessions time the slow and fast corners together, in every mode after placement. A timing
+# view is written with its corner alone.
 set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow fast"}]
 set corner  [lindex $corners 0]
 set srams  {RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -14,8 +14,7 @@ read_kit $corners $srams
 set engine_views $::env(BUILD_DIR)/me_engine/abstract
 read_lef $engine_views/me_engine.lef
 foreach view_corner $corners {
-    set which [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
-    read_liberty {*}$which $engine_views/me_engine_$view_corner.lib
+    read_corner_library $view_corner $engine_views/me_engine_$view_corner.lib
 }
 
 set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
@@ -35,3 +34,5 @@ set timing_groups {
 # top's own registers form chains 16 to 23.
 set scan_exclude {u_tap.*}
 set scan_chains  {16 17 18 19 20 21 22 23}
+
+set layout_modes {func shift mbist}

@@ -1,6 +1,7 @@
 # KIT VIEWS
-# The SRAMs' fast corner is characterized at -55 C, the cells' at -40 C. With more than one corner
-# the session times them all, so that hold is repaired at the fast corner as well as the slow one.
+# The SRAMs' fast corner is characterized at -55 C, the cells' at -40 C. Every corner's libraries are
+# read, and the modes' scenes pick them by library name, so that a layout session times the slow and
+# fast corners together and hold is repaired at both.
 proc read_kit {corners srams} {
     set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
     set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -20,16 +21,52 @@ proc read_kit {corners srams} {
         }
     }
 
-    if {[llength $corners] > 1} {
-        define_corners {*}$corners
-    }
+    set ::scene_corners $corners
+    set ::scene_libraries [dict create]
     foreach corner $corners {
-        set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        read_liberty {*}$which $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+        set cells sg13g2_stdcell_[dict get $cell_corner $corner]
+        read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+        dict lappend ::scene_libraries $corner $cells
         foreach sram $srams {
-            read_liberty {*}$which $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corner $corner].lib
+            set view ${sram}_[dict get $sram_corner $corner]
+            read_liberty $kit/sg13g2_sram/lib/$view.lib
+            dict lappend ::scene_libraries $corner $view
         }
     }
+}
+
+# A library of one corner beyond the kit's, such as a partition's timing view.
+proc read_corner_library {corner path} {
+    read_liberty $path
+    dict lappend ::scene_libraries $corner [file rootname [file tail $path]]
+}
+
+# MODES AND SCENES
+# Reads each mode's constraints, func from the layout SDC and the test modes from the sign-off's own,
+# and gives every mode a scene at each corner, so that repair sees shift and BIST paths too. Commands
+# that follow apply to the first mode. Read again after the tree is built, so that the port budgets
+# follow it.
+proc read_modes {design modes} {
+    foreach mode $modes {
+        set file constraints/$design/[expr {$mode eq "func" ? "flow" : $mode}].sdc
+        read_sdc -mode $mode $file
+        foreach corner $::scene_corners {
+            set scene ${mode}_$corner
+            if {$scene in [sta::scenes]} continue
+            define_scene $scene -mode $mode -liberty [dict get $::scene_libraries $corner]
+        }
+    }
+    set ::modes_read $modes
+    set_mode [lindex $modes 0]
+}
+
+# Propagated clocks in every mode read, once the tree is built.
+proc propagate_clocks {} {
+    foreach mode $::modes_read {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::modes_read 0]
 }
 
 # WIRE ESTIMATES

@@ -118,3 +118,22 @@ proc place_edge_diodes {block master_name diode_name} {
     }
     return $count
 }
+
+# MACRO EDGE KEEP-OUTS
+# The SRAMs' Metal1 reaches their outline in the GDS where their LEF shows none, so a router wire
+# beside the edge breaks the Metal1 spacing rule. A Metal1 routing blockage a little wider than the
+# outline keeps the router off.
+proc block_macro_edges {block master_pattern layer_name margin} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set dbu [$block getDbUnitsPerMicron]
+    set extra [expr {round($margin * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+            [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]
+        incr count
+    }
+    return $count
+}

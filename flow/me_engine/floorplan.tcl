@@ -2,7 +2,7 @@ source flow/me_engine/setup.tcl
 
 read_verilog $build/synth.v
 link_design $design
-read_sdc constraints/me_engine/flow.sdc
+read_modes me_engine func
 set_wire_estimates
 set block [ord::get_db_block]
 
@@ -78,5 +78,6 @@ if {[count_plain_flops $block $scan_exclude]} {
 }
 
 source flow/me_engine/pdn.tcl
+puts "SRAM edge blockages: [block_macro_edges $block RM_IHPSG13_1P_256x64* Metal1 0.5]"
 
 save_stage $build floorplan

@@ -1,7 +1,7 @@
 source flow/me_engine/setup.tcl
 
 read_db $build/floorplan.odb
-read_sdc constraints/me_engine/flow.sdc
+read_modes me_engine func
 set_wire_estimates
 
 # PLANNED CLOCK ARRIVALS

@@ -2,9 +2,9 @@ source flow/me_engine/setup.tcl
 
 read_db $build/clock.odb
 set ::clock_tree_built 1
-read_sdc constraints/me_engine/flow.sdc
+read_modes me_engine $layout_modes
 set_wire_estimates
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 # GLOBAL ROUTE
 # Metal1 carries the rails and the cells' pins only. Metal2 is cut back most, because the cells'

@@ -2,8 +2,8 @@ foreach script [glob flow/common/*.tcl] { source $script }
 
 set design me_engine
 set build  $::env(BUILD_DIR)/$design
-# Layout sessions time the slow and fast corners together. A timing view is written with its
-# corner alone.
+# Layout sessions time the slow and fast corners together, in every mode after placement. A timing
+# view is written with its corner alone.
 set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow fast"}]
 set corner  [lindex $corners 0]
 set srams  {RM_IHPSG13_1P_256x64_c2_bm_bist}
@@ -32,3 +32,5 @@ set timing_groups {
 # Every register of the engine is scanned, in four chains.
 set scan_exclude {}
 set scan_chains  {0 1 2 3}
+
+set layout_modes {func shift mbist}
