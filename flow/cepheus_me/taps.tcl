@@ -56,9 +56,11 @@ foreach net $nets {
     set wires([$net getName]) [odb::dbSWire_create $net ROUTED]
 }
 
-set half   [expr {round($tap_width * $dbu / 2)}]
-set shift  [expr {round($tap_pitch * $dbu / 2)}]
-set margin [expr {round($clearance * $dbu)}]
+# Every edge lands on the kit's 5 nm manufacturing grid, in steps of 10 nm.
+set grid   10
+set half   [expr {$grid * round($tap_width * $dbu / 2 / $grid)}]
+set shift  [expr {$grid * round($tap_pitch * $dbu / 2 / $grid)}]
+set margin [expr {$grid * round($clearance * $dbu / $grid)}]
 set taps   0
 foreach {edge fractions} {south {0.25 0.5 0.75} north {0.3333 0.6667}} {
     set reach {}
@@ -66,7 +68,7 @@ foreach {edge fractions} {south {0.25 0.5 0.75} north {0.3333 0.6667}} {
     lassign [lsort -stride 2 -index 1 -real [expr {$edge eq "south" ? "-increasing" : "-decreasing"}] $reach] outer outer_y inner inner_y
     set edge_y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
     foreach fraction $fractions {
-        set center [expr {round([$die xMin] + $fraction * [$die dx])}]
+        set center [expr {$grid * round(([$die xMin] + $fraction * [$die dx]) / $grid)}]
         foreach name [list $outer $inner] side {-1 1} {
             set x [expr {$center + $side * $shift}]
             set far [expr {$name eq $outer ? $outer_y : $inner_y}]

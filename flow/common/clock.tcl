@@ -31,15 +31,16 @@ proc mid_arrival {pin_name} {
     expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
 }
 
-# Gives each macro's detached clock pins a buffer of their own beside the macro, so that the pins see
-# a sharp edge, and joins the buffer to the tree that grew from the pins' old net, at the last net up
-# from the leaf buffer nearest the macro that leads the registers' mean arrival by the given time and
-# has room under the fanout limit. Pins of one macro on different old nets get separate buffers.
+# Gives each detached clock pin a buffer of its own beside the macro, so that the pin sees a sharp
+# edge, and joins the buffer to the tree that grew from the pin's old net, at the last net up from the
+# leaf buffer nearest the macro that leads the registers' mean arrival by the given time and has room
+# under the fanout limit. A macro's two clock pins share no net, because a wire between them runs
+# along the macro's pin row and crowds the pins beside it.
 # Returns the lead that each buffer gave, as {instance/pins lead ..}.
 proc attach_macro_clocks {block detached lead buffer_master {max_fanout 8}} {
     set groups [dict create]
     foreach {inst_name pin net_name} $detached {
-        dict lappend groups [list $inst_name $net_name] $pin
+        dict lappend groups [list $inst_name $net_name $pin] $pin
     }
     set joined {}
     set index 0

@@ -4,12 +4,20 @@
 proc report_stage_timing {build stage groups} {
     set file $build/${stage}_timing.rpt
     set out [open $file w]
-    puts $out "stage $stage, corner [lindex [sta::scenes] 0]"
-    puts $out "setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]]"
-    puts $out "hold wns [format %.3f [worst_slack -min]]"
+    puts $out "stage $stage"
+    set setup {}
+    set hold {}
+    foreach scene [sta::scenes] {
+        lappend setup [worst_slack -max -scene $scene]
+        lappend hold [worst_slack -min -scene $scene]
+        puts $out "scene [get_name $scene] setup [format %.3f [lindex $setup end]] hold [format %.3f [lindex $hold end]]"
+    }
+    puts $out "setup wns [format %.3f [tcl::mathfunc::min {*}$setup]] tns [format %.3f [total_negative_slack -max]]"
+    puts $out "hold wns [format %.3f [tcl::mathfunc::min {*}$hold]]"
     close $out
-    report_checks -path_delay max -group_path_count 20 -format end >> $file
-    report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $file
+    report_checks -path_delay max -scenes [sta::scenes] -group_path_count 20 -format end >> $file
+    report_checks -path_delay min -scenes [sta::scenes] -group_path_count 10 -format end >> $file
+    report_checks -path_delay max -scenes [sta::scenes] -fields {slew cap fanout} -digits 3 >> $file
     foreach {label from to} $groups {
         set ends {}
         foreach {option pattern} [list -from $from -to $to] {

@@ -54,6 +54,10 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 check_antennas -report_file $build/route_antennas.rpt
 
+# LAST VIOLATIONS
+# A few spacing faults can stay where pins crowd at an SRAM's edge. Their nets are routed again.
+puts "router violations left: [reroute_violations [ord::get_db_block] $build/route_drc.rpt {Metal1 Metal5} 2]"
+
 # REPORTS
 estimate_parasitics -global_routing
 report_stage_timing $build route $timing_groups
