@@ -409,9 +409,9 @@ Every engine port is on its south edge and registered next to its pin on both si
      - out, in, out
      - 1, 1, 32
      - chosen vector word, as on ``rvec_data``
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
      - in
-     - 1, 1
+     - 1
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out

@@ -480,7 +480,7 @@ module cepheus_me (
     .cand_data (cand_data[0]),
     .cfg_valid (cfg_valid[0]), .cfg_addr (cfg_addr[0]), .cfg_data (cfg_data[0]),
     .res_valid (res_valid[0]), .res_ready (res_ready[0]), .res_data (res_data[0]),
-    .test_mode (test_mode), .scan_en (scan_en), .scan_in (scan_in[3:0]), .scan_out (scan_out[3:0]),
+    .scan_en (scan_en), .scan_in (scan_in[3:0]), .scan_out (scan_out[3:0]),
     .mbist_start (mbist_start), .mbist_done (eng_done[0]), .mbist_fail (eng_fail[0])
   );
 
@@ -492,7 +492,7 @@ module cepheus_me (
     .cand_data (cand_data[1]),
     .cfg_valid (cfg_valid[1]), .cfg_addr (cfg_addr[1]), .cfg_data (cfg_data[1]),
     .res_valid (res_valid[1]), .res_ready (res_ready[1]), .res_data (res_data[1]),
-    .test_mode (test_mode), .scan_en (scan_en), .scan_in (scan_in[7:4]), .scan_out (scan_out[7:4]),
+    .scan_en (scan_en), .scan_in (scan_in[7:4]), .scan_out (scan_out[7:4]),
     .mbist_start (mbist_start), .mbist_done (eng_done[1]), .mbist_fail (eng_fail[1])
   );
 
@@ -504,7 +504,7 @@ module cepheus_me (
     .cand_data (cand_data[2]),
     .cfg_valid (cfg_valid[2]), .cfg_addr (cfg_addr[2]), .cfg_data (cfg_data[2]),
     .res_valid (res_valid[2]), .res_ready (res_ready[2]), .res_data (res_data[2]),
-    .test_mode (test_mode), .scan_en (scan_en), .scan_in (scan_in[11:8]), .scan_out (scan_out[11:8]),
+    .scan_en (scan_en), .scan_in (scan_in[11:8]), .scan_out (scan_out[11:8]),
     .mbist_start (mbist_start), .mbist_done (eng_done[2]), .mbist_fail (eng_fail[2])
   );
 
@@ -516,7 +516,7 @@ module cepheus_me (
     .cand_data (cand_data[3]),
     .cfg_valid (cfg_valid[3]), .cfg_addr (cfg_addr[3]), .cfg_data (cfg_data[3]),
     .res_valid (res_valid[3]), .res_ready (res_ready[3]), .res_data (res_data[3]),
-    .test_mode (test_mode), .scan_en (scan_en), .scan_in (scan_in[15:12]),
+    .scan_en (scan_en), .scan_in (scan_in[15:12]),
     .scan_out (scan_out[15:12]),
     .mbist_start (mbist_start), .mbist_done (eng_done[3]), .mbist_fail (eng_fail[3])
   );

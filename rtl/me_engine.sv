@@ -24,7 +24,6 @@ module me_engine #(
   input  logic         res_ready,
   output logic [31:0]  res_data,
 
-  input  logic         test_mode,
   input  logic         scan_en,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out,

@@ -54,7 +54,7 @@ sdc = ["constraints/me_engine/mbist.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement, so the RTL ties scan_out low"

@@ -11,7 +11,6 @@ set_timing_derate -late -net_delay 1.05
 
 # MODE
 # Functional mode holds the scan controls low, which selects the functional data pin of every scan register.
-set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

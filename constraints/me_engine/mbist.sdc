@@ -12,7 +12,6 @@ set_timing_derate -late -net_delay 1.05
 # MODE
 # Memory BIST runs with the scan controls low, as in functional mode. The BIST controller and the SRAM
 # BIST pins are timed on clk.
-set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -11,9 +11,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Scan shift holds test_mode and scan_en high, so every scan register takes its chain input and the
+# Scan shift holds scan_en high, so every scan register takes its chain input and the
 # clock gates pass the clock.
-set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
