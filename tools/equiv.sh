@@ -22,6 +22,7 @@ case $level in
     boxes=()
     clocks="[clk]"
     hints=0
+    constants="{scan_en: 0}"
     extra="golden_x: free"
     ;;
   cepheus_me)
@@ -29,6 +30,7 @@ case $level in
     boxes=(--blackbox me_engine)
     clocks="[clk, tck]"
     hints=1
+    constants="{scan_en: 0, test_mode: 0}"
     extra=$'golden_x: dont_care\ncontrol_rule: off\nreset: {rst_n: 0, trst_n: 0}\nreset_cycles: 4\nunset_registers: chosen_after_reset'
     ;;
   *) echo "equiv: unknown level $level" >&2; exit 2 ;;
@@ -97,7 +99,7 @@ liberty_files: [$lib_list]
 mode: replace
 coarse_cells: true
 clock: $clocks
-constants: {scan_en: 0, test_mode: 0}
+constants: $constants
 clock_gates: as_enables
 report_json: report.json
 log_file: eqcheck.log
