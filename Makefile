@@ -15,10 +15,10 @@ include tools/tools.mk
 .SECONDARY:
 
 .PHONY: model model-test xcheck
-.PHONY: all ci FORCE build-root pictures check-floorplan tool-versions \
+.PHONY: all ci FORCE build-root pictures check-floorplan check-flow tool-versions \
         $(foreach s,$(STAGES) clock route final,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
 
-all: place-cepheus_me pictures
+all: $(BUILD_DIR)/cepheus_me/final.gds pictures
 
 # BUILD FOLDER
 # build is usually a link into /var/cache. Only its target is created here, never a folder in its place.
@@ -137,16 +137,20 @@ $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place clock route fina
   $(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(if $(filter synth,$(stage)),synth.v,$(stage).odb))))
 
 # PICTURES
-runs/%_placed.png: $(BUILD_DIR)/%/place.def scripts/picture.tcl
-	LEVEL=$* BUILD_DIR=$(BUILD_DIR) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+runs/%_routed.png: $(BUILD_DIR)/%/final.def scripts/picture.tcl
+	LEVEL=$* STAGE=final BUILD_DIR=$(BUILD_DIR) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/picture.tcl > $(BUILD_DIR)/$*/picture.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$*/picture.log; exit 1; }
 
-pictures: $(foreach l,$(LEVELS),runs/$(l)_placed.png)
+pictures: $(foreach l,$(LEVELS),runs/$(l)_routed.png)
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/me_engine/place.odb $(BUILD_DIR)/cepheus_me/place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD_DIR) me_engine cepheus_me
+
+check-flow: $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.odb
+	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) me_engine
+	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) cepheus_me
 
 # MODEL
 model:
@@ -170,8 +174,8 @@ early-%:
 # OWN CHECKS
 # A check that fails is passed over only where signoff/pending lists its key, and is then printed
 # as a listed miss.
-equiv-%: $(BUILD_DIR)/%/place.odb
-	NUM_THREADS=$(NUM_THREADS) scripts/listed_miss.sh equiv_$* tools/equiv.sh $* place
+equiv-%: $(BUILD_DIR)/%/final.odb
+	NUM_THREADS=$(NUM_THREADS) scripts/listed_miss.sh equiv_$* tools/equiv.sh $* final
 
 # The proof has to find a difference (exit 1) in the placed netlist with one gate swapped. The
 # instances are named by synthesis, so a new netlist can need new ones.
@@ -187,7 +191,7 @@ xcheck:
 	scripts/xcheck/run.sh
 
 # CI
-ci: model-test all check-floorplan function-me_engine function-cepheus_me \
+ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \
     early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck
 
 clean-%:

@@ -49,3 +49,38 @@ What follows:
   lanes, and the locked goal carries the nine-lane 112, so it stands in ``signoff/pending``.
 - The die is still over 7 mm2. Both levels are over their planned cell counts, so the next
   work is area in the RTL (the horizontal filters and the fill path in the engine).
+
+Lane count after the area work
+------------------------------
+
+The engine's RTL was reduced afterwards without any change of function (see the engine area
+record). We synthesized it again at each lane count, with the same script and constraints, at
+commit ``275a8cd`` (``make synth-me_engine``, with ``LANES`` set in a scratch copy of the RTL for
+six and nine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - total cells
+     - logic cells
+     - registers
+   * - 3
+     - 21,036
+     - 20,347
+     - 3,049
+   * - 6
+     - 33,654
+     - 32,616
+     - 4,023
+   * - 9
+     - 45,024
+     - 42,966
+     - 5,059
+
+By logic cells, six lanes now come nearer to 27,000 (5,616 over) than three (6,653 under). We
+keep three lanes, because the engine's floorplan grows with its cells at 62% starting utilization
+and six lanes would make each engine about 0.97 by 1.36 mm, which puts the die at about 7.6 mm2
+with the present band, over the 7 mm2 outline (an estimate from the floorplan's sizing rule, not a
+layout). At three lanes the routed die is 6.40 mm2. The sizing rule of the first synthesis stands
+as recorded above.

@@ -15,6 +15,7 @@ read_spef $build/final.spef
 report_stage_timing $build final $timing_groups
 report_clock_skew > $build/final_skew.rpt
 report_design_area
+report_flow_checks $build
 
 # HAND-OFF
 save_stage $build final

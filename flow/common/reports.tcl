@@ -57,3 +57,52 @@ proc report_route_summary {build stage} {
     puts $out "unrouted nets $unrouted"
     close $out
 }
+
+# FLOW CHECKS
+# The final stage's figures that CI holds to zero: router violations and unrouted nets from the
+# route summary, timing endpoints without constraints, supply pins on no net, and the worst setup
+# and hold slack over every scene. One "name value" line each.
+proc report_flow_checks {build} {
+    set figures [dict create]
+    set source [open $build/route_summary.rpt]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^router violations (\d+)$} $line -> count]} { dict set figures router_violations $count }
+        if {[regexp {^unrouted nets (\d+)$} $line -> count]} { dict set figures unrouted_nets $count }
+    }
+    close $source
+
+    set unconstrained 0
+    foreach mode $::modes_read {
+        set_mode $mode
+        sta::redirect_string_begin
+        check_setup -unconstrained_endpoints -verbose
+        set text [sta::redirect_string_end]
+        foreach line [split $text \n] {
+            if {[string trim $line] ne "" && ![string match "*unconstrained endpoints*" $line]} { incr unconstrained }
+        }
+    }
+    set_mode [lindex $::modes_read 0]
+    dict set figures unconstrained_endpoints $unconstrained
+
+    set open_supply 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { incr open_supply }
+        }
+    }
+    dict set figures unconnected_supply_pins $open_supply
+
+    set setup {}
+    set hold {}
+    foreach scene [sta::scenes] {
+        lappend setup [worst_slack -max -scene $scene]
+        lappend hold [worst_slack -min -scene $scene]
+    }
+    dict set figures setup_wns_ns [format %.3f [tcl::mathfunc::min {*}$setup]]
+    dict set figures hold_wns_ns [format %.3f [tcl::mathfunc::min {*}$hold]]
+
+    set out [open $build/final_checks.rpt w]
+    dict for {name value} $figures { puts $out "$name $value" }
+    close $out
+}

@@ -1,0 +1,83 @@
+"""Holds a level's final layout to the flow's zero targets, as CI must.
+
+Fails on router violations, unrouted nets, unconstrained endpoints, supply pins on no net,
+negative setup or hold slack, and constraints that match nothing, unless signoff/pending lists
+the item as flow_LEVEL:ITEM. A missing or unreadable report fails.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ZERO = ["router_violations", "unrouted_nets", "unconstrained_endpoints", "unconnected_supply_pins"]
+SLACK = ["setup_wns_ns", "hold_wns_ns"]
+UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing)")
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip():
+                keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("level")
+    args = parser.parse_args()
+
+    folder = Path(args.build) / args.level
+    report = folder / "final_checks.rpt"
+    log = folder / "final.log"
+    for path in (report, log):
+        if not path.exists():
+            print(f"FAIL {args.level}: {path} is missing")
+            return 1
+
+    figures = {}
+    for line in report.read_text().splitlines():
+        parts = line.split()
+        if len(parts) != 2:
+            print(f"FAIL {args.level}: unparsed line in {report}: {line!r}")
+            return 1
+        figures[parts[0]] = parts[1]
+
+    misses = []
+    for name in ZERO + SLACK:
+        if name not in figures:
+            print(f"FAIL {args.level}: {report} has no {name}")
+            return 1
+    for name in ZERO:
+        if int(figures[name]) != 0:
+            misses.append((name, figures[name]))
+    for name in SLACK:
+        if float(figures[name]) < 0:
+            misses.append((name, figures[name]))
+
+    unmatched = [line.strip() for line in log.read_text(errors="replace").splitlines() if UNMATCHED.search(line)]
+    if unmatched:
+        misses.append(("unmatched_constraints", f"{len(unmatched)}, first: {unmatched[0]}"))
+
+    listed = pending_keys(Path(args.pending))
+    status = 0
+    for name, value in misses:
+        key = f"flow_{args.level}:{name}"
+        if key in listed:
+            print(f"LISTED MISS {key} {value}")
+        else:
+            print(f"FAIL {key} {value}")
+            status = 1
+    for name in ZERO + SLACK:
+        print(f"{args.level} {name} {figures[name]}")
+    if not misses:
+        print(f"FLOW PASS {args.level}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
