@@ -92,68 +92,55 @@ module cme_stream_split (
   assign done = !active && head_empty;
 
   // BEAT PAIRS
-  logic [3:0][1:0][255:0] beat;
-  logic [3:0][1:0]        beat_full;
-  logic [1:0]             head_engine;
-  logic                   head_frame;
-  logic [3:0]             emit;
-  logic [3:0]             group;
-  logic [3:0][10:0]       group_count;
+  // One beat register per engine. A next beat loads the first group straight from the head,
+  // and its high half replaces the previous beat's low half for the second group, so a next
+  // beat waits at the head until its engine's fill register can load.
+  logic [1:0]       head_engine;
+  logic             head_frame;
+  logic [3:0]       loadable;
+  logic [3:0]       held;         // previous beat waiting
+  logic [3:0]       high;         // both high halves waiting
+  logic [3:0]       take_prev;
+  logic [3:0]       take_next;
+  logic [3:0]       emit;
+  logic [3:0][10:0] group_count;
 
   assign head_engine = head[257:256];
   assign head_frame  = head[258];
-  assign head_ready  = head_valid && !beat_full[head_engine][head_frame];
-
-  for (genvar e = 0; e < 4; e++) begin : g_engine
-    for (genvar f = 0; f < 2; f++) begin : g_frame
-      logic         beat_clk;
-      logic [255:0] beat_word;
-
-      cm_clock_gate u_gate_beat (
-        .clk         (gated_clk),
-        .enable      (head_ready && head_engine == 2'(e) && head_frame == 1'(f)),
-        .test_enable (scan_en),
-        .gated_clk   (beat_clk)
-      );
-
-      always_ff @(posedge beat_clk or negedge rst_n) begin
-        if (!rst_n) beat_word <= 256'd0;
-        else        beat_word <= head[255:0];
-      end
-
-      assign beat[e][f] = beat_word;
-    end
-  end
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      emit[e] = beat_full[e][0] && beat_full[e][1] && (!fill_valid[e] || fill_ready[e]);
+      loadable[e]  = !fill_valid[e] || fill_ready[e];
+      take_prev[e] = head_valid && head_engine == 2'(e) && !head_frame && !held[e] && !high[e];
+      take_next[e] = head_valid && head_engine == 2'(e) &&  head_frame && held[e] && loadable[e];
+      emit[e]      = take_next[e] || (high[e] && loadable[e]);
     end
   end
 
+  assign head_ready = |(take_prev | take_next);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_full      <= '0;
-      group          <= '0;
+      held           <= '0;
+      high           <= '0;
       group_count    <= '0;
       fill_valid     <= '0;
       fill_row_start <= '0;
     end else if (clear) begin
-      beat_full      <= '0;
-      group          <= '0;
+      held           <= '0;
+      high           <= '0;
       group_count    <= '0;
       fill_valid     <= '0;
       fill_row_start <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        for (int f = 0; f < 2; f++) begin
-          if (head_ready && head_engine == 2'(e) && head_frame == 1'(f)) beat_full[e][f] <= 1'b1;
-        end
+        if (take_prev[e]) held[e] <= 1'b1;
+        if (take_next[e]) held[e] <= 1'b0;
+        if (take_next[e]) high[e] <= 1'b1;
+        else if (emit[e]) high[e] <= 1'b0;
         if (emit[e]) begin
           fill_valid[e]     <= 1'b1;
           fill_row_start[e] <= (group_count[e] == 11'd0);
-          group[e]          <= ~group[e];
-          if (group[e]) beat_full[e] <= 2'b00;
           if (group_count[e] == row_groups_last) group_count[e] <= 11'd0;
           else                                   group_count[e] <= group_count[e] + 11'd1;
         end else if (fill_ready[e]) begin
@@ -163,19 +150,45 @@ module cme_stream_split (
     end
   end
 
-  // FILL PORT REGISTERS
-  for (genvar e = 0; e < 4; e++) begin : g_fill
+  // BEAT AND FILL REGISTERS
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    logic         upper_clk;
+    logic         lower_clk;
     logic         fill_clk;
+    logic [127:0] upper;
+    logic [127:0] lower;
     logic [255:0] fill_word;
+
+    cm_clock_gate u_gate_upper (
+      .clk (gated_clk), .enable (take_prev[e]), .test_enable (scan_en), .gated_clk (upper_clk)
+    );
+
+    cm_clock_gate u_gate_lower (
+      .clk         (gated_clk),
+      .enable      (take_prev[e] || take_next[e]),
+      .test_enable (scan_en),
+      .gated_clk   (lower_clk)
+    );
 
     cm_clock_gate u_gate_fill (
       .clk (gated_clk), .enable (emit[e]), .test_enable (scan_en), .gated_clk (fill_clk)
     );
 
+    always_ff @(posedge upper_clk or negedge rst_n) begin
+      if (!rst_n) upper <= 128'd0;
+      else        upper <= head[255:128];
+    end
+
+    always_ff @(posedge lower_clk or negedge rst_n) begin
+      if (!rst_n)            lower <= 128'd0;
+      else if (take_prev[e]) lower <= head[127:0];
+      else                   lower <= head[255:128];
+    end
+
     always_ff @(posedge fill_clk or negedge rst_n) begin
-      if (!rst_n)        fill_word <= 256'd0;
-      else if (group[e]) fill_word <= {beat[e][1][255:128], beat[e][0][255:128]};
-      else               fill_word <= {beat[e][1][127:0],   beat[e][0][127:0]};
+      if (!rst_n)            fill_word <= 256'd0;
+      else if (take_next[e]) fill_word <= {head[127:0], lower};
+      else                   fill_word <= {lower, upper};
     end
 
     assign fill_data[e] = fill_word;
