@@ -193,9 +193,10 @@ module cepheus_me (
   logic [3:0][7:0] fetch_col;
   logic [3:0][7:0] fetch_row;
   logic [6:0]      coarse_rows_complete;
+  logic [6:0]      coarse_write_col;
   logic            coarse_read_valid;
   logic [6:0]      coarse_read_col;
-  logic [1:0]      coarse_read_slot;
+  logic            coarse_read_slot;
   logic [23:0]     coarse_bus;
 
   cme_upsampler u_upsampler (
@@ -212,8 +213,10 @@ module cepheus_me (
     .coarse_last_col (coarse_last_col),
     .coarse_last_row (coarse_last_row),
     .done            (coarse_done),
+    .fetch_col       (fetch_col),
     .fetch_row       (fetch_row),
     .rows_complete   (coarse_rows_complete),
+    .write_col       (coarse_write_col),
     .read_valid      (coarse_read_valid),
     .read_col        (coarse_read_col),
     .read_slot       (coarse_read_slot),
@@ -227,12 +230,13 @@ module cepheus_me (
   logic [3:0][7:0]  need_temporal_col;
   logic [3:0][7:0]  need_temporal_row;
   logic [3:0][6:0]  need_coarse_row;
+  logic [3:0][6:0]  need_coarse_col;
   logic [3:0]       read_below;
   logic [3:0]       row_odd;
   logic [3:0][6:0]  cover_col;
-  logic [3:0][1:0]  cover_slot;
+  logic [3:0]       cover_slot;
   logic [3:0][6:0]  diagonal_col;
-  logic [3:0][1:0]  diagonal_slot;
+  logic [3:0]       diagonal_slot;
   logic [3:0]       fetch_grant;
   logic [3:0]       sram_strobe;
   logic [3:0]       cover_strobe;
@@ -266,6 +270,7 @@ module cepheus_me (
       .need_temporal_col (need_temporal_col[e]),
       .need_temporal_row (need_temporal_row[e]),
       .need_coarse_row   (need_coarse_row[e]),
+      .need_coarse_col   (need_coarse_col[e]),
       .read_below        (read_below[e]),
       .row_odd           (row_odd[e]),
       .cover_col         (cover_col[e]),
@@ -319,6 +324,7 @@ module cepheus_me (
     .need_temporal_col    (need_temporal_col),
     .need_temporal_row    (need_temporal_row),
     .need_coarse_row      (need_coarse_row),
+    .need_coarse_col      (need_coarse_col),
     .read_below           (read_below),
     .row_odd              (row_odd),
     .cover_col            (cover_col),
@@ -334,6 +340,7 @@ module cepheus_me (
     .even_bus             (even_bus),
     .odd_bus              (odd_bus),
     .coarse_rows_complete (coarse_rows_complete),
+    .coarse_write_col     (coarse_write_col),
     .coarse_read_valid    (coarse_read_valid),
     .coarse_read_col      (coarse_read_col),
     .coarse_read_slot     (coarse_read_slot),

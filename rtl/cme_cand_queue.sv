@@ -19,12 +19,13 @@ module cme_cand_queue #(
   output logic [7:0]  need_temporal_col,
   output logic [7:0]  need_temporal_row,
   output logic [6:0]  need_coarse_row,
+  output logic [6:0]  need_coarse_col,
   output logic        read_below,
   output logic        row_odd,
   output logic [6:0]  cover_col,
-  output logic [1:0]  cover_slot,
+  output logic        cover_slot,
   output logic [6:0]  diagonal_col,
-  output logic [1:0]  diagonal_slot,
+  output logic        diagonal_slot,
   input  logic        fetch_grant,
 
   input  logic        sram_strobe,
@@ -50,7 +51,6 @@ module cme_cand_queue #(
   logic [5:0] local_col;
   logic [7:0] col;
   logic [7:0] row;
-  logic [1:0] coarse_slot;
   logic       finished;
   logic       settled;
 
@@ -59,20 +59,17 @@ module cme_cand_queue #(
       local_col   <= 6'd0;
       col         <= 8'd0;
       row         <= 8'd0;
-      coarse_slot <= 2'd0;
       finished    <= 1'b0;
     end else if (clear) begin
       local_col   <= 6'd0;
       col         <= stripe_start;
       row         <= 8'd0;
-      coarse_slot <= 2'd0;
       finished    <= 1'b0;
     end else if (fetch_grant) begin
       if (local_col == stripe_last) begin
         local_col <= 6'd0;
         col       <= stripe_start;
         row       <= row + 8'd1;
-        if (row[0]) coarse_slot <= (coarse_slot == 2'd2) ? 2'd0 : coarse_slot + 2'd1;
         if (row == last_row) finished <= 1'b1;
       end else begin
         local_col <= local_col + 6'd1;
@@ -116,14 +113,14 @@ module cme_cand_queue #(
   assign need_temporal_col = read_below ? col + 8'd1 : col;
   assign need_temporal_row = read_below ? row + 8'd1 : row;
   assign need_coarse_row   = (row_odd && !bottom_row) ? half_row + 7'd1 : half_row;
+  assign need_coarse_col   = cover_col + 7'd1;
   assign cover_col         = col[7:1];
-  assign cover_slot        = coarse_slot;
+  assign cover_slot        = row[1];
   assign diagonal_out      = (col[0] ? right_col : (col == 8'd0)) ||
                              (row_odd ? bottom_row : top_row);
   assign diagonal_col      = diagonal_out ? cover_col :
                              (col[0] ? cover_col + 7'd1 : cover_col - 7'd1);
-  assign diagonal_slot     = row_odd ? ((coarse_slot == 2'd2) ? 2'd0 : coarse_slot + 2'd1)
-                                     : ((coarse_slot == 2'd0) ? 2'd2 : coarse_slot - 2'd1);
+  assign diagonal_slot     = !row[1];
 
   assign fetch_req = (state == Q_FETCH) && !finished && settled;
 

@@ -20,12 +20,13 @@ module cme_line_buffers (
   input  logic [3:0][7:0]  need_temporal_col,
   input  logic [3:0][7:0]  need_temporal_row,
   input  logic [3:0][6:0]  need_coarse_row,
+  input  logic [3:0][6:0]  need_coarse_col,
   input  logic [3:0]       read_below,
   input  logic [3:0]       row_odd,
   input  logic [3:0][6:0]  cover_col,
-  input  logic [3:0][1:0]  cover_slot,
+  input  logic [3:0]       cover_slot,
   input  logic [3:0][6:0]  diagonal_col,
-  input  logic [3:0][1:0]  diagonal_slot,
+  input  logic [3:0]       diagonal_slot,
   output logic [3:0]       fetch_grant,
   output logic [3:0]       sram_strobe,
   output logic [3:0]       cover_strobe,
@@ -36,9 +37,10 @@ module cme_line_buffers (
   output logic [23:0]      odd_bus,
 
   input  logic [6:0]       coarse_rows_complete,
+  input  logic [6:0]       coarse_write_col,
   output logic             coarse_read_valid,
   output logic [6:0]       coarse_read_col,
-  output logic [1:0]       coarse_read_slot,
+  output logic             coarse_read_slot,
 
   input  logic [3:0]       above_write_req,
   input  logic [3:0][7:0]  above_write_col,
@@ -104,7 +106,9 @@ module cme_line_buffers (
                        ((temporal_row > need_temporal_row[e]) ||
                         (temporal_row == need_temporal_row[e] &&
                          temporal_col > need_temporal_col[e])) &&
-                       (need_coarse_row[e] < coarse_rows_complete);
+                       ((need_coarse_row[e] < coarse_rows_complete) ||
+                        (need_coarse_row[e] == coarse_rows_complete &&
+                         need_coarse_col[e] < coarse_write_col));
       end
     end
   end
@@ -116,7 +120,7 @@ module cme_line_buffers (
   logic [3:0] strobe_a;
   logic [3:0] strobe_b;
   logic [6:0] diagonal_col_q;
-  logic [1:0] diagonal_slot_q;
+  logic       diagonal_slot_q;
   logic       diagonal_pending;
 
   always_comb begin
@@ -152,7 +156,7 @@ module cme_line_buffers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       diagonal_col_q  <= 7'd0;
-      diagonal_slot_q <= 2'd0;
+      diagonal_slot_q <= 1'b0;
       left_bus        <= 24'd0;
     end else if (grant_any) begin
       diagonal_col_q  <= diagonal_col[grant_id];

@@ -18,12 +18,14 @@ module cme_upsampler (
   input  logic [6:0]      coarse_last_row,
   output logic            done,
 
-  input  logic [3:0][7:0] fetch_row,      // next block row each engine will fetch
+  input  logic [3:0][7:0] fetch_col,      // next block each engine will fetch
+  input  logic [3:0][7:0] fetch_row,
   output logic [6:0]      rows_complete,
+  output logic [6:0]      write_col,      // columns of the row in progress that are written
 
   input  logic            read_valid,
   input  logic [6:0]      read_col,
-  input  logic [1:0]      read_slot,
+  input  logic            read_slot,
   output logic [23:0]     read_data       // two cycles after the request
 );
 
@@ -100,49 +102,56 @@ module cme_upsampler (
   assign done = !active && head_empty;
 
   // ROW STORE
-  // Row y lives in slot y mod 3. It overwrites row y - 3, whose last user is block row
-  // 2y - 4, so every engine must have fetched past that row first.
-  logic [2:0][119:0][12:0] coarse;   // y in 12:7, x in 6:0
-  logic [6:0]              write_col;
-  logic [1:0]              write_slot;
-  logic                    row_free;
-  logic                    row_settle;
-  logic [7:0]              first_user;
+  // Row y lives in slot y mod 2 and overwrites row y - 2 column by column. Column c of row y - 2
+  // is last read by block 2c + 2 of block row 2y - 2, or by the last block of a stripe that ends
+  // earlier, so every engine must have fetched past block 2c + 2 of that row. Engines whose
+  // stripes miss the column wait for the same point, which is safe because no engine needs row y
+  // before block row 2y - 1.
+  logic [1:0][119:0][12:0] coarse;   // y in 12:7, x in 6:0
+  logic                    write_slot;
+  logic                    column_free;
+  logic                    write_settle;
   logic                    write;
+  logic [7:0]              last_user;
+  logic [7:0]              user_row;
+  logic [3:0]              engine_done;
 
-  assign first_user = {rows_complete, 1'b0} - 8'd3;
-  assign write      = head_valid && row_free && !row_settle;
-  assign head_ready = write;
+  assign write_slot = rows_complete[0];
+  assign last_user  = {write_col, 1'b0} + 8'd2;
+  assign user_row   = {rows_complete, 1'b0} - 8'd2;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_free <= 1'b0;
-    end else begin
-      row_free <= (rows_complete < 7'd3) ||
-                  ((fetch_row[0] >= first_user) && (fetch_row[1] >= first_user) &&
-                   (fetch_row[2] >= first_user) && (fetch_row[3] >= first_user));
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      engine_done[e] = (fetch_row[e] > user_row) ||
+                       (fetch_row[e] == user_row && fetch_col[e] > last_user);
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) column_free <= 1'b0;
+    else        column_free <= &engine_done;
+  end
+
+  // Rows 0 and 1 overwrite nothing, so they are written at the full rate. Later writes wait a
+  // cycle after each write for the registered check of the next column.
+  assign write      = head_valid && ((rows_complete < 7'd2) || (column_free && !write_settle));
+  assign head_ready = write;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_col     <= 7'd0;
-      write_slot    <= 2'd0;
       rows_complete <= 7'd0;
-      row_settle    <= 1'b0;
+      write_settle  <= 1'b0;
     end else if (clear) begin
       write_col     <= 7'd0;
-      write_slot    <= 2'd0;
       rows_complete <= 7'd0;
-      row_settle    <= 1'b1;
+      write_settle  <= 1'b1;
     end else begin
-      row_settle <= 1'b0;
+      write_settle <= write;
       if (write) begin
         if (write_col == coarse_last_col) begin
           write_col     <= 7'd0;
-          write_slot    <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
           rows_complete <= rows_complete + 7'd1;
-          row_settle    <= 1'b1;
         end else begin
           write_col <= write_col + 7'd1;
         end
@@ -170,16 +179,16 @@ module cme_upsampler (
 
   assign clamped = {clamp_y(head[23:12]), clamp_x(head[11:0])};
 
-  // Each entry is written once a field, so it has a clock gate of its own in place of a
-  // hold multiplexer.
-  for (genvar s = 0; s < 3; s++) begin : g_slot
+  // Each entry is written once every two coarse rows, so it has a clock gate of its own in place
+  // of a hold multiplexer.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar c = 0; c < 120; c++) begin : g_col
       logic        entry_clk;
       logic [12:0] entry;
 
       cm_clock_gate u_gate_entry (
         .clk         (gated_clk),
-        .enable      (write && write_slot == 2'(s) && write_col == 7'(c)),
+        .enable      (write && write_slot == 1'(s) && write_col == 7'(c)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -195,18 +204,18 @@ module cme_upsampler (
 
   // READ PORT
   logic [6:0]  read_col_q;
-  logic [1:0]  read_slot_q;
+  logic        read_slot_q;
   logic [12:0] picked;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_col_q  <= 7'd0;
-      read_slot_q <= 2'd0;
+      read_slot_q <= 1'b0;
       picked      <= 13'd0;
     end else begin
       if (read_valid) begin
         read_col_q  <= (read_col > 7'd119) ? 7'd119 : read_col;
-        read_slot_q <= (read_slot == 2'd3) ? 2'd2 : read_slot;
+        read_slot_q <= read_slot;
       end
       picked <= coarse[read_slot_q][read_col_q];
     end
