@@ -197,7 +197,7 @@ module cepheus_me (
   logic            coarse_read_valid;
   logic [6:0]      coarse_read_col;
   logic            coarse_read_slot;
-  logic [23:0]     coarse_bus;
+  logic [12:0]     coarse_bus;
 
   cme_upsampler u_upsampler (
     .clk             (core_clk),
@@ -241,10 +241,10 @@ module cepheus_me (
   logic [3:0]       sram_strobe;
   logic [3:0]       cover_strobe;
   logic [3:0]       diagonal_strobe;
-  logic [23:0]      left_bus;
-  logic [23:0]      above_bus;
-  logic [23:0]      even_bus;
-  logic [23:0]      odd_bus;
+  logic [14:0]      left_bus;
+  logic [14:0]      above_bus;
+  logic [14:0]      even_bus;
+  logic [14:0]      odd_bus;
   logic [3:0]       cand_valid;
   logic [3:0]       cand_ready;
   logic [3:0][2:0]  cand_type;
@@ -296,7 +296,7 @@ module cepheus_me (
   // VECTOR LINE BUFFERS
   logic [3:0]       above_write_req;
   logic [3:0][7:0]  above_write_col;
-  logic [3:0][23:0] above_write_data;
+  logic [3:0][14:0] above_write_data;
   logic [3:0]       above_write_left;
   logic [3:0]       above_write_grant;
   logic [3:0]       ram_enable;

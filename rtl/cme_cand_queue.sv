@@ -31,11 +31,11 @@ module cme_cand_queue #(
   input  logic        sram_strobe,
   input  logic        cover_strobe,
   input  logic        diagonal_strobe,
-  input  logic [23:0] left_bus,
-  input  logic [23:0] above_bus,
-  input  logic [23:0] even_bus,       // previous-field row SRAM 0
-  input  logic [23:0] odd_bus,        // previous-field row SRAM 1
-  input  logic [23:0] coarse_bus,
+  input  logic [14:0] left_bus,       // y in 14:8, x in 7:0
+  input  logic [14:0] above_bus,
+  input  logic [14:0] even_bus,       // previous-field row SRAM 0
+  input  logic [14:0] odd_bus,        // previous-field row SRAM 1
+  input  logic [12:0] coarse_bus,     // half the vector, y in 12:7, x in 6:0
 
   output logic        cand_valid,
   input  logic        cand_ready,
@@ -130,12 +130,12 @@ module cme_cand_queue #(
   logic        block_below;
   logic        block_odd;
   logic        block_diagonal;
-  logic [23:0] left_value;
-  logic [23:0] above_value;
-  logic [23:0] colocated_value;
-  logic [23:0] below_value;
-  logic [23:0] cover_value;
-  logic [23:0] diagonal_value;
+  logic [14:0] left_value;
+  logic [14:0] above_value;
+  logic [14:0] colocated_value;
+  logic [14:0] below_value;
+  logic [12:0] cover_value;
+  logic [12:0] diagonal_value;
   logic [2:0]  index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,29 +154,40 @@ module cme_cand_queue #(
     end
   end
 
+  // Every candidate fits x in 8 bits and y in 7: chosen vectors reach +-124 and +-60, and the
+  // previous-field and coarse vectors come saturated or halved from their stores.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      left_value      <= 24'd0;
-      above_value     <= 24'd0;
-      colocated_value <= 24'd0;
-      below_value     <= 24'd0;
-      cover_value     <= 24'd0;
-      diagonal_value  <= 24'd0;
+      above_value     <= 15'd0;
+      colocated_value <= 15'd0;
+      below_value     <= 15'd0;
+      cover_value     <= 13'd0;
+      diagonal_value  <= 13'd0;
     end else begin
       if (sram_strobe) begin
-        left_value      <= (STRIPE != 0 && block_above) ? left_bus : 24'd0;
-        above_value     <= block_above ? above_bus : 24'd0;
+        above_value     <= block_above ? above_bus : 15'd0;
         colocated_value <= block_odd ? odd_bus : even_bus;
-        below_value     <= !block_below ? 24'd0 : (block_odd ? even_bus : odd_bus);
+        below_value     <= !block_below ? 15'd0 : (block_odd ? even_bus : odd_bus);
       end
       if (cover_strobe)    cover_value    <= coarse_bus;
-      if (diagonal_strobe) diagonal_value <= block_diagonal ? coarse_bus : 24'd0;
+      if (diagonal_strobe) diagonal_value <= block_diagonal ? coarse_bus : 13'd0;
+    end
+  end
+
+  // The first stripe's left candidate is always zero.
+  if (STRIPE == 0) begin : g_no_left
+    assign left_value = 15'd0;
+  end else begin : g_left
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)           left_value <= 15'd0;
+      else if (sram_strobe) left_value <= block_above ? left_bus : 15'd0;
     end
   end
 
   // CANDIDATE PORT
   logic        load;
-  logic [23:0] next_value;
+  logic [14:0] next_value;
+  logic [14:0] cand_word;
 
   always_comb begin
     case (index)
@@ -184,8 +195,8 @@ module cme_cand_queue #(
       3'd1:    next_value = above_value;
       3'd2:    next_value = colocated_value;
       3'd3:    next_value = below_value;
-      3'd4:    next_value = cover_value;
-      default: next_value = diagonal_value;
+      3'd4:    next_value = {cover_value[12:7], 1'b0, cover_value[6:0], 1'b0};
+      default: next_value = {diagonal_value[12:7], 1'b0, diagonal_value[6:0], 1'b0};
     endcase
   end
 
@@ -233,8 +244,10 @@ module cme_cand_queue #(
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)    cand_data <= 24'd0;
-    else if (load) cand_data <= next_value;
+    if (!rst_n)    cand_word <= 15'd0;
+    else if (load) cand_word <= next_value;
   end
+
+  assign cand_data = {{5{cand_word[14]}}, cand_word[14:8], {4{cand_word[7]}}, cand_word[7:0]};
 
 endmodule

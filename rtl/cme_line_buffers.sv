@@ -31,10 +31,10 @@ module cme_line_buffers (
   output logic [3:0]       sram_strobe,
   output logic [3:0]       cover_strobe,
   output logic [3:0]       diagonal_strobe,
-  output logic [23:0]      left_bus,
-  output logic [23:0]      above_bus,
-  output logic [23:0]      even_bus,
-  output logic [23:0]      odd_bus,
+  output logic [14:0]      left_bus,       // y in 14:8, x in 7:0
+  output logic [14:0]      above_bus,
+  output logic [14:0]      even_bus,
+  output logic [14:0]      odd_bus,
 
   input  logic [6:0]       coarse_rows_complete,
   input  logic [6:0]       coarse_write_col,
@@ -44,7 +44,7 @@ module cme_line_buffers (
 
   input  logic [3:0]       above_write_req,
   input  logic [3:0][7:0]  above_write_col,
-  input  logic [3:0][23:0] above_write_data,
+  input  logic [3:0][14:0] above_write_data,
   input  logic [3:0]       above_write_left,  // also the next stripe's above-left vector
   output logic [3:0]       above_write_grant,
 
@@ -58,19 +58,19 @@ module cme_line_buffers (
 );
 
   // READ CAPTURE
-  logic [23:0] above_q;
-  logic [23:0] even_q;
-  logic [23:0] odd_q;
+  logic [14:0] above_q;
+  logic [14:0] even_q;
+  logic [14:0] odd_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_q <= 24'd0;
-      even_q  <= 24'd0;
-      odd_q   <= 24'd0;
+      above_q <= 15'd0;
+      even_q  <= 15'd0;
+      odd_q   <= 15'd0;
     end else begin
-      above_q <= ram_read_data[0][23:0];
-      even_q  <= ram_read_data[1][23:0];
-      odd_q   <= ram_read_data[2][23:0];
+      above_q <= ram_read_data[0][14:0];
+      even_q  <= ram_read_data[1][14:0];
+      odd_q   <= ram_read_data[2][14:0];
     end
   end
 
@@ -81,9 +81,9 @@ module cme_line_buffers (
   // WRITE STATE
   logic [239:0]      above_written;
   logic [3:1]        left_full;
-  logic [3:1][23:0]  left_vector;
+  logic [3:1][14:0]  left_vector;
   logic              hold_valid;
-  logic [23:0]       hold_data;
+  logic [14:0]       hold_data;
   logic [7:0]        temporal_col;
   logic [7:0]        temporal_row;
   logic [1:0]        temporal_stripe;
@@ -157,11 +157,11 @@ module cme_line_buffers (
     if (!rst_n) begin
       diagonal_col_q  <= 7'd0;
       diagonal_slot_q <= 1'b0;
-      left_bus        <= 24'd0;
+      left_bus        <= 15'd0;
     end else if (grant_any) begin
       diagonal_col_q  <= diagonal_col[grant_id];
       diagonal_slot_q <= diagonal_slot[grant_id];
-      left_bus        <= (grant_id == 2'd0) ? 24'd0 : left_vector[grant_id];
+      left_bus        <= (grant_id == 2'd0) ? 15'd0 : left_vector[grant_id];
     end
   end
 
@@ -246,9 +246,27 @@ module cme_line_buffers (
     end
   end
 
+  // PREVIOUS-FIELD CLAMP
+  // The engine clamps every candidate center to x within [-123, 123] and y within [-59, 59], so
+  // previous-field vectors are stored saturated to 8 and 7 bits.
+  function automatic logic [7:0] saturate_x(input logic signed [11:0] value);
+    if (value > 12'sd127)       saturate_x = 8'sd127;
+    else if (value < -12'sd128) saturate_x = -8'sd128;
+    else                        saturate_x = value[7:0];
+  endfunction
+
+  function automatic logic [6:0] saturate_y(input logic signed [11:0] value);
+    if (value > 12'sd63)       saturate_y = 7'sd63;
+    else if (value < -12'sd64) saturate_y = -7'sd64;
+    else                       saturate_y = value[6:0];
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)                            hold_data <= 24'd0;
-    else if (vector_valid && vector_ready) hold_data <= vector_data;
+    if (!rst_n) begin
+      hold_data <= 15'd0;
+    end else if (vector_valid && vector_ready) begin
+      hold_data <= {saturate_y(vector_data[23:12]), saturate_x(vector_data[11:0])};
+    end
   end
 
   // ABOVE WRITES
@@ -323,13 +341,13 @@ module cme_line_buffers (
     end else begin
       ram_write[0]      = above_any;
       ram_addr[0]       = above_write_col[above_id];
-      ram_write_data[0] = {8'd0, above_write_data[above_id]};
+      ram_write_data[0] = {17'd0, above_write_data[above_id]};
       ram_write[1]      = temporal_write && !temporal_row[0];
       ram_write[2]      = temporal_write &&  temporal_row[0];
       ram_addr[1]       = temporal_col;
       ram_addr[2]       = temporal_col;
-      ram_write_data[1] = {8'd0, hold_data};
-      ram_write_data[2] = {8'd0, hold_data};
+      ram_write_data[1] = {17'd0, hold_data};
+      ram_write_data[2] = {17'd0, hold_data};
     end
     ram_enable = ram_read | ram_write;
   end

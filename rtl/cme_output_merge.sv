@@ -15,11 +15,13 @@ module cme_output_merge (
 
   input  logic [3:0]       res_valid,
   output logic [3:0]       res_ready,
-  input  logic [3:0][31:0] res_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0][31:0] res_data,        // x and y only reach +-124 and +-60
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]       above_write_req,
   output logic [3:0][7:0]  above_write_col,
-  output logic [3:0][23:0] above_write_data,
+  output logic [3:0][14:0] above_write_data,  // y in 14:8, x in 7:0
   output logic [3:0]       above_write_left,
   input  logic [3:0]       above_write_grant,
 
@@ -33,7 +35,9 @@ module cme_output_merge (
   output logic             ram_read,
   output logic [7:0]       ram_addr,
   output logic [31:0]      ram_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      ram_read_data
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   logic [3:0][7:0] start;
@@ -42,7 +46,7 @@ module cme_output_merge (
 
   // RESULT SLOTS
   logic [3:0]       slot_full;
-  logic [3:0][26:0] slot_data;
+  logic [3:0][17:0] slot_data;         // type in 17:15, y in 14:8, x in 7:0
   logic [3:0][7:0]  slot_col;
   logic [3:0]       need_reorder;
   logic [3:0]       need_above;
@@ -115,7 +119,7 @@ module cme_output_merge (
       slot_data <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (take[e]) slot_data[e] <= res_data[e][26:0];
+        if (take[e]) slot_data[e] <= {res_data[e][26:24], res_data[e][18:12], res_data[e][7:0]};
       end
     end
   end
@@ -132,7 +136,7 @@ module cme_output_merge (
     for (int e = 0; e < 4; e++) begin
       above_write_req[e]  = slot_full[e] && need_above[e];
       above_write_col[e]  = slot_col[e];
-      above_write_data[e] = slot_data[e][23:0];
+      above_write_data[e] = slot_data[e][14:0];
       above_write_left[e] = slot_left[e];
     end
   end
@@ -162,7 +166,7 @@ module cme_output_merge (
   logic        read_issue;
   logic        read_stage1;
   logic        read_stage2;
-  logic [31:0] captured;
+  logic [17:0] captured;
   logic [1:0]  fifo_count;
   logic [2:0]  occupancy;
 
@@ -214,13 +218,14 @@ module cme_output_merge (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) captured <= 32'd0;
-    else        captured <= ram_read_data;
+    if (!rst_n) captured <= 18'd0;
+    else        captured <= ram_read_data[17:0];
   end
 
   // OUTPUT REGISTERS
   logic        tail_valid;
-  logic [31:0] tail;
+  logic [17:0] tail;
+  logic [17:0] head;
   logic        pop;
   logic        push;
 
@@ -267,14 +272,16 @@ module cme_output_merge (
   );
 
   always_ff @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) rvec_data <= 32'd0;
-    else        rvec_data <= (rvec_valid && tail_valid) ? tail : captured;
+    if (!rst_n) head <= 18'd0;
+    else        head <= (rvec_valid && tail_valid) ? tail : captured;
   end
 
   always_ff @(posedge tail_clk or negedge rst_n) begin
-    if (!rst_n) tail <= 32'd0;
+    if (!rst_n) tail <= 18'd0;
     else        tail <= captured;
   end
+
+  assign rvec_data = {5'd0, head[17:15], {5{head[14]}}, head[14:8], {4{head[7]}}, head[7:0]};
 
   assign done = out_finished && (fifo_count == 2'd0) && !read_stage1 && !read_stage2;
 
@@ -284,7 +291,7 @@ module cme_output_merge (
     ram_read       = read_issue;
     ram_enable     = write_any || read_issue;
     ram_addr       = write_any ? slot_col[write_id] : out_col;
-    ram_write_data = {5'd0, slot_data[write_id]};
+    ram_write_data = {14'd0, slot_data[write_id]};
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Coarse vector rows in registers, stored clamped and read back doubled.
+// Coarse vector rows in registers, stored clamped for the candidate queues to double.
 module cme_upsampler (
   input  logic            clk,
   input  logic            gated_clk,
@@ -26,7 +26,7 @@ module cme_upsampler (
   input  logic            read_valid,
   input  logic [6:0]      read_col,
   input  logic            read_slot,
-  output logic [23:0]     read_data       // two cycles after the request
+  output logic [12:0]     read_data       // stored half vector, two cycles after the request
 );
 
   // PIN STAGE
@@ -160,9 +160,10 @@ module cme_upsampler (
   end
 
   // STORE CLAMP
-  // Vectors are stored clamped to x within [-62, 62] and y within [-30, 30] (7 and 6 bits) and
-  // read back doubled. The engine clamps every candidate center to +-123 and +-59, so a component
-  // at or past the store bound gives that limit either way, and one inside it doubles exactly.
+  // Vectors are stored clamped to x within [-62, 62] and y within [-30, 30] (7 and 6 bits), and
+  // the candidate queues send them doubled. The engine clamps every candidate center to +-123
+  // and +-59, so a component at or past the store bound gives that limit either way, and one
+  // inside it doubles exactly.
   function automatic logic [6:0] clamp_x(input logic signed [11:0] value);
     if (value > 12'sd62)       clamp_x = 7'sd62;
     else if (value < -12'sd62) clamp_x = -7'sd62;
@@ -221,6 +222,6 @@ module cme_upsampler (
     end
   end
 
-  assign read_data = {{5{picked[12]}}, picked[12:7], 1'b0, {4{picked[6]}}, picked[6:0], 1'b0};
+  assign read_data = picked;
 
 endmodule
