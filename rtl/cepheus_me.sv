@@ -299,6 +299,8 @@ module cepheus_me (
   logic [3:0][14:0] above_write_data;
   logic [3:0]       above_write_left;
   logic [3:0]       above_write_grant;
+  logic [3:0][7:0]  above_next_col;
+  logic [3:0][7:0]  above_next_row;
   logic [3:0]       ram_enable;
   logic [3:0]       ram_write;
   logic [3:0]       ram_read;
@@ -349,6 +351,8 @@ module cepheus_me (
     .above_write_data     (above_write_data),
     .above_write_left     (above_write_left),
     .above_write_grant    (above_write_grant),
+    .above_next_col       (above_next_col),
+    .above_next_row       (above_next_row),
     .ram_enable           (ram_enable[2:0]),
     .ram_write            (ram_write[2:0]),
     .ram_read             (ram_read[2:0]),
@@ -382,6 +386,8 @@ module cepheus_me (
     .above_write_data  (above_write_data),
     .above_write_left  (above_write_left),
     .above_write_grant (above_write_grant),
+    .above_next_col    (above_next_col),
+    .above_next_row    (above_next_row),
     .rvec_valid        (rvec_valid),
     .rvec_ready        (rvec_ready),
     .rvec_data         (rvec_data),

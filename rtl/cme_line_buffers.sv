@@ -47,6 +47,8 @@ module cme_line_buffers (
   input  logic [3:0][14:0] above_write_data,
   input  logic [3:0]       above_write_left,  // also the next stripe's above-left vector
   output logic [3:0]       above_write_grant,
+  input  logic [3:0][7:0]  above_next_col,    // next block whose above vector is still to write
+  input  logic [3:0][7:0]  above_next_row,
 
   // SRAM 0 above row, 1 and 2 previous-field rows of even and odd index
   output logic [2:0]       ram_enable,
@@ -79,7 +81,6 @@ module cme_line_buffers (
   assign odd_bus   = odd_q;
 
   // WRITE STATE
-  logic [239:0]      above_written;
   logic [3:1]        left_full;
   logic [3:1][14:0]  left_vector;
   logic              hold_valid;
@@ -90,6 +91,7 @@ module cme_line_buffers (
   logic [5:0]        temporal_local;
 
   // ELIGIBILITY
+  // A block's above vector is written once its engine's next above write lies past it.
   logic [3:0] eligible;
   logic [3:0] left_ready;
 
@@ -101,7 +103,9 @@ module cme_line_buffers (
     end else begin
       for (int e = 0; e < 4; e++) begin
         eligible[e] <= fetch_req[e] && !clear &&
-                       (!need_above[e] || above_written[fetch_col[e]]) &&
+                       (!need_above[e] || above_next_row[e] >= fetch_row[e] ||
+                        (above_next_row[e] + 8'd1 == fetch_row[e] &&
+                         above_next_col[e] > fetch_col[e])) &&
                        (!need_left[e] || left_ready[e]) &&
                        ((temporal_row > need_temporal_row[e]) ||
                         (temporal_row == need_temporal_row[e] &&
@@ -290,16 +294,12 @@ module cme_line_buffers (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_written <= '0;
-      left_full     <= '0;
+      left_full <= '0;
     end else if (clear) begin
-      above_written <= '0;
-      left_full     <= '0;
+      left_full <= '0;
     end else begin
-      if (grant_any && need_above[grant_id]) above_written[fetch_col[grant_id]] <= 1'b0;
       if (grant_any && need_left[grant_id] && grant_id != 2'd0) left_full[grant_id] <= 1'b0;
       if (above_any) begin
-        above_written[above_write_col[above_id]] <= 1'b1;
         if (above_write_left[above_id] && above_id != 2'd3) left_full[above_id + 2'd1] <= 1'b1;
       end
     end

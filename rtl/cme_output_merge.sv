@@ -24,6 +24,8 @@ module cme_output_merge (
   output logic [3:0][14:0] above_write_data,  // y in 14:8, x in 7:0
   output logic [3:0]       above_write_left,
   input  logic [3:0]       above_write_grant,
+  output logic [3:0][7:0]  above_next_col,   // next block whose above vector is still to write
+  output logic [3:0][7:0]  above_next_row,
 
   output logic             rvec_valid,
   input  logic             rvec_ready,
@@ -58,7 +60,8 @@ module cme_output_merge (
   logic [3:0]       entry_free;
   logic [3:0]       entry_settle;
   logic [3:0]       reorder_grant;
-  logic [239:0]     written;
+  logic [7:0]       out_col;           // read position
+  logic [7:0]       out_row;
 
   assign take = res_valid & res_ready;
 
@@ -124,11 +127,33 @@ module cme_output_merge (
     end
   end
 
+  // WRITE POSITIONS
+  // Each engine's blocks are taken, written and read in raster order, one slot at a time, so the
+  // state of a buffer entry follows from positions alone. An entry is free once the block above
+  // the slot's has been read, and the block at the read position is written once its engine's
+  // next block to write lies past it.
+  logic [3:0][7:0] slot_row;
+  logic [3:0][7:0] write_col;
+  logic [3:0][7:0] write_row;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      slot_row[e]       = (next_local[e] == 6'd0) ? next_row[e] - 8'd1 : next_row[e];
+      write_col[e]      = need_reorder[e] ? slot_col[e] : next_col[e];
+      write_row[e]      = need_reorder[e] ? slot_row[e] : next_row[e];
+      above_next_col[e] = need_above[e] ? slot_col[e] : next_col[e];
+      above_next_row[e] = need_above[e] ? slot_row[e] : next_row[e];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_free <= '0;
     end else begin
-      for (int e = 0; e < 4; e++) entry_free[e] <= !written[slot_col[e]];
+      for (int e = 0; e < 4; e++) begin
+        entry_free[e] <= (out_row >= slot_row[e]) ||
+                         (out_row + 8'd1 == slot_row[e] && out_col > slot_col[e]);
+      end
     end
   end
 
@@ -158,8 +183,6 @@ module cme_output_merge (
   end
 
   // RASTER READS
-  logic [7:0]  out_col;
-  logic [7:0]  out_row;
   logic        out_finished;
   logic        out_written;
   logic        out_settle;
@@ -174,17 +197,29 @@ module cme_output_merge (
   assign read_issue = out_written && !out_settle && !out_finished && !write_any &&
                       !bist_busy && (occupancy < 3'd2);
 
+  logic [3:0] out_past;
+  logic [1:0] out_owner;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      out_past[e] = (write_row[e] > out_row) || (write_row[e] == out_row && write_col[e] > out_col);
+    end
+    if (out_col >= stripe_start3)      out_owner = 2'd3;
+    else if (out_col >= stripe_start2) out_owner = 2'd2;
+    else if (out_col >= stripe_start1) out_owner = 2'd1;
+    else                               out_owner = 2'd0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_written <= 1'b0;
     end else begin
-      out_written <= written[out_col];
+      out_written <= out_past[out_owner];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written      <= '0;
       out_col      <= 8'd0;
       out_row      <= 8'd0;
       out_finished <= 1'b0;
@@ -192,7 +227,6 @@ module cme_output_merge (
       read_stage1  <= 1'b0;
       read_stage2  <= 1'b0;
     end else if (clear) begin
-      written      <= '0;
       out_col      <= 8'd0;
       out_row      <= 8'd0;
       out_finished <= 1'b0;
@@ -203,9 +237,7 @@ module cme_output_merge (
       out_settle  <= read_issue;
       read_stage1 <= read_issue;
       read_stage2 <= read_stage1;
-      if (write_any) written[slot_col[write_id]] <= 1'b1;
       if (read_issue) begin
-        written[out_col] <= 1'b0;
         if (out_col == last_col) begin
           out_col <= 8'd0;
           out_row <= out_row + 8'd1;
