@@ -31,7 +31,9 @@ module cme_cand_queue #(
   input  logic        sram_strobe,
   input  logic        cover_strobe,
   input  logic        diagonal_strobe,
-  input  logic [14:0] left_bus,       // y in 14:8, x in 7:0
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [14:0] left_bus,       // y in 14:8, x in 7:0, unused in the first stripe
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [14:0] above_bus,
   input  logic [14:0] even_bus,       // previous-field row SRAM 0
   input  logic [14:0] odd_bus,        // previous-field row SRAM 1
