@@ -92,9 +92,10 @@ module cme_stream_split (
   assign done = !active && head_empty;
 
   // BEAT PAIRS
-  // One beat register per engine. A next beat loads the first group straight from the head,
-  // and its high half replaces the previous beat's low half for the second group, so a next
-  // beat waits at the head until its engine's fill register can load.
+  // One beat register per engine. A next beat loads the first group straight from the head, and
+  // the beat register shifts so that it holds both high halves for the second group, with the
+  // previous beat's half on the low side in both groups. A next beat therefore waits at the head
+  // until its engine's fill register can load.
   logic [1:0]       head_engine;
   logic             head_frame;
   logic [3:0]       loadable;
@@ -152,46 +153,45 @@ module cme_stream_split (
 
   // BEAT AND FILL REGISTERS
   for (genvar e = 0; e < 4; e++) begin : g_engine
-    logic         upper_clk;
-    logic         lower_clk;
+    logic         beat_clk;
     logic         fill_clk;
     logic [127:0] upper;
     logic [127:0] lower;
-    logic [255:0] fill_word;
+    logic [127:0] fill_high;
+    logic [127:0] fill_low;
 
-    cm_clock_gate u_gate_upper (
-      .clk (gated_clk), .enable (take_prev[e]), .test_enable (scan_en), .gated_clk (upper_clk)
-    );
-
-    cm_clock_gate u_gate_lower (
+    cm_clock_gate u_gate_beat (
       .clk         (gated_clk),
       .enable      (take_prev[e] || take_next[e]),
       .test_enable (scan_en),
-      .gated_clk   (lower_clk)
+      .gated_clk   (beat_clk)
     );
 
     cm_clock_gate u_gate_fill (
       .clk (gated_clk), .enable (emit[e]), .test_enable (scan_en), .gated_clk (fill_clk)
     );
 
-    always_ff @(posedge upper_clk or negedge rst_n) begin
-      if (!rst_n) upper <= 128'd0;
-      else        upper <= head[255:128];
-    end
-
-    always_ff @(posedge lower_clk or negedge rst_n) begin
-      if (!rst_n)            lower <= 128'd0;
-      else if (take_prev[e]) lower <= head[127:0];
-      else                   lower <= head[255:128];
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper <= 128'd0;
+        lower <= 128'd0;
+      end else begin
+        upper <= head[255:128];
+        lower <= take_prev[e] ? head[127:0] : upper;
+      end
     end
 
     always_ff @(posedge fill_clk or negedge rst_n) begin
-      if (!rst_n)            fill_word <= 256'd0;
-      else if (take_next[e]) fill_word <= {head[127:0], lower};
-      else                   fill_word <= {lower, upper};
+      if (!rst_n) begin
+        fill_high <= 128'd0;
+        fill_low  <= 128'd0;
+      end else begin
+        fill_high <= take_next[e] ? head[127:0] : upper;
+        fill_low  <= lower;
+      end
     end
 
-    assign fill_data[e] = fill_word;
+    assign fill_data[e] = {fill_high, fill_low};
   end
 
 endmodule
