@@ -19,22 +19,25 @@ module cme_cand_queue #(
   output logic [7:0]  need_temporal_col,
   output logic [7:0]  need_temporal_row,
   output logic [6:0]  need_coarse_row,
+  output logic [6:0]  need_coarse_col,
   output logic        read_below,
   output logic        row_odd,
   output logic [6:0]  cover_col,
-  output logic [1:0]  cover_slot,
+  output logic        cover_slot,
   output logic [6:0]  diagonal_col,
-  output logic [1:0]  diagonal_slot,
+  output logic        diagonal_slot,
   input  logic        fetch_grant,
 
   input  logic        sram_strobe,
   input  logic        cover_strobe,
   input  logic        diagonal_strobe,
-  input  logic [23:0] left_bus,
-  input  logic [23:0] above_bus,
-  input  logic [23:0] even_bus,       // previous-field row SRAM 0
-  input  logic [23:0] odd_bus,        // previous-field row SRAM 1
-  input  logic [23:0] coarse_bus,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [14:0] left_bus,       // y in 14:8, x in 7:0, unused in the first stripe
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [14:0] above_bus,
+  input  logic [14:0] even_bus,       // previous-field row SRAM 0
+  input  logic [14:0] odd_bus,        // previous-field row SRAM 1
+  input  logic [12:0] coarse_bus,     // half the vector, y in 12:7, x in 6:0
 
   output logic        cand_valid,
   input  logic        cand_ready,
@@ -50,7 +53,6 @@ module cme_cand_queue #(
   logic [5:0] local_col;
   logic [7:0] col;
   logic [7:0] row;
-  logic [1:0] coarse_slot;
   logic       finished;
   logic       settled;
 
@@ -59,20 +61,17 @@ module cme_cand_queue #(
       local_col   <= 6'd0;
       col         <= 8'd0;
       row         <= 8'd0;
-      coarse_slot <= 2'd0;
       finished    <= 1'b0;
     end else if (clear) begin
       local_col   <= 6'd0;
       col         <= stripe_start;
       row         <= 8'd0;
-      coarse_slot <= 2'd0;
       finished    <= 1'b0;
     end else if (fetch_grant) begin
       if (local_col == stripe_last) begin
         local_col <= 6'd0;
         col       <= stripe_start;
         row       <= row + 8'd1;
-        if (row[0]) coarse_slot <= (coarse_slot == 2'd2) ? 2'd0 : coarse_slot + 2'd1;
         if (row == last_row) finished <= 1'b1;
       end else begin
         local_col <= local_col + 6'd1;
@@ -116,14 +115,14 @@ module cme_cand_queue #(
   assign need_temporal_col = read_below ? col + 8'd1 : col;
   assign need_temporal_row = read_below ? row + 8'd1 : row;
   assign need_coarse_row   = (row_odd && !bottom_row) ? half_row + 7'd1 : half_row;
+  assign need_coarse_col   = cover_col + 7'd1;
   assign cover_col         = col[7:1];
-  assign cover_slot        = coarse_slot;
+  assign cover_slot        = row[1];
   assign diagonal_out      = (col[0] ? right_col : (col == 8'd0)) ||
                              (row_odd ? bottom_row : top_row);
   assign diagonal_col      = diagonal_out ? cover_col :
                              (col[0] ? cover_col + 7'd1 : cover_col - 7'd1);
-  assign diagonal_slot     = row_odd ? ((coarse_slot == 2'd2) ? 2'd0 : coarse_slot + 2'd1)
-                                     : ((coarse_slot == 2'd0) ? 2'd2 : coarse_slot - 2'd1);
+  assign diagonal_slot     = !row[1];
 
   assign fetch_req = (state == Q_FETCH) && !finished && settled;
 
@@ -133,12 +132,12 @@ module cme_cand_queue #(
   logic        block_below;
   logic        block_odd;
   logic        block_diagonal;
-  logic [23:0] left_value;
-  logic [23:0] above_value;
-  logic [23:0] colocated_value;
-  logic [23:0] below_value;
-  logic [23:0] cover_value;
-  logic [23:0] diagonal_value;
+  logic [14:0] left_value;
+  logic [14:0] above_value;
+  logic [14:0] colocated_value;
+  logic [14:0] below_value;
+  logic [12:0] cover_value;
+  logic [12:0] diagonal_value;
   logic [2:0]  index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -157,29 +156,40 @@ module cme_cand_queue #(
     end
   end
 
+  // Every candidate fits x in 8 bits and y in 7: chosen vectors reach +-124 and +-60, and the
+  // previous-field and coarse vectors come saturated or halved from their stores.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      left_value      <= 24'd0;
-      above_value     <= 24'd0;
-      colocated_value <= 24'd0;
-      below_value     <= 24'd0;
-      cover_value     <= 24'd0;
-      diagonal_value  <= 24'd0;
+      above_value     <= 15'd0;
+      colocated_value <= 15'd0;
+      below_value     <= 15'd0;
+      cover_value     <= 13'd0;
+      diagonal_value  <= 13'd0;
     end else begin
       if (sram_strobe) begin
-        left_value      <= (STRIPE != 0 && block_above) ? left_bus : 24'd0;
-        above_value     <= block_above ? above_bus : 24'd0;
+        above_value     <= block_above ? above_bus : 15'd0;
         colocated_value <= block_odd ? odd_bus : even_bus;
-        below_value     <= !block_below ? 24'd0 : (block_odd ? even_bus : odd_bus);
+        below_value     <= !block_below ? 15'd0 : (block_odd ? even_bus : odd_bus);
       end
       if (cover_strobe)    cover_value    <= coarse_bus;
-      if (diagonal_strobe) diagonal_value <= block_diagonal ? coarse_bus : 24'd0;
+      if (diagonal_strobe) diagonal_value <= block_diagonal ? coarse_bus : 13'd0;
+    end
+  end
+
+  // The first stripe's left candidate is always zero.
+  if (STRIPE == 0) begin : g_no_left
+    assign left_value = 15'd0;
+  end else begin : g_left
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)           left_value <= 15'd0;
+      else if (sram_strobe) left_value <= block_above ? left_bus : 15'd0;
     end
   end
 
   // CANDIDATE PORT
   logic        load;
-  logic [23:0] next_value;
+  logic [14:0] next_value;
+  logic [14:0] cand_word;
 
   always_comb begin
     case (index)
@@ -187,8 +197,8 @@ module cme_cand_queue #(
       3'd1:    next_value = above_value;
       3'd2:    next_value = colocated_value;
       3'd3:    next_value = below_value;
-      3'd4:    next_value = cover_value;
-      default: next_value = diagonal_value;
+      3'd4:    next_value = {cover_value[12:7], 1'b0, cover_value[6:0], 1'b0};
+      default: next_value = {diagonal_value[12:7], 1'b0, diagonal_value[6:0], 1'b0};
     endcase
   end
 
@@ -236,8 +246,10 @@ module cme_cand_queue #(
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)    cand_data <= 24'd0;
-    else if (load) cand_data <= next_value;
+    if (!rst_n)    cand_word <= 15'd0;
+    else if (load) cand_word <= next_value;
   end
+
+  assign cand_data = {{5{cand_word[14]}}, cand_word[14:8], {4{cand_word[7]}}, cand_word[7:0]};
 
 endmodule

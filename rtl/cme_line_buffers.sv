@@ -20,31 +20,35 @@ module cme_line_buffers (
   input  logic [3:0][7:0]  need_temporal_col,
   input  logic [3:0][7:0]  need_temporal_row,
   input  logic [3:0][6:0]  need_coarse_row,
+  input  logic [3:0][6:0]  need_coarse_col,
   input  logic [3:0]       read_below,
   input  logic [3:0]       row_odd,
   input  logic [3:0][6:0]  cover_col,
-  input  logic [3:0][1:0]  cover_slot,
+  input  logic [3:0]       cover_slot,
   input  logic [3:0][6:0]  diagonal_col,
-  input  logic [3:0][1:0]  diagonal_slot,
+  input  logic [3:0]       diagonal_slot,
   output logic [3:0]       fetch_grant,
   output logic [3:0]       sram_strobe,
   output logic [3:0]       cover_strobe,
   output logic [3:0]       diagonal_strobe,
-  output logic [23:0]      left_bus,
-  output logic [23:0]      above_bus,
-  output logic [23:0]      even_bus,
-  output logic [23:0]      odd_bus,
+  output logic [14:0]      left_bus,       // y in 14:8, x in 7:0
+  output logic [14:0]      above_bus,
+  output logic [14:0]      even_bus,
+  output logic [14:0]      odd_bus,
 
   input  logic [6:0]       coarse_rows_complete,
+  input  logic [6:0]       coarse_write_col,
   output logic             coarse_read_valid,
   output logic [6:0]       coarse_read_col,
-  output logic [1:0]       coarse_read_slot,
+  output logic             coarse_read_slot,
 
   input  logic [3:0]       above_write_req,
   input  logic [3:0][7:0]  above_write_col,
-  input  logic [3:0][23:0] above_write_data,
+  input  logic [3:0][14:0] above_write_data,
   input  logic [3:0]       above_write_left,  // also the next stripe's above-left vector
   output logic [3:0]       above_write_grant,
+  input  logic [3:0][7:0]  above_next_col,    // next block whose above vector is still to write
+  input  logic [3:0][7:0]  above_next_row,
 
   // SRAM 0 above row, 1 and 2 previous-field rows of even and odd index
   output logic [2:0]       ram_enable,
@@ -56,19 +60,19 @@ module cme_line_buffers (
 );
 
   // READ CAPTURE
-  logic [23:0] above_q;
-  logic [23:0] even_q;
-  logic [23:0] odd_q;
+  logic [14:0] above_q;
+  logic [14:0] even_q;
+  logic [14:0] odd_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_q <= 24'd0;
-      even_q  <= 24'd0;
-      odd_q   <= 24'd0;
+      above_q <= 15'd0;
+      even_q  <= 15'd0;
+      odd_q   <= 15'd0;
     end else begin
-      above_q <= ram_read_data[0][23:0];
-      even_q  <= ram_read_data[1][23:0];
-      odd_q   <= ram_read_data[2][23:0];
+      above_q <= ram_read_data[0][14:0];
+      even_q  <= ram_read_data[1][14:0];
+      odd_q   <= ram_read_data[2][14:0];
     end
   end
 
@@ -77,17 +81,17 @@ module cme_line_buffers (
   assign odd_bus   = odd_q;
 
   // WRITE STATE
-  logic [239:0]      above_written;
   logic [3:1]        left_full;
-  logic [3:1][23:0]  left_vector;
+  logic [3:1][14:0]  left_vector;
   logic              hold_valid;
-  logic [23:0]       hold_data;
+  logic [14:0]       hold_data;
   logic [7:0]        temporal_col;
   logic [7:0]        temporal_row;
   logic [1:0]        temporal_stripe;
   logic [5:0]        temporal_local;
 
   // ELIGIBILITY
+  // A block's above vector is written once its engine's next above write lies past it.
   logic [3:0] eligible;
   logic [3:0] left_ready;
 
@@ -99,12 +103,16 @@ module cme_line_buffers (
     end else begin
       for (int e = 0; e < 4; e++) begin
         eligible[e] <= fetch_req[e] && !clear &&
-                       (!need_above[e] || above_written[fetch_col[e]]) &&
+                       (!need_above[e] || above_next_row[e] >= fetch_row[e] ||
+                        (above_next_row[e] + 8'd1 == fetch_row[e] &&
+                         above_next_col[e] > fetch_col[e])) &&
                        (!need_left[e] || left_ready[e]) &&
                        ((temporal_row > need_temporal_row[e]) ||
                         (temporal_row == need_temporal_row[e] &&
                          temporal_col > need_temporal_col[e])) &&
-                       (need_coarse_row[e] < coarse_rows_complete);
+                       ((need_coarse_row[e] < coarse_rows_complete) ||
+                        (need_coarse_row[e] == coarse_rows_complete &&
+                         need_coarse_col[e] < coarse_write_col));
       end
     end
   end
@@ -116,7 +124,7 @@ module cme_line_buffers (
   logic [3:0] strobe_a;
   logic [3:0] strobe_b;
   logic [6:0] diagonal_col_q;
-  logic [1:0] diagonal_slot_q;
+  logic       diagonal_slot_q;
   logic       diagonal_pending;
 
   always_comb begin
@@ -152,12 +160,12 @@ module cme_line_buffers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       diagonal_col_q  <= 7'd0;
-      diagonal_slot_q <= 2'd0;
-      left_bus        <= 24'd0;
+      diagonal_slot_q <= 1'b0;
+      left_bus        <= 15'd0;
     end else if (grant_any) begin
       diagonal_col_q  <= diagonal_col[grant_id];
       diagonal_slot_q <= diagonal_slot[grant_id];
-      left_bus        <= (grant_id == 2'd0) ? 24'd0 : left_vector[grant_id];
+      left_bus        <= (grant_id == 2'd0) ? 15'd0 : left_vector[grant_id];
     end
   end
 
@@ -242,9 +250,27 @@ module cme_line_buffers (
     end
   end
 
+  // PREVIOUS-FIELD CLAMP
+  // The engine clamps every candidate center to x within [-123, 123] and y within [-59, 59], so
+  // previous-field vectors are stored saturated to 8 and 7 bits.
+  function automatic logic [7:0] saturate_x(input logic signed [11:0] value);
+    if (value > 12'sd127)       saturate_x = 8'sd127;
+    else if (value < -12'sd128) saturate_x = -8'sd128;
+    else                        saturate_x = value[7:0];
+  endfunction
+
+  function automatic logic [6:0] saturate_y(input logic signed [11:0] value);
+    if (value > 12'sd63)       saturate_y = 7'sd63;
+    else if (value < -12'sd64) saturate_y = -7'sd64;
+    else                       saturate_y = value[6:0];
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)                            hold_data <= 24'd0;
-    else if (vector_valid && vector_ready) hold_data <= vector_data;
+    if (!rst_n) begin
+      hold_data <= 15'd0;
+    end else if (vector_valid && vector_ready) begin
+      hold_data <= {saturate_y(vector_data[23:12]), saturate_x(vector_data[11:0])};
+    end
   end
 
   // ABOVE WRITES
@@ -268,16 +294,12 @@ module cme_line_buffers (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_written <= '0;
-      left_full     <= '0;
+      left_full <= '0;
     end else if (clear) begin
-      above_written <= '0;
-      left_full     <= '0;
+      left_full <= '0;
     end else begin
-      if (grant_any && need_above[grant_id]) above_written[fetch_col[grant_id]] <= 1'b0;
       if (grant_any && need_left[grant_id] && grant_id != 2'd0) left_full[grant_id] <= 1'b0;
       if (above_any) begin
-        above_written[above_write_col[above_id]] <= 1'b1;
         if (above_write_left[above_id] && above_id != 2'd3) left_full[above_id + 2'd1] <= 1'b1;
       end
     end
@@ -319,13 +341,13 @@ module cme_line_buffers (
     end else begin
       ram_write[0]      = above_any;
       ram_addr[0]       = above_write_col[above_id];
-      ram_write_data[0] = {8'd0, above_write_data[above_id]};
+      ram_write_data[0] = {17'd0, above_write_data[above_id]};
       ram_write[1]      = temporal_write && !temporal_row[0];
       ram_write[2]      = temporal_write &&  temporal_row[0];
       ram_addr[1]       = temporal_col;
       ram_addr[2]       = temporal_col;
-      ram_write_data[1] = {8'd0, hold_data};
-      ram_write_data[2] = {8'd0, hold_data};
+      ram_write_data[1] = {17'd0, hold_data};
+      ram_write_data[2] = {17'd0, hold_data};
     end
     ram_enable = ram_read | ram_write;
   end

@@ -15,13 +15,17 @@ module cme_output_merge (
 
   input  logic [3:0]       res_valid,
   output logic [3:0]       res_ready,
-  input  logic [3:0][31:0] res_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0][31:0] res_data,        // x and y only reach +-124 and +-60
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]       above_write_req,
   output logic [3:0][7:0]  above_write_col,
-  output logic [3:0][23:0] above_write_data,
+  output logic [3:0][14:0] above_write_data,  // y in 14:8, x in 7:0
   output logic [3:0]       above_write_left,
   input  logic [3:0]       above_write_grant,
+  output logic [3:0][7:0]  above_next_col,   // next block whose above vector is still to write
+  output logic [3:0][7:0]  above_next_row,
 
   output logic             rvec_valid,
   input  logic             rvec_ready,
@@ -33,7 +37,9 @@ module cme_output_merge (
   output logic             ram_read,
   output logic [7:0]       ram_addr,
   output logic [31:0]      ram_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      ram_read_data
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   logic [3:0][7:0] start;
@@ -42,7 +48,7 @@ module cme_output_merge (
 
   // RESULT SLOTS
   logic [3:0]       slot_full;
-  logic [3:0][26:0] slot_data;
+  logic [3:0][17:0] slot_data;         // type in 17:15, y in 14:8, x in 7:0
   logic [3:0][7:0]  slot_col;
   logic [3:0]       need_reorder;
   logic [3:0]       need_above;
@@ -54,7 +60,8 @@ module cme_output_merge (
   logic [3:0]       entry_free;
   logic [3:0]       entry_settle;
   logic [3:0]       reorder_grant;
-  logic [239:0]     written;
+  logic [7:0]       out_col;           // read position
+  logic [7:0]       out_row;
 
   assign take = res_valid & res_ready;
 
@@ -115,8 +122,27 @@ module cme_output_merge (
       slot_data <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (take[e]) slot_data[e] <= res_data[e][26:0];
+        if (take[e]) slot_data[e] <= {res_data[e][26:24], res_data[e][18:12], res_data[e][7:0]};
       end
+    end
+  end
+
+  // WRITE POSITIONS
+  // Each engine's blocks are taken, written and read in raster order, one slot at a time, so the
+  // state of a buffer entry follows from positions alone. An entry is free once the block above
+  // the slot's has been read, and the block at the read position is written once its engine's
+  // next block to write lies past it.
+  logic [3:0][7:0] slot_row;
+  logic [3:0][7:0] write_col;
+  logic [3:0][7:0] write_row;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      slot_row[e]       = (next_local[e] == 6'd0) ? next_row[e] - 8'd1 : next_row[e];
+      write_col[e]      = need_reorder[e] ? slot_col[e] : next_col[e];
+      write_row[e]      = need_reorder[e] ? slot_row[e] : next_row[e];
+      above_next_col[e] = need_above[e] ? slot_col[e] : next_col[e];
+      above_next_row[e] = need_above[e] ? slot_row[e] : next_row[e];
     end
   end
 
@@ -124,7 +150,10 @@ module cme_output_merge (
     if (!rst_n) begin
       entry_free <= '0;
     end else begin
-      for (int e = 0; e < 4; e++) entry_free[e] <= !written[slot_col[e]];
+      for (int e = 0; e < 4; e++) begin
+        entry_free[e] <= (out_row >= slot_row[e]) ||
+                         (out_row + 8'd1 == slot_row[e] && out_col > slot_col[e]);
+      end
     end
   end
 
@@ -132,7 +161,7 @@ module cme_output_merge (
     for (int e = 0; e < 4; e++) begin
       above_write_req[e]  = slot_full[e] && need_above[e];
       above_write_col[e]  = slot_col[e];
-      above_write_data[e] = slot_data[e][23:0];
+      above_write_data[e] = slot_data[e][14:0];
       above_write_left[e] = slot_left[e];
     end
   end
@@ -154,15 +183,13 @@ module cme_output_merge (
   end
 
   // RASTER READS
-  logic [7:0]  out_col;
-  logic [7:0]  out_row;
   logic        out_finished;
   logic        out_written;
   logic        out_settle;
   logic        read_issue;
   logic        read_stage1;
   logic        read_stage2;
-  logic [31:0] captured;
+  logic [17:0] captured;
   logic [1:0]  fifo_count;
   logic [2:0]  occupancy;
 
@@ -170,17 +197,29 @@ module cme_output_merge (
   assign read_issue = out_written && !out_settle && !out_finished && !write_any &&
                       !bist_busy && (occupancy < 3'd2);
 
+  logic [3:0] out_past;
+  logic [1:0] out_owner;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      out_past[e] = (write_row[e] > out_row) || (write_row[e] == out_row && write_col[e] > out_col);
+    end
+    if (out_col >= stripe_start3)      out_owner = 2'd3;
+    else if (out_col >= stripe_start2) out_owner = 2'd2;
+    else if (out_col >= stripe_start1) out_owner = 2'd1;
+    else                               out_owner = 2'd0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_written <= 1'b0;
     end else begin
-      out_written <= written[out_col];
+      out_written <= out_past[out_owner];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written      <= '0;
       out_col      <= 8'd0;
       out_row      <= 8'd0;
       out_finished <= 1'b0;
@@ -188,7 +227,6 @@ module cme_output_merge (
       read_stage1  <= 1'b0;
       read_stage2  <= 1'b0;
     end else if (clear) begin
-      written      <= '0;
       out_col      <= 8'd0;
       out_row      <= 8'd0;
       out_finished <= 1'b0;
@@ -199,9 +237,7 @@ module cme_output_merge (
       out_settle  <= read_issue;
       read_stage1 <= read_issue;
       read_stage2 <= read_stage1;
-      if (write_any) written[slot_col[write_id]] <= 1'b1;
       if (read_issue) begin
-        written[out_col] <= 1'b0;
         if (out_col == last_col) begin
           out_col <= 8'd0;
           out_row <= out_row + 8'd1;
@@ -214,13 +250,14 @@ module cme_output_merge (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) captured <= 32'd0;
-    else        captured <= ram_read_data;
+    if (!rst_n) captured <= 18'd0;
+    else        captured <= ram_read_data[17:0];
   end
 
   // OUTPUT REGISTERS
   logic        tail_valid;
-  logic [31:0] tail;
+  logic [17:0] tail;
+  logic [17:0] head;
   logic        pop;
   logic        push;
 
@@ -267,14 +304,16 @@ module cme_output_merge (
   );
 
   always_ff @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) rvec_data <= 32'd0;
-    else        rvec_data <= (rvec_valid && tail_valid) ? tail : captured;
+    if (!rst_n) head <= 18'd0;
+    else        head <= (rvec_valid && tail_valid) ? tail : captured;
   end
 
   always_ff @(posedge tail_clk or negedge rst_n) begin
-    if (!rst_n) tail <= 32'd0;
+    if (!rst_n) tail <= 18'd0;
     else        tail <= captured;
   end
+
+  assign rvec_data = {5'd0, head[17:15], {5{head[14]}}, head[14:8], {4{head[7]}}, head[7:0]};
 
   assign done = out_finished && (fifo_count == 2'd0) && !read_stage1 && !read_stage2;
 
@@ -284,7 +323,7 @@ module cme_output_merge (
     ram_read       = read_issue;
     ram_enable     = write_any || read_issue;
     ram_addr       = write_any ? slot_col[write_id] : out_col;
-    ram_write_data = {5'd0, slot_data[write_id]};
+    ram_write_data = {14'd0, slot_data[write_id]};
   end
 
 endmodule
