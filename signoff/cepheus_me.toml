@@ -76,3 +76,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement, so the RTL ties the top's own scan outputs low"
+
+# UNREAD INPUTS
+# The word formats ignore these bits on input: 31:24 of a coarse word, whose field marker is known
+# by its place in the stream, and the type bits 26:24 of a temporal word. The top counts each
+# field's pixel beats, so it never needs the pixel mark.
+[[allow]]
+what = "unread_input"
+names = ["cvec_data[24]", "cvec_data[25]", "cvec_data[26]", "cvec_data[27]", "cvec_data[28]",
+         "cvec_data[29]", "cvec_data[30]", "cvec_data[31]", "tvec_data[24]", "tvec_data[25]",
+         "tvec_data[26]", "pix_sof"]
+reason = "bits that the word formats ignore on input, and the pixel mark, which the counted field does not need"

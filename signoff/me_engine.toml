@@ -58,3 +58,15 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement, so the RTL ties scan_out low"
+
+# REGISTER NAMES
+# Synthesis names the bits of these two-dimensional register arrays in another order than the RTL,
+# and shares or re-encodes a few pipeline registers of the lanes and the decision, so they do not
+# pair up by name. The equivalence checker proves the final netlist equal to the RTL with the
+# registers free (make equiv-me_engine).
+[[retimed]]
+registers = ["line_tag", "g_row*.weight", "g_lane*.u_lane.in_window", "g_lane*.u_lane.window_start",
+             "g_lane*.u_lane.u_hfilter_prev.*", "g_lane*.u_lane.u_hfilter_next.*",
+             "u_decision.row_sad_q", "u_decision.center_x_q", "u_decision.center_y_q", "u_decision.type_q",
+             "u_decision.rows_*", "u_decision.row_step_q", "u_decision.row_live_q"]
+reason = "array bits named in another order and pipeline registers re-encoded by synthesis; the equivalence proof covers them"

@@ -127,3 +127,83 @@ proc attach_macro_clocks {block detached lead buffer_master {max_fanout 8}} {
     }
     return $joined
 }
+
+# UNGATED BRANCH BALANCE
+# Clock pins reached from a net through buffers, inverters and clock gates, as instance/CLK names.
+proc clock_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend queue [[$load findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend queue [[$load findITerm Y] getNet]
+            } elseif {[string match sg13g2_slgcp_* $master] && $pin eq "CLK"} {
+                lappend queue [[$load findITerm GCLK] getNet]
+            } elseif {$pin eq "CLK"} {
+                lappend sinks "[$load getName]/CLK"
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { mid_arrival $pin }]] / double([llength $pins])}
+}
+
+# The tree builder reads the root clock gate as quicker than it is, so the registers on the ungated
+# branch beside it come early (0.6 ns at slow). Buffers go in series at the head of the ungated
+# branch until its registers' mean arrival is within the tolerance of the gated registers' mean.
+# Returns the buffers added and the gap left, in ns.
+proc balance_ungated_branch {block gate_name buffer_master tolerance {most 12}} {
+    set gate [$block findInst $gate_name]
+    set root [[$gate findITerm CLK] getNet]
+    set gated [clock_sinks [[$gate findITerm GCLK] getNet]]
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} { lappend loads $iterm }
+    }
+    set ungated {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend ungated {*}[clock_sinks [[$inst findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp_* $master]} {
+            lappend ungated "[$inst getName]/CLK"
+        } elseif {[string match sg13g2_slgcp_* $master]} {
+            lappend ungated {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    set added 0
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $gated] - [mean_arrival $ungated]}]
+    lassign [$gate getLocation] x y
+    while {$gap > $tolerance && $added < $most} {
+        set name ungated_balance_$added
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block ${name}_net]
+        $branch setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm X] connect $branch
+        set loads [list [$buffer findITerm A]]
+        incr added
+        estimate_parasitics -placement
+        set gap [expr {[mean_arrival $gated] - [mean_arrival $ungated]}]
+    }
+    return [list $added [format %.3f $gap]]
+}

@@ -58,6 +58,14 @@ proc report_route_summary {build stage} {
     close $out
 }
 
+# An input port that drives nothing, such as a bit that a word format ignores, is no timing endpoint.
+proc unread_input {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL" || [$port getIoType] ne "INPUT"} { return 0 }
+    set net [$port getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
+}
+
 # FLOW CHECKS
 # The final stage's figures that CI holds to zero: router violations and unrouted nets from the
 # route summary, timing endpoints without constraints, supply pins on no net, and the worst setup
@@ -78,7 +86,10 @@ proc report_flow_checks {build} {
         check_setup -unconstrained_endpoints -verbose
         set text [sta::redirect_string_end]
         foreach line [split $text \n] {
-            if {[string trim $line] ne "" && ![string match "*unconstrained endpoints*" $line]} { incr unconstrained }
+            set name [string trim $line]
+            if {$name eq "" || [string match "*unconstrained endpoints*" $line]} continue
+            if {[unread_input $name]} continue
+            incr unconstrained
         }
     }
     set_mode [lindex $::modes_read 0]

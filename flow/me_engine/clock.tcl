@@ -22,6 +22,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
 propagate_clocks
 estimate_parasitics -placement
 puts "window SRAM clock leads: [attach_macro_clocks $block $sram_clocks 0.4 sg13g2_buf_8]"
+puts "ungated branch buffers and gap: [balance_ungated_branch $block u_root_gate.u_cell sg13g2_buf_8 0.1]"
 
 # PORT BUDGETS AND TEST MODES BEHIND THE TREE
 set ::clock_tree_built 1
