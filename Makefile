@@ -186,6 +186,50 @@ equiv-fault-%: $(BUILD_DIR)/%/place.odb
 xcheck:
 	scripts/xcheck/run.sh
 
+# NETLIST SIMULATION
+# Scan shift through every chain and memory BIST, on the final netlists of both levels.
+.PHONY: scan-shift scan-shift-fault bist-netlist bist-netlist-fault
+FINAL_NETLISTS := $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.odb
+
+scan-shift: $(FINAL_NETLISTS)
+	$(PYTHON) scripts/scan_shift/run.py me_engine --build $(BUILD_DIR)
+	$(PYTHON) scripts/scan_shift/run.py cepheus_me --build $(BUILD_DIR)
+
+bist-netlist: $(FINAL_NETLISTS)
+	$(PYTHON) scripts/bist_netlist/run.py me_engine --build $(BUILD_DIR)
+	$(PYTHON) scripts/bist_netlist/run.py cepheus_me --build $(BUILD_DIR)
+
+# Each fault target passes only where the check fails (exit 1) and names the fault.
+# $(call expect_failure,NAME,COMMAND,PATTERN)
+FAULT_DIR := $(BUILD_DIR)/netlist_faults
+define expect_failure
+	@mkdir -p $(FAULT_DIR)
+	@$(2) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; cat $(FAULT_DIR)/$(1).log; \
+	if [ $$status -eq 1 ] && grep -qE '$(3)' $(FAULT_DIR)/$(1).log; then echo "FAULT FOUND $(1)"; \
+	else echo "FAULT MISSED $(1) (exit $$status)"; exit 1; fi
+endef
+
+scan-shift-fault: $(FINAL_NETLISTS)
+	@mkdir -p $(FAULT_DIR)
+	$(PYTHON) scripts/scan_shift/fault.py $(BUILD_DIR)/me_engine/final.v $(FAULT_DIR)/reconnect_scd.v \
+	  --chain 1 --position 100 --kind reconnect-scd
+	$(call expect_failure,reconnect_scd,$(PYTHON) scripts/scan_shift/run.py me_engine --build $(BUILD_DIR) \
+	  --netlist $(FAULT_DIR)/reconnect_scd.v --work $(FAULT_DIR)/reconnect_scd,^chain 1 cannot be traced)
+	$(PYTHON) scripts/scan_shift/fault.py $(BUILD_DIR)/me_engine/final.v $(FAULT_DIR)/tie_sce.v \
+	  --chain 1 --position 100 --kind tie-sce
+	$(call expect_failure,tie_sce,$(PYTHON) scripts/scan_shift/run.py me_engine --build $(BUILD_DIR) \
+	  --netlist $(FAULT_DIR)/tie_sce.v --work $(FAULT_DIR)/tie_sce,^chain 1 length.*FAIL$$)
+	$(PYTHON) scripts/scan_shift/fault.py $(BUILD_DIR)/cepheus_me/final.v $(FAULT_DIR)/top_tie_sce.v \
+	  --module cepheus_me --chain 18 --position 500 --kind tie-sce
+	$(call expect_failure,top_tie_sce,$(PYTHON) scripts/scan_shift/run.py cepheus_me --build $(BUILD_DIR) \
+	  --netlist $(FAULT_DIR)/top_tie_sce.v --work $(FAULT_DIR)/top_tie_sce,^chain 18 +top .*FAIL$$)
+
+bist-netlist-fault: $(FINAL_NETLISTS)
+	$(call expect_failure,engine_stuck,$(PYTHON) scripts/bist_netlist/run.py me_engine --build $(BUILD_DIR) \
+	  --stuck 256x64 --work $(FAULT_DIR)/engine_stuck,^no_failure +FAIL +fail 1)
+	$(call expect_failure,top_stuck,$(PYTHON) scripts/bist_netlist/run.py cepheus_me --build $(BUILD_DIR) \
+	  --stuck 256x32 --work $(FAULT_DIR)/top_stuck,^no_failure +FAIL +fail 00001)
+
 # CI
 ci: model-test all check-floorplan function-me_engine function-cepheus_me \
     early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck
