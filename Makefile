@@ -236,7 +236,7 @@ bist-netlist-fault: $(FINAL_NETLISTS)
 
 # CI
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \
-    early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck
+    early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck scan-shift bist-netlist
 
 clean-%:
 	rm -rf $(BUILD_DIR)/$*

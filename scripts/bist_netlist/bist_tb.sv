@@ -208,7 +208,6 @@ module bist_tb;
     .res_valid      (),
     .res_ready      (1'b0),
     .res_data       (),
-    .test_mode      (1'b0),
     .scan_en        (1'b0),
     .scan_in        (4'd0),
     .scan_out       (),

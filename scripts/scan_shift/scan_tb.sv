@@ -74,7 +74,6 @@ module scan_tb;
     .res_valid      (),
     .res_ready      (1'b0),
     .res_data       (),
-    .test_mode      (1'b1),
     .scan_en        (1'b1),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
