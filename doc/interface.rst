@@ -536,7 +536,8 @@ low from the assertion of ``rst_n`` until the synchronized release. The first fi
 ``rst_n`` starts with the register reset values. A ``rst_n`` release with ``run`` high
 starts no run, because the core's copy of ``run`` follows it through reset without a
 reset of its own, so the four ``clk`` cycles let it settle. At power-up both resets must
-be applied, ``trst_n`` no later than ``rst_n`` ends.
+be applied, ``trst_n`` no later than ``rst_n`` ends. ``trst_n`` must be released with ``tms``
+high, so that the TAP controller stays in Test-Logic-Reset whatever ``tck`` does at the release.
 
 ``rst_n`` is synchronized once at the top, and the engines get the synchronized reset.
 With ``test_mode`` high the synchronizer is bypassed.

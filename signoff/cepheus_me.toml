@@ -87,3 +87,28 @@ names = ["cvec_data[24]", "cvec_data[25]", "cvec_data[26]", "cvec_data[27]", "cv
          "cvec_data[29]", "cvec_data[30]", "cvec_data[31]", "tvec_data[24]", "tvec_data[25]",
          "tvec_data[26]", "pix_sof"]
 reason = "bits that the word formats ignore on input, and the pixel mark, which the counted field does not need"
+
+# CONSTANT OUTPUTS
+# A refined vector word carries 2'b00 in bits 31:30 and zeros in bits 29:27.
+[[allow]]
+what = "constant_output"
+names = ["rvec_data[27]", "rvec_data[28]", "rvec_data[29]", "rvec_data[30]", "rvec_data[31]"]
+reason = "the vector word format fixes these bits at zero on output"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_decoder.mbist_status", "u_tap.mbist_run"]
+reason = "the TAP's run bit enters the core through a two-stage synchronizer; the BIST status bits enter the TAP through one each and stay static from a run's end until the next run starts, so the TAP never reads them changing"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP alone and asynchronously; the specification has it released with tms high, so the controller stays in Test-Logic-Reset whatever tck does at the release"

@@ -30,7 +30,9 @@ estimate_parasitics -global_routing
 # The SRAMs' inputs take at most 0.6 ns of slew at slow, and extraction reads a little slower
 # than the estimates, so repair keeps a fifth in hand.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
+# Sign-off's slow corner takes the extraction's capacitance 12% higher than the flow's, which costs
+# the longest band paths about 0.25 ns, so setup is repaired with that much in hand.
+repair_timing -setup -setup_margin 0.25 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

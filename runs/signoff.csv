@@ -1,0 +1,14 @@
+name,figure,value
+me_engine,bench_block_cycles,243
+me_engine,cell_area_um2,406025
+me_engine,core_area_um2,1.00065e+06
+me_engine,die_area_um2,1.01619e+06
+me_engine,excepted_endpoints,0
+me_engine,exceptions,3
+me_engine,hold_slack_ns,0.076641
+me_engine,period_ns,6.45
+me_engine,power_mw,50.671
+me_engine,setup_slack_ns,0.364881
+me_engine,synth_cells,21075
+me_engine,timed_endpoints,22452
+me_engine,wire_length_um,1.54519e+06
