@@ -204,8 +204,8 @@ integration:
 - Pixel beats arrive in strict rotation over the engines, 0, 1, 2, 3, starting with engine 0
   at ``pix_sof``. Each engine's beats alternate previous and next frame for every four-line
   group, in the column and line order that the specification gives. Another order can stop
-  the stream for good, because the block holds only one previous and one next beat per
-  engine and about one block row of results, and only ``rst_n`` then clears it.
+  the stream for good, because the block holds only one beat per engine beside its fill
+  register and about one block row of results, and only ``rst_n`` then clears it.
 - Lines and columns outside the picture arrive padded with the clamped picture pixel.
 
 Each stream is held at its field mark until the field before has drained. A bypassed field

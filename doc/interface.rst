@@ -292,7 +292,7 @@ picture pixel.
 The beats of the four engines must arrive in strict rotation, engine 0, 1, 2, 3, 0 and so
 on, starting with engine 0 at ``pix_sof``, and each engine's beats must alternate
 previous and next frame as listed. This is a port rule. Another order can stop the stream
-for good, because the splitter holds only one previous and one next beat per engine and
+for good, because the splitter holds only one beat per engine beside its fill register and
 the output merge holds only about one block row.
 
 Configuration

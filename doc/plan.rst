@@ -33,8 +33,8 @@ An engine contains these units, in data-flow order:
 - control, configuration registers, the BIST controller of the four SRAMs and the root
   clock gate
 
-The top contains the stream splitter (an input register at the pins, then one previous and
-one next beat register per engine, regrouped into fill groups), the coarse-field upsampler,
+The top contains the stream splitter (an input register at the pins, then one beat register
+per engine beside the engine's fill register), the coarse-field upsampler,
 the vector line buffers (the above-row SRAM and two previous-field-row SRAMs, with a
 candidate queue per engine), the output merge with its reorder buffer SRAM, the
 configuration decoder and the test logic (TAP, BIST controller of the top's four SRAMs,
@@ -140,7 +140,7 @@ the whole window of ten columns, about 800 cycles, which is 108,000 cycles per p
 Per block step each engine needs one new column of 40 lines of both frames, which is 20
 beats. Four engines take 80 beats in 110 cycles, so the pixel stream is loaded to 73%. The
 stream keeps up only with the beats in strict rotation (the specification's port rule), as
-the splitter holds just one previous and one next beat per engine.
+the splitter holds just one beat per engine beside its fill register.
 
 Decision loop
 ~~~~~~~~~~~~~
@@ -303,10 +303,10 @@ the runs.
      - measured
    * - engine cells
      - 27,000 at about 18 um2, 0.486 mm2, taken as 0.50
-     - 35,820 at three lanes, 0.547 mm2 after synthesis
+     - 21,079 at three lanes, 0.324 mm2 after synthesis (35,820 at the first)
    * - engine rows at 62% starting utilization
      - 0.81 mm2
-     - 0.89 mm2 (61.7% at the floorplan)
+     - 0.59 mm2 (62% at the floorplan)
    * - window SRAMs, 4 x 784.48 x 118.78 um
      - 0.373 mm2
      - 
@@ -315,25 +315,26 @@ the runs.
      - 
    * - engine core, rows plus macros and halos, at 1:1.4
      - 1.21 mm2, 0.93 by 1.30 mm
-     - 1.42 mm2, 1.01 by 1.41 mm
+     - 1.00 mm2, 0.85 by 1.18 mm
    * - top cells
      - 25,000, 0.45 mm2
-     - 32,498, 0.741 mm2 after synthesis
+     - 21,754, 0.698 mm2 after synthesis, with 7,451 registers
    * - top SRAMs, 4 x 416.64 x 118.78 um
      - 0.198 mm2
      - 
    * - top band height
      - 0.30 mm
-     - 0.50 mm
+     - 0.42 mm
    * - die, with 25 um channels and 20 um edges
      - 3.835 by 1.665 mm, 6.39 mm2 against 7
-     - 4.140 by 1.953 mm, 8.08 mm2, over the limit
+     - 3.514 by 1.654 mm, 5.81 mm2
 
 The engine floorplan computes its core in the same way from the synthesized cell area, so
-the outline follows the synthesis. The measured column is the third placement run of the run
-table. Both levels are over their planned cell counts, and the die is over 7 mm2 until the
-engine's horizontal filters and fill path and the top's data path shrink. The die stays within 7 mm2 for an engine of up to
-about 0.98 by 1.37 mm.
+the outline follows the synthesis. The measured column is the first routed pass (see the run
+records). The first synthesis was over both planned cell counts and gave an 8.08 mm2 die; the
+engine's vertical-first interpolation and the top's two-row coarse store then brought both
+levels well under, and the routed die is 5.81 mm2. The die stays within 7 mm2 for an engine of
+up to about 0.98 by 1.37 mm.
 
 Engine
 ~~~~~~
@@ -384,8 +385,11 @@ Clocks and modes
      - south edge, test group
 
 ``clk`` passes the test clock mux and a root buffer, then runs as a trunk along the band to
-the four engine clock pins and the top's leaf clusters. We plan an engine insertion delay of
-1.0 ns from pin to leaf, and the top's registers that talk to an engine are balanced to it.
+the four engine clock pins and the top's leaf clusters. We planned an engine insertion delay
+of 1.0 ns from pin to leaf. The routed engine has about 1.5 ns at slow, because the kit's fanout
+limit of 8 needs five or more levels of 0.15 ns buffers behind the pin buffer and the root
+gate, and the top's registers that talk to an engine are balanced to the 1.5 ns that the
+engine's views carry.
 ``clk`` and ``tck`` are asynchronous clock groups, because every crossing between them goes
 through a two-stage synchronizer or is held static until read.
 
