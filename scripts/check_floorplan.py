@@ -180,9 +180,12 @@ def check_pins(failures, design, level):
 
 
 def check_layers(failures, design, level):
+    # Routing may start on Metal2 and leave Metal1 to pin access, but never goes above the top layer.
     setting = flow_setting(level, r"set_routing_layers\s+-signal\s+(\S+)")
-    failures.check(setting and set(setting) == {SIGNAL_LAYERS[level]}, level,
-                   f"signal layers set to {setting}, wanted {SIGNAL_LAYERS[level]}")
+    bottom, top = SIGNAL_LAYERS[level].split("-")
+    allowed = {f"{bottom}-{top}", f"Metal2-{top}"}
+    failures.check(setting and set(setting) <= allowed, level,
+                   f"signal layers set to {setting}, wanted {SIGNAL_LAYERS[level]} or from Metal2")
     for net in ("VDD", "VSS"):
         layers = design["special"].get(net, set())
         failures.check(layers == GRID_LAYERS[level], level,
@@ -220,16 +223,36 @@ def buffered_fanout(design, port):
     return reached
 
 
+def scan_excluded(level):
+    """Instance patterns that the flow keeps out of scan, from its setup script."""
+    found = flow_setting(level, r"^set scan_exclude\s+\{([^}]*)\}")
+    if len(found) != 1:
+        raise SystemExit(f"check_floorplan: {level} sets scan_exclude {len(found)} times, wanted once")
+    return [re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in found[0].split()]
+
+
 def check_scan(failures, design, level, chains):
-    masters = collections.Counter(item["master"] for item in design["components"].values())
-    plain = sum(count for master, count in masters.items() if PLAIN_FLOP.match(master))
-    scan = sum(count for master, count in masters.items() if SCAN_FLOP.match(master))
-    failures.check(scan > 0 and plain == 0, level, f"{scan} scan flops, {plain} plain flops")
+    excluded = scan_excluded(level)
+    kept_out = lambda name: any(pattern.match(name.replace("\\", "")) for pattern in excluded)
+    plain = [name for name, item in design["components"].items()
+             if PLAIN_FLOP.match(item["master"]) and not kept_out(name)]
+    scan = sum(1 for item in design["components"].values() if SCAN_FLOP.match(item["master"]))
+    left_out = sum(1 for name, item in design["components"].items()
+                   if PLAIN_FLOP.match(item["master"]) and kept_out(name))
+    failures.check(scan > 0 and not plain, level,
+                   f"{scan} scan flops, {len(plain)} plain flops outside the excluded {left_out}")
     enables = buffered_fanout(design, "scan_en")
     enabled = {cell for cell, pin, inverted in enables
                if pin == "SCE" and not inverted and SCAN_FLOP.match(design["components"][cell]["master"])}
     failures.check(len(enabled) == scan, level, f"{len(enabled)} of {scan} scan enables on the scan_en tree")
-    gates = {cell for cell, item in design["components"].items() if item["master"] == "sg13g2_slgcp_1"}
+    # A gate whose registers are all kept out of scan keeps its test enable low.
+    gclk_loads = {}
+    for net, pins in design["nets"].items():
+        for cell, pin in pins:
+            if pin == "GCLK":
+                gclk_loads[cell] = [other for other, other_pin in pins if other_pin == "CLK"]
+    gates = {cell for cell, item in design["components"].items() if item["master"] == "sg13g2_slgcp_1"
+             and not (excluded and gclk_loads.get(cell) and all(kept_out(load) for load in gclk_loads[cell]))}
     opened = {cell for port in ("scan_en", "test_mode") for cell, pin, inverted in buffered_fanout(design, port)
               if pin == "SCE" and not inverted and cell in gates}
     failures.check(gates and opened == gates, level,

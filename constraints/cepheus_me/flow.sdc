@@ -10,3 +10,9 @@ unset_case_analysis [get_ports scan_en]
 # stopped between shift and capture, so its hold is not timed, which keeps hold repair off its tree.
 set_input_delay -clock clk -max 1.0 [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# slew
+# The column decodes of the coarse store fan out across the band, and sign-off's slow corner
+# reads their wires 12% heavier than the layout's extraction, where a 1.4 ns edge costs half a
+# nanosecond. Layout repair keeps data edges under 0.6 ns, which sign-off does not ask for.
+set_max_transition 0.6 [current_design]

@@ -21,7 +21,9 @@ set tap_spacing  6.0
 # Metal1 rails, Metal5 and TopMetal1 straps in the band, and TopMetal2 straps over the whole die,
 # where they land on the engines' TopMetal1 pins. The first TopMetal2 pair lies on the south edge of
 # the core and the last on its north edge, so that the taps reach them.
-set strap_sets  15
+# The east engine lies furthest from the taps, and with 15 sets it dropped 1.33% of VDD against
+# the top's 1% share, so the sets stand at about half that pitch.
+set strap_sets  27
 set set_height  [expr {2 * $tap_width + $tap_spacing}]
 set core_height [expr {$core_top - $core_low}]
 set tm2_pitch   [snap [expr {($core_height - 2.0 - $set_height) / ($strap_sets - 1)}] 0.01]
