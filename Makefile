@@ -164,7 +164,7 @@ model-test:
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$*.function
 
 early-me_engine: $(BUILD_DIR)/me_engine/place.def
 early-cepheus_me: $(BUILD_DIR)/cepheus_me/place.def $(ENGINE_VIEWS)

@@ -5,41 +5,51 @@ converter, in IHP SG13G2 at 155 MHz. Four identical engine partitions (`me_engin
 four 256x64 SRAMs) refine quarter-width stripes of 8x8 luma blocks by bilateral SAD over eight
 candidates and their 3x3 quarter-pel neighborhoods. The top (`cepheus_me`, with four 256x32
 SRAMs) splits the pixel stream, builds the candidates, merges the results into raster order and
-decodes in-band configuration. The design is not signed off.
+decodes in-band configuration. The engine is signed off. The top is not signed off yet.
 
-![cepheus_me after placement: the four engines along the north, the top's SRAM pairs at the ends of the south band](runs/cepheus_me_placed.png)
+![cepheus_me routed: the four engines along the north, the top's band and SRAM pairs along the south](runs/cepheus_me_routed.png)
 
 ## Targets and results
 
-Figures come from commit `ad29569` and the runs in `runs/runs.rst` (run 3). Nothing is routed
-yet, so every timing figure is at placement with ideal clocks.
+Engine figures come from the sign-off run at commit `0a0841a` (`signoff run
+signoff/me_engine.toml --record`, SIGNOFF PASS, figures in `runs/signoff.csv`). Top figures come
+from the sign-off run at commit `1eec389` and from the flow's own reports at `0578cf3`, as marked.
+The run records are in `runs/`.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, func (placement) | WNS 0 | engine +0.579 ns, top +0.632 ns | met at placement; sign-off timing not run |
-| hold, every mode, slow and fast | 0 | +0.130 and +0.094 ns at slow, func only | open: fast corner and other modes not timed |
+| setup and hold, every mode, slow and fast | 0 | engine +0.365 / +0.077 ns (sign-off); top -0.488 ns setup at one leaf gate (sign-off, `1eec389`), +0.182 ns in the flow after the slew fix (`0578cf3`) | engine met; top open until sign-off reruns |
 | block time at the built size (three lanes) | 260 cycles | 243 cycles (`+test=workload`) | met |
 | block time, locked goal | 112 cycles | 243 cycles | open: the goal is the nine-lane figure, listed in `signoff/pending` |
-| engine starting utilization | 62% | 61.7% | met |
+| partition starting utilization | 62% | 62% at the floorplan (`check-floorplan`) | met |
 | top channels between engines | 25 um | 20.16, 19.68, 19.68 um | met |
-| outline | 7 mm2 | 8.08 mm2 (4139.7 by 1952.7 um) | open |
-| static IR drop, current density | 2% per rail, 70% of DC limit | not measured | open: no routed top yet |
+| outline | 7 mm2 | 5.81 mm2 (3513.76 by 1654.06 um, routed) | met |
+| static IR drop | 2% per rail, shared 0.6% engine and 1% top | engine 0.06%; top 1.33% VDD and 1.67% VSS at the east engine (`1eec389`) | engine met; top open, denser straps in `0578cf3` not yet measured |
+| supply current density per tap | 70% of the DC limit | not measured | open |
 | standard-cell idle power | 15% of full load | not measured | open |
-| bench on RTL | every run passes | 12 of 12 runs at both levels | met |
-| mutants | 85% of all, 70% of control | engine 26 of 30 and 14 of 20; top 25 of 30 and 19 of 20 | open at the top |
-| placed netlist equal to RTL | proof | engine proved; top not proved in its time budget | open at the top |
-| four-state reset check | no unknown control output | pass | met |
+| bench on RTL and netlists | every run passes | 12 of 12 runs, RTL and gate level, both levels | met |
+| coverage | 90% of lines and branches | engine 99.7% and 99.4% | met at the engine |
+| mutants | 85% of all, 70% of control | engine 28 of 30 and 15 of 20; top 27 of 30 and 19 of 20 | met |
+| final netlist equal to RTL | proof | both levels proved (`make equiv-me_engine equiv-cepheus_me`) | met |
+| scan shift through every chain, final netlists | all chains | 4 engine chains and all 24 top chains (`make scan-shift`) | met |
+| memory BIST through the TAP, final netlists | no failure | engine and top pass (`make bist-netlist`) | met |
+| four-state reset check | no unknown control output | pass (`make xcheck`) | met |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the plan and its review table, the reference
-model and its cases, the RTL of both levels with `LANES` set to 3 from the first synthesis's
-cell count, the testbench, constraints for the `func`, `shift` and `mbist` modes, and the flow
-through placement at both levels with scan flops and clock gates in.
+model and its cases, the RTL of both levels, the testbench, constraints for the `func`, `shift`
+and `mbist` modes, and the flow from synthesis to GDS at both levels: scan chains stitched by
+location, clock trees, routing with antenna repair and fill, extraction, GDS, and the engine's
+LEF and per-corner Liberty views. The engine passes its whole sign-off. CI routes both levels.
 
-Open: the die area, the top's mutant score and equivalence proof, scan stitching, clock trees,
-routing, sign-off in every mode, the grid and power scripts. `signoff/pending` lists each miss
-that a check already shows.
+RTL freeze: the RTL is frozen at commit `87267c6`. After it, an RTL change needs a reason from a
+report, a review or a failing test.
+
+Open: the top's sign-off (setup at the upsampler's leaf gates and the IR drop, both with fixes in
+the flow that the sign-off has not seen yet), the current density per tap, the idle power ratio
+and flat timing across the hierarchy. `signoff/pending` lists each miss that a check already
+shows.
 
 ## Building
 
@@ -47,12 +57,12 @@ The tools are the IHP SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, Python 3 
 installed `signoff` command (the project's sign-off), and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`.
 
-    make all          # synthesis, floorplan, grid and placement of both levels, and pictures
+    make all          # both levels from synthesis to GDS, and the routed pictures
     make model        # regenerate tests/cases from the reference model
     make ci           # the test command: everything CI runs
 
 `build/` may be a link to a cache folder. Each stage reruns only when the content of its inputs
-changes.
+changes. Runs repeat exactly at a fixed `NUM_THREADS` (4 by default).
 
 | folder | contents |
 |---|---|
@@ -61,9 +71,9 @@ changes.
 | `tb/` | the top-level testbench and its run list |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | generated bench cases |
-| `constraints/` | SDC for each level and mode |
-| `flow/` | the Tcl flow, per level |
+| `constraints/` | SDC for each level and mode, and the layout SDC |
+| `flow/` | the Tcl flow, per level and stage |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the GDS merge and the pictures |
 | `tools/` | tool invocations and their notes |
-| `runs/` | run table, run records, layout pictures |
+| `runs/` | run table, run records, sign-off figures, layout pictures |
