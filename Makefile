@@ -186,6 +186,14 @@ equiv-fault-%: $(BUILD_DIR)/%/place.odb
 xcheck:
 	scripts/xcheck/run.sh
 
+# FLAT TIMING
+# The top's final netlist with the four engines' own netlists and parasitics, every mode at slow and
+# fast. CLOCK_PERIOD=NS times a tighter clk instead, to see the check fail.
+.PHONY: flat-timing
+flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb
+	$(call run_layout,cepheus_me,scripts/flat_timing.tcl,flat_timing,$(if $(CLOCK_PERIOD),CLOCK_PERIOD=$(CLOCK_PERIOD)))
+	@cat $(BUILD_DIR)/cepheus_me/flat_timing/summary.rpt
+
 # CI
 ci: model-test all check-floorplan function-me_engine function-cepheus_me \
     early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck
