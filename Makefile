@@ -194,6 +194,31 @@ flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb
 	$(call run_layout,cepheus_me,scripts/flat_timing.tcl,flat_timing,$(if $(CLOCK_PERIOD),CLOCK_PERIOD=$(CLOCK_PERIOD)))
 	@cat $(BUILD_DIR)/cepheus_me/flat_timing/summary.rpt
 
+# ACTIVITY AND POWER
+# Gate-level runs of the testbench on both final netlists give the activity of the workload and idle
+# runs, each over its own window. The nets' activity is then handed to the pins of every cell.
+ACTIVITY_DIR := $(BUILD_DIR)/cepheus_me/activity
+POWER_DIR    := $(BUILD_DIR)/cepheus_me/power
+
+$(ACTIVITY_DIR)/%/pins.saif: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb tb/cepheus_me_tb.sv \
+                             scripts/power/activity_window.sv scripts/power/saif_pins.py tools/gate_activity.sh
+	BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) tools/gate_activity.sh $* $(@D)
+	$(PYTHON) scripts/power/saif_pins.py --saif $(@D)/$*.saif --out $@ --top cepheus_me \
+	  --scope cepheus_me_tb/dut --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v
+
+$(POWER_DIR)/%.rpt: $(ACTIVITY_DIR)/%/pins.saif scripts/activity_power.tcl
+	$(call run_layout,cepheus_me,scripts/activity_power.tcl,power_$*,ACTIVITY=$* SAIF=$<)
+
+# IDLE POWER
+# Standard-cell power of the idle run against the workload's. IDLE_POWER and WORKLOAD_POWER name the
+# two power reports, so that a swapped pair can be tried.
+IDLE_POWER     ?= $(POWER_DIR)/idle.rpt
+WORKLOAD_POWER ?= $(POWER_DIR)/workload.rpt
+
+.PHONY: idle-power
+idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) scripts/idle_power.tcl
+	IDLE_POWER=$(IDLE_POWER) WORKLOAD_POWER=$(WORKLOAD_POWER) tclsh scripts/idle_power.tcl
+
 # CI
 ci: model-test all check-floorplan function-me_engine function-cepheus_me \
     early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck
