@@ -219,6 +219,20 @@ WORKLOAD_POWER ?= $(POWER_DIR)/workload.rpt
 idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) scripts/idle_power.tcl
 	IDLE_POWER=$(IDLE_POWER) WORKLOAD_POWER=$(WORKLOAD_POWER) tclsh scripts/idle_power.tcl
 
+# POWER GRID
+# Static drop and current density of the routed top with its engines, at 1.25 times the workload's
+# peak power, with the taps as the only sources. The top is solved first with each engine as one
+# load, then every engine copy from the points where the top's straps land on it. SKIP_TAP=N leaves
+# out one tap of each rail, to see the check fail.
+GRID_SAIF := $(ACTIVITY_DIR)/workload/pins.saif
+
+.PHONY: grid-check
+grid-check: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb $(GRID_SAIF) $(POWER_DIR)/workload.rpt \
+            scripts/grid_common.tcl scripts/grid_top.tcl scripts/grid_engine.tcl
+	$(call run_layout,cepheus_me,scripts/grid_top.tcl,grid_top,SAIF=$(GRID_SAIF) POWER=$(POWER_DIR)/workload.rpt $(if $(SKIP_TAP),SKIP_TAP=$(SKIP_TAP)))
+	$(call run_layout,cepheus_me,scripts/grid_engine.tcl,grid_engine,SAIF=$(GRID_SAIF))
+	@cat $(BUILD_DIR)/cepheus_me/grid/summary.rpt
+
 # CI
 ci: model-test all check-floorplan function-me_engine function-cepheus_me \
     early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck
