@@ -149,8 +149,8 @@ foreach mode $modes {
         close $out
         report_checks -scenes $scene -path_delay max -group_path_count 20 -format end >> $file
         report_checks -scenes $scene -path_delay min -group_path_count 20 -format end >> $file
-        report_checks -scenes $scene -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $file
-        report_checks -scenes $scene -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $file
+        report_checks -scenes $scene -path_delay max -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $file
+        report_checks -scenes $scene -path_delay min -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $file
         report_clock_skew -setup -scenes $scene -digits 3 >> $file
         report_clock_skew -hold -scenes $scene -digits 3 >> $file
     }
