@@ -1,7 +1,6 @@
-# SHARED GRID ANALYSIS
-# Both levels' sessions analyze a rail, read the solver's CSV files and give the figures at 1.25
-# times the analyzed power. Static drop and wire current are linear in the load current, so the
-# grid is solved once at the workload's peak and its figures are scaled.
+# LOAD SCALE
+# Static drop and wire current are linear in the load current, so the grid is solved once at the
+# workload's peak and its figures are scaled to 1.25 times that.
 set load_scale 1.25
 set supply     1.2
 set density_share 0.7

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Rewrites a SAIF file that holds the nets of a netlist's modules into one that holds the pins of
-its cells, so that a power report that looks up pins finds every cell."""
-
 import argparse
 import re
 import sys
@@ -122,6 +119,8 @@ def unescape_saif(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+# The simulator writes the nets of each module, while the power report looks up cell pins, so every
+# pin takes the record of the net that it is on.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--saif", required=True)
