@@ -233,6 +233,52 @@ bist-netlist-fault: $(FINAL_NETLISTS)
 	  --stuck 256x64 --work $(FAULT_DIR)/engine_stuck,^no_failure +FAIL +fail 1)
 	$(call expect_failure,top_stuck,$(PYTHON) scripts/bist_netlist/run.py cepheus_me --build $(BUILD_DIR) \
 	  --stuck 256x32 --work $(FAULT_DIR)/top_stuck,^no_failure +FAIL +fail 00001)
+# FLAT TIMING
+# The top's final netlist with the four engines' own netlists and parasitics, every mode at slow and
+# fast. CLOCK_PERIOD=NS times a tighter clk instead, to see the check fail.
+.PHONY: flat-timing
+flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb
+	$(call run_layout,cepheus_me,scripts/flat_timing.tcl,flat_timing,$(if $(CLOCK_PERIOD),CLOCK_PERIOD=$(CLOCK_PERIOD)))
+	@cat $(BUILD_DIR)/cepheus_me/flat_timing/summary.rpt
+
+# ACTIVITY AND POWER
+# Gate-level runs of the testbench on both final netlists give the activity of the workload and idle
+# runs, each over its own window. The nets' activity is then handed to the pins of every cell.
+ACTIVITY_DIR := $(BUILD_DIR)/cepheus_me/activity
+POWER_DIR    := $(BUILD_DIR)/cepheus_me/power
+
+$(ACTIVITY_DIR)/%/pins.saif: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb tb/cepheus_me_tb.sv \
+                             scripts/power/activity_window.sv scripts/power/saif_pins.py tools/gate_activity.sh
+	BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) tools/gate_activity.sh $* $(@D)
+	$(PYTHON) scripts/power/saif_pins.py --saif $(@D)/$*.saif --out $@ --top cepheus_me \
+	  --scope cepheus_me_tb/dut --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v
+
+$(POWER_DIR)/%.rpt: $(ACTIVITY_DIR)/%/pins.saif scripts/activity_power.tcl
+	$(call run_layout,cepheus_me,scripts/activity_power.tcl,power_$*,ACTIVITY=$* SAIF=$<)
+
+# IDLE POWER
+# Standard-cell power of the idle run against the workload's. IDLE_POWER and WORKLOAD_POWER name the
+# two power reports, so that a swapped pair can be tried.
+IDLE_POWER     ?= $(POWER_DIR)/idle.rpt
+WORKLOAD_POWER ?= $(POWER_DIR)/workload.rpt
+
+.PHONY: idle-power
+idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) scripts/idle_power.tcl
+	IDLE_POWER=$(IDLE_POWER) WORKLOAD_POWER=$(WORKLOAD_POWER) tclsh scripts/idle_power.tcl
+
+# POWER GRID
+# Static drop and current density of the routed top with its engines, at 1.25 times the workload's
+# peak power, with the taps as the only sources. The top is solved first with each engine as one
+# load, then every engine copy from the points where the top's straps land on it. SKIP_TAP=N leaves
+# out one tap of each rail, to see the check fail.
+GRID_SAIF := $(ACTIVITY_DIR)/workload/pins.saif
+
+.PHONY: grid-check
+grid-check: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb $(GRID_SAIF) $(POWER_DIR)/workload.rpt \
+            scripts/grid_common.tcl scripts/grid_top.tcl scripts/grid_engine.tcl
+	$(call run_layout,cepheus_me,scripts/grid_top.tcl,grid_top,SAIF=$(GRID_SAIF) POWER=$(POWER_DIR)/workload.rpt $(if $(SKIP_TAP),SKIP_TAP=$(SKIP_TAP)))
+	$(call run_layout,cepheus_me,scripts/grid_engine.tcl,grid_engine,SAIF=$(GRID_SAIF))
+	@cat $(BUILD_DIR)/cepheus_me/grid/summary.rpt
 
 # CI
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \
