@@ -79,5 +79,54 @@ it. No level has been routed yet, so overflow and router DRC counts do not exist
      - 4139.7 x 1952.7
      - 741,000 (synthesis, SRAMs aside)
 
-Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``mutant_base.rst`` (the
-function checks). Sign-off lines are in ``signoff_excerpts.rst``.
+From run 4 on the stage is routed and the slack is the worst over every mode at slow and fast.
+Sign-off rows give the sign-off's figures, and the others the flow's own final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - die (um)
+     - cell area (um2)
+   * - 4, area-reduced RTL, first route (``0a0841a``)
+     - me_engine
+     - sign-off, all checks
+     - +0.365
+     - 0
+     - +0.077
+     - 0
+     - 0 (router and deck)
+     - 853.4 x 1190.7
+     - 406,025 (placed, SRAMs aside)
+   * - 4, area-reduced RTL, first route (``1eec389``)
+     - cepheus_me
+     - sign-off, all checks
+     - -0.488
+     - -1.055
+     - positive
+     - 0
+     - 0 (router)
+     - 3513.8 x 1654.1
+     - see the run record
+   * - 5, slew limit and 27 strap sets (``0578cf3``)
+     - cepheus_me
+     - final, flow's extraction
+     - +0.314
+     - 0
+     - +0.076
+     - 0
+     - 0 (router)
+     - 3513.8 x 1654.1
+     - not recorded
+
+Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
+``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
+``mutant_base.rst`` (the function checks), ``netlist_checks.rst`` and ``level_checks.rst`` (the
+own scripts). Sign-off lines are in ``signoff_excerpts.rst``.

@@ -112,3 +112,10 @@ reason = "the TAP's run bit enters the core through a two-stage synchronizer; th
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP alone and asynchronously; the specification has it released with tms high, so the controller stays in Test-Logic-Reset whatever tck does at the release"
+
+# DECKS
+# The top has over 10,000 cells, so its DRC runs the kit's main rules as a release run does. In the
+# first whole run the extra rules' parts 1 to 5 found nothing and part 0 had not ended after 21
+# minutes.
+[decks]
+extra_rules = false

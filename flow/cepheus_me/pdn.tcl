@@ -21,9 +21,11 @@ set tap_spacing  6.0
 # Metal1 rails, Metal5 and TopMetal1 straps in the band, and TopMetal2 straps over the whole die,
 # where they land on the engines' TopMetal1 pins. The first TopMetal2 pair lies on the south edge of
 # the core and the last on its north edge, so that the taps reach them.
-# The east engine lies furthest from the taps, and with 15 sets it dropped 1.33% of VDD against
-# the top's 1% share, so the sets stand at about half that pitch.
+# The east engine lies furthest from the taps, and with 15 sets of 13 um it dropped 1.67% of VSS
+# against the top's 1% share, so the sets stand at about half that pitch and each strap, with its
+# tap, is at least 20 um wide.
 set strap_sets  27
+set tap_width   [expr {max($tap_width, 20.0)}]
 set set_height  [expr {2 * $tap_width + $tap_spacing}]
 set core_height [expr {$core_top - $core_low}]
 set tm2_pitch   [snap [expr {($core_height - 2.0 - $set_height) / ($strap_sets - 1)}] 0.01]
