@@ -15,7 +15,7 @@ include tools/tools.mk
 .SECONDARY:
 
 .PHONY: model model-test xcheck
-.PHONY: all ci FORCE build-root pictures check-floorplan check-flow tool-versions \
+.PHONY: all ci FORCE build-root pictures check-floorplan check-flow tool-versions views signoff \
         $(foreach s,$(STAGES) clock route final,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
 
 all: $(BUILD_DIR)/cepheus_me/final.gds pictures
@@ -286,3 +286,29 @@ ci: model-test all check-floorplan check-flow function-me_engine function-cepheu
 
 clean-%:
 	rm -rf $(BUILD_DIR)/$*
+
+# HAND-OFF VIEWS
+VIEWS := $(BUILD_DIR)/views
+
+views: $(BUILD_DIR)/cepheus_me/final.gds $(ENGINE_VIEWS)
+	mkdir -p $(VIEWS)/me_engine $(VIEWS)/cepheus_me
+	cp $(BUILD_DIR)/me_engine/final.gds $(VIEWS)/me_engine/me_engine.gds
+	cp $(ENGINE_ABSTRACT)/me_engine.lef $(ENGINE_ABSTRACT)/me_engine_*.lib $(VIEWS)/me_engine/
+	for level in $(LEVELS); do \
+	  cp $(BUILD_DIR)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
+	  cp $(BUILD_DIR)/$$level/final.spef $(VIEWS)/$$level/$$level.spef; \
+	  cp $(BUILD_DIR)/$$level/final.sdc $(VIEWS)/$$level/$$level.sdc; \
+	done
+	cp $(BUILD_DIR)/cepheus_me/final.gds $(VIEWS)/cepheus_me/cepheus_me.gds
+
+# WHOLE SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level (the engine first, since
+# the top's run asks for the engine's), and the project's own scripts. Outside CI.
+signoff: views check-floorplan check-flow xcheck scan-shift bist-netlist
+	signoff run signoff/me_engine.toml --out $(SIGNOFF_OUT)/me_engine
+	signoff run signoff/cepheus_me.toml --out $(SIGNOFF_OUT)/cepheus_me
+	NUM_THREADS=$(NUM_THREADS) tools/equiv.sh me_engine final
+	NUM_THREADS=$(NUM_THREADS) tools/equiv.sh cepheus_me final
+	$(MAKE) flat-timing
+	scripts/listed_miss.sh grid_check $(MAKE) grid-check
+	$(MAKE) idle-power
