@@ -99,5 +99,28 @@ limit of 8, 3,000 registers need five or more buffer levels of about 0.15 ns eac
 the root gate and the pin buffer, so 1.0 ns is out of reach with the tree builder, and the top
 balances its engine-facing registers against the 1.5 ns that the views carry.
 
-Not run in this pass: the top's whole sign-off on the final database (started after this record),
-flat timing across the hierarchy, the grid and idle power checks.
+Top, whole sign-off
+-------------------
+
+The first whole run on the top (at ``1eec389``) failed on setup and on both rails' drop::
+
+    fail setup/func/slow_1p08V_125C: -0.48784 ns (at least 0), u_upsampler.write_col[0]$_DFFE_PP0P_/Q to u_upsampler.g_slot[0].g_col[104].u_gate_entry.u_cell/GATE
+    fail drop/VDD: 1.3309 % (at most 1), 16 mV at u_engine3 (3083.34, 1037.7)
+    fail drop/VSS: 1.6744 % (at most 1), 20.1 mV at u_engine3 (3060.84, 1037.4)
+
+- The setup path ran 1.4 ns edges through the upsampler's column decode. A 0.6 ns slew limit in
+  the layout SDC had repair buffer those nets, and the second run passed setup with +0.198 ns.
+- The top's TopMetal2 sets went from 15 of 13 um to 27 of 20 um. VDD then passed and VSS fell to
+  1.47%. The remaining drop is in the engines' own TopMetal1 straps (4 um at a 45 um pitch),
+  which carry the current from the north taps down to the engine centers, because the top's
+  TopMetal2 straps run only east to west. Wider engine straps are the next step; they change
+  the signed-off engine, so they wait for the next pass. The own grid check, which solves each
+  engine on its own grid, gives 1.32% summed over both levels at 1.25 times peak, within 2%,
+  but the sign-off's figure is the one that counts.
+
+The second run (at ``2d5832e``) passes every other check, DRC and LVS included. The engines'
+clock arrives at its registers 2.07 ns after its pin at slow by the sign-off's figures, the tree
+builder's own estimate having been 1.5 ns.
+
+Not run: the extra rules' part 0 of the top's DRC, which had not ended after 21 minutes (the
+top now runs the main rules, as a release does).

@@ -39,3 +39,77 @@ second exactly at its floor of 70%.
             note: timed by set_max_delay alone, with no port budget: trst_n
     PASS  sdc          33 of 33 items passed, 45 s
     figures: timed_endpoints=1.042e+05 exceptions=20 excepted_endpoints=452 max_delays_ns=6.45
+
+Whole runs on the routed layouts
+--------------------------------
+
+``signoff run signoff/me_engine.toml --record`` at ``0a0841a``, the lines of each check and the
+verdict::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  placement    3 of 3 items passed, 9 s
+    PASS  structure    6 of 6 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 22 s
+    PASS  antenna      1 of 1 items passed, 41 s
+    PASS  macros       7 of 7 items passed, 52 s
+    PASS  crossings    4 of 4 items passed, 65 s
+    PASS  bench        15 of 15 items passed, 91 s
+    PASS  equiv        6 of 6 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 95 s
+    PASS  corners      15 of 15 items passed, 98 s
+    PASS  electrical   28 of 28 items passed, 98 s
+    PASS  slack        63 of 63 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 108 s
+    PASS  exceptions   3 of 3 items passed, 151 s
+    PASS  clocks       15 of 15 items passed, 152 s
+    PASS  constrained  26 of 26 items passed, 152 s
+    PASS  sdc          32 of 32 items passed, 168 s
+    PASS  power        3 of 3 items passed, 242 s
+    PASS  routing      6 of 6 items passed, 250 s
+    PASS  gatesim      24 of 24 items passed, 250 s
+    PASS  rtl          6 of 6 items passed, 258 s
+    PASS  ir           2 of 2 items passed, 313 s
+    PASS  mutants      2 of 2 items passed, 363 s
+    PASS  lvs          10 of 10 items passed, 394 s
+    PASS  drc          3 of 3 items passed, 709 s
+    SIGNOFF PASS me_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+``signoff run signoff/cepheus_me.toml --record`` at ``2d5832e``, with the engine's run above found
+for the levels check::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  placement    3 of 3 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 63 s
+    PASS  antenna      1 of 1 items passed, 70 s
+    PASS  bench        16 of 16 items passed, 88 s
+    PASS  crossings    7 of 7 items passed, 113 s
+    PASS  macros       11 of 11 items passed, 127 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  parasitics   3 of 3 items passed, 130 s
+    PASS  corners      15 of 15 items passed, 132 s
+    PASS  electrical   28 of 28 items passed, 132 s
+    PASS  slack        72 of 72 items passed, 133 s
+    PASS  coverage     3 of 3 items passed, 174 s
+    PASS  rtl          6 of 6 items passed, 195 s
+    PASS  gatesim      24 of 24 items passed, 234 s
+    PASS  clocks       21 of 21 items passed, 316 s
+    PASS  power        4 of 4 items passed, 318 s
+    PASS  constrained  26 of 26 items passed, 318 s
+    PASS  exceptions   3 of 3 items passed, 318 s
+    PASS  sdc          33 of 33 items passed, 355 s
+    PASS  routing      6 of 6 items passed, 373 s
+    FAIL  ir           1 of 2 items passed, 434 s
+            fail drop/VSS: 1.4715 % (at most 1), 17.7 mV at u_engine3 (3060.84, 1037.4)
+    PASS  lvs          11 of 11 items passed, 570 s
+    PASS  mutants      2 of 2 items passed, 600 s
+    PASS  drc          3 of 3 items passed, 602 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL cepheus_me (not signed off): 28 passed; failed: ir; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The goals check also lists the block-time goal as open (243 against the nine-lane 112), as
+``signoff/pending`` gives it.
