@@ -288,6 +288,7 @@ clean-%:
 	rm -rf $(BUILD_DIR)/$*
 
 # HAND-OFF VIEWS
+# The SDCs handed off are the sign-off's modes, not the layout SDC.
 VIEWS := $(BUILD_DIR)/views
 
 views: $(BUILD_DIR)/cepheus_me/final.gds $(ENGINE_VIEWS)
@@ -297,7 +298,7 @@ views: $(BUILD_DIR)/cepheus_me/final.gds $(ENGINE_VIEWS)
 	for level in $(LEVELS); do \
 	  cp $(BUILD_DIR)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
 	  cp $(BUILD_DIR)/$$level/final.spef $(VIEWS)/$$level/$$level.spef; \
-	  cp $(BUILD_DIR)/$$level/final.sdc $(VIEWS)/$$level/$$level.sdc; \
+	  for mode in func shift mbist; do cp constraints/$$level/$$mode.sdc $(VIEWS)/$$level/$${level}_$$mode.sdc; done; \
 	done
 	cp $(BUILD_DIR)/cepheus_me/final.gds $(VIEWS)/cepheus_me/cepheus_me.gds
 
