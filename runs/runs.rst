@@ -115,16 +115,16 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
      - 0 (router)
      - 3513.8 x 1654.1
      - see the run record
-   * - 5, slew limit and 27 strap sets (``0578cf3``)
+   * - 5, slew limit, 27 strap sets of 20 um (``2d5832e``)
      - cepheus_me
-     - final, flow's extraction
-     - +0.314
+     - sign-off, all checks
+     - +0.198
      - 0
-     - +0.076
+     - +0.074
      - 0
-     - 0 (router)
+     - 0 (router and deck)
      - 3513.8 x 1654.1
-     - not recorded
+     - 770,367 (placed, macros aside)
 
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
