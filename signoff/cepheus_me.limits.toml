@@ -86,11 +86,13 @@ name = "clk"
 driver = "sg13g2_buf_8"
 load_ff = 15
 
-# Longest interval between consecutive refined vectors of stripe 0 within a block row, at the planned 9 lanes.
+# Longest interval between consecutive refined vectors of stripe 0 within a block row, at the three
+# lanes that the first synthesis set. The specification gives 260 cycles for three lanes.
 [[goal]]
 figure = "bench_block_cycles"
-max = 112
+max = 260
 
+# The outline at RTL freeze: engines at 62% starting utilization, 20 um channels, the band below.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5830000

@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# The outline at RTL freeze: 62% starting utilization at 1:1.4.
+[[goal]]
+figure = "die_area_um2"
+max = 1020000
