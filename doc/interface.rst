@@ -490,7 +490,10 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register, which captures
      - ``4'b1111`` and every other code
      - 1 bit, captures 0
 
-``tdo`` changes on the falling edge of ``tck``, and is 0 outside Shift-DR and Shift-IR.
+The instruction and ``run`` update on the falling edge of ``tck`` in Update-IR and
+Update-DR, and the instruction returns to IDCODE on the falling edge in Test-Logic-Reset, as
+the standard asks. ``tdo`` changes on the falling edge of ``tck``, and is 0 outside Shift-DR
+and Shift-IR.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -72,21 +72,27 @@ module cme_tap (
   end
 
   // INSTRUCTION REGISTER
-  // The instruction and run load on the rising edge that leaves Update-IR or
-  // Update-DR, half a cycle after the standard's falling edge. Nothing reads
-  // either of them sooner.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_IDCODE;
-      ir       <= IR_IDCODE;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: ir <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        ir <= ir_shift;
-        default:          ;
+        CAPTURE_IR: ir_shift <= 4'b0001;
+        SHIFT_IR:   ir_shift <= {tdi, ir_shift[3:1]};
+        default:    ;
       endcase
+    end
+  end
+
+  // The instruction and run update on the falling edge of tck in Update-IR and
+  // Update-DR, as IEEE 1149.1 asks.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -127,7 +133,7 @@ module cme_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
     end else if (state == UPDATE_DR && ir == IR_MBIST_CTRL) begin
