@@ -15,7 +15,7 @@ include tools/tools.mk
 .SECONDARY:
 
 .PHONY: model model-test xcheck
-.PHONY: all ci FORCE build-root pictures check-floorplan check-flow tool-versions views signoff \
+.PHONY: all ci FORCE build-root pictures check-floorplan check-floorplan-fault check-flow tool-versions views signoff \
         $(foreach s,$(STAGES) clock route final,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
 
 all: $(BUILD_DIR)/cepheus_me/final.gds pictures
@@ -147,6 +147,13 @@ pictures: $(foreach l,$(LEVELS),runs/$(l)_routed.png)
 # CHECKS
 check-floorplan: $(BUILD_DIR)/me_engine/place.odb $(BUILD_DIR)/cepheus_me/place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD_DIR) me_engine cepheus_me
+
+# The floorplan check has to fail on the engine's pins held to an order file with two groups swapped.
+check-floorplan-fault: $(BUILD_DIR)/me_engine/place.odb
+	@mkdir -p $(FAULT_DIR)
+	sed -e '/^cfg_valid/{h;d}' -e '/^scan_en/G' flow/me_engine/pins.cfg > $(FAULT_DIR)/me_engine_pins_swapped.cfg
+	$(call expect_failure,pin_order,$(PYTHON) scripts/check_floorplan.py --build $(BUILD_DIR) \
+	  --pin-order me_engine=$(FAULT_DIR)/me_engine_pins_swapped.cfg me_engine,^FAIL me_engine: signal pins west to east)
 
 check-flow: $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.odb
 	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) me_engine

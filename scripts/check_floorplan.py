@@ -22,6 +22,7 @@ GRID_LAYERS = {
     "me_engine": {"Metal1", "Metal5", "TopMetal1"},
     "cepheus_me": {"Metal1", "Metal5", "TopMetal1", "TopMetal2"},
 }
+PIN_ORDER = {"me_engine": "flow/me_engine/pins.cfg", "cepheus_me": "flow/cepheus_me/pins.cfg"}
 SUPPLY_PIN_LAYER = {"me_engine": "TopMetal1", "cepheus_me": "TopMetal2"}
 TAPS_PER_RAIL = {"south": 3, "north": 2}
 
@@ -117,6 +118,46 @@ def flow_setting(level, pattern):
 
 
 # CHECKS
+
+def read_pin_order(path, names):
+    """Pin names in the order file's order: groups west to east, + continues a group."""
+    bits = collections.defaultdict(list)
+    for name in names:
+        match = re.match(r"^(\w+)\[(\d+)\]$", name)
+        if match:
+            bits[match.group(1)].append((int(match.group(2)), name))
+    order = []
+    with open(path) as source:
+        for line in source:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            for word in line.lstrip("+").split():
+                ranged = re.match(r"^(\w+)\[(\d+)\.\.(\d+)\]$", word)
+                if ranged:
+                    bus, first, last = ranged.group(1), int(ranged.group(2)), int(ranged.group(3))
+                    order += [f"{bus}[{bit}]" for bit in range(first, last + 1)]
+                elif re.match(r"^(\w+)\[\*\]$", word):
+                    order += [name for _, name in sorted(bits[word[:-3]])]
+                else:
+                    order.append(word)
+    return order
+
+
+def check_pin_order(failures, design, level, path):
+    signal = {name: pin["ports"][0][1][0] for name, pin in design["pins"].items()
+              if pin["use"] == "SIGNAL" and pin["ports"] and pin["ports"][0][1] is not None}
+    order = read_pin_order(path, signal)
+    placed = [name for _, name in sorted((x, name) for name, x in signal.items())]
+    unknown = [name for name in order if name not in signal]
+    failures.check(not unknown and sorted(order) == sorted(signal), level,
+                   f"{path} names every signal pin once ({len(order)} named, {len(signal)} placed, "
+                   f"unknown {unknown[:3]})")
+    first = next((index for index, (want, got) in enumerate(zip(order, placed)) if want != got), None)
+    failures.check(first is None and len(order) == len(placed), level,
+                   f"signal pins west to east in the order of {path}"
+                   + ("" if first is None else f": position {first} holds {placed[first]}, wanted {order[first]}"))
+
 
 def check_utilization(failures, design, sizes, level):
     units = design["units"]
@@ -297,6 +338,7 @@ def check_engine(failures, build):
                            f"channel between {west} and {east} {gap:.2f} um (about 90)")
     check_keepouts(failures, design, sizes, list(srams.values()), ENGINE_SRAM_HALO, level)
     check_pins(failures, design, level)
+    check_pin_order(failures, design, level, PIN_ORDER[level])
     check_layers(failures, design, level)
     check_scan(failures, design, level, ENGINE_CHAINS)
 
@@ -331,6 +373,7 @@ def check_top(failures, build):
         failures.check(pairs and ends, level, "top SRAMs in two pairs at the west and east ends")
     check_keepouts(failures, design, sizes, srams + engines, TOP_SRAM_HALO, level)
     check_pins(failures, design, level)
+    check_pin_order(failures, design, level, PIN_ORDER[level])
     check_layers(failures, design, level)
     check_scan(failures, design, level, TOP_OWN_CHAINS)
 
@@ -338,8 +381,13 @@ def check_top(failures, build):
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of the placed levels")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--pin-order", action="append", default=[], metavar="LEVEL=FILE",
+                        help="hold a level's pins to another order file")
     parser.add_argument("levels", nargs="+", choices=["me_engine", "cepheus_me"])
     args = parser.parse_args()
+    for item in args.pin_order:
+        level, path = item.split("=", 1)
+        PIN_ORDER[level] = path
     failures = Failures()
     for level in args.levels:
         try:

@@ -85,46 +85,11 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # PINS
 # From the pin order file, spread evenly over the south edge between the SRAM pairs.
-set pin_groups {}
-set source [open flow/cepheus_me/pins.cfg]
-foreach line [split [read $source] \n] {
-    if {[string trim $line] eq "" || [string match #* $line]} continue
-    set group {}
-    foreach word $line {
-        if {[regexp {^(\w+)\[(\d+)\.\.(\d+)\]$} $word -> bus first last]} {
-            for {set bit $first} {$bit <= $last} {incr bit} { lappend group "$bus\[$bit\]" }
-        } else {
-            set ports [get_ports $word]
-            if {![llength $ports]} { error "pin order names no port: $word" }
-            lappend group {*}[lsort -dictionary [lmap port $ports { get_name $port }]]
-        }
-    }
-    lappend pin_groups $group
-}
-close $source
-
-set placed [concat {*}$pin_groups]
-set missing [lmap port [concat [all_inputs] [all_outputs]] {
-    if {[get_name $port] in $placed} continue
-    get_name $port
-}]
-if {[llength $missing]} {
-    error "ports missing from the pin order: $missing"
-}
-
-set group_gap  20.0
+set pin_groups [read_pin_order flow/cepheus_me/pins.cfg]
 set pin_left   [expr {$west_inner + $sram_width + 2 * $halo}]
 set pin_right  [expr {$east_inner - 2 * $halo}]
-set pin_pitch  [snap [expr {($pin_right - $pin_left - ([llength $pin_groups] - 1) * $group_gap) / [llength $placed]}] $site_width]
-set x $pin_left
-foreach group $pin_groups {
-    foreach pin $group {
-        place_pin -pin_name $pin -layer Metal2 -location [list $x 0.0] -pin_size {0.2 0.8}
-        set x [expr {$x + $pin_pitch}]
-    }
-    set x [expr {$x + $group_gap}]
-}
-puts "[llength $placed] pins at a pitch of $pin_pitch um from $pin_left to [format %.2f $x] um"
+set pin_pitch  [place_pin_groups $pin_groups $pin_left $pin_right]
+puts "[llength [concat {*}$pin_groups]] pins at a pitch of $pin_pitch um from $pin_left to $pin_right um"
 
 # SCAN FLOPS AND CLOCK GATES
 puts "scan flops swapped: [swap_scan_flops $block scan_en $scan_exclude]"

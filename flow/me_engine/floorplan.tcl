@@ -65,9 +65,25 @@ place_macro -macro_name [$next_odd getName] -orientation R270 \
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# Every port is on the south edge. Metal2 and Metal4 run north into the core.
-set_io_pin_constraint -region bottom:* -pin_names [lmap port [concat [all_inputs] [all_outputs]] { get_name $port }]
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10 -min_distance 0.96
+# From the pin order file, on the south edge. The clock group is centered, and the groups on either
+# side of it share their half of the edge.
+set pin_groups  [read_pin_order flow/me_engine/pins.cfg]
+set clock_group [lsearch -index 0 -exact $pin_groups clk]
+if {$clock_group < 0} { error "the pin order has no group that starts with clk" }
+set middle      [snap [expr {$die_width / 2}] 0.48]
+set clock_pins  [lindex $pin_groups $clock_group]
+set clock_left  [expr {$middle - ([llength $clock_pins] - 1) * 0.96 / 2}]
+set x $clock_left
+foreach pin $clock_pins {
+    place_pin -pin_name $pin -layer Metal2 -location [list [snap $x 0.48] 0.0] -pin_size {0.2 0.8}
+    set x [expr {$x + 0.96}]
+}
+set edge_gap 10.0
+set west_pitch [place_pin_groups [lrange $pin_groups 0 [expr {$clock_group - 1}]] \
+    [expr {$margin_x + $edge_gap}] [expr {$clock_left - $edge_gap}]]
+set east_pitch [place_pin_groups [lrange $pin_groups [expr {$clock_group + 1}] end] \
+    [expr {$x - 0.96 + $edge_gap}] [expr {$margin_x + $core_width - $edge_gap}]]
+puts "pins at pitches of $west_pitch and $east_pitch um, clock at $middle um"
 
 # SCAN FLOPS AND CLOCK GATES
 # The swap comes before the grid, because swapping masters on IHP fails once the grid is built.
