@@ -137,3 +137,56 @@ proc block_macro_edges {block master_pattern layer_name margin} {
     }
     return $count
 }
+
+# WIDE STRAPS
+# Widens every stripe of the nets on the layer to the width, about its center line and within the
+# die, together with the pin shapes that cover it. The vias below are left as built. Returns the
+# number of stripes widened.
+proc widen_strap_pins {block layer_name width nets} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set half  [expr {round($width * $dbu / 2)}]
+    set count 0
+    foreach net_name $nets {
+        set net [$block findNet $net_name]
+        set widened {}
+        set pins_changed 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                set center [expr {([$box xMin] + [$box xMax]) / 2}]
+                set rect [list [expr {max($center - $half, [$die xMin])}] [$box yMin] \
+                               [expr {min($center + $half, [$die xMax])}] [$box yMax]]
+                set old  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer {*}$rect STRIPE
+                dict set widened $old $rect
+                incr count
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set shapes {}
+                set changed 0
+                foreach pin_box [$bpin getBoxes] {
+                    set rect [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+                    if {[$pin_box getTechLayer] eq $layer && [dict exists $widened $rect]} {
+                        set rect [dict get $widened $rect]
+                        set changed 1
+                    }
+                    lappend shapes [$pin_box getTechLayer] $rect
+                }
+                if {!$changed} continue
+                incr pins_changed
+                set status [$bpin getPlacementStatus]
+                odb::dbBPin_destroy $bpin
+                set pin [odb::dbBPin_create $bterm]
+                foreach {shape_layer rect} $shapes { odb::dbBox_create $pin $shape_layer {*}$rect }
+                $pin setPlacementStatus $status
+            }
+        }
+        if {[dict size $widened] && !$pins_changed} { error "no pin of $net_name covers its $layer_name straps" }
+    }
+    return $count
+}

@@ -41,6 +41,13 @@ add_pdn_connect -grid window_srams -layers {Metal5 TopMetal1}
 
 pdngen
 
+# WIDE TOPMETAL1 STRAPS
+# The straps also carry the current of the top's north taps down to the engine's middle and on to
+# the top's TopMetal2 straps further south, so they are widened for it once the grid is built (plan,
+# Power grid). Widened by pdngen, the via stacks from the rails would grow as wide and block routing
+# tracks on Metal2 to Metal5 below, so the stacks keep a 4 um strap's width.
+puts "TopMetal1 straps widened: [widen_strap_pins $block TopMetal1 14.0 {VDD VSS}]"
+
 # Every shape and supply pin of each rail must hang together.
 check_power_grid -net VDD
 check_power_grid -net VSS
