@@ -12,18 +12,20 @@ set step     [expr {round(($tm1_width + $tm1_spacing) * $dbu / 2)}]
 set top_edge [expr {round($core_top * $dbu)}]
 set ordered  [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $engines]
 
-# The via that the grid builder put where an engine's TopMetal1 pin, as wide as these straps, meets a
-# TopMetal2 strap.
-proc strap_via {net bottom top} {
+# The via that the grid builder put where one of the band's own TopMetal1 straps, as wide as these,
+# meets a TopMetal2 strap. The engines' wider pins have vias of their own width, which would not fit.
+proc strap_via {net bottom top width} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} continue
             set via [$box getBlockVia]
             if {$via eq "NULL"} continue
-            if {[$via getBottomLayer] eq $bottom && [$via getTopLayer] eq $top} { return $via }
+            if {[$via getBottomLayer] ne $bottom || [$via getTopLayer] ne $top} continue
+            set outline [$via getBBox]
+            if {[$outline xMax] - [$outline xMin] == $width} { return $via }
         }
     }
-    error "no [$bottom getName] to [$top getName] via on [$net getName]"
+    error "no [$bottom getName] to [$top getName] via [expr {$width}] units wide on [$net getName]"
 }
 
 set drawn 0
@@ -36,7 +38,7 @@ foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
         set wire [odb::dbSWire_create $net ROUTED]
         set start [expr {$band_top - round(20.0 * $dbu)}]
         odb::dbSBox_create $wire $tm1 [expr {$x - $half}] $start [expr {$x + $half}] $top_edge STRIPE
-        set via [strap_via $net $tm1 $tm2]
+        set via [strap_via $net $tm1 $tm2 [expr {2 * $half}]]
         foreach strap [top_straps $net $tm2] {
             set middle [expr {([$strap yMin] + [$strap yMax]) / 2}]
             if {$middle < $start || $middle > $top_edge} continue
