@@ -42,7 +42,8 @@ proc read_pin_order {path} {
 }
 
 # Places groups of pins on the south edge from left to right at one pitch on the Metal2 tracks,
-# and spreads what the pitch leaves over the gaps between the groups.
+# and spreads what the pitch leaves over the gaps between the groups. A pin's center is given, so
+# the 0.8 um pin stands 0.4 um above the edge to stay inside the outline.
 proc place_pin_groups {groups left right} {
     set count [llength [concat {*}$groups]]
     set gaps  [expr {max([llength $groups] - 1, 1)}]
@@ -52,7 +53,7 @@ proc place_pin_groups {groups left right} {
     set x [snap $left 0.48]
     foreach group $groups {
         foreach pin $group {
-            place_pin -pin_name $pin -layer Metal2 -location [list $x 0.0] -pin_size {0.2 0.8}
+            place_pin -pin_name $pin -layer Metal2 -location [list $x 0.4] -pin_size {0.2 0.8}
             set x [expr {$x + $pitch}]
         }
         set x [expr {$x - $pitch + $gap}]

@@ -75,7 +75,7 @@ set clock_pins  [lindex $pin_groups $clock_group]
 set clock_left  [expr {$middle - ([llength $clock_pins] - 1) * 0.96 / 2}]
 set x $clock_left
 foreach pin $clock_pins {
-    place_pin -pin_name $pin -layer Metal2 -location [list [snap $x 0.48] 0.0] -pin_size {0.2 0.8}
+    place_pin -pin_name $pin -layer Metal2 -location [list [snap $x 0.48] 0.4] -pin_size {0.2 0.8}
     set x [expr {$x + 0.96}]
 }
 set edge_gap 10.0
