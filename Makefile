@@ -287,20 +287,55 @@ ci: model-test all check-floorplan check-flow function-me_engine function-cepheu
 clean-%:
 	rm -rf $(BUILD_DIR)/$*
 
-# HAND-OFF VIEWS
-# The SDCs handed off are the sign-off's modes, not the layout SDC.
-VIEWS := $(BUILD_DIR)/views
+# TOP ABSTRACT
+# Written like the engine's: one session a corner, and the LEF from the slow session.
+TOP_ABSTRACT := $(BUILD_DIR)/cepheus_me/abstract
+TOP_VIEWS    := $(foreach c,slow typ fast,$(TOP_ABSTRACT)/cepheus_me_$(c).lib) $(TOP_ABSTRACT)/cepheus_me.lef
 
-views: $(BUILD_DIR)/cepheus_me/final.gds $(ENGINE_VIEWS)
-	mkdir -p $(VIEWS)/me_engine $(VIEWS)/cepheus_me
-	cp $(BUILD_DIR)/me_engine/final.gds $(VIEWS)/me_engine/me_engine.gds
-	cp $(ENGINE_ABSTRACT)/me_engine.lef $(ENGINE_ABSTRACT)/me_engine_*.lib $(VIEWS)/me_engine/
-	for level in $(LEVELS); do \
-	  cp $(BUILD_DIR)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
-	  cp $(BUILD_DIR)/$$level/final.spef $(VIEWS)/$$level/$$level.spef; \
-	  for mode in func shift mbist; do cp constraints/$$level/$$mode.sdc $(VIEWS)/$$level/$${level}_$$mode.sdc; done; \
-	done
-	cp $(BUILD_DIR)/cepheus_me/final.gds $(VIEWS)/cepheus_me/cepheus_me.gds
+# The final stage writes its netlist and one extraction a corner beside its database.
+$(BUILD_DIR)/%/final.v: $(BUILD_DIR)/%/final.odb ;
+$(BUILD_DIR)/%/final_slow.spef $(BUILD_DIR)/%/final_typ.spef $(BUILD_DIR)/%/final_fast.spef: $(BUILD_DIR)/%/final.odb ;
+
+$(BUILD_DIR)/cepheus_me/abstract.hash: $(BUILD_DIR)/cepheus_me/final.odb $(foreach c,slow typ fast,$(BUILD_DIR)/cepheus_me/final_$(c).spef) \
+                                       flow/cepheus_me/abstract.tcl flow/cepheus_me/setup.tcl constraints/cepheus_me/func.sdc \
+                                       $(ENGINE_VIEWS) FORCE
+	$(call write_hash,abstract)
+
+$(TOP_ABSTRACT)/cepheus_me_%.lib: $(BUILD_DIR)/cepheus_me/abstract.hash
+	$(call run_layout,cepheus_me,flow/cepheus_me/abstract.tcl,abstract_$*,CORNER=$*)
+
+$(TOP_ABSTRACT)/cepheus_me.lef: $(TOP_ABSTRACT)/cepheus_me_slow.lib ;
+
+.PHONY: abstract-cepheus_me
+abstract-cepheus_me: $(TOP_VIEWS) ;
+
+# HAND-OFF VIEWS
+# Copies of the final views under one name a level. The SDCs handed off are the sign-off's modes,
+# not the layout SDC.
+VIEWS      := $(BUILD_DIR)/views
+VIEW_FILES :=
+
+# $(call add_view,LEVEL,NAME,SOURCE)
+define add_view
+VIEW_FILES += $(VIEWS)/$(1)/$(2)
+$(VIEWS)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+abstract_dir = $(if $(filter me_engine,$(1)),$(ENGINE_ABSTRACT),$(TOP_ABSTRACT))
+
+$(foreach level,$(LEVELS),\
+  $(eval $(call add_view,$(level),$(level).gds,$(BUILD_DIR)/$(level)/final.gds))\
+  $(eval $(call add_view,$(level),$(level).lef,$(call abstract_dir,$(level))/$(level).lef))\
+  $(eval $(call add_view,$(level),$(level).v,$(BUILD_DIR)/$(level)/final.v))\
+  $(foreach corner,slow typ fast,\
+    $(eval $(call add_view,$(level),$(level)_$(corner).lib,$(call abstract_dir,$(level))/$(level)_$(corner).lib))\
+    $(eval $(call add_view,$(level),$(level)_$(corner).spef,$(BUILD_DIR)/$(level)/final_$(corner).spef)))\
+  $(foreach mode,func shift mbist,\
+    $(eval $(call add_view,$(level),$(level)_$(mode).sdc,constraints/$(level)/$(mode).sdc))))
+
+views: $(VIEW_FILES)
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level (the engine first, since
