@@ -337,6 +337,50 @@ $(foreach level,$(LEVELS),\
 
 views: $(VIEW_FILES)
 
+# VIEW READ-BACK
+# Each view is read once by a tool that uses it: the netlists, SPEF, SDCs and the engine's Liberty
+# in timing sessions, the top's Liberty in a wrapper at its pins, each LEF placed in a block of its
+# own, and each GDS by KLayout against its LEF. VIEWS=DIR reads another copy of the views, and
+# make -k goes on past a failed read-back.
+VIEWS_CHECK  := $(BUILD_DIR)/views_check
+VIEW_CORNERS := slow typ fast
+level_views   = $(filter $(VIEWS)/$(1)/%,$(VIEW_FILES))
+
+.PHONY: views-check
+views-check: $(foreach c,$(VIEW_CORNERS),views-timing-me_engine-$(c) views-timing-cepheus_me-$(c) views-boundary-$(c)) \
+             $(foreach l,$(LEVELS),views-lef-$(l) views-gds-$(l))
+	@grep -h "^VIEWS .* PASS$$" $(VIEWS_CHECK)/*/summary.rpt
+
+views-timing-me_engine-%: $(call level_views,me_engine) scripts/views/timing.tcl
+	@rm -rf $(VIEWS_CHECK)/timing_me_engine_$*
+	$(call run_layout,me_engine,scripts/views/timing.tcl,views_timing_$*,CORNER=$* VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/timing_me_engine_$*)
+	@cat $(VIEWS_CHECK)/timing_me_engine_$*/summary.rpt
+
+views-timing-cepheus_me-%: $(VIEW_FILES) scripts/views/timing.tcl
+	@rm -rf $(VIEWS_CHECK)/timing_cepheus_me_$*
+	$(call run_layout,cepheus_me,scripts/views/timing.tcl,views_timing_$*,CORNER=$* VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/timing_cepheus_me_$*)
+	@cat $(VIEWS_CHECK)/timing_cepheus_me_$*/summary.rpt
+
+# The top's timing view takes the registers' clock arrival from the netlist's session.
+views-boundary-%: views-timing-cepheus_me-% scripts/views/boundary.tcl
+	@rm -rf $(VIEWS_CHECK)/boundary_$*
+	$(call run_layout,cepheus_me,scripts/views/boundary.tcl,views_boundary_$*,CORNER=$* VIEWS=$(VIEWS) \
+	  CHECK_DIR=$(VIEWS_CHECK)/boundary_$* CLOCK_ARRIVAL=$(VIEWS_CHECK)/timing_cepheus_me_$*/clock_arrival.txt)
+	@cat $(VIEWS_CHECK)/boundary_$*/summary.rpt
+
+views-lef-%: $$(call level_views,$$*) scripts/views/lef.tcl
+	@rm -rf $(VIEWS_CHECK)/lef_$*
+	$(call run_layout,$*,scripts/views/lef.tcl,views_lef,VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/lef_$*)
+	@cat $(VIEWS_CHECK)/lef_$*/summary.rpt
+
+GDS_CHILDREN_cepheus_me := me_engine:4:$(VIEWS)/me_engine/me_engine.lef
+
+views-gds-%: $(VIEW_FILES) scripts/views/gds_check.py
+	@rm -rf $(VIEWS_CHECK)/gds_$* && mkdir -p $(VIEWS_CHECK)/gds_$*
+	@$(KLAYOUT_PY) scripts/views/gds_check.py --gds $(VIEWS)/$*/$*.gds --top $* --lef $(VIEWS)/$*/$*.lef \
+	  $(addprefix --child ,$(GDS_CHILDREN_$*)) > $(VIEWS_CHECK)/gds_$*/summary.rpt 2>&1; \
+	status=$$?; cat $(VIEWS_CHECK)/gds_$*/summary.rpt; exit $$status
+
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level (the engine first, since
 # the top's run asks for the engine's), and the project's own scripts. Outside CI.
