@@ -309,6 +309,19 @@ $(TOP_ABSTRACT)/cepheus_me.lef: $(TOP_ABSTRACT)/cepheus_me_slow.lib ;
 .PHONY: abstract-cepheus_me
 abstract-cepheus_me: $(TOP_VIEWS) ;
 
+# SCAN CHAINS
+# Each chain traced in the final database from scan_in to scan_out, with its length and the order of
+# its registers. The top counts an engine's chain at the engine's own length.
+$(BUILD_DIR)/%/scan_chains/chains.tsv: $(BUILD_DIR)/%/final.odb scripts/scan_chains.tcl
+	$(call run_layout,$*,scripts/scan_chains.tcl,scan_chains)
+
+$(BUILD_DIR)/cepheus_me/scan_chains/chains.tsv: $(BUILD_DIR)/me_engine/scan_chains/chains.tsv
+$(BUILD_DIR)/%/scan_chains/order.txt: $(BUILD_DIR)/%/scan_chains/chains.tsv ;
+
+.PHONY: scan-chains
+scan-chains: $(foreach l,$(LEVELS),$(BUILD_DIR)/$(l)/scan_chains/chains.tsv)
+	@cat $^
+
 # HAND-OFF VIEWS
 # Copies of the final views under one name a level. The SDCs handed off are the sign-off's modes,
 # not the layout SDC.
@@ -329,6 +342,7 @@ $(foreach level,$(LEVELS),\
   $(eval $(call add_view,$(level),$(level).gds,$(BUILD_DIR)/$(level)/final.gds))\
   $(eval $(call add_view,$(level),$(level).lef,$(call abstract_dir,$(level))/$(level).lef))\
   $(eval $(call add_view,$(level),$(level).v,$(BUILD_DIR)/$(level)/final.v))\
+  $(eval $(call add_view,$(level),$(level)_scan_order.txt,$(BUILD_DIR)/$(level)/scan_chains/order.txt))\
   $(foreach corner,slow typ fast,\
     $(eval $(call add_view,$(level),$(level)_$(corner).lib,$(call abstract_dir,$(level))/$(level)_$(corner).lib))\
     $(eval $(call add_view,$(level),$(level)_$(corner).spef,$(BUILD_DIR)/$(level)/final_$(corner).spef)))\
