@@ -1,178 +1,156 @@
 Cepheus-ME integration notes
 ============================
 
-Cepheus-ME is delivered as one hard block, ``cepheus_me``, with its four engines
-(``me_engine``, instances ``u_engine0`` to ``u_engine3``) placed and routed inside it. The
-first-cut outline is about 3.85 by 1.66 mm, and the plan's floorplan section gives its
-derivation. Every signal pin is on the south edge, toward the memory controller and the
-interpolator. The block takes one supply from the chip's core ring at five TopMetal2 taps
-per rail. It routes signals up to TopMetal1 and carries its grid on Metal5, TopMetal1 and
-TopMetal2, so no chip-level wiring is planned over it.
+Cepheus-ME is delivered as one hard block, ``cepheus_me``, with its four engines (``me_engine``,
+instances ``u_engine0`` to ``u_engine3``) placed and routed inside it. The routed outline is
+3513.76 by 1654.06 um. Every signal pin is on the south edge, toward the memory controller and the
+interpolator. The block takes one supply from the chip's core ring at five TopMetal2 taps per rail.
+Its abstract blocks every layer from Metal1 to TopMetal2 over the whole outline, so no chip-level
+wiring may cross it.
 
-What is seen at the ports and registers, including the field sequence and every register,
-is set by the Cepheus-ME interface specification. These notes cover what the chip
-integrator needs beyond it.
+What is seen at the ports and registers, including the field sequence and every register, is set
+by the Cepheus-ME interface specification. These notes cover what the chip integrator needs beyond
+it.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the final routed databases. None has been built yet.
+``make views`` builds every view from the committed files and copies it to ``build/views/LEVEL/``,
+one folder for each level. The engine's views are handed off for reference only, since the top
+already holds the engines. ``make -k views-check`` reads every view back once (see Read-back).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - files
+     - generator
+     - read back by
    * - GDS
-     - the block's layout, with the four engines merged in
+     - ``cepheus_me.gds`` with the four engines merged in, ``me_engine.gds``
+     - ``scripts/gds_merge.py`` in KLayout, from the final DEF and the kit's cell and SRAM layouts
+     - KLayout: top cell, used cells, bounding box against the LEF
    * - abstract LEF
-     - outline, pins, supply taps and routing obstructions of ``cepheus_me``, and the
-       partition abstract of ``me_engine`` as placed inside it
+     - ``cepheus_me.lef``, ``me_engine.lef``
+     - the router's abstract writer, in ``flow/cepheus_me/abstract.tcl`` and
+       ``flow/me_engine/abstract.tcl``, from each level's final database
+     - the router: placed alone in a block with the technology LEF, pins against the netlist;
+       the engine's also links the top's netlist
    * - Liberty
-     - a timing model of the block for each corner, slow (1.08 V, 125 C) and fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the same scripts, one session a corner with only that corner's libraries loaded, from the
+       functional SDC without its driving cells
+     - the engine's by the top's timing sessions, the top's in a wrapper at its pins
    * - netlist
-     - the final Verilog netlist, with the engines as instances of ``me_engine``
+     - ``LEVEL.v``, the engines as instances of ``me_engine``
+     - the final stage, from the final database
+     - the router's timing sessions
    * - SPEF
-     - extracted parasitics for each corner
+     - ``LEVEL_slow.spef`` (maximum RC), ``LEVEL_typ.spef``, ``LEVEL_fast.spef`` (minimum RC)
+     - the final stage's extraction, one file a corner
+     - the router's timing sessions, with every loaded driver annotated
    * - SDC
-     - one constraint file for each mode, ``func``, ``shift`` and ``mbist``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - copies of ``constraints/LEVEL/``
+     - the router's timing sessions, each mode as a scene of its own
+   * - scan order
+     - ``LEVEL_scan_order.txt``, one line a register: chain, position from ``scan_in``, name
+     - ``scripts/scan_chains.tcl`` in the router, from the final database
+     - not read back (see Scan)
    * - pin order
-     - the flow's pin order file, which fixes the place of every pin
-   * - grid reports
-     - per-rail static drop and current density on the routed block, at 1.25 times peak
-       power (the script that makes them is to come)
+     - ``flow/cepheus_me/pins.cfg``, ``flow/me_engine/pins.cfg``
+     - committed files, which the floorplans read
+     - through the LEF
 
-Pins
-----
+The top's Liberty models the ``func`` mode alone. Its scan shift and BIST paths are in the netlist
+and SDC views only.
 
-Every signal pin is on the south edge. The four SRAMs of the top stand against that edge in
-two pairs at its west and east ends, and the pins take the edge between them. From west to
-east the groups are placed as below. The exact order of the bits is in the flow's pin order
-file, which is the agreed pin order.
-
-.. list-table::
-   :header-rows: 1
-
-   * - place, west to east
-     - group
-     - signals
-   * - west end
-     - none (SRAM pair)
-     - 
-   * - next to the west pair
-     - temporal vectors and configuration in
-     - ``tvec_valid``, ``tvec_ready``, ``tvec_data[31:0]``
-   * - 
-     - coarse vectors in
-     - ``cvec_valid``, ``cvec_ready``, ``cvec_data[31:0]``
-   * - middle
-     - pixels, with the core clock and reset at the center
-     - ``pix_valid``, ``pix_ready``, ``pix_data[255:0]``, ``pix_engine[1:0]``,
-       ``pix_frame``, ``pix_sof``, ``clk``, ``rst_n``
-   * - 
-     - test
-     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``,
-       ``scan_in[23:0]``, ``scan_out[23:0]``
-   * - next to the east pair
-     - refined vectors out
-     - ``rvec_valid``, ``rvec_ready``, ``rvec_data[31:0]``
-   * - east end
-     - none (SRAM pair)
-     - 
+The layouts were built with ``make all NUM_THREADS=3`` at commit ``2bde541``, whose layout inputs
+are unchanged at ``38b91cd``. The views were made at ``38b91cd`` with ``make views NUM_THREADS=3``
+and read back with ``make -k views-check NUM_THREADS=3``. In that build the final stage still wrote one
+extraction, so the three SPEF files of each level were copies of it, made by hand in the build
+folder. The typical and fast SPEF, and every figure below that was timed with them, therefore carry
+the one extraction model, and they are estimates until the final stage writes a file for each
+corner. Every timing figure also rests on the kit's SRAM Liberty and, at the top, on the engine's
+Liberty abstract, so they are estimates of the same kind. The flat timing of the top with the four
+engine netlists (``make flat-timing``) is the fuller check.
 
 Supply
 ------
 
-The block has one supply (``VDD`` and ``VSS``) at the kit's core voltage. Each rail enters at five TopMetal2 taps
-from the core ring, three at the south edge's quarter points and two at the north edge's
-thirds.
+The block has one supply (``VDD`` and ``VSS``) at the kit's core voltage. Each rail enters at five
+TopMetal2 taps from the core ring, three on the south edge near its quarter points and two on the
+north edge near its thirds. At each point the two rails' taps stand side by side, 15 um apart. Each
+tap is 20 um wide, and its pin reaches 2 um into the outline. The positions below are read from the
+routed database (``flow/cepheus_me/taps.tcl``, called from ``flow/cepheus_me/pdn.tcl``).
 
-.. list-table:: Tap positions, from the west edge of the first-cut outline
+.. list-table:: Supply taps, TopMetal2, x from the west edge
    :header-rows: 1
 
    * - edge
-     - positions
+     - ``VDD`` (um)
+     - ``VSS`` (um)
    * - south
-     - about 0.96, 1.92 and 2.88 mm
+     - 850.94 to 870.94
+     - 885.94 to 905.94
+   * - south
+     - 1729.38 to 1749.38
+     - 1764.38 to 1784.38
+   * - south
+     - 2607.82 to 2627.82
+     - 2642.82 to 2662.82
    * - north
-     - about 1.28 and 2.56 mm
+     - 1178.64 to 1198.64
+     - 1143.64 to 1163.64
+   * - north
+     - 2350.12 to 2370.12
+     - 2315.12 to 2335.12
 
-Inside the block the static drop stays within 2% per rail at 1.25 times peak power, counted
-from the taps. The drop in the ring and the package is the chip's. Each tap can carry 30%
-of its rail's current, and no tap may be left out. The peak and idle power figures come
-from the testbench's workload and idle activity and are not yet measured.
+Every tap must be joined, because the straps at each tap are sized for 30% of the rail's current.
+At 70% of the technology LEF's TopMetal2 limit (11.2 mA/um) a 20 um tap carries up to 224 mA. The
+current at peak, per rail and per tap, and the static drop inside the block are given in the power
+grid run record, from ``make grid-check``. The drop in the ring and the package is the chip's.
 
-Port timing
------------
-
-Every port is registered next to its pin, so each budget is a single register-to-pin path.
-Budgets are relative to ``clk`` at its pin, or to ``tck`` for the test pins. Each input is
-modeled as driven by the kit's ``sg13g2_buf_2``, and each output drives 15 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - direction
-     - budget
-   * - ``pix_valid``, ``pix_data``, ``pix_engine``, ``pix_frame``, ``pix_sof``
-     - in
-     - 2.6 ns input delay
-   * - ``cvec_valid``, ``cvec_data``, ``tvec_valid``, ``tvec_data``, ``rvec_ready``
-     - in
-     - 3.2 ns input delay
-   * - ``pix_ready``, ``cvec_ready``, ``tvec_ready``, ``rvec_valid``, ``rvec_data``
-     - out
-     - 2.9 ns output delay
-   * - ``scan_in``, ``tms``, ``tdi``
-     - in
-     - 10 ns input delay on ``tck``
-   * - ``scan_out``, ``tdo``
-     - out
-     - 10 ns output delay on ``tck``
-
-The test pins get a quarter of the ``tck`` period on each side. ``rst_n``, ``trst_n``,
-``test_mode`` and ``scan_en`` are not timed against a clock. ``rst_n`` and ``trst_n``
-assert asynchronously and are released through synchronizers, and ``test_mode`` and
-``scan_en`` are static in each mode.
-
-Clocks and modes
-----------------
+Clocks and resets
+-----------------
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - period
-     - uncertainty, setup and hold
+     - pin
+     - source
    * - ``clk``
      - 6.45 ns (155 MHz) at the slow corner
-     - 0.2 ns and 50 ps
+     - south edge, x = 1642.06 um, at the middle of the pixel pins
+     - the chip's core clock
    * - ``tck``
      - 40 ns (25 MHz), asynchronous to ``clk``
-     - 0.2 ns and 50 ps
+     - south edge, x = 2118.86 um, first of the test pins
+     - the chip's test controller
 
-``clk`` enters at the middle of the south edge and drives the whole block through its own
-tree. ``tck`` always runs the TAP and, in scan shift, every scanned register.
+Both clocks are timed with 0.2 ns of setup and 50 ps of hold uncertainty. ``clk`` passes the test
+clock mux and drives the whole block through its own tree. ``tck`` always runs the TAP and, in scan
+shift, every scanned register through the same mux. The chip's tree must treat the block's clock
+pins as sinks with the insertion delay that the Liberty view gives them (its clock tree path arcs),
+because the port budgets count from the registers' mean clock arrival, not from the pin.
 
-.. list-table::
+.. list-table:: Mean clock arrival at the registers, from the pin (``make -k views-check``, estimates)
    :header-rows: 1
 
-   * - mode
-     - pins
-     - use
-   * - ``func``
-     - ``test_mode`` 0, ``scan_en`` 0
-     - normal operation, BIST idle
-   * - ``shift``
-     - ``test_mode`` 1, ``scan_en`` 1
-     - scan shift on ``tck``, reset synchronizer bypassed
-   * - ``mbist``
-     - ``test_mode`` 0, ``scan_en`` 0
-     - memory BIST on ``clk``, started and read through the TAP
-
-Resets
-------
+   * - clock
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - ``clk``
+     - 3.60
+     - 2.34
+     - 1.60
+   * - ``tck``
+     - 3.19
+     - 2.03
+     - 1.40
 
 .. list-table::
    :header-rows: 1
@@ -182,80 +160,404 @@ Resets
      - scope
    * - ``rst_n``
      - 4 cycles of ``clk``, with ``clk`` running
-     - every ``clk`` register of the block except the core's copy of the TAP's run bit,
-       including an unfinished BIST run
+     - every ``clk`` register of both levels, including an unfinished BIST run
    * - ``trst_n``
      - 80 ns
-     - the TAP alone (traffic and a BIST run go on)
+     - the TAP alone, while traffic and a BIST run go on
 
-``clk`` must run while ``rst_n`` is low, because the core's copy of the TAP's BIST run bit
-has no reset and settles in those cycles. The ready outputs are low from the assertion of
-``rst_n`` until two cycles after its synchronized release. At power-up both resets must be
-applied, with ``trst_n`` asserted no later than ``rst_n`` ends. The interface
-specification (Resets) states what each reset alone clears and leaves.
+Both resets assert asynchronously. ``rst_n`` is released through a two-stage synchronizer on
+``clk``, which ``test_mode`` bypasses. At power-up both resets must be applied, and ``trst_n`` must
+be asserted no later than ``rst_n`` ends. ``trst_n`` must be released with ``tms`` high. ``clk``
+must run while ``rst_n`` is low, because the core's copy of the TAP's run bit has no reset and
+settles in those cycles. The ready outputs are low from the assertion of ``rst_n`` until two cycles
+after its synchronized release. What each reset alone clears and leaves is given in the interface
+specification (Resets).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - how it is entered
+   * - ``func``
+     - 0
+     - 0
+     - normal operation, after both resets
+   * - ``shift``
+     - 1
+     - 1
+     - pins held by the tester, chains shifted on ``tck``
+   * - ``mbist``
+     - 0
+     - 0
+     - a rising edge of the TAP's ``run`` bit (see Memory BIST)
+
+``test_mode`` and ``scan_en`` are static in each mode and are not timed against a clock. Scan
+capture (``test_mode`` 1, ``scan_en`` 0) has no SDC of its own and is not timed.
+
+Port timing
+-----------
+
+Every port is registered next to its pin. Budgets count from the mean arrival of the named clock at
+the block's registers (see Clocks and resets). Each input is modeled as driven by the kit's
+``sg13g2_buf_2`` (``clk`` and ``tck`` by ``sg13g2_buf_8``), and every pin has a 15 fF load. The
+minimum delay of every budget is 0.
+
+.. list-table:: ``func`` and ``mbist``
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - pixels
+     - ``pix_valid``, ``pix_data``, ``pix_engine``, ``pix_frame``, ``pix_sof``; ``pix_ready``
+     - ``clk``
+     - 2.6
+     - 2.9
+   * - coarse vectors
+     - ``cvec_valid``, ``cvec_data``; ``cvec_ready``
+     - ``clk``
+     - 3.2
+     - 2.9
+   * - temporal vectors and configuration
+     - ``tvec_valid``, ``tvec_data``; ``tvec_ready``
+     - ``clk``
+     - 3.2
+     - 2.9
+   * - refined vectors
+     - ``rvec_ready``; ``rvec_valid``, ``rvec_data``
+     - ``clk``
+     - 3.2
+     - 2.9
+   * - scan chains
+     - ``scan_in``; ``scan_out``
+     - ``clk``
+     - 3.2
+     - 2.9
+   * - test access port
+     - ``tms``, ``tdi``; ``tdo``
+     - ``tck``
+     - 10.0
+     - 10.0
+
+In ``shift`` every data port, the chain pins and ``rst_n`` are timed on ``tck`` with 10 ns on each
+side. In ``func`` and ``mbist`` the paths from ``rst_n`` and ``trst_n`` are bounded to 6.45 ns and
+their hold is not timed, and in ``shift`` the same holds for ``trst_n``.
+The crossings between ``clk`` and ``tck`` are bounded to one ``clk`` period, because each goes
+through a two-stage synchronizer or is held static until read.
+
+Read back at the pins, the top's Liberty meets these budgets at every corner with the clock pins
+early by the mean arrival above (estimates).
+
+.. list-table:: Worst slack at the pins, ``func``, top's Liberty in a wrapper (``make -k views-check``)
+   :header-rows: 1
+
+   * - corner
+     - setup (ns)
+     - hold (ns)
+   * - slow
+     - +0.264
+     - +0.357
+   * - typ
+     - +1.282
+     - +0.189
+   * - fast
+     - +1.864
+     - +0.104
+
+Pins
+----
+
+The 421 signal pins are on Metal2, 0.2 um wide at a pitch of 3.36 um, between the two SRAM pairs
+from x = 883.34 um to 2434.74 um. The order of every bit is in the top's pin order file
+(``flow/cepheus_me/pins.cfg``), and the engine's in ``flow/me_engine/pins.cfg``.
+
+.. list-table:: Pin groups, west to east
+   :header-rows: 1
+
+   * - first pin at x (um)
+     - group
+   * - 883.34
+     - ``tvec_valid``, ``tvec_ready``, ``tvec_data[31:0]``
+   * - 1017.58
+     - ``cvec_valid``, ``cvec_ready``, ``cvec_data[31:0]``
+   * - 1151.82
+     - ``pix_valid``, ``pix_ready``, ``pix_engine[1:0]``, ``pix_frame``, ``pix_sof``
+   * - 1191.98
+     - ``pix_data[127:0]``
+   * - 1642.06
+     - ``clk``, ``rst_n``
+   * - 1668.78
+     - ``pix_data[255:128]``
+   * - 2118.86
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``,
+       ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - 2323.66
+     - ``rvec_valid``, ``rvec_ready``, ``rvec_data[31:0]``
+
+Note that each signal pin is 0.8 um tall and centered on the south edge, so it reaches 0.4 um
+below the outline in the LEF, the DEF and the GDS. The read-back fails on it (see Read-back).
 
 Port rules
 ----------
 
 The handshakes, the field sequence and the layout of a pixel beat are set by the interface
-specification (Top ports). The memory controller must keep two rules that matter for the
-integration:
+specification (Top ports). The memory controller must keep these rules:
 
-- Pixel beats arrive in strict rotation over the engines, 0, 1, 2, 3, starting with engine 0
-  at ``pix_sof``. Each engine's beats alternate previous and next frame for every four-line
-  group, in the column and line order that the specification gives. Another order can stop
-  the stream for good, because the block holds only one beat per engine beside its fill
-  register and about one block row of results, and only ``rst_n`` then clears it.
+- Pixel beats arrive in strict rotation over the engines, 0, 1, 2, 3, starting with engine 0 at
+  ``pix_sof``, and each engine's beats alternate previous and next frame in the order that the
+  specification gives. Another order can stop the stream for good, and only ``rst_n`` then clears
+  it.
 - Lines and columns outside the picture arrive padded with the clamped picture pixel.
-
-Each stream is held at its field mark until the field before has drained. A bypassed field
-is accepted and dropped whole on all three streams, and no refined vector is sent for it.
+- Each stream opens a field with its own mark: the beat with ``pix_sof``, a field marker on
+  ``cvec`` and a field marker on ``tvec``, followed by the field's configuration writes and at
+  least one vector. The block holds each stream at its mark until the field before has drained.
+- A field that opens with bypass set is accepted and dropped whole on all three streams, and no
+  refined vector is sent for it. It must still carry its full length at the current ``B`` and
+  ``R`` on every stream.
 
 Test access
 -----------
 
-The TAP follows IEEE 1149.1. Its instructions, codes and data registers (IDCODE,
-MBIST_CTRL, MBIST_STATUS, BYPASS) are in the interface specification (Test access port).
+The TAP follows IEEE 1149.1 with a four-bit instruction register. The instruction and ``run``
+update on the falling edge of ``tck`` in Update-IR and Update-DR, and ``tdo`` changes on the
+falling edge. Every register shifts least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - ``4'b0001``, loaded by ``trst_n`` and in Test-Logic-Reset
+     - 32 bits, ``32'h0CE9_0001``
+   * - MBIST_CTRL
+     - ``4'b1000``
+     - 1 bit, ``run``, cleared only by ``trst_n``
+   * - MBIST_STATUS
+     - ``4'b1001``
+     - 10 bits, captured
+   * - BYPASS
+     - ``4'b1111`` and every other code
+     - 1 bit, captures 0
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - 0
+     - done, top's SRAMs
+   * - 1 to 4
+     - done, engines 0 to 3
+   * - 5
+     - fail, top's SRAMs
+   * - 6 to 9
+     - fail, engines 0 to 3
+
+Memory BIST
+~~~~~~~~~~~
+
+One run tests all 20 SRAMs at once with March C-, and takes at most 2,600 cycles of ``clk``:
+
+#. Select MBIST_CTRL and update ``run`` to 1. If it is already 1 from an earlier run, update it to
+   0 first, because only a rising edge starts a run.
+#. The run begins at the next field boundary with the previous field drained, or at once when the
+   block is idle after reset. The streams stay held at their marks until it ends.
+#. Select MBIST_STATUS and shift it out until the five done bits are set, then read the five fail
+   bits.
+
+A falling edge of ``run`` does nothing, so a TAP reset never starts or stops a run. Done and fail
+stay until the next run or a core reset. SRAM contents after a run are undefined.
 
 Scan
 ~~~~
 
-There are 24 scan chains, shifted on ``tck`` with ``test_mode`` and ``scan_en`` high. With
-``test_mode`` high the reset synchronizer is bypassed, so ``rst_n`` acts directly on the
-registers that it resets. Each engine's four chains run between four of the top's
-``scan_in`` and ``scan_out`` pins, and chain ``i`` of engine ``e`` is top chain ``4e + i``. The chain lengths are fixed by scan stitching and are
-not yet known.
+There are 24 chains, shifted on ``tck`` with ``test_mode`` and ``scan_en`` high. Chain ``i`` of
+engine ``e`` is top chain ``4e + i``, and chains 16 to 23 hold the top's own registers. The TAP's
+registers are on no chain. No chain inverts. The first register after ``scan_in`` is position 1 in
+the scan order file, so after as many ``tck`` cycles as the chain is long, the first bit shifted in
+sits in the last register.
+
+The table below was written by ``scripts/scan_chains.tcl`` (``make scan-chains``) from the final
+databases of commit ``38b91cd``. Its lengths agree with the netlist trace of the scan shift check.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
+     - length
      - registers
-   * - 0 to 3
-     - ``u_engine0``
-   * - 4 to 7
-     - ``u_engine1``
-   * - 8 to 11
-     - ``u_engine2``
-   * - 12 to 15
-     - ``u_engine3``
-   * - 16 to 23
-     - the top's own registers
+     - first register
+     - last register
+   * - 0, 4, 8, 12
+     - 762
+     - engine chain 0
+     - ``u_engineE/u_cand.word_data[8]$_DFF_P_``
+     - ``u_engineE/u_cand.queue[0][21]$_DFFE_PP_``
+   * - 1, 5, 9, 13
+     - 762
+     - engine chain 1
+     - ``u_engineE/u_decision.res_data[4]$_DFFE_PP_``
+     - ``u_engineE/u_regs.seed[8]$_DFFE_PN0P_``
+   * - 2, 6, 10, 14
+     - 762
+     - engine chain 2
+     - ``u_engineE/u_regs.penalty[35]$_DFFE_PN0P_``
+     - ``u_engineE/u_regs.penalty[28]$_DFFE_PN0P_``
+   * - 3, 7, 11, 15
+     - 763
+     - engine chain 3
+     - ``u_engineE/u_fill.group[213]$_DFFE_PP_``
+     - ``u_engineE/u_fill.group[177]$_DFFE_PP_``
+   * - 16
+     - 923
+     - top
+     - ``u_mbist.read_word[48]$_DFF_P_``
+     - ``u_mbist.read_word[62]$_DFF_P_``
+   * - 17
+     - 923
+     - top
+     - ``u_mbist.read_word[84]$_DFF_P_``
+     - ``u_cfg_decoder.u_pins.entry0[11]$_DFF_PP0_``
+   * - 18
+     - 923
+     - top
+     - ``u_cfg_decoder.u_pins.entry1[0]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[52].entry[7]$_DFF_PP0_``
+   * - 19
+     - 923
+     - top
+     - ``u_upsampler.g_slot[0].g_col[104].entry[5]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry0[21]$_DFF_PP0_``
+   * - 20
+     - 923
+     - top
+     - ``u_stream_split.u_pins.entry1[136]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry0[135]$_DFF_PP0_``
+   * - 21
+     - 923
+     - top
+     - ``u_stream_split.u_pins.entry0[255]$_DFF_PP0_``
+     - ``g_queue[1].u_cand_queue.above_value[10]$_DFFE_PP0P_``
+   * - 22
+     - 923
+     - top
+     - ``g_queue[2].u_cand_queue.left_value[11]$_DFFE_PP0P_``
+     - ``u_output_merge.head[13]$_DFF_PP0_``
+   * - 23
+     - 924
+     - top
+     - ``u_mbist.read_word[2]$_DFF_P_``
+     - ``u_mbist.read_word[25]$_DFF_P_``
 
-Memory BIST
-~~~~~~~~~~~
+The script writes one row a chain. We joined the rows of the four engines, which are identical but
+for the instance, and ``u_engineE`` stands for ``u_engine0`` to ``u_engine3``. The chain pins lie
+between the top's ``scan_in`` and ``scan_out`` pins and the engine's, with no register of the top
+on an engine's chain. The top's scan order file lists an engine chain as one line, and the engine's
+file gives its registers.
 
-One run tests all 20 SRAMs at once, the top's four and each engine's four. A run is
-started and read through the TAP:
+Read-back
+---------
 
-#. Select MBIST_CTRL and update ``run`` to 1. If it is already 1 from an earlier run,
-   update it to 0 first, since only a rising edge starts a run.
-#. The run begins at the next field boundary with the previous field drained, or at once
-   when the block is idle after reset. The streams stay held at their marks until it ends.
-#. Select MBIST_STATUS and shift it out until the five done bits are set, then read the
-   five fail bits.
+``make -k views-check`` read every view below once at commit ``38b91cd`` and took about one
+minute. Each read-back writes ``summary.rpt`` in ``build/views_check/``, and the target fails on
+any fault.
 
-A falling edge of ``run`` does nothing, so a TAP reset never starts or stops a run. Done and
-fail stay until the next run or a core reset. SRAM contents after a run are undefined, and
-the next field starts from its own data. The run length and the March sequence are in the
-interface specification (Memory BIST).
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - views read
+     - result
+   * - timing of each level's netlist, every mode, slow, typ and fast
+     - netlist, SPEF and the three SDCs of each level, and at the top the engine's LEF and
+       Liberty of the corner
+     - pass
+   * - the top's Liberty at its pins in a wrapper, ``func``, slow, typ and fast
+     - the top's Liberty, LEF, netlist (for its ports) and functional SDC
+     - pass
+   * - the engine's LEF placed in a block of its own
+     - technology LEF, engine LEF, engine netlist (for its ports)
+     - pass
+   * - the top's LEF placed in a block of its own
+     - technology LEF, top LEF, top netlist (for its ports)
+     - fail: all 421 signal pins reach 0.4 um below the outline
+   * - the engine's GDS
+     - engine GDS and LEF
+     - pass
+   * - the top's GDS
+     - top GDS, top LEF and engine LEF
+     - fail: the bounding box reaches y = -0.4 um, for the same pins
+
+.. list-table:: Worst slack of the netlist views (``make -k views-check``, estimates)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - ``func`` setup / hold (ns)
+     - ``shift`` setup / hold (ns)
+     - ``mbist`` setup / hold (ns)
+   * - ``cepheus_me``
+     - slow
+     - +0.072 / +0.127
+     - +1.252 / +0.127
+     - +0.072 / +0.127
+   * - ``cepheus_me``
+     - typ
+     - +1.159 / +0.096
+     - +3.088 / +0.096
+     - +1.159 / +0.096
+   * - ``cepheus_me``
+     - fast
+     - +1.774 / +0.066
+     - +4.151 / +0.066
+     - +1.774 / +0.066
+   * - ``me_engine``
+     - slow
+     - +0.471 / +0.324
+     - +24.545 / +0.324
+     - +0.471 / +0.324
+   * - ``me_engine``
+     - typ
+     - +1.817 / +0.184
+     - +25.367 / +0.184
+     - +1.817 / +0.184
+   * - ``me_engine``
+     - fast
+     - +2.308 / +0.069
+     - +25.858 / +0.069
+     - +2.308 / +0.069
+
+The engine's figures at slow and fast match its final stage's report to 5 ps. At the top the
+read-back finds less setup than the final stage's report: 14 ps less in ``func`` (+0.086 ns there),
+56 ps in ``mbist`` and 0.49 ns in ``shift``. The final stage times ``func`` with the layout SDC,
+where ``scan_en`` is free, and both corners in one session, so its port budgets may count from
+another reference register. We did not trace the difference further. Hold is the same in both.
+
+Each read-back was seen to fail on a bad input, in copies of the views in the build folder:
+
+- the engine's LEF cut to its first 100,000 bytes stopped the three timing sessions of the top, the
+  engine's LEF session and both GDS checks (``LEFPARS-1: the file ends too early``);
+- the engine's slow SPEF cut short stopped its timing session with a syntax error, and the same
+  SPEF without one net's parasitics failed it with "1 loaded drivers have no parasitics";
+- the top's slow Liberty cut short stopped the wrapper session with a syntax error;
+- the scan chain script stopped on an engine database with one register's scan input cut ("chain
+  0 ... reaches 0 scan inputs").
+
+These were not read back or checked:
+
+- the scan order files, beyond their lengths against the netlist trace;
+- the SDCs outside a timing session. Each one sources the sign-off's port budget helper from
+  ``/opt/signoff/sdc.tcl``, so a tool without that file can't read them;
+- the top's Liberty in ``shift`` and ``mbist``, which it does not model;
+- the GDS against the kit's rules and the netlist, which the sign-off runs on the same layouts;
+- the LEF's antenna figures, and the chip-level access to pins that lie under the abstract's
+  obstructions, which cover the whole outline on every layer in use, the pins' own layers too.
