@@ -294,20 +294,113 @@ ci: model-test all check-floorplan check-flow function-me_engine function-cepheu
 clean-%:
 	rm -rf $(BUILD_DIR)/$*
 
-# HAND-OFF VIEWS
-# The SDCs handed off are the sign-off's modes, not the layout SDC.
-VIEWS := $(BUILD_DIR)/views
+# TOP ABSTRACT
+# Written like the engine's: one session a corner, and the LEF from the slow session.
+TOP_ABSTRACT := $(BUILD_DIR)/cepheus_me/abstract
+TOP_VIEWS    := $(foreach c,slow typ fast,$(TOP_ABSTRACT)/cepheus_me_$(c).lib) $(TOP_ABSTRACT)/cepheus_me.lef
 
-views: $(BUILD_DIR)/cepheus_me/final.gds $(ENGINE_VIEWS)
-	mkdir -p $(VIEWS)/me_engine $(VIEWS)/cepheus_me
-	cp $(BUILD_DIR)/me_engine/final.gds $(VIEWS)/me_engine/me_engine.gds
-	cp $(ENGINE_ABSTRACT)/me_engine.lef $(ENGINE_ABSTRACT)/me_engine_*.lib $(VIEWS)/me_engine/
-	for level in $(LEVELS); do \
-	  cp $(BUILD_DIR)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
-	  cp $(BUILD_DIR)/$$level/final.spef $(VIEWS)/$$level/$$level.spef; \
-	  for mode in func shift mbist; do cp constraints/$$level/$$mode.sdc $(VIEWS)/$$level/$${level}_$$mode.sdc; done; \
-	done
-	cp $(BUILD_DIR)/cepheus_me/final.gds $(VIEWS)/cepheus_me/cepheus_me.gds
+# The final stage writes its netlist and one extraction a corner beside its database.
+$(BUILD_DIR)/%/final.v: $(BUILD_DIR)/%/final.odb ;
+$(BUILD_DIR)/%/final_slow.spef $(BUILD_DIR)/%/final_typ.spef $(BUILD_DIR)/%/final_fast.spef: $(BUILD_DIR)/%/final.odb ;
+
+$(BUILD_DIR)/cepheus_me/abstract.hash: $(BUILD_DIR)/cepheus_me/final.odb $(foreach c,slow typ fast,$(BUILD_DIR)/cepheus_me/final_$(c).spef) \
+                                       flow/cepheus_me/abstract.tcl flow/cepheus_me/setup.tcl constraints/cepheus_me/func.sdc \
+                                       $(ENGINE_VIEWS) FORCE
+	$(call write_hash,abstract)
+
+$(TOP_ABSTRACT)/cepheus_me_%.lib: $(BUILD_DIR)/cepheus_me/abstract.hash
+	$(call run_layout,cepheus_me,flow/cepheus_me/abstract.tcl,abstract_$*,CORNER=$*)
+
+$(TOP_ABSTRACT)/cepheus_me.lef: $(TOP_ABSTRACT)/cepheus_me_slow.lib ;
+
+.PHONY: abstract-cepheus_me
+abstract-cepheus_me: $(TOP_VIEWS) ;
+
+# SCAN CHAINS
+# Each chain traced in the final database from scan_in to scan_out, with its length and the order of
+# its registers. The top counts an engine's chain at the engine's own length.
+$(BUILD_DIR)/%/scan_chains/chains.tsv: $(BUILD_DIR)/%/final.odb scripts/scan_chains.tcl
+	$(call run_layout,$*,scripts/scan_chains.tcl,scan_chains)
+
+$(BUILD_DIR)/cepheus_me/scan_chains/chains.tsv: $(BUILD_DIR)/me_engine/scan_chains/chains.tsv
+$(BUILD_DIR)/%/scan_chains/order.txt: $(BUILD_DIR)/%/scan_chains/chains.tsv ;
+
+.PHONY: scan-chains
+scan-chains: $(foreach l,$(LEVELS),$(BUILD_DIR)/$(l)/scan_chains/chains.tsv)
+	@cat $^
+
+# HAND-OFF VIEWS
+# Copies of the final views under one name a level. The SDCs handed off are the sign-off's modes,
+# not the layout SDC.
+VIEWS      := $(BUILD_DIR)/views
+VIEW_FILES :=
+
+# $(call add_view,LEVEL,NAME,SOURCE)
+define add_view
+VIEW_FILES += $(VIEWS)/$(1)/$(2)
+$(VIEWS)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+abstract_dir = $(if $(filter me_engine,$(1)),$(ENGINE_ABSTRACT),$(TOP_ABSTRACT))
+
+$(foreach level,$(LEVELS),\
+  $(eval $(call add_view,$(level),$(level).gds,$(BUILD_DIR)/$(level)/final.gds))\
+  $(eval $(call add_view,$(level),$(level).lef,$(call abstract_dir,$(level))/$(level).lef))\
+  $(eval $(call add_view,$(level),$(level).v,$(BUILD_DIR)/$(level)/final.v))\
+  $(eval $(call add_view,$(level),$(level)_scan_order.txt,$(BUILD_DIR)/$(level)/scan_chains/order.txt))\
+  $(foreach corner,slow typ fast,\
+    $(eval $(call add_view,$(level),$(level)_$(corner).lib,$(call abstract_dir,$(level))/$(level)_$(corner).lib))\
+    $(eval $(call add_view,$(level),$(level)_$(corner).spef,$(BUILD_DIR)/$(level)/final_$(corner).spef)))\
+  $(foreach mode,func shift mbist,\
+    $(eval $(call add_view,$(level),$(level)_$(mode).sdc,constraints/$(level)/$(mode).sdc))))
+
+views: $(VIEW_FILES)
+
+# VIEW READ-BACK
+# Each view is read once by a tool that uses it: the netlists, SPEF, SDCs and the engine's Liberty
+# in timing sessions, the top's Liberty in a wrapper at its pins, each LEF placed in a block of its
+# own, and each GDS by KLayout against its LEF. VIEWS=DIR reads another copy of the views, and
+# make -k goes on past a failed read-back.
+VIEWS_CHECK  := $(BUILD_DIR)/views_check
+VIEW_CORNERS := slow typ fast
+level_views   = $(filter $(VIEWS)/$(1)/%,$(VIEW_FILES))
+
+.PHONY: views-check
+views-check: $(foreach c,$(VIEW_CORNERS),views-timing-me_engine-$(c) views-timing-cepheus_me-$(c) views-boundary-$(c)) \
+             $(foreach l,$(LEVELS),views-lef-$(l) views-gds-$(l))
+	@grep -h "^VIEWS .* PASS$$" $(VIEWS_CHECK)/*/summary.rpt
+
+views-timing-me_engine-%: $(call level_views,me_engine) scripts/views/timing.tcl
+	@rm -rf $(VIEWS_CHECK)/timing_me_engine_$*
+	$(call run_layout,me_engine,scripts/views/timing.tcl,views_timing_$*,CORNER=$* VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/timing_me_engine_$*)
+	@cat $(VIEWS_CHECK)/timing_me_engine_$*/summary.rpt
+
+views-timing-cepheus_me-%: $(VIEW_FILES) scripts/views/timing.tcl
+	@rm -rf $(VIEWS_CHECK)/timing_cepheus_me_$*
+	$(call run_layout,cepheus_me,scripts/views/timing.tcl,views_timing_$*,CORNER=$* VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/timing_cepheus_me_$*)
+	@cat $(VIEWS_CHECK)/timing_cepheus_me_$*/summary.rpt
+
+# The top's timing view takes the registers' clock arrival from the netlist's session.
+views-boundary-%: views-timing-cepheus_me-% scripts/views/boundary.tcl
+	@rm -rf $(VIEWS_CHECK)/boundary_$*
+	$(call run_layout,cepheus_me,scripts/views/boundary.tcl,views_boundary_$*,CORNER=$* VIEWS=$(VIEWS) \
+	  CHECK_DIR=$(VIEWS_CHECK)/boundary_$* CLOCK_ARRIVAL=$(VIEWS_CHECK)/timing_cepheus_me_$*/clock_arrival.txt)
+	@cat $(VIEWS_CHECK)/boundary_$*/summary.rpt
+
+views-lef-%: $$(call level_views,$$*) scripts/views/lef.tcl
+	@rm -rf $(VIEWS_CHECK)/lef_$*
+	$(call run_layout,$*,scripts/views/lef.tcl,views_lef,VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/lef_$*)
+	@cat $(VIEWS_CHECK)/lef_$*/summary.rpt
+
+GDS_CHILDREN_cepheus_me := me_engine:4:$(VIEWS)/me_engine/me_engine.lef
+
+views-gds-%: $(VIEW_FILES) scripts/views/gds_check.py
+	@rm -rf $(VIEWS_CHECK)/gds_$* && mkdir -p $(VIEWS_CHECK)/gds_$*
+	@$(KLAYOUT_PY) scripts/views/gds_check.py --gds $(VIEWS)/$*/$*.gds --top $* --lef $(VIEWS)/$*/$*.lef \
+	  $(addprefix --child ,$(GDS_CHILDREN_$*)) > $(VIEWS_CHECK)/gds_$*/summary.rpt 2>&1; \
+	status=$$?; cat $(VIEWS_CHECK)/gds_$*/summary.rpt; exit $$status
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level (the engine first, since
