@@ -18,9 +18,10 @@ global_route -congestion_report_file $build/route_congestion.rpt -allow_congesti
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
-# The SRAMs' inputs take at most 0.6 ns of slew at slow, and extraction reads a little slower
-# than the estimates, so repair keeps a fifth in hand.
-repair_design -slew_margin 20 -cap_margin 10
+# The SRAMs' inputs take at most 0.6 ns of slew at slow, and their outputs drive at most 64 fF.
+# Sign-off reads the slow corner's wire capacitance 12% above the extraction, which reads a little
+# above the estimates, so repair keeps a fifth of both in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
