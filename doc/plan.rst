@@ -525,8 +525,44 @@ Current density at 1.25 times peak must stay under 70% of the technology LEF's D
 A resistive estimate of this floorplan puts 21 to 24% of a rail's current through one
 north tap. With straps sized for a fifth of the current, those taps would run at 73 to 84%
 of the limit. The straps at every tap are therefore sized for 30% of the rail's current,
-and each tap is checked on its own. The strap widths follow from the peak workload's power
-once it is measured.
+and each tap is checked on its own.
+
+The grid report of the routed layout at ``ad4dd31`` measured more than that at the north:
+each north tap carries about 33% of its rail, 74 mA at 1.25 times the workload's 215.7 mW
+(225 mA a rail), within 23.4% of the TopMetal2 limit. The two north taps therefore push about
+150 mA into the north edge strap. The top's TopMetal2 straps run east to west only, so this
+current reaches the rest of the die through the engines' TopMetal1 straps, which run north to
+south over the whole engine and are its supply pins. One engine's straps carry its share of
+the north current (about 37 mA) and its own load (about 53 mA) from its north edge, and both
+are drawn off along its height into the cells and the TopMetal2 straps below.
+
+We size the engine's TopMetal1 straps for that current. For a current I that enters one end
+of a strap set of total width W and length L and is drawn off evenly, the drop at the far end
+is the sheet resistance times L I / 2W. With 0.021 ohm a square, L = 1,190 um and I = 90 mA,
+that is 1.12 V um / W:
+
+.. list-table:: Engine TopMetal1 straps, 19 a rail at a 45 um pitch, at 1.25 times peak
+   :header-rows: 1
+
+   * - strap width
+     - W a rail
+     - drop along the engine
+     - TopMetal1 density
+   * - 4 um
+     - 76 um
+     - 14.8 mV (1.2%)
+     - 18%
+   * - 14 um
+     - 266 um
+     - 4.2 mV (0.35%)
+     - 62%
+
+The 4 um straps alone took more than the top's whole share, which is what the first top
+sign-off showed (1.47% of VSS at the middle of the east engine). The straps are now 14 um,
+which keeps the TopMetal1 density under the kit's 70% and leaves room for the top's own
+drop. The via stacks from the Metal1 rails keep the 4 um width, so the wider straps take no
+routing tracks below them. The current density in these straps is 0.34 mA/um, far under
+the limit.
 
 Engine boundary budgets
 -----------------------
