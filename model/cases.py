@@ -491,8 +491,55 @@ def small_case():
     return Case("small", fields, streams.build(fields), field_sizes=True)
 
 
+def coarse_case():
+    """The coarse row store, which holds two coarse rows in two slots.
+
+    Field 0 has seven block rows and so four coarse rows, and rows 2 and 3 take the slots of
+    rows 0 and 1. The vertical zoom gives every coarse row its own motion, and each entry
+    differs from the one two rows above it. A block that reads a slot before its row arrives,
+    or after the next row has replaced it, picks another vector.
+
+    Field 1 is full width. A band over block row 2 moves unlike the rest, so coarse row 1 differs
+    from row 0 in every column, and the coarse candidates carry the lowest penalty. An entry of
+    either slot that holds the other row then changes a block's result.
+    """
+    rng = random.Random(1008)
+    blocks, rows = 3, 7
+    scene = make_scene(rng, blocks, rows, motion=(14, -6), zoom=(0.0, 0.45), objects=[
+        ((10, 4, 26, 14), (-30, 11)),
+        ((58, 30, 24, 16), (34, -13)),
+    ])
+    coarse = plausible_coarse(rng, scene, 0, blocks, rows, spread=0, wrong=0.05)
+    width = 2 * blocks
+    for index in range(2 * width, len(coarse)):
+        x, y = coarse[index]
+        while (x, y) == coarse[index - 2 * width]:
+            y += 1
+        coarse[index] = (x, y)
+    packet = (geometry_writes(blocks, rows)
+              + penalty_writes(BROADCAST, [40, 24, 30, 20, 20, 20, 0, 2]))
+    tall = field_from_scene(scene, 0, blocks, rows, vector_words(coarse),
+                            vector_words(plausible_temporal(rng, scene, 0, blocks, rows)),
+                            packet)
+
+    blocks, rows = 60, 3
+    background, band = (-22, 10), (46, 0)
+    scene = make_scene(rng, blocks, rows, motion=background, objects=[
+        aligned_object(-64, 16, 32 * blocks + 128, 8, band)])
+    coarse = ([(background[0] // 2, background[1] // 2)] * (2 * blocks)
+              + [(band[0] // 2, band[1] // 2)] * (2 * blocks))
+    packet = (geometry_writes(blocks, rows)
+              + penalty_writes(BROADCAST, [60, 30, 40, 30, 50, 50, 0, 10]))
+    wide = field_from_scene(scene, 0, blocks, rows, vector_words(coarse),
+                            vector_words(plausible_temporal(rng, scene, 0, blocks, rows,
+                                                            wrong=0.3)),
+                            packet)
+    fields = [tall, wide]
+    return Case("coarse", fields, streams.build(fields), field_sizes=True)
+
+
 CASES = (workload_case, idle_case, integer_case, straddle_case, edges_case, config_case,
-         small_case)
+         small_case, coarse_case)
 
 
 # OUTPUT

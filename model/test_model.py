@@ -1,5 +1,7 @@
+import functools
 import random
 
+import cases
 import cepheus_model as model
 import streams
 
@@ -282,3 +284,106 @@ def test_reserved_temporal_word_is_dropped():
     refined = streams.build([field]).results[0]
     assert refined == [(-1, -1, model.PREVIOUS), (7, -1, model.PREVIOUS),
                        (15, -1, model.PREVIOUS), (23, -1, model.PREVIOUS)]
+
+
+# CASES
+
+@functools.cache
+def coarse_case():
+    return cases.coarse_case()
+
+
+def case_inputs(case, number):
+    registers = streams.Registers()
+    for item in case.fields[:number + 1]:
+        for word in item.packet:
+            registers.write(word)
+    item = case.fields[number]
+    coarse = [model.word_vector(word) for word in item.coarse]
+    temporal = [model.word_vector(word) for word in item.temporal]
+    return item, coarse, temporal, registers.snapshot()
+
+
+def coarse_reads(bx, by, height, width):
+    """Coarse entries that a block reads as its covering and diagonal candidates."""
+    reads = {model.COARSE: (by >> 1, bx >> 1)}
+    cx = (bx >> 1) + (1 if bx & 1 else -1)
+    cy = (by >> 1) + (1 if by & 1 else -1)
+    if 0 <= cy < height and 0 <= cx < width:
+        reads[model.COARSE_DIAGONAL] = (cy, cx)
+    return reads
+
+
+def entries_that_decide(item, coarse, temporal, engines, expected):
+    """Coarse entries whose replacement by the other slot's row changes some block's result.
+
+    Blocks are replayed with the expected results as history, so the first block whose choice
+    differs is one whose output differs.
+    """
+    columns = 4 * item.blocks
+    width = 2 * item.blocks
+    height = (item.rows + 1) // 2
+    assert height == 2
+    grid = model.grid(coarse, width, height)
+    temporal_grid = model.grid(temporal, columns, item.rows)
+    back, ahead = model.Picture(item.previous), model.Picture(item.next)
+    states = [model.lfsr_load(engine.seed, stripe) for stripe, engine in enumerate(engines)]
+    chosen = [[None] * columns for _ in range(item.rows)]
+    deciding = set()
+    for by in range(item.rows):
+        for bx in range(columns):
+            stripe = bx // item.blocks
+            states[stripe] = model.lfsr_step(states[stripe])
+            index = by * columns + bx
+            candidates = model.block_candidates(bx, by, item.blocks, chosen, temporal_grid, grid,
+                                                states[stripe])
+            penalties = engines[stripe].penalties
+            sads = {}
+
+            def cost(kind, position):
+                if position not in sads:
+                    sads[position] = model.block_sad(back, ahead, 8 * bx, 8 * by, position)
+                return sads[position] + penalties[kind]
+
+            for kind, (cy, cx) in coarse_reads(bx, by, height, width).items():
+                if (cy, cx) in deciding:
+                    continue
+                wrong = model.double_coarse(grid[1 - cy][cx])
+                changed = [(item_kind, wrong if item_kind == kind else vector)
+                           for item_kind, vector in candidates]
+                position, chosen_kind = model.choose(changed, cost)
+                if (position[0], position[1], chosen_kind) != expected[index]:
+                    deciding.add((cy, cx))
+            chosen[by][bx] = expected[index][:2]
+    return deciding
+
+
+def test_coarse_case_needs_the_reused_slots():
+    case = coarse_case()
+    item, coarse, temporal, engines = case_inputs(case, 0)
+    width = 2 * item.blocks
+    assert (item.rows + 1) // 2 >= 3
+
+    def refine(rows):
+        grid = list(coarse)
+        for target, source in rows.items():
+            grid[target * width:(target + 1) * width] = coarse[source * width:(source + 1) * width]
+        return model.refine_field(item.blocks, item.rows, item.previous, item.next, grid,
+                                  temporal, engines)
+
+    expected = refine({})
+    assert [model.vector_word(*result) for result in expected] == case.streams.rvec[:len(expected)]
+    # rows 2 and 3 read before they replace rows 0 and 1, and rows 0 and 1 replaced too early
+    for rows in ({2: 0, 3: 1}, {0: 2, 1: 3}):
+        changed = sum(a != b for a, b in zip(refine(rows), expected))
+        assert changed >= 10
+
+
+def test_coarse_case_needs_every_entry_of_both_slots():
+    case = coarse_case()
+    item, coarse, temporal, engines = case_inputs(case, 1)
+    width = 2 * item.blocks
+    assert (item.rows + 1) // 2 == 2
+    deciding = entries_that_decide(item, coarse, temporal, engines, case.streams.results[1])
+    missing = sorted({(row, column) for row in (0, 1) for column in range(width)} - deciding)
+    assert not missing
