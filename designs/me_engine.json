@@ -60,7 +60,7 @@
    "+test=straddle",
    "+test=edges",
    "+test=config",
-   "+test=small",
+   "+test=small +then=coarse",
    "+test=stalls +seed=1",
    "+test=resets",
    "+test=bist",

@@ -1117,6 +1117,20 @@ module cepheus_me_tb;
       report_blocks();
   endtask
 
+  // A second case in the same run starts after a core reset, from the register reset values as
+  // after power-up.
+  task automatic test_next_case(input string name);
+    core_reset(4, 1'b0, 1'b0);
+    repeat (4) @(posedge clk);
+    #(DriveDelay);
+    case_name = name;
+    load_case();
+    parse_case();
+    block_max = 0;
+    cycle_limit = cycle + 300000 + 8 * pix_count;
+    test_case();
+  endtask
+
   task automatic test_resets();
     int last;
     logic [9:0] status;
@@ -1285,6 +1299,8 @@ module cepheus_me_tb;
   endtask
 
   // MAIN
+  string next_case;
+
   initial begin
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name))
@@ -1303,7 +1319,7 @@ module cepheus_me_tb;
     parse_case();
     cycle_limit = 300000 + 8 * pix_count;
     case (test_name)
-      "workload", "integer", "straddle", "edges", "config", "small": begin
+      "workload", "integer", "straddle", "edges", "config", "small", "coarse": begin
         measure_blocks = 1'b1;
         power_up();
         test_case();
@@ -1331,6 +1347,9 @@ module cepheus_me_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    if ($value$plusargs("then=%s", next_case))
+      test_next_case(next_case);
 
     repeat (200) @(posedge clk);
     $display("%0d refined vectors checked in %0d clk cycles", words_checked, cycle);
