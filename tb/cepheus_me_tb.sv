@@ -1298,6 +1298,26 @@ module cepheus_me_tb;
     $display("%t  no BIST run after a core reset alone, and field 0 correct", $realtime);
   endtask
 
+  // A core reset in the middle of a run ends it. No controller may finish the run after the
+  // release, and the field sent after the reset must run on the functional SRAM ports.
+  task automatic test_bist_reset_mid_run();
+    logic [9:0] status;
+    tap_ir(IrMbistCtrl);
+    write_run(1'b0);
+    write_run(1'b1);
+    repeat (600) @(posedge clk);
+    read_status(status);
+    if (status != 10'd0)
+      fail($sformatf("MBIST_STATUS is %b in the middle of a run; a start must clear done and fail", status));
+    core_reset(4, 1'b0, 1'b1);
+    finish_session();
+    repeat (BistLimit + 100) @(posedge clk);
+    read_status(status);
+    if (status != 10'd0)
+      fail($sformatf("MBIST_STATUS is %b after a core reset in the middle of a run; the run must not finish", status));
+    $display("%t  a core reset ended a BIST run, and field 0 was correct after it", $realtime);
+  endtask
+
   // MAIN
   string next_case;
 
@@ -1344,6 +1364,7 @@ module cepheus_me_tb;
         measure_blocks = 1'b1;
         power_up();
         test_bist();
+        test_bist_reset_mid_run();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
