@@ -614,8 +614,10 @@ Every run asserts the beat rotation on its own stimulus.
    * - ``+test=config``
      - penalty and seed changes between fields, and writes that the specification ignores
      - every vector against the model
-   * - ``+test=small``
-     - small pictures (few blocks per stripe, few rows)
+   * - ``+test=small +then=coarse``
+     - small pictures (few blocks per stripe, few rows), then after a core reset a field of
+       seven block rows, whose coarse rows 2 and 3 take the slots of rows 0 and 1, and a
+       full-width field whose two coarse rows differ in every column
      - every vector against the model
    * - ``+test=stalls``
      - random back-pressure on ``rvec`` and random gaps on the three input streams

@@ -31,7 +31,7 @@ alone, with the block-time goal open in `signoff/pending`. The run records are i
 | standard-cell idle power | 15% of full load | 11.6% (15.2 of 130.6 mW, gate-level activity, `make idle-power`) | met |
 | bench on RTL and netlists | every run passes | 12 of 12 runs, RTL and gate level, both levels | met |
 | coverage | 90% of lines and branches | engine 99.7% and 99.4%, top 99.5% and 98.6% | met |
-| mutants | 85% of all, 70% of control | engine 28 of 30 and 15 of 20; top 27 of 30 and 19 of 20 | met |
+| mutants | 85% of all, 70% of control | engine 28 of 30 and 16 of 20; top 28 of 30 and 19 of 20 (at `b166a00`, `runs/mutants.rst`) | met |
 | final netlist equal to RTL | proof | both levels proved (`make equiv-me_engine equiv-cepheus_me`) | met |
 | DRC and LVS | no marker, no mismatch | both levels clean (the top with the kit's main rules, as at a release) | met |
 | scan shift through every chain, final netlists | all chains | 4 engine chains and all 24 top chains (`make scan-shift`) | met |
