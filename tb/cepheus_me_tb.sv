@@ -1117,6 +1117,20 @@ module cepheus_me_tb;
       report_blocks();
   endtask
 
+  // A second case in the same run starts after a core reset, from the register reset values as
+  // after power-up.
+  task automatic test_next_case(input string name);
+    core_reset(4, 1'b0, 1'b0);
+    repeat (4) @(posedge clk);
+    #(DriveDelay);
+    case_name = name;
+    load_case();
+    parse_case();
+    block_max = 0;
+    cycle_limit = cycle + 300000 + 8 * pix_count;
+    test_case();
+  endtask
+
   task automatic test_resets();
     int last;
     logic [9:0] status;
@@ -1284,7 +1298,29 @@ module cepheus_me_tb;
     $display("%t  no BIST run after a core reset alone, and field 0 correct", $realtime);
   endtask
 
+  // A core reset in the middle of a run ends it. No controller may finish the run after the
+  // release, and the field sent after the reset must run on the functional SRAM ports.
+  task automatic test_bist_reset_mid_run();
+    logic [9:0] status;
+    tap_ir(IrMbistCtrl);
+    write_run(1'b0);
+    write_run(1'b1);
+    repeat (600) @(posedge clk);
+    read_status(status);
+    if (status != 10'd0)
+      fail($sformatf("MBIST_STATUS is %b in the middle of a run; a start must clear done and fail", status));
+    core_reset(4, 1'b0, 1'b1);
+    finish_session();
+    repeat (BistLimit + 100) @(posedge clk);
+    read_status(status);
+    if (status != 10'd0)
+      fail($sformatf("MBIST_STATUS is %b after a core reset in the middle of a run; the run must not finish", status));
+    $display("%t  a core reset ended a BIST run, and field 0 was correct after it", $realtime);
+  endtask
+
   // MAIN
+  string next_case;
+
   initial begin
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name))
@@ -1303,7 +1339,7 @@ module cepheus_me_tb;
     parse_case();
     cycle_limit = 300000 + 8 * pix_count;
     case (test_name)
-      "workload", "integer", "straddle", "edges", "config", "small": begin
+      "workload", "integer", "straddle", "edges", "config", "small", "coarse": begin
         measure_blocks = 1'b1;
         power_up();
         test_case();
@@ -1328,9 +1364,13 @@ module cepheus_me_tb;
         measure_blocks = 1'b1;
         power_up();
         test_bist();
+        test_bist_reset_mid_run();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    if ($value$plusargs("then=%s", next_case))
+      test_next_case(next_case);
 
     repeat (200) @(posedge clk);
     $display("%0d refined vectors checked in %0d clk cycles", words_checked, cycle);
