@@ -159,6 +159,45 @@ check-flow: $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.odb
 	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) me_engine
 	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) cepheus_me
 
+# SIZING
+# The engine at every lane count it accepts, sized by the floorplans' rules from its synthesized
+# cells. The RTL default is the built count, whose routed layouts must match the rule. The other
+# counts are synthesized from a copy of the RTL with the default changed.
+.PHONY: sizing sizing-fault
+SIZING_DIR    := $(BUILD_DIR)/sizing
+SIZING_LANES  := 3 6 9
+BUILT_LANES   := $(shell sed -nE 's/^ *parameter int LANES = ([0-9]+).*/\1/p' rtl/me_engine.sv)
+lanes_netlist  = $(if $(filter $(BUILT_LANES),$(1)),$(BUILD_DIR)/me_engine/synth.v,$(SIZING_DIR)/lanes$(1)/me_engine/synth.v)
+
+$(SIZING_DIR)/lanes%/me_engine/synth.v: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/me_engine/func.sdc
+	rm -rf $(SIZING_DIR)/lanes$*/rtl
+	mkdir -p $(SIZING_DIR)/lanes$*/rtl
+	cp $(RTL_FILES) $(SIZING_DIR)/lanes$*/rtl/
+	sed -i -E 's/^( *parameter int LANES = )[0-9]+/\1$*/' $(SIZING_DIR)/lanes$*/rtl/me_engine.sv
+	grep -qE '^ *parameter int LANES = $* ' $(SIZING_DIR)/lanes$*/rtl/me_engine.sv
+	$(MAKE) BUILD_DIR=$(SIZING_DIR)/lanes$* RTL_FILES="$(addprefix $(SIZING_DIR)/lanes$*/rtl/,$(notdir $(RTL_FILES)))" $@
+
+# $(call sizing_command,ENGINE_OPTIONS,REPORT)
+sizing_command = tclsh scripts/sizing.tcl \
+	  $(addprefix -lef ,$(sort $(call GDS_LEFS,me_engine) $(call GDS_LEFS,cepheus_me)) $(ENGINE_ABSTRACT)/me_engine.lef) \
+	  -engine_sram $(SRAM_MASTERS_me_engine) -top_sram $(SRAM_MASTERS_cepheus_me) $(1) \
+	  -top $(BUILD_DIR)/cepheus_me/synth.v \
+	  -routed $(BUILT_LANES) $(BUILD_DIR)/me_engine/final.def $(BUILD_DIR)/cepheus_me/final.def \
+	  -placed $(BUILD_DIR)/me_engine/place.def $(BUILD_DIR)/cepheus_me/place.def -out $(2)
+
+SIZING_INPUTS = $(foreach lanes,$(SIZING_LANES),$(call lanes_netlist,$(lanes))) $(BUILD_DIR)/cepheus_me/synth.v \
+                $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/place.def $(BUILD_DIR)/$(level)/final.def) \
+                $(ENGINE_VIEWS) scripts/sizing.tcl
+
+sizing: $(SIZING_INPUTS)
+	$(call sizing_command,$(foreach lanes,$(SIZING_LANES),-engine $(lanes) $(call lanes_netlist,$(lanes))),$(SIZING_DIR)/sizing.rpt)
+
+# The layout check has to fail when the built lane count is given another count's netlist.
+FAULT_LANES := $(firstword $(filter-out $(BUILT_LANES),$(SIZING_LANES)))
+
+sizing-fault: $(SIZING_INPUTS)
+	$(call expect_failure,sizing,$(call sizing_command,-engine $(BUILT_LANES) $(call lanes_netlist,$(FAULT_LANES)),$(FAULT_DIR)/sizing.rpt),^SIZING FAIL)
+
 # MODEL
 model:
 	$(PYTHON) model/cases.py --out tests/cases
