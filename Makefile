@@ -183,10 +183,13 @@ sizing_command = tclsh scripts/sizing.tcl \
 	  -engine_sram $(SRAM_MASTERS_me_engine) -top_sram $(SRAM_MASTERS_cepheus_me) $(1) \
 	  -top $(BUILD_DIR)/cepheus_me/synth.v \
 	  -routed $(BUILT_LANES) $(BUILD_DIR)/me_engine/final.def $(BUILD_DIR)/cepheus_me/final.def \
-	  -placed $(BUILD_DIR)/me_engine/place.def $(BUILD_DIR)/cepheus_me/place.def -out $(2)
+	  $(foreach stage,floorplan place,-stage $(stage) $(BUILD_DIR)/me_engine/$(stage).def $(BUILD_DIR)/cepheus_me/$(stage).def) \
+	  -out $(2)
+
+$(BUILD_DIR)/%/floorplan.def: $(BUILD_DIR)/%/floorplan.odb ;
 
 SIZING_INPUTS = $(foreach lanes,$(SIZING_LANES),$(call lanes_netlist,$(lanes))) $(BUILD_DIR)/cepheus_me/synth.v \
-                $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/place.def $(BUILD_DIR)/$(level)/final.def) \
+                $(foreach level,$(LEVELS),$(foreach stage,floorplan place final,$(BUILD_DIR)/$(level)/$(stage).def)) \
                 $(ENGINE_VIEWS) scripts/sizing.tcl
 
 sizing: $(SIZING_INPUTS)

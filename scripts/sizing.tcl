@@ -20,6 +20,7 @@ proc read_text {path} {
 set lefs {}
 set engine_netlists {}
 set routed {}
+set stages {}
 set index 0
 while {$index < [llength $argv]} {
     set option [lindex $argv $index]
@@ -30,7 +31,7 @@ while {$index < [llength $argv]} {
         -engine      { dict set engine_netlists [lindex $argv [incr index]] [lindex $argv [incr index]] }
         -top         { set top_netlist [lindex $argv [incr index]] }
         -routed      { set routed [lrange $argv [incr index] [incr index 2]] }
-        -placed      { set placed [lrange $argv [incr index] [incr index]] }
+        -stage       { lappend stages {*}[lrange $argv [incr index] [incr index 2]] }
         -out         { set report_path [lindex $argv [incr index]] }
         default      { fail "unknown option $option" }
     }
@@ -39,8 +40,8 @@ while {$index < [llength $argv]} {
 foreach name {engine_sram top_sram top_netlist report_path} {
     if {![info exists $name]} { fail "-$name is not given" }
 }
-if {[dict size $engine_netlists] == 0 || [llength $routed] != 3 || ![info exists placed]} {
-    fail "needs -engine LANES NETLIST, -routed LANES ENGINE_DEF TOP_DEF and -placed ENGINE_DEF TOP_DEF"
+if {[dict size $engine_netlists] == 0 || [llength $routed] != 3 || [llength $stages] % 3} {
+    fail "needs -engine LANES NETLIST and -routed LANES ENGINE_DEF TOP_DEF, and -stage NAME ENGINE_DEF TOP_DEF in full"
 }
 
 # FLOORPLAN SETTINGS
@@ -266,14 +267,16 @@ if {![dict exists $top_layout masters me_engine]} { fail "$top_def holds no engi
 set engine_count [dict get $top_layout masters me_engine]
 
 # UTILIZATION
-# Cells that are not fill over the rows left outside the macro halos, after placement and routed.
+# Cells that are not fill over the rows left outside the macro halos, at each stage given and routed.
 set utilization {}
-foreach {level stage path} [list me_engine placed [lindex $placed 0] cepheus_me placed [lindex $placed 1]] {
-    set design [read_def $path]
-    dict set utilization $level placed [expr {[dict get [placed_cells $design] area] / [dict get $design rows]}]
+foreach {stage engine_path top_path} $stages {
+    foreach level {me_engine cepheus_me} path [list $engine_path $top_path] {
+        set design [read_def $path]
+        dict set utilization $stage $level [expr {[dict get [placed_cells $design] area] / [dict get $design rows]}]
+    }
 }
 foreach {level cells layout} [list me_engine $engine_cells $engine_layout cepheus_me $top_cells_placed $top_layout] {
-    dict set utilization $level routed [expr {[dict get $cells area] / [dict get $layout rows]}]
+    dict set utilization routed $level [expr {[dict get $cells area] / [dict get $layout rows]}]
 }
 
 # REPORT
@@ -315,9 +318,13 @@ line "  top cells: %d, %.0f um2 with scan flops" $top_cells $top_area
 line "  rows at density %s: %.0f um2" [dict get $top_plan band_density] [expr {$top_area / [dict get $top_plan band_density]}]
 line "  SRAMs with halos: %.0f um2" $sram_area
 line "  band: %.0f um2 over %.2f um, %.1f um high" [expr {$band_height * $band_width}] $band_width $band_height
-line "  utilization of the rows, fill aside: engine %.1f%% placed, %.1f%% routed; top %.1f%% placed, %.1f%% routed" \
-    {*}[lmap value [list [dict get $utilization me_engine placed] [dict get $utilization me_engine routed] \
-        [dict get $utilization cepheus_me placed] [dict get $utilization cepheus_me routed]] {expr {100 * $value}}]
+line ""
+
+line "UTILIZATION OF THE ROWS, FILL ASIDE"
+line "  %-10s %10s %11s" stage me_engine cepheus_me
+dict for {stage levels} $utilization {
+    line "  %-10s %9.1f%% %10.1f%%" $stage [expr {100 * [dict get $levels me_engine]}] [expr {100 * [dict get $levels cepheus_me]}]
+}
 line ""
 
 line "LAYOUT CHECK AT %d LANES" $routed_lanes
