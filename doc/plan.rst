@@ -289,11 +289,10 @@ entry takes 13 bits instead of 24.
 Floorplan
 ---------
 
-The die is about 2.3:1. The engines stand in a row along the north, and the top's logic and
-SRAMs fill a band along the south. All interfaces are on the south edge, toward the memory
-controller and the interpolator. The figures below are a first cut from the cell
-estimates. We recompute them from the first synthesis and fill in the measured column from
-the runs.
+The engines stand in a row along the north, and the top's logic and SRAMs fill a band along
+the south. All interfaces are on the south edge, toward the memory controller and the
+interpolator. The figures below are a first cut from the cell estimates. We recompute them
+from the first synthesis and fill in the measured column from the runs.
 
 .. list-table:: Area, first cut
    :header-rows: 1
@@ -331,10 +330,88 @@ the runs.
 
 The engine floorplan computes its core in the same way from the synthesized cell area, so
 the outline follows the synthesis. The measured column is the first routed pass (see the run
-records). The first synthesis was over both planned cell counts and gave an 8.08 mm2 die; the
+records). The first synthesis was over both planned cell counts and gave an 8.08 mm2 die. The
 engine's vertical-first interpolation and the top's two-row coarse store then brought both
-levels well under, and the routed die is 5.81 mm2. The die stays within 7 mm2 for an engine of
-up to about 0.98 by 1.37 mm.
+levels well under, and the routed die is 5.81 mm2. By the same rules the die stays within
+7 mm2 for an engine of up to 0.967 by 1.349 mm, which 547,800 um2 of engine cells give (see
+Sizing below, which also gives the run).
+
+Outline and band height
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks for an outline of about 2.3:1. The routed die is 3513.76 by
+1654.06 um, which is 2.12:1. The die width is four engines, three channels and two edges,
+and the die height is one engine, the band and the edges. The ratio therefore follows from
+the engines' 1:1.4 and from the band's height, and the band is sized for the top's own cells.
+With the engines at 853.44 um, 2.3:1 would need a die height of about 1528 um and so a band of
+about 287 um. Such a band would hold the top's cells at about 79% of its rows, against the
+50% that the top's floorplan sizes it for.
+
+The top's floorplan sets the band height as
+
+    h_band = (A_top / d + A_sram) / W_band
+
+and the die height as h_band plus the engine height and a 10 um halo, rounded down to whole
+rows, plus the two 20 um edges. The figures below come from commit ``6a99795`` with
+``make sizing NUM_THREADS=2``. That command prints each of them, so a change of the band's
+density is read off its next run.
+
+.. list-table:: Band height at three lanes
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - A_top, the top's 21,776 synthesized cells with every flop taken as its scan flop
+     - 609,092 um2
+   * - d, band density at the floorplan
+     - 0.5
+   * - A_sram, four 416.64 by 118.78 um SRAMs with 10 um halos
+     - 224,922 um2
+   * - W_band, four 853.44 um engines and three 20 um channels
+     - 3473.76 um
+   * - h_band
+     - 415.4 um
+   * - die height, with the 1190.70 um engine, the halo, 3.78 um rows and the edges
+     - 1654.06 um
+
+The band's rows are 51.0% full at the floorplan, 57.8% after placement and 64.5% when routed,
+fill aside. The engine's rows are 61.4%, 64.7% and 68.1% full at the same stages, from its
+62% starting utilization.
+
+Placed cells
+~~~~~~~~~~~~
+
+The specification gives about 133,000 cells as placed. We count the standard cells in the
+routed layouts of both levels from the same run, four times the engine's plus the top's own
+(the run record on sizing notes the state of those layouts).
+Fill is the kit's fill and decap cells. The kit has no tap cells, so none are placed. The 20
+SRAMs are not counted.
+
+.. list-table:: Standard cells in the routed layouts
+   :header-rows: 1
+
+   * - level
+     - all
+     - fill
+     - without fill
+     - antenna diodes, counted in both
+   * - ``me_engine``, each
+     - 49,547
+     - 24,416
+     - 25,131
+     - 7
+   * - ``cepheus_me``, own cells
+     - 83,523
+     - 46,978
+     - 36,545
+     - 1,376
+   * - chip, four engines and the top
+     - 281,711
+     - 144,642
+     - 137,069
+     - 1,404
+
+Without fill the chip has 137,069 cells, 3% above the specification's figure.
 
 Engine
 ~~~~~~
@@ -366,7 +443,8 @@ The pixel pins are in the middle under the splitter, with ``clk`` and ``rst_n`` 
 center. The temporal and coarse vector pins are next to the west pair and the refined
 vector and test pins next to the east pair. The flow's pin order file holds the exact
 order. Each engine's fill registers, candidate queue and result register lie in the band
-under it. The channels between engines are 25 um, the specification's limit.
+under it. The floorplan sets 20 um channels between the engines, under the specification's
+limit of 25 um.
 
 Clocks and modes
 ----------------
@@ -576,6 +654,53 @@ had 36,227, so ``LANES`` is 3 and a block takes at most 260 cycles.
      - 36,227
    * - top logic cells, first synthesis
      - 35,878
+
+After the area work we size the engine at each accepted lane count by the two floorplans'
+rules, from its synthesized cell area with every flop taken as its scan flop. The run is
+commit ``6a99795`` with ``make sizing NUM_THREADS=2``, which synthesizes six and nine lanes
+from a copy of the RTL with the same script and constraints. At the built count of three the
+rules give exactly the routed outlines of both levels, and the command fails if they do not.
+The six- and nine-lane rows are estimates from the rules, not layouts.
+
+.. list-table:: Outline by lane count
+   :header-rows: 1
+
+   * - ``LANES``
+     - engine standard cells
+     - cell area with scan flops (um2)
+     - engine outline (um)
+     - die outline (um)
+     - die area (mm2)
+     - against 7 mm2
+     - source
+   * - 3
+     - 21,075
+     - 368,770
+     - 853.44 x 1190.70
+     - 3513.76 x 1654.06
+     - 5.812
+     - within
+     - routed layout
+   * - 6
+     - 33,644
+     - 544,178
+     - 965.28 x 1345.68
+     - 3961.12 x 1763.68
+     - 6.986
+     - within
+     - estimate
+   * - 9
+     - 45,109
+     - 715,104
+     - 1063.20 x 1481.76
+     - 4352.80 x 1865.74
+     - 8.121
+     - over
+     - estimate
+
+By the estimate six lanes fit the outline by 0.2%, with 3,600 um2 of engine cells to spare.
+Nine lanes, which the 112-cycle block time needs, do not fit. The locked die-area goals
+(1,020,000 um2 for the engine and 5,830,000 um2 for the die) hold at three lanes only.
 
 Verification
 ------------
