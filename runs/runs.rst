@@ -1,9 +1,14 @@
 Runs
 ====
 
-Every run below is a placement at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops
-and clock gates in, 5% derates and 0.2 ns setup uncertainty, as the flow's placement report gives
-it. No level has been routed yet, so overflow and router DRC counts do not exist.
+The first table holds the placement runs of both levels (runs 1 to 3) and the second the routed
+runs (run 4 on). Each row gives the run and its change, the level, the last stage it reached,
+the worst setup slack (WNS), the total negative slack (TNS), the worst hold slack, the global
+route overflow, the DRC count, the die and the cell area.
+
+The placement rows are at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops and clock
+gates in, 5% derates and 0.2 ns setup uncertainty, as the flow's placement report gives them.
+Those runs stopped before routing, so their overflow and DRC columns read "not routed".
 
 .. list-table::
    :header-rows: 1
