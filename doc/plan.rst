@@ -382,10 +382,10 @@ Placed cells
 ~~~~~~~~~~~~
 
 The specification gives about 133,000 cells as placed. We count the standard cells in the
-routed layouts of both levels from the same run, four times the engine's plus the top's own
-(the run record on sizing notes the state of those layouts).
-Fill is the kit's fill and decap cells. The kit has no tap cells, so none are placed. The 20
-SRAMs are not counted.
+routed layouts of both levels from the same run, four times the engine's plus the top's own.
+The run record "Engine sizing from the first synthesis" (section "Outline at each lane count")
+notes the state of those layouts. Fill is the kit's fill and decap cells. The kit has no tap
+cells, so none are placed. The 20 SRAMs are not counted.
 
 .. list-table:: Standard cells in the routed layouts
    :header-rows: 1
