@@ -28,6 +28,20 @@ proc strap_via {net bottom top width} {
     error "no [$bottom getName] to [$top getName] via [expr {$width}] units wide on [$net getName]"
 }
 
+# The TopMetal1 to TopMetal2 vias of a net, as placed boxes.
+proc strap_vias {net bottom top} {
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} continue
+            if {[$via getBottomLayer] eq $bottom && [$via getTopLayer] eq $top} { lappend boxes $box }
+        }
+    }
+    return $boxes
+}
+
 set drawn 0
 foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
     set center [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
@@ -39,11 +53,18 @@ foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
         set start [expr {$band_top - round(20.0 * $dbu)}]
         odb::dbSBox_create $wire $tm1 [expr {$x - $half}] $start [expr {$x + $half}] $top_edge STRIPE
         set via [strap_via $net $tm1 $tm2 [expr {2 * $half}]]
+        # Where the band's own strap runs under a TopMetal2 strap, the grid builder has put the via.
+        set placed [lmap box [strap_vias $net $tm1 $tm2] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
         foreach strap [top_straps $net $tm2] {
             set middle [expr {([$strap yMin] + [$strap yMax]) / 2}]
             if {$middle < $start || $middle > $top_edge} continue
             if {[$strap xMin] > $x - $half || [$strap xMax] < $x + $half} continue
-            odb::dbSBox_create $wire $via $x $middle STRIPE
+            set taken 0
+            foreach box $placed {
+                lassign $box left bottom right top
+                if {$left <= $x && $x <= $right && $bottom <= $middle && $middle <= $top} { set taken 1 }
+            }
+            if {!$taken} { odb::dbSBox_create $wire $via $x $middle STRIPE }
         }
         incr drawn
     }
