@@ -431,36 +431,36 @@ module cepheus_me (
   );
 
   cm_sram_256x32 u_above_ram (
-    .clk (ram_clk[0]), .mem_enable (ram_enable[0] && !bist_active), .write_enable (ram_write[0]),
-    .read_enable (ram_read[0]), .addr (ram_addr[0]), .write_data (ram_write_data[0]),
-    .bit_mask ('1), .read_data (ram_read_data[0]),
+    .clk (ram_clk[0]), .rst_n (core_rst_n), .mem_enable (ram_enable[0] && !bist_active),
+    .write_enable (ram_write[0]), .read_enable (ram_read[0]), .addr (ram_addr[0]),
+    .write_data (ram_write_data[0]), .bit_mask ('1), .read_data (ram_read_data[0]),
     .bist_enable (bist_enable), .bist_mem_enable (bist_mem_enable),
     .bist_write_enable (bist_write_enable), .bist_read_enable (bist_read_enable),
     .bist_addr (bist_addr), .bist_write_data (bist_write_data), .bist_bit_mask (bist_bit_mask)
   );
 
   cm_sram_256x32 u_prevfield0_ram (
-    .clk (ram_clk[1]), .mem_enable (ram_enable[1] && !bist_active), .write_enable (ram_write[1]),
-    .read_enable (ram_read[1]), .addr (ram_addr[1]), .write_data (ram_write_data[1]),
-    .bit_mask ('1), .read_data (ram_read_data[1]),
+    .clk (ram_clk[1]), .rst_n (core_rst_n), .mem_enable (ram_enable[1] && !bist_active),
+    .write_enable (ram_write[1]), .read_enable (ram_read[1]), .addr (ram_addr[1]),
+    .write_data (ram_write_data[1]), .bit_mask ('1), .read_data (ram_read_data[1]),
     .bist_enable (bist_enable), .bist_mem_enable (bist_mem_enable),
     .bist_write_enable (bist_write_enable), .bist_read_enable (bist_read_enable),
     .bist_addr (bist_addr), .bist_write_data (bist_write_data), .bist_bit_mask (bist_bit_mask)
   );
 
   cm_sram_256x32 u_prevfield1_ram (
-    .clk (ram_clk[2]), .mem_enable (ram_enable[2] && !bist_active), .write_enable (ram_write[2]),
-    .read_enable (ram_read[2]), .addr (ram_addr[2]), .write_data (ram_write_data[2]),
-    .bit_mask ('1), .read_data (ram_read_data[2]),
+    .clk (ram_clk[2]), .rst_n (core_rst_n), .mem_enable (ram_enable[2] && !bist_active),
+    .write_enable (ram_write[2]), .read_enable (ram_read[2]), .addr (ram_addr[2]),
+    .write_data (ram_write_data[2]), .bit_mask ('1), .read_data (ram_read_data[2]),
     .bist_enable (bist_enable), .bist_mem_enable (bist_mem_enable),
     .bist_write_enable (bist_write_enable), .bist_read_enable (bist_read_enable),
     .bist_addr (bist_addr), .bist_write_data (bist_write_data), .bist_bit_mask (bist_bit_mask)
   );
 
   cm_sram_256x32 u_reorder_ram (
-    .clk (ram_clk[3]), .mem_enable (ram_enable[3] && !bist_active), .write_enable (ram_write[3]),
-    .read_enable (ram_read[3]), .addr (ram_addr[3]), .write_data (ram_write_data[3]),
-    .bit_mask ('1), .read_data (ram_read_data[3]),
+    .clk (ram_clk[3]), .rst_n (core_rst_n), .mem_enable (ram_enable[3] && !bist_active),
+    .write_enable (ram_write[3]), .read_enable (ram_read[3]), .addr (ram_addr[3]),
+    .write_data (ram_write_data[3]), .bit_mask ('1), .read_data (ram_read_data[3]),
     .bist_enable (bist_enable), .bist_mem_enable (bist_mem_enable),
     .bist_write_enable (bist_write_enable), .bist_read_enable (bist_read_enable),
     .bist_addr (bist_addr), .bist_write_data (bist_write_data), .bist_bit_mask (bist_bit_mask)

@@ -188,21 +188,21 @@ module cm_mbist #(
   end
 
   // ASSERTIONS
+  // None is checked while rst_n is low. From power-up the registers hold no defined value
+  // until the reset has acted, and bist_enable none until the first edge in reset.
   bist_switch_quiet : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !$isunknown($past(bist_enable)) && $changed(bist_enable)
       |-> !bist_mem_enable && !$past(bist_mem_enable)
   );
 
-  // A switch in IDLE can only be the clear at a reset, where the owners hold
-  // their own enables low.
   bist_switch_in_run : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     $changed(bist_enable) && state != IDLE |-> active && $past(active)
   );
 
   access_needs_enable : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     bist_mem_enable |-> bist_enable && active
   );
 

@@ -1,6 +1,7 @@
 // One 256x32 single-port SRAM with its BIST port.
 module cm_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,              // for the assertion alone
   input  logic        mem_enable,
   input  logic        write_enable,
   input  logic        read_enable,
@@ -39,10 +40,10 @@ module cm_sram_256x32 (
 
   // ASSERTIONS
   // The macro allows no access in the cycle before or after A_BIST_EN changes.
-  // A change from an unknown value is skipped, because it is seen only at the
-  // first edges after power-up.
+  // Nothing is checked in reset, where the enables are defined only once the reset
+  // has acted, and a change from an unknown value is skipped for the same reason.
   bist_switch_quiet : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !$isunknown($past(bist_enable)) && $changed(bist_enable)
       |-> !mem_enable && !bist_mem_enable && !$past(mem_enable) && !$past(bist_mem_enable)
   );
