@@ -383,6 +383,7 @@ module cepheus_me_tb;
 
   bit tap_checks_on = 1'b0;
   bit run_model = 1'b0;                   // the run bit as the bench last wrote it
+  logic release_tms = 1'b1;               // tms at every trst_n release, low only with +trst_tms_low
 
   // SAMPLING
   // Outputs are registered at the pins, so values taken at the falling edge are the ones the
@@ -842,8 +843,10 @@ module cepheus_me_tb;
     #1;
     stop_session();
     rst_n = 1'b0;
-    if (with_tap)
+    if (with_tap) begin
+      tms = release_tms;
       trst_n = 1'b0;
+    end
     #0.5;
     if (pix_ready !== 1'b0 || cvec_ready !== 1'b0 || tvec_ready !== 1'b0 || rvec_valid !== 1'b0)
       fail("the readies and rvec_valid did not fall at once with rst_n");
@@ -864,6 +867,7 @@ module cepheus_me_tb;
   // The pulse starts off both clock grids and lasts the 80 ns minimum.
   task automatic tap_reset_pulse();
     #3.1;
+    tms = release_tms;
     trst_n = 1'b0;
     #80;
     trst_n = 1'b1;
@@ -886,6 +890,32 @@ module cepheus_me_tb;
     repeat (4) @(posedge clk);
     #(DriveDelay);
     checks_on = 1'b1;
+  endtask
+
+  // Both resets from power-up at their shortest. trst_n lasts exactly 80 ns. rst_n starts before
+  // the first clk edge and ends 1 ns after the fifth, the nearest to four cycles that a release on
+  // the stimulus grid allows. Readies are judged from the second edge in reset, by when the reset
+  // has acted from any start state. The caller offers traffic in the first cycle after release.
+  task automatic power_up_shortest();
+    #1;
+    tms = release_tms;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    fork
+      begin
+        #80;
+        trst_n = 1'b1;
+        tap_checks_on = 1'b1;
+        tap_first_idcode("from the first tck cycle after power-up");
+      end
+    join_none
+    repeat (2) @(posedge clk);
+    #(DriveDelay);
+    checks_on = 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    release_cycle = cycle;
   endtask
 
   // TAP
@@ -958,6 +988,37 @@ module cepheus_me_tb;
     logic unused;
     tap_step(1'b0, 1'b0, unused);
   endtask
+
+  // Right after a TAP reset, IDCODE is read from the first rising edge of tck on, with no idle
+  // cycle, so a TAP that leaves Test-Logic-Reset late shifts the wrong bits.
+  task automatic tap_first_idcode(input string when);
+    logic        unused;
+    logic [31:0] data;
+    if (tck === 1'b1) begin
+      tap_step(1'b0, 1'b0, unused);
+    end else begin
+      #(DriveDelay);
+      tms = 1'b0;
+      @(posedge tck);
+      last_progress = cycle;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 32; i++)
+      tap_step(i == 31, 1'b0, data[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (data !== Idcode)
+      fail($sformatf("IDCODE %s read %h, not %h", when, data, Idcode));
+  endtask
+
+  // TAP RESET RELEASE
+  always @(posedge trst_n)
+    if (tms !== 1'b1)
+      fail($sformatf("trst_n released with tms %b; the specification has it released with tms high", tms));
+
+  trst_release_tms: assert property (@(posedge trst_n) tms === 1'b1);
 
   task automatic tap_idle();
     logic unused;
@@ -1127,7 +1188,7 @@ module cepheus_me_tb;
       fail($sformatf("case %s needs two refined fields, the first of them field 0", case_name));
     session_last = last;
     start_session(last);
-    marker_deadline = cycle + 3;
+    release_pending = 1'b1;
 
     // core reset alone in mid-traffic
     wait_received(field_words[0] / 2);
@@ -1149,12 +1210,17 @@ module cepheus_me_tb;
     wait_received(rvec_first[1]);
     $display("%t  field 0 correct after both resets together", $realtime);
 
+    // both resets together at their shortest
+    wait_received(rvec_first[last] + field_words[last] / 2);
+    resets_together_shortest();
+    wait_received(rvec_first[1]);
+    $display("%t  field 0 correct after both resets together at their shortest", $realtime);
+
     // TAP reset alone in mid-traffic
     core_reset(4, 1'b0, 1'b1);
     wait_received(field_words[0] / 2);
     tap_reset_pulse();
-    tap_leave_reset();
-    check_idcode("after a TAP reset");
+    tap_first_idcode("from the first tck cycle after a TAP reset");
     finish_session();
     $display("%t  traffic went on through a TAP reset", $realtime);
 
@@ -1183,6 +1249,132 @@ module cepheus_me_tb;
     if (status != 10'd0)
       fail($sformatf("MBIST_STATUS is %b after core resets across run-bit transfers; no run may start", status));
     $display("%t  no BIST run started after core resets across run-bit transfers", $realtime);
+  endtask
+
+  // rst_n for 4 cycles and trst_n for 80 ns from the same instant, on a high phase of tck so that
+  // the TAP is also released on one. Every port is offered a transfer in the first cycle after.
+  task automatic resets_together_shortest();
+    @(posedge tck);
+    fork
+      core_reset(4, 1'b0, 1'b1);
+      begin
+        @(posedge clk);
+        #1;
+        tms = release_tms;
+        trst_n = 1'b0;
+        #80;
+        trst_n = 1'b1;
+        run_model = 1'b0;
+        tap_first_idcode("from the first tck cycle after both resets");
+      end
+    join
+  endtask
+
+  // RESET CROSSINGS
+  task automatic read_status_done(input realtime request_time, input string when);
+    logic [63:0] data;
+    tap_ir(IrMbistStatus);
+    forever begin
+      tap_dr(10, 64'h0, data);
+      if ($isunknown(data[9:0]))
+        fail($sformatf("MBIST_STATUS is unknown %s: %b", when, data[9:0]));
+      if (data[4:0] == 5'b11111)
+        break;
+      if (capture_time > request_time + (BistLimit + 16) * period_ns + 3 * 2 * TckHalf)
+        fail($sformatf("BIST not done %0d clk cycles after the run request %s (status %b)",
+                       int'((capture_time - request_time) / period_ns), when, data[9:0]));
+    end
+    if (data[9:5] != 5'b00000)
+      fail($sformatf("BIST reported a miscompare %s: fail bits %b", when, data[9:5]));
+  endtask
+
+  // A core reset lands in each of the first eight clk cycles after run rises, across its
+  // synchronizer, and no run may follow. Then a TAP reset lands in each of them. A run that it
+  // cuts short must be whole if it was seen at all, and is certain to be seen once run was high at
+  // three clk edges. Each of those starts with done set, so a read soon after tells whether a run
+  // started, since a start clears done.
+  task automatic resets_across_run_request();
+    logic [9:0] status;
+    realtime request_time;
+    for (int k = 0; k < 8; k++) begin
+      tap_ir(IrMbistCtrl);
+      if (run_model)
+        write_run(1'b0);
+      repeat (8) @(posedge clk);
+      fork
+        write_run(1'b1);
+        begin
+          @(update_dr_event);
+          repeat (k) @(posedge clk);
+          core_reset(4, 1'b0, 1'b0);
+        end
+      join
+      repeat (BistLimit + 100) @(posedge clk);
+      read_status(status);
+      if (status != 10'd0)
+        fail($sformatf("MBIST_STATUS is %b after a core reset %0d cycles into the run-bit transfer", status, k));
+    end
+
+    tap_ir(IrMbistCtrl);
+    write_run(1'b0);
+    repeat (8) @(posedge clk);
+    write_run(1'b1);
+    read_status_done(update_dr_time, "before the TAP resets");
+    for (int k = 0; k < 8; k++) begin
+      tap_ir(IrMbistCtrl);
+      if (run_model)
+        write_run(1'b0);
+      repeat (8) @(posedge clk);
+      fork
+        write_run(1'b1);
+        begin
+          @(update_dr_event);
+          request_time = $realtime;
+          repeat (k + 1) @(posedge clk);
+          tap_reset_pulse();
+        end
+      join
+      tap_first_idcode("after a TAP reset in the run-bit transfer");
+      read_status(status);
+      if (status == 10'b00000_11111) begin
+        if (k >= 2)
+          fail($sformatf("no BIST run after run was high for %0d clk edges before a TAP reset", k + 1));
+      end else begin
+        read_status_done(request_time, $sformatf("with a TAP reset %0d cycles into the run-bit transfer", k));
+      end
+    end
+    $display("%t  core and TAP resets in each of eight cycles of the run-bit transfer", $realtime);
+  endtask
+
+  // A TAP reset ends at eleven points, a little under one tck period apart, over the clk cycles in
+  // which done can rise, so that it lands in each cycle of the status transfer into tck. The run
+  // must show done and pass in MBIST_STATUS after every one.
+  task automatic tap_reset_across_status();
+    realtime request_time;
+    for (int k = 0; k < 11; k++) begin
+      core_reset(4, 1'b0, 1'b0);
+      tap_ir(IrMbistCtrl);
+      if (run_model)
+        write_run(1'b0);
+      repeat (8) @(posedge clk);
+      write_run(1'b1);
+      request_time = update_dr_time;
+      #(request_time + (2556 + 6 * k) * period_ns - 80.0 - $realtime);
+      tms = release_tms;
+      trst_n = 1'b0;
+      #80;
+      trst_n = 1'b1;
+      run_model = 1'b0;
+      tap_first_idcode("after a TAP reset in the status transfer");
+      read_status_done(request_time, $sformatf("with a TAP reset ending %0d cycles after the request", 2556 + 6 * k));
+    end
+    core_reset(4, 1'b0, 1'b0);
+    $display("%t  BIST status whole after TAP resets across its transfer", $realtime);
+  endtask
+
+  task automatic test_reset_crossings();
+    resets_across_run_request();
+    tap_reset_across_status();
   endtask
 
   task automatic test_bist();
@@ -1291,6 +1483,8 @@ module cepheus_me_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if ($test$plusargs("trst_tms_low"))
+      release_tms = 1'b0;
     case (test_name)
       "resets", "bist": case_name = "config";
       "stalls":         case_name = "small";
@@ -1321,8 +1515,9 @@ module cepheus_me_tb;
       end
       "resets": begin
         measure_blocks = 1'b1;
-        power_up();
+        power_up_shortest();
         test_resets();
+        test_reset_crossings();
       end
       "bist": begin
         measure_blocks = 1'b1;
