@@ -14,7 +14,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: model model-test xcheck
+.PHONY: model model-test xcheck random-start
 .PHONY: all ci FORCE build-root pictures check-floorplan check-flow tool-versions views signoff \
         $(foreach s,$(STAGES) clock route final,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
 
@@ -190,6 +190,11 @@ equiv-fault-%: $(BUILD_DIR)/%/place.odb
 xcheck:
 	scripts/xcheck/run.sh
 
+# RANDOM START
+# The resets run from eight random start states of the design, with the RTL's assertions on.
+random-start:
+	NUM_THREADS=$(NUM_THREADS) scripts/random_start/run.sh
+
 # NETLIST SIMULATION
 # Scan shift through every chain and memory BIST, on the final netlists of both levels.
 .PHONY: scan-shift scan-shift-fault bist-netlist bist-netlist-fault
@@ -282,7 +287,8 @@ grid-check: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb $
 
 # CI
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \
-    early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck scan-shift bist-netlist
+    early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck random-start scan-shift \
+    bist-netlist
 
 clean-%:
 	rm -rf $(BUILD_DIR)/$*
