@@ -1339,8 +1339,10 @@ module cepheus_me_tb;
       if (status == 10'b00000_11111) begin
         if (k >= 2)
           fail($sformatf("no BIST run after run was high for %0d clk edges before a TAP reset", k + 1));
+        $display("%t  TAP reset %0d cycles into the run-bit transfer: no run", $realtime, k);
       end else begin
         read_status_done(request_time, $sformatf("with a TAP reset %0d cycles into the run-bit transfer", k));
+        $display("%t  TAP reset %0d cycles into the run-bit transfer: a whole run", $realtime, k);
       end
     end
     $display("%t  core and TAP resets in each of eight cycles of the run-bit transfer", $realtime);
