@@ -1374,9 +1374,36 @@ module cepheus_me_tb;
     $display("%t  BIST status whole after TAP resets across its transfer", $realtime);
   endtask
 
+  // A core reset in the middle of the march ends the run for good. A new run must then pass, and a
+  // field after it must be right.
+  task automatic core_reset_mid_bist();
+    logic [9:0] status;
+    tap_ir(IrMbistCtrl);
+    if (run_model)
+      write_run(1'b0);
+    repeat (8) @(posedge clk);
+    write_run(1'b1);
+    repeat (1000) @(posedge clk);
+    core_reset(4, 1'b0, 1'b0);
+    repeat (BistLimit + 100) @(posedge clk);
+    read_status(status);
+    if (status != 10'd0)
+      fail($sformatf("MBIST_STATUS is %b after a core reset in the middle of a run; the run must end", status));
+    tap_ir(IrMbistCtrl);
+    write_run(1'b0);
+    repeat (8) @(posedge clk);
+    write_run(1'b1);
+    read_status_done(update_dr_time, "after a core reset in the middle of a run");
+    @(posedge clk);
+    start_session(0);
+    finish_session();
+    $display("%t  BIST and field 0 correct after a core reset in the middle of a run", $realtime);
+  endtask
+
   task automatic test_reset_crossings();
     resets_across_run_request();
     tap_reset_across_status();
+    core_reset_mid_bist();
   endtask
 
   task automatic test_bist();
