@@ -621,9 +621,13 @@ Every run asserts the beat rotation on its own stimulus.
      - random back-pressure on ``rvec`` and random gaps on the three input streams
      - every vector against the model
    * - ``+test=resets``
-     - ``rst_n`` and ``trst_n`` alone and together, at their minimum length, mid-traffic
-       and from a random start state, with an access in the first cycle after each
-     - readies low in reset, the following field against the model
+     - ``rst_n`` and ``trst_n`` alone and together, at their minimum length, from power-up and
+       mid-traffic, with an access at every port in the first cycle after each; each reset in
+       each of the first eight ``clk`` cycles of the run bit's transfer, ``trst_n`` ending
+       across the status transfer into ``tck``, and ``rst_n`` in the middle of a BIST run
+     - readies low in reset, the following field against the model, IDCODE from the first
+       ``tck`` cycle, no run after a core reset, a whole run or none after a TAP reset, done
+       and pass in MBIST_STATUS, and ``trst_n`` released with ``tms`` high
    * - ``+test=bist``
      - BIST runs through the TAP, started while idle, with a core reset and a TAP reset
        during a run
@@ -665,6 +669,9 @@ its activity and that of the idle run give the power figures.
    * - four-state reset simulation
      - no control output unknown after reset
      - to come
+   * - ``+test=resets`` from random start states (``make random-start``)
+     - the run passes, and no RTL assertion fails, from eight random start states of the design
+     - CI
    * - flat timing across the hierarchy
      - the engine boundary budgets
      - to come

@@ -129,4 +129,5 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
 ``mutant_base.rst`` (the function checks), ``netlist_checks.rst`` and ``level_checks.rst`` (the
-own scripts). Sign-off lines are in ``signoff_excerpts.rst``.
+own scripts), ``bench_resets.rst`` (the resets run and the BIST assertions). Sign-off lines are
+in ``signoff_excerpts.rst``.

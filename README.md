@@ -37,6 +37,7 @@ alone, with the block-time goal open in `signoff/pending`. The run records are i
 | scan shift through every chain, final netlists | all chains | 4 engine chains and all 24 top chains (`make scan-shift`) | met |
 | memory BIST through the TAP, final netlists | no failure | engine and top pass (`make bist-netlist`) | met |
 | four-state reset check | no unknown control output | pass (`make xcheck`) | met |
+| resets run from random start states | every run passes, no RTL assertion fails | 8 of 8 (`make random-start` at `3f874d0`) | met |
 
 ## What is closed and what is open
 
