@@ -91,6 +91,10 @@ $(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/final.hash
 
 $(BUILD_DIR)/%/final.def: $(BUILD_DIR)/%/final.odb ;
 
+# Parasitics of each corner, from one extraction. final.spef is the typical one.
+CORNER_SPEFS = $(foreach c,slow typ fast,$(BUILD_DIR)/$(1)/final_$(c).spef)
+$(BUILD_DIR)/%/final_slow.spef $(BUILD_DIR)/%/final_typ.spef $(BUILD_DIR)/%/final_fast.spef: $(BUILD_DIR)/%/final.odb ;
+
 KIT_LIBS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
@@ -111,13 +115,14 @@ $(BUILD_DIR)/cepheus_me/final.gds: $(BUILD_DIR)/cepheus_me/final.def $(BUILD_DIR
 	  $(addprefix --gds ,$(call GDS_CELLS,cepheus_me) $(BUILD_DIR)/me_engine/final.gds)
 
 # ENGINE ABSTRACT
-# Each corner's timing view is written in a session of its own, with only that corner loaded, so that
-# no view takes another corner's delays. The slow session also writes the LEF.
+# Each corner's timing view is written in a session of its own, with only that corner and its own
+# parasitics loaded, so that no view takes another corner's delays. The slow session also writes the LEF.
 ENGINE_ABSTRACT := $(BUILD_DIR)/me_engine/abstract
 ENGINE_VIEWS    := $(foreach c,slow typ fast,$(ENGINE_ABSTRACT)/me_engine_$(c).lib) $(ENGINE_ABSTRACT)/me_engine.lef
 
-$(BUILD_DIR)/me_engine/abstract.hash: $(BUILD_DIR)/me_engine/final.odb flow/me_engine/abstract.tcl \
-                                      flow/me_engine/setup.tcl constraints/me_engine/func.sdc FORCE
+$(BUILD_DIR)/me_engine/abstract.hash: $(BUILD_DIR)/me_engine/final.odb $(call CORNER_SPEFS,me_engine) \
+                                      flow/me_engine/abstract.tcl flow/me_engine/setup.tcl \
+                                      constraints/me_engine/func.sdc FORCE
 	$(call write_hash,abstract)
 
 $(ENGINE_ABSTRACT)/me_engine_%.lib: $(BUILD_DIR)/me_engine/abstract.hash
@@ -298,6 +303,7 @@ views: $(BUILD_DIR)/cepheus_me/final.gds $(ENGINE_VIEWS)
 	for level in $(LEVELS); do \
 	  cp $(BUILD_DIR)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
 	  cp $(BUILD_DIR)/$$level/final.spef $(VIEWS)/$$level/$$level.spef; \
+	  for corner in slow typ fast; do cp $(BUILD_DIR)/$$level/final_$$corner.spef $(VIEWS)/$$level/$${level}_$$corner.spef; done; \
 	  for mode in func shift mbist; do cp constraints/$$level/$$mode.sdc $(VIEWS)/$$level/$${level}_$$mode.sdc; done; \
 	done
 	cp $(BUILD_DIR)/cepheus_me/final.gds $(VIEWS)/cepheus_me/cepheus_me.gds

@@ -12,8 +12,8 @@ proc stop {message} {
     exit 1
 }
 
-foreach file [list $build/cepheus_me/final.v $build/cepheus_me/final.spef $build/me_engine/final.v \
-                  $build/me_engine/final.spef $saif] {
+foreach file [list $build/cepheus_me/final.v $build/cepheus_me/final_typ.spef $build/me_engine/final.v \
+                  $build/me_engine/final_typ.spef $saif] {
     if {![file exists $file] || [file size $file] == 0} { stop "$file is missing or empty" }
 }
 
@@ -23,9 +23,9 @@ read_kit typ {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_verilog $build/me_engine/final.v
 read_verilog $build/cepheus_me/final.v
 link_design -hier cepheus_me
-read_spef $build/cepheus_me/final.spef
+read_spef $build/cepheus_me/final_typ.spef
 foreach engine $engines {
-    read_spef -path $engine $build/me_engine/final.spef
+    read_spef -path $engine $build/me_engine/final_typ.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/cepheus_me/func.sdc

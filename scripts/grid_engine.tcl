@@ -11,7 +11,7 @@ set rail_limit   0.02
 set top_share    0.0125
 set engine_share 0.0075
 
-foreach file [list $build/me_engine/final.odb $build/me_engine/final.spef $::env(SAIF) $out_dir/top.rpt] {
+foreach file [list $build/me_engine/final.odb $build/me_engine/final_typ.spef $::env(SAIF) $out_dir/top.rpt] {
     if {![file exists $file] || [file size $file] == 0} { grid_fail "$file is missing or empty" }
 }
 
@@ -22,7 +22,7 @@ read_db $build/me_engine/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/me_engine/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/me_engine/final.spef
+read_spef $build/me_engine/final_typ.spef
 set limits [read_dc_limits $lef]
 
 # EACH COPY

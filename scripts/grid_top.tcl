@@ -7,7 +7,7 @@ set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set lef     $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 file mkdir $out_dir
 
-foreach file [list $build/cepheus_me/final.odb $build/cepheus_me/final.spef \
+foreach file [list $build/cepheus_me/final.odb $build/cepheus_me/final_typ.spef \
                   $build/me_engine/abstract/me_engine_typ.lib $::env(SAIF) $::env(POWER)] {
     if {![file exists $file] || [file size $file] == 0} { grid_fail "$file is missing or empty" }
 }
@@ -22,7 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc constraints/cepheus_me/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/cepheus_me/final.spef
+read_spef $build/cepheus_me/final_typ.spef
 
 # LOADS
 # The top's own cells take the workload's activity. Each engine is one load of its power in the

@@ -6,10 +6,8 @@ read_modes cepheus_me $layout_modes
 propagate_clocks
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_corner_parasitics $build
+read_scene_parasitics $build/final
 
 # REPORTS
 report_stage_timing $build final $timing_groups

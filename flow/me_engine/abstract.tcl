@@ -16,9 +16,11 @@ close $target
 set ::clock_tree_built 1
 read_sdc $views_sdc
 
-# The routed tree and the extracted wires give the views their real insertion delay and arcs.
+# The routed tree and the corner's own parasitics give each view its insertion delay and arcs, at
+# maximum RC for slow and minimum RC for fast.
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
+report_clock_latency -digits 3 > $build/abstract/latency_$corner.rpt
 write_timing_model -library_name me_engine_$corner $build/abstract/me_engine_$corner.lib
 
 if {$corner eq "slow"} {
