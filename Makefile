@@ -239,10 +239,12 @@ bist-netlist-fault: $(FINAL_NETLISTS)
 	$(call expect_failure,top_stuck,$(PYTHON) scripts/bist_netlist/run.py cepheus_me --build $(BUILD_DIR) \
 	  --stuck 256x32 --work $(FAULT_DIR)/top_stuck,^no_failure +FAIL +fail 00001)
 # FLAT TIMING
-# The top's final netlist with the four engines' own netlists and parasitics, every mode at slow and
-# fast. CLOCK_PERIOD=NS times a tighter clk instead, to see the check fail.
+# The top's final netlist with the four engines' own netlists and parasitics, every mode at slow with
+# maximum RC and at fast with minimum RC. CLOCK_PERIOD=NS times a tighter clk instead, to see the check
+# fail.
 .PHONY: flat-timing
-flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb
+flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb \
+             $(call CORNER_SPEFS,cepheus_me) $(call CORNER_SPEFS,me_engine)
 	$(call run_layout,cepheus_me,scripts/flat_timing.tcl,flat_timing,$(if $(CLOCK_PERIOD),CLOCK_PERIOD=$(CLOCK_PERIOD)))
 	@cat $(BUILD_DIR)/cepheus_me/flat_timing/summary.rpt
 

@@ -14,8 +14,11 @@ proc fault {message} {
 }
 
 # INPUTS
-set inputs [list $build/cepheus_me/final.v $build/cepheus_me/final.spef \
-                 $build/me_engine/final.v $build/me_engine/final.spef]
+set inputs {}
+foreach level {cepheus_me me_engine} {
+    lappend inputs $build/$level/final.v
+    foreach corner $corners { lappend inputs $build/$level/final_$corner.spef }
+}
 foreach file $inputs {
     if {![file exists $file] || [file size $file] == 0} {
         puts "FLAT FAULT: $file is missing or empty"
@@ -49,11 +52,11 @@ foreach mode $modes {
 }
 
 # PARASITICS
-# Every engine copy takes the engine's own extraction. The extraction rules have one model, so both
-# corners get the same wires.
-read_spef $build/cepheus_me/final.spef
+# Maximum RC at slow and minimum RC at fast, each level from its own extraction, and every engine copy
+# from the engine's.
+read_scene_parasitics $build/cepheus_me/final
 foreach engine $engines {
-    read_spef -path $engine $build/me_engine/final.spef
+    read_scene_parasitics $build/me_engine/final $engine
 }
 
 report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
@@ -100,8 +103,24 @@ foreach mode $modes {
     set_propagated_clock [all_clocks]
 }
 
+# ENGINE EDGE
+# A path that crosses an engine's data pins starts or ends in an engine, or both.
+set crossing_pins {}
+foreach engine $engines {
+    foreach pin [get_pins -quiet $engine/*] {
+        if {[get_property $pin is_clock]} continue
+        lappend crossing_pins $pin
+    }
+}
+if {![llength $crossing_pins]} { fault "the engines have no data pins to cross" }
+
+proc side_of {name} {
+    expr {[regexp {^(u_engine\d)/} $name -> engine] ? $engine : "top"}
+}
+
 # SLACK
 set summary {}
+set crossing_rows {}
 foreach mode $modes {
     set_mode $mode
     # An input port that drives nothing has no path to time, so it is counted but not failed.
@@ -153,6 +172,34 @@ foreach mode $modes {
         report_checks -scenes $scene -path_delay min -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $file
         report_clock_skew -setup -scenes $scene -digits 3 >> $file
         report_clock_skew -hold -scenes $scene -digits 3 >> $file
+
+        # worst path across an engine edge
+        foreach {side delay} {setup max hold min} {
+            set paths [find_timing_paths -through $crossing_pins -scenes $scene -path_delay $delay \
+                           -group_path_count 1 -endpoint_path_count 1]
+            set worst ""
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+                if {$worst eq "" || $slack < [get_property $worst slack]} { set worst $path }
+            }
+            if {$worst eq ""} {
+                fault "$scene: no $side path crosses an engine edge"
+                lappend crossing_rows [list $mode $corner $side - - -]
+                continue
+            }
+            set slack [get_property $worst slack]
+            set from [get_full_name [get_property $worst startpoint]]
+            set to [get_full_name [get_property $worst endpoint]]
+            lappend crossing_rows [list $mode $corner $side [format %.3f $slack] "[side_of $from] to [side_of $to]" "$from -> $to"]
+            if {$slack < 0} { fault "$scene: $side slack [format %.3f $slack] ns across an engine edge, $from to $to" }
+            set out [open $file a]
+            puts $out "\n==== worst $side path across an engine edge"
+            close $out
+            report_checks -scenes $scene -path_delay $delay -from [get_property $worst startpoint] \
+                -to [get_property $worst endpoint] -through $crossing_pins -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 3 >> $file
+        }
     }
 }
 
@@ -189,13 +236,6 @@ foreach corner $corners {
 }
 
 # Registers at the engine boundary, from the paths that cross an engine's data pins.
-set crossing_pins {}
-foreach engine $engines {
-    foreach pin [get_pins -quiet $engine/*] {
-        if {[get_property $pin is_clock]} continue
-        lappend crossing_pins $pin
-    }
-}
 set crossings [find_timing_paths -through $crossing_pins -scenes func_slow -path_delay max \
                    -group_path_count 100000 -endpoint_path_count 1]
 if {![llength $crossings]} { fault "no timed path crosses an engine edge" }
@@ -266,6 +306,11 @@ puts $out "FLAT TIMING cepheus_me with four engine netlists and parasitics"
 puts $out [format "\n%-6s %-5s %9s %9s %9s %9s %14s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unconstrained]
 foreach row $summary {
     puts $out [format "%-6s %-5s %9s %9s %9s %9s  %s" {*}$row]
+}
+puts $out "\nworst paths across an engine edge (ns)"
+puts $out [format "%-6s %-5s %-5s %7s  %-20s %s" mode corner check slack crossing path]
+foreach row $crossing_rows {
+    puts $out [format "%-6s %-5s %-5s %7s  %-20s %s" {*}$row]
 }
 puts $out "\nclk arrival in mode func (ns, mean of early and late)"
 puts $out [format "%-5s %-24s %6s %7s %7s %7s %7s" corner group pins min mean max spread]
