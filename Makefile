@@ -248,6 +248,16 @@ flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb 
 	$(call run_layout,cepheus_me,scripts/flat_timing.tcl,flat_timing,$(if $(CLOCK_PERIOD),CLOCK_PERIOD=$(CLOCK_PERIOD)))
 	@cat $(BUILD_DIR)/cepheus_me/flat_timing/summary.rpt
 
+# CLOCK INSERTION
+# The engine's clock arrival at slow, step by step from the placement estimate to the maximum-RC
+# extraction with the port's driving cell, and the clock figures of its timing views.
+# REFERENCE_SPEF=FILE adds a row for another extraction of the same layout.
+.PHONY: clock-insertion
+clock-insertion: $(BUILD_DIR)/me_engine/final.odb $(call CORNER_SPEFS,me_engine) $(ENGINE_VIEWS)
+	$(call run_layout,me_engine,scripts/clock_insertion.tcl,clock_insertion,$(if $(REFERENCE_SPEF),REFERENCE_SPEF=$(REFERENCE_SPEF)))
+	@cat $(BUILD_DIR)/me_engine/insertion/summary.rpt
+	$(PYTHON) scripts/view_clock_arcs.py $(filter %.lib,$(ENGINE_VIEWS))
+
 # ACTIVITY AND POWER
 # Gate-level runs of the testbench on both final netlists give the activity of the workload and idle
 # runs, each over its own window. The nets' activity is then handed to the pins of every cell.
