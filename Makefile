@@ -258,6 +258,15 @@ clock-insertion: $(BUILD_DIR)/me_engine/final.odb $(call CORNER_SPEFS,me_engine)
 	@cat $(BUILD_DIR)/me_engine/insertion/summary.rpt
 	$(PYTHON) scripts/view_clock_arcs.py $(filter %.lib,$(ENGINE_VIEWS))
 
+# EXCEPTIONS
+# Endpoints of the paths that each exception of a level's SDCs selects, on the routed layout at slow.
+# CONSTRAINTS=DIR reads the SDCs from another folder, to see the count fail on a bad exception.
+exceptions-me_engine: $(BUILD_DIR)/me_engine/final.odb $(call CORNER_SPEFS,me_engine)
+exceptions-cepheus_me: $(BUILD_DIR)/cepheus_me/final.odb $(call CORNER_SPEFS,cepheus_me) $(ENGINE_VIEWS)
+exceptions-%:
+	$(call run_layout,$*,scripts/exception_endpoints.tcl,exception_endpoints,$(if $(CONSTRAINTS),CONSTRAINTS=$(CONSTRAINTS)))
+	@cat $(BUILD_DIR)/$*/exceptions/summary.rpt
+
 # ACTIVITY AND POWER
 # Gate-level runs of the testbench on both final netlists give the activity of the workload and idle
 # runs, each over its own window. The nets' activity is then handed to the pins of every cell.
