@@ -386,10 +386,13 @@ Clocks and modes
 
 ``clk`` passes the test clock mux and a root buffer, then runs as a trunk along the band to
 the four engine clock pins and the top's leaf clusters. We planned an engine insertion delay
-of 1.0 ns from pin to leaf. The routed engine has about 1.5 ns at slow, because the kit's fanout
-limit of 8 needs five or more levels of 0.15 ns buffers behind the pin buffer and the root
-gate, and the top's registers that talk to an engine are balanced to the 1.5 ns that the
-engine's views carry.
+of 1.0 ns from pin to leaf. The routed engine has 2.07 ns at slow by sign-off, the mean register
+arrival with maximum RC and the port's driver. The kit's fanout limit of 8 needs five or more
+levels of 0.15 ns buffers behind the pin buffer and the root gate, which the tree builder put at
+about 1.5 ns. The other 0.6 ns come mostly from the window SRAMs' clock buffers, which are joined
+at the root gate's output after the tree is built and slow its edge (run record Corner
+parasitics, Engine insertion delay). The top's registers that talk to an engine are balanced to
+the insertion that the engine's views carry at each corner's RC.
 ``clk`` and ``tck`` are asynchronous clock groups, because every crossing between them goes
 through a two-stage synchronizer or is held static until read.
 

@@ -19,7 +19,7 @@ alone, with the block-time goal open in `signoff/pending`. The run records are i
 | target | limit | measured | state |
 |---|---|---|---|
 | setup and hold, every mode, slow and fast | 0 | engine +0.365 / +0.077 ns; top +0.198 / +0.074 ns (sign-off) | met |
-| flat timing, top with the four engine netlists | 0 | setup +0.471 ns, hold +0.069 ns over every mode and corner (`make flat-timing`) | met |
+| flat timing, top with the four engine netlists | 0 | setup +0.137 ns, hold +0.039 ns over every mode, slow at maximum and fast at minimum RC (`make flat-timing` at `c3a5d1e`) | met |
 | block time at the built size (three lanes) | 260 cycles | 243 cycles (`+test=workload`) | met |
 | block time, locked goal | 112 cycles | 243 cycles | open: the goal is the nine-lane figure, listed in `signoff/pending` |
 | partition starting utilization | 62% | 62% at the floorplan (`make check-floorplan`) | met |
@@ -43,9 +43,9 @@ alone, with the block-time goal open in `signoff/pending`. The run records are i
 Closed: the specification (`doc/interface.rst`), the plan and its review table, the reference
 model and its cases, the RTL of both levels, the testbench, constraints for the `func`, `shift`
 and `mbist` modes, and the flow from synthesis to GDS at both levels: scan chains stitched by
-location, clock trees, routing with antenna repair and fill, extraction, GDS, and the hand-off
-views (`make views`: GDS, the engine's LEF and per-corner Liberty, netlists, SPEF, SDC). The
-engine passes its whole sign-off. CI routes both levels.
+location, clock trees, routing with antenna repair and fill, extraction at each corner, GDS, and
+the hand-off views (`make views`: GDS, the engine's LEF and per-corner Liberty, netlists, SPEF of
+each corner, SDC). The engine passes its whole sign-off. CI routes both levels.
 
 RTL freeze: the RTL is frozen at commit `87267c6`. After it, an RTL change needs a reason from a
 report, a review or a failing test.
