@@ -91,6 +91,10 @@ $(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/final.hash
 
 $(BUILD_DIR)/%/final.def: $(BUILD_DIR)/%/final.odb ;
 
+# Parasitics of each corner, from one extraction. final.spef is the typical one.
+CORNER_SPEFS = $(foreach c,slow typ fast,$(BUILD_DIR)/$(1)/final_$(c).spef)
+$(BUILD_DIR)/%/final_slow.spef $(BUILD_DIR)/%/final_typ.spef $(BUILD_DIR)/%/final_fast.spef: $(BUILD_DIR)/%/final.odb ;
+
 KIT_LIBS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
@@ -111,13 +115,14 @@ $(BUILD_DIR)/cepheus_me/final.gds: $(BUILD_DIR)/cepheus_me/final.def $(BUILD_DIR
 	  $(addprefix --gds ,$(call GDS_CELLS,cepheus_me) $(BUILD_DIR)/me_engine/final.gds)
 
 # ENGINE ABSTRACT
-# Each corner's timing view is written in a session of its own, with only that corner loaded, so that
-# no view takes another corner's delays. The slow session also writes the LEF.
+# Each corner's timing view is written in a session of its own, with only that corner and its own
+# parasitics loaded, so that no view takes another corner's delays. The slow session also writes the LEF.
 ENGINE_ABSTRACT := $(BUILD_DIR)/me_engine/abstract
 ENGINE_VIEWS    := $(foreach c,slow typ fast,$(ENGINE_ABSTRACT)/me_engine_$(c).lib) $(ENGINE_ABSTRACT)/me_engine.lef
 
-$(BUILD_DIR)/me_engine/abstract.hash: $(BUILD_DIR)/me_engine/final.odb flow/me_engine/abstract.tcl \
-                                      flow/me_engine/setup.tcl constraints/me_engine/func.sdc FORCE
+$(BUILD_DIR)/me_engine/abstract.hash: $(BUILD_DIR)/me_engine/final.odb $(call CORNER_SPEFS,me_engine) \
+                                      flow/me_engine/abstract.tcl flow/me_engine/setup.tcl \
+                                      constraints/me_engine/func.sdc FORCE
 	$(call write_hash,abstract)
 
 $(ENGINE_ABSTRACT)/me_engine_%.lib: $(BUILD_DIR)/me_engine/abstract.hash
@@ -288,12 +293,33 @@ bist-netlist-fault: $(FINAL_NETLISTS)
 	$(call expect_failure,top_stuck,$(PYTHON) scripts/bist_netlist/run.py cepheus_me --build $(BUILD_DIR) \
 	  --stuck 256x32 --work $(FAULT_DIR)/top_stuck,^no_failure +FAIL +fail 00001)
 # FLAT TIMING
-# The top's final netlist with the four engines' own netlists and parasitics, every mode at slow and
-# fast. CLOCK_PERIOD=NS times a tighter clk instead, to see the check fail.
+# The top's final netlist with the four engines' own netlists and parasitics, every mode at slow with
+# maximum RC and at fast with minimum RC. CLOCK_PERIOD=NS times a tighter clk instead, to see the check
+# fail.
 .PHONY: flat-timing
-flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb
+flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb \
+             $(call CORNER_SPEFS,cepheus_me) $(call CORNER_SPEFS,me_engine)
 	$(call run_layout,cepheus_me,scripts/flat_timing.tcl,flat_timing,$(if $(CLOCK_PERIOD),CLOCK_PERIOD=$(CLOCK_PERIOD)))
 	@cat $(BUILD_DIR)/cepheus_me/flat_timing/summary.rpt
+
+# CLOCK INSERTION
+# The engine's clock arrival at slow, step by step from the placement estimate to the maximum-RC
+# extraction with the port's driving cell, and the clock figures of its timing views.
+# REFERENCE_SPEF=FILE adds a row for another extraction of the same layout.
+.PHONY: clock-insertion
+clock-insertion: $(BUILD_DIR)/me_engine/final.odb $(call CORNER_SPEFS,me_engine) $(ENGINE_VIEWS)
+	$(call run_layout,me_engine,scripts/clock_insertion.tcl,clock_insertion,$(if $(REFERENCE_SPEF),REFERENCE_SPEF=$(REFERENCE_SPEF)))
+	@cat $(BUILD_DIR)/me_engine/insertion/summary.rpt
+	$(PYTHON) scripts/view_clock_arcs.py $(filter %.lib,$(ENGINE_VIEWS))
+
+# EXCEPTIONS
+# Endpoints of the paths that each exception of a level's SDCs selects, on the routed layout at slow.
+# CONSTRAINTS=DIR reads the SDCs from another folder, to see the count fail on a bad exception.
+exceptions-me_engine: $(BUILD_DIR)/me_engine/final.odb $(call CORNER_SPEFS,me_engine)
+exceptions-cepheus_me: $(BUILD_DIR)/cepheus_me/final.odb $(call CORNER_SPEFS,cepheus_me) $(ENGINE_VIEWS)
+exceptions-%:
+	$(call run_layout,$*,scripts/exception_endpoints.tcl,exception_endpoints,$(if $(CONSTRAINTS),CONSTRAINTS=$(CONSTRAINTS)))
+	@cat $(BUILD_DIR)/$*/exceptions/summary.rpt
 
 # ACTIVITY AND POWER
 # Gate-level runs of the testbench on both final netlists give the activity of the workload and idle
@@ -347,9 +373,8 @@ clean-%:
 TOP_ABSTRACT := $(BUILD_DIR)/cepheus_me/abstract
 TOP_VIEWS    := $(foreach c,slow typ fast,$(TOP_ABSTRACT)/cepheus_me_$(c).lib) $(TOP_ABSTRACT)/cepheus_me.lef
 
-# The final stage writes its netlist and one extraction a corner beside its database.
+# The final stage writes its netlist beside its database.
 $(BUILD_DIR)/%/final.v: $(BUILD_DIR)/%/final.odb ;
-$(BUILD_DIR)/%/final_slow.spef $(BUILD_DIR)/%/final_typ.spef $(BUILD_DIR)/%/final_fast.spef: $(BUILD_DIR)/%/final.odb ;
 
 $(BUILD_DIR)/cepheus_me/abstract.hash: $(BUILD_DIR)/cepheus_me/final.odb $(foreach c,slow typ fast,$(BUILD_DIR)/cepheus_me/final_$(c).spef) \
                                        flow/cepheus_me/abstract.tcl flow/cepheus_me/setup.tcl constraints/cepheus_me/func.sdc \
