@@ -34,7 +34,7 @@ proc mid_arrival {pin_name} {
 # Gives each detached clock pin a buffer of its own beside the macro, so that the pin sees a sharp
 # edge, and joins the buffer to the tree that grew from the pin's old net, at the last net up from the
 # leaf buffer nearest the macro that leads the registers' mean arrival by the given time and has room
-# under the fanout limit. A macro's two clock pins share no net, because a wire between them runs
+# under the fanout limit. The old net, at the tree's root, is never taken. A macro's two clock pins share no net, because a wire between them runs
 # along the macro's pin row and crowds the pins beside it.
 # Returns the lead that each buffer gave, as {instance/pins lead ..}.
 proc attach_macro_clocks {block detached lead buffer_master {max_fanout 8}} {
@@ -112,6 +112,9 @@ proc attach_macro_clocks {block detached lead buffer_master {max_fanout 8}} {
             if {$room && $got >= $lead} break
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![dict exists $parent [[$driver getInst] getName]]} break
+            # The old net is the tree's root, behind the engine's root gate or the top's clock mux,
+            # both weak drivers. A buffer there slowed the edge of a whole engine's tree by 0.58 ns.
+            if {[dict get $parent [[$driver getInst] getName]] eq [$block findNet $net_name]} break
             $input disconnect
             set net [dict get $parent [[$driver getInst] getName]]
         }
