@@ -82,8 +82,20 @@ $(BUILD_DIR)/%/route.hash: $(BUILD_DIR)/%/clock.odb flow/%/route.tcl flow/%/setu
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/route.hash
 	$(call run_layout,$*,flow/$*/route.tcl,route)
 
+# TIMING ECO
+# The top repairs setup and hold once more on its extracted wires, and routes the changed nets again.
+$(BUILD_DIR)/cepheus_me/eco.hash: $(BUILD_DIR)/cepheus_me/route.odb flow/cepheus_me/eco.tcl flow/cepheus_me/setup.tcl $(COMMON_FLOW) \
+                                  constraints/cepheus_me/func.sdc constraints/cepheus_me/flow.sdc FORCE
+	$(call write_hash,eco)
+
+$(BUILD_DIR)/cepheus_me/eco.odb: $(BUILD_DIR)/cepheus_me/eco.hash
+	$(call run_layout,cepheus_me,flow/cepheus_me/eco.tcl,eco)
+
+ROUTED_me_engine  := route
+ROUTED_cepheus_me := eco
+
 # FINAL DATABASE, PARASITICS AND GDS
-$(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/route.odb flow/%/final.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/flow.sdc FORCE
+$(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/$$(ROUTED_$$*).odb flow/%/final.tcl flow/%/setup.tcl $(COMMON_FLOW) constraints/%/flow.sdc FORCE
 	$(call write_hash,final)
 
 $(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/final.hash

@@ -1,6 +1,6 @@
 source flow/cepheus_me/setup.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_modes cepheus_me $layout_modes
 propagate_clocks
@@ -13,7 +13,7 @@ read_scene_parasitics $build/final
 report_stage_timing $build final $timing_groups
 report_clock_skew > $build/final_skew.rpt
 report_design_area
-report_flow_checks $build
+report_flow_checks $build eco
 
 # HAND-OFF
 save_stage $build final

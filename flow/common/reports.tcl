@@ -70,9 +70,9 @@ proc unread_input {name} {
 # The final stage's figures that CI holds to zero: router violations and unrouted nets from the
 # route summary, timing endpoints without constraints, supply pins on no net, and the worst setup
 # and hold slack over every scene. One "name value" line each.
-proc report_flow_checks {build} {
+proc report_flow_checks {build {routed route}} {
     set figures [dict create]
-    set source [open $build/route_summary.rpt]
+    set source [open $build/${routed}_summary.rpt]
     foreach line [split [read $source] \n] {
         if {[regexp {^router violations (\d+)$} $line -> count]} { dict set figures router_violations $count }
         if {[regexp {^unrouted nets (\d+)$} $line -> count]} { dict set figures unrouted_nets $count }
