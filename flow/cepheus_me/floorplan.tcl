@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 
 # OUTLINE
 # The engines stand in a row along the north edge, with channels between them, over a band that holds
-# the top's logic and SRAMs. The band is sized for the top's own cells, scan flops counted, at 60%
-# of the free area, with the SRAMs and their halos. At 50% the placed band sat at about 54%, and
-# 60% took 57 um off its height with the same slack and a clean route.
+# the top's logic and SRAMs. The band is sized for the top's own cells, scan flops counted, at half
+# the free area, with the SRAMs and their halos. A band sized at 60% routed clean, 57 um shorter,
+# but missed setup at sign-off on its port paths, so the band keeps its height.
 # u_engine0 takes the west stripe, so the engines stand in the order of their names.
 set engine_names [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "me_engine"} continue
@@ -25,7 +25,7 @@ lassign [macro_size [lindex $engines 0]] engine_width engine_height
 set channel      20.0
 set edge         20.0
 set halo         10.0
-set band_density 0.6
+set band_density 0.5
 set site_width   0.48
 set row_height   3.78
 
