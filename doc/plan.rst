@@ -464,13 +464,51 @@ Clocks and modes
 
 ``clk`` passes the test clock mux and a root buffer, then runs as a trunk along the band to
 the four engine clock pins and the top's leaf clusters. We planned an engine insertion delay
-of 1.0 ns from pin to leaf. The routed engine has 2.07 ns at slow by sign-off, the mean register
-arrival with maximum RC and the port's driver. The kit's fanout limit of 8 needs five or more
-levels of 0.15 ns buffers behind the pin buffer and the root gate, which the tree builder put at
-about 1.5 ns. The other 0.6 ns come mostly from the window SRAMs' clock buffers, which are joined
-at the root gate's output after the tree is built and slow its edge (run record Corner
-parasitics, Engine insertion delay). The top's registers that talk to an engine are balanced to
-the insertion that the engine's views carry at each corner's RC.
+of 1.0 ns from pin to leaf. The routed engine has 1.48 ns at slow by sign-off (the mean arrival
+at its port registers, maximum RC, the port driven by a ``sg13g2_buf_8``), 0.94 ns at typical
+and 0.64 ns at fast, with 0.25 ns of skew over all registers.
+
+.. list-table:: Engine clock path at slow, tree stage, one register of the decision unit
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - ns
+   * - port and pin buffer
+     - ``sg13g2_buf_16``
+     - 0.16
+   * - root clock gate
+     - ``sg13g2_slgcp_1``
+     - 0.21
+   * - three trunk levels, fanout 8
+     - ``sg13g2_buf_16``
+     - 0.57
+   * - leaf clock gate
+     - ``sg13g2_slgcp_1``
+     - 0.19
+   * - one or two leaf levels
+     - ``sg13g2_buf_8``, ``sg13g2_buf_2``
+     - 0.27
+   * - at the register
+     -
+     - 1.41
+
+The kit's fanout limit of 8 binds the tree. Below the root gate, 208 leaf clock gates and the
+ungated registers need three levels of buffers, and every gated group needs one or two more
+behind its gate. The only clock gate of the kit is a ``slgcp_1``, which drives its branch
+slowly. Two shallower trees were tried at the tree stage: clusters of up to 120 um without
+``buf_2``, and ``buf_8`` and ``buf_16`` alone. Both came out 0.05 to 0.1 ns later. The clock
+pin in the middle of the south edge took about 0.1 ns off. An earlier layout read 2.07 ns
+at sign-off, because two SRAM clock buffers hung on the root gate's output and slowed the
+edge of the whole tree by 0.58 ns (run record Corner parasitics). SRAM clock buffers now join
+the tree below its root net.
+
+We therefore keep 1.5 ns as the engine's insertion. The engine's timing views are written
+from the final extraction at each corner's RC, so they carry the sign-off's insertion, and
+the top's tree balances its registers that talk to an engine against it. The top's register
+latencies run from about 1.3 ns to 3.0 ns at slow for that reason: the registers that face an
+engine sit near the engine pin's arrival plus the engine's insertion, while the top's other
+registers sit nearer the root.
 ``clk`` and ``tck`` are asynchronous clock groups, because every crossing between them goes
 through a two-stage synchronizer or is held static until read.
 
@@ -478,7 +516,11 @@ SRAM clocks
 ~~~~~~~~~~~
 
 Every SRAM clock is tapped about 0.4 ns ahead of the register tree, because the macro's
-clock-to-output takes nearly the whole period.
+clock-to-output takes nearly the whole period. The tap is the last tree net up from the nearest
+leaf buffer that gives the lead and has room under the fanout limit, never the root net. The
+routed leads are 0.14 to 0.31 ns in the engine and 0.27 to 0.37 ns at the top, short of
+0.4 ns because the nets further up are full under the fanout limit or are the root net.
+Sign-off's read paths pass with them (engine setup +0.53 ns at slow).
 
 .. list-table:: Read data to the capture register, slow corner
    :header-rows: 1
