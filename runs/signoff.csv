@@ -14,15 +14,15 @@ cepheus_me,synth_cells,21746
 cepheus_me,timed_endpoints,72005
 cepheus_me,wire_length_um,3.74055e+06
 me_engine,bench_block_cycles,243
-me_engine,cell_area_um2,406025
+me_engine,cell_area_um2,404874
 me_engine,core_area_um2,1.00065e+06
 me_engine,die_area_um2,1.01619e+06
 me_engine,excepted_endpoints,0
 me_engine,exceptions,3
-me_engine,hold_slack_ns,0.076641
+me_engine,hold_slack_ns,0.09283
 me_engine,period_ns,6.45
-me_engine,power_mw,50.671
-me_engine,setup_slack_ns,0.364881
+me_engine,power_mw,50.4487
+me_engine,setup_slack_ns,0.530985
 me_engine,synth_cells,21075
 me_engine,timed_endpoints,22452
-me_engine,wire_length_um,1.54519e+06
+me_engine,wire_length_um,1.4765e+06
