@@ -272,13 +272,29 @@ idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) scripts/idle_power.tcl
 # load, then every engine copy from the points where the top's straps land on it. SKIP_TAP=N leaves
 # out one tap of each rail, to see the check fail.
 GRID_SAIF := $(ACTIVITY_DIR)/workload/pins.saif
+GRID_DIR  := $(BUILD_DIR)/cepheus_me/grid
 
-.PHONY: grid-check
-grid-check: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb $(GRID_SAIF) $(POWER_DIR)/workload.rpt \
+.PHONY: grid-solve grid-check grid-report
+grid-solve: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb $(GRID_SAIF) $(POWER_DIR)/workload.rpt \
             scripts/grid_common.tcl scripts/grid_top.tcl scripts/grid_engine.tcl
 	$(call run_layout,cepheus_me,scripts/grid_top.tcl,grid_top,SAIF=$(GRID_SAIF) POWER=$(POWER_DIR)/workload.rpt $(if $(SKIP_TAP),SKIP_TAP=$(SKIP_TAP)))
 	$(call run_layout,cepheus_me,scripts/grid_engine.tcl,grid_engine,SAIF=$(GRID_SAIF))
-	@cat $(BUILD_DIR)/cepheus_me/grid/summary.rpt
+
+grid-check: grid-solve
+	@cat $(GRID_DIR)/summary.rpt
+	@grep -qx 'verdict PASS' $(GRID_DIR)/engine.rpt
+
+# The report adds the sign-off's drop at peak from both levels' runs, and draws a drop map per rail.
+# GRID_RECORD names the committed summary and its pictures. LAYOUT_ONLY=1 makes a report of the
+# layout alone, which then says that the sign-off figures were not read. LAYOUT_COMMIT names the
+# commit that the layout was built from, where it is not the checked-out one.
+GRID_RECORD   ?= runs/grid
+LAYOUT_COMMIT ?=
+
+grid-report: grid-solve scripts/grid_report.py
+	$(PYTHON) scripts/grid_report.py --grid $(GRID_DIR) --signoff $(SIGNOFF_OUT) --record $(GRID_RECORD) \
+	  $(if $(filter 1,$(LAYOUT_ONLY)),--layout-only) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
+	  --command "$(strip make grid-report $(MAKEOVERRIDES))"
 
 # CI
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \

@@ -144,7 +144,24 @@ foreach message $faults { puts $out "  $message" }
 puts $out [expr {[llength $faults] ? "GRID FAIL" : "GRID PASS"}]
 close $out
 
+# ENGINE FIGURES
+# One line a figure for the report, which takes the verdict from here. The session ends with 0
+# once the figures are written, whatever the verdict, so that the report is still drawn.
+set out [open $out_dir/engine.rpt w]
+dict for {engine rails} $engine_figures {
+    dict for {net values} $rails {
+        lassign $values drop name landings
+        puts $out [format "drop %s %s %.6e %s %d" $net $engine $drop $name $landings]
+    }
+}
+foreach row $rows {
+    lassign $row net name where density width limit place unknown
+    puts $out [format "layer %s %s %s %.4f %s %s %s %d" $net $name $where $density $width $limit $place $unknown]
+}
+foreach message $faults { puts $out "fault $message" }
+puts $out "verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]"
+close $out
+
 set source [open $out_dir/summary.rpt]
 puts [read $source]
 close $source
-exit [expr {[llength $faults] ? 1 : 0}]

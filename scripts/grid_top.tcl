@@ -6,6 +6,7 @@ set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set lef     $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 file mkdir $out_dir
+file delete -force $out_dir/top.rpt $out_dir/engine.rpt $out_dir/summary.rpt
 
 foreach file [list $build/cepheus_me/final.odb $build/cepheus_me/final.spef \
                   $build/me_engine/abstract/me_engine_typ.lib $::env(SAIF) $::env(POWER)] {
@@ -44,12 +45,26 @@ foreach engine $engines {
     set_pdnsim_inst_power -inst $engine -power $engine_power($engine)
 }
 
+# FIGURES FILE
+# Outlines of the die and of each engine, in um, go first, for the drop maps.
+set figures [open $out_dir/top.rpt w]
+puts $figures "power [format %.6e [dict get $power total]]"
+puts $figures "scale $load_scale"
+proc outline {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [format "%.3f %.3f %.3f %.3f" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {$value / double($dbu)}
+    }]]
+}
+puts $figures "die [outline [$block getDieArea]]"
+foreach engine $engines {
+    puts $figures "engine $engine [outline [[$block findInst $engine] getBBox]]"
+}
+
 # SUPPLY TAPS
 # The taps are the rails' TopMetal2 pins at the die edge, each a source of its own width.
 # SKIP_TAP=N leaves out the Nth tap of each rail, counted from 0 in the order of the pins.
 set limits [read_dc_limits $lef]
-set figures [open $out_dir/top.rpt w]
-puts $figures "power [format %.6e [dict get $power total]]"
 foreach net {VDD VSS} {
     set sources {}
     set bterm [$block findBTerm $net]
@@ -64,6 +79,8 @@ foreach net {VDD VSS} {
     }
     if {[llength $sources] != 5} { grid_fail "$net has [llength $sources] TopMetal2 taps, not 5" }
     if {[info exists ::env(SKIP_TAP)]} {
+        lassign [lindex $sources $::env(SKIP_TAP)] sx sy
+        puts $figures [format "tap_left_out %s %.1f,%.1f" $net $sx $sy]
         set sources [lreplace $sources $::env(SKIP_TAP) $::env(SKIP_TAP)]
         puts "$net: tap $::env(SKIP_TAP) left out"
     }

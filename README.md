@@ -57,7 +57,8 @@ scripts.
 
 ## Building
 
-The tools are the IHP SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, Python 3 with pytest, the
+The tools are the IHP SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, Python 3 with pytest, NumPy
+and Matplotlib (Debian's `python3-matplotlib`, for the drop maps of `make grid-report`), the
 installed `signoff` command (the project's sign-off), and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`.
 
