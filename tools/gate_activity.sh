@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-if [ $# -ne 2 ]; then
-  echo "usage: tools/gate_activity.sh TEST OUT_DIR" >&2
+# SEGMENT narrows the idle run's window to one of its parts: blank (from the last vector before
+# field 1 to field 1's first beat), bypass (from there to the open of field 2) or open (from that
+# open to field 2's first beat). Without it the idle window spans all three.
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: tools/gate_activity.sh TEST OUT_DIR [SEGMENT]" >&2
   exit 2
 fi
 test_name=$1
 out=$2
+segment=${3:-whole}
 build=${BUILD_DIR:-build}
 threads=${NUM_THREADS:-3}
 time_limit=${ACTIVITY_TIMEOUT_S:-5400}
@@ -51,21 +55,25 @@ poppy sim -nospecify +define+FUNCTIONAL -f "$out/rtl.f" "${tops[@]}" --seed 1 --
 grep -q '^BENCH PASS' "$out/rtl.log" || fail "the RTL run did not pass (log $out/rtl.log)"
 
 # Times are printed in ns with one decimal and the simulator counts in ps.
-window=$(awk -v test="$test_name" '
+window=$(awk -v test="$test_name" -v segment="$segment" '
   $1 == "WINDOW" && $2 == "field"  { field[$3] = $4 }
+  $1 == "WINDOW" && $2 == "open"   { open[$3] = $4 }
   $1 == "WINDOW" && $2 == "vector" { vector[$3] = $4; last = $3 }
   END {
-    if (test == "workload") { from = vector[1]; to = vector[last] }
+    if (test == "workload" && segment == "whole") { from = vector[1]; to = vector[last] }
     else if (test == "idle") {
-      if (!(1 in field) || !(2 in field)) exit 1
-      for (n = 1; n <= last; n++) if (vector[n] < field[1]) from = vector[n]
-      to = field[2]
+      if (!(1 in field) || !(2 in field) || !(2 in open)) exit 1
+      for (n = 1; n <= last; n++) if (vector[n] < field[1]) blank = vector[n]
+      if (segment == "whole")       { from = blank;    to = field[2] }
+      else if (segment == "blank")  { from = blank;    to = field[1] }
+      else if (segment == "bypass") { from = field[1]; to = open[2] }
+      else if (segment == "open")   { from = open[2];  to = field[2] }
     }
     if (from == "" || to == "" || to <= from) exit 1
     printf "%d %d\n", from * 1000, to * 1000
-  }' "$out/rtl.log") || fail "no window found in the RTL run"
+  }' "$out/rtl.log") || fail "no $segment window found in the RTL run"
 read -r from_ps to_ps <<< "$window"
-echo "$test_name window $from_ps to $to_ps ps" > "$out/window.txt"
+echo "$test_name $segment window $from_ps to $to_ps ps" > "$out/window.txt"
 
 # GATE RUN
 # The run ends at the window's end, so the simulator's time-out exit is expected there.
