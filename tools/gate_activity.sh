@@ -60,7 +60,7 @@ window=$(awk -v test="$test_name" -v segment="$segment" '
   $1 == "WINDOW" && $2 == "open"   { open[$3] = $4 }
   $1 == "WINDOW" && $2 == "vector" { vector[$3] = $4; last = $3 }
   END {
-    if (test == "workload" && segment == "whole") { from = vector[1]; to = vector[last] }
+    if (test != "idle" && segment == "whole") { from = vector[1]; to = vector[last] }
     else if (test == "idle") {
       if (!(1 in field) || !(2 in field) || !(2 in open)) exit 1
       for (n = 1; n <= last; n++) if (vector[n] < field[1]) blank = vector[n]
