@@ -292,7 +292,7 @@ GRID_RECORD   ?= runs/grid
 LAYOUT_COMMIT ?=
 
 grid-report: grid-solve scripts/grid_report.py
-	$(PYTHON) scripts/grid_report.py --grid $(GRID_DIR) --signoff $(SIGNOFF_OUT) --record $(GRID_RECORD) \
+	$(PYTHON) scripts/grid_report.py --grid $(GRID_DIR) --signoff $(SIGNOFF_OUT) --build $(BUILD_DIR) --record $(GRID_RECORD) \
 	  $(if $(filter 1,$(LAYOUT_ONLY)),--layout-only) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
 	  --command "$(strip make grid-report $(MAKEOVERRIDES))"
 

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 import tomllib
@@ -144,7 +146,24 @@ def signoff_limit(level):
     return float(limits["ir_drop_pct"])
 
 
-def read_signoff(folder, level):
+def engine_loads(path):
+    if not path.is_file():
+        return None
+    loads = {}
+    with path.open() as source:
+        rows = csv.reader(source, delimiter="\t")
+        header = next(rows, [])
+        if "instance" not in header or "total_w" not in header:
+            raise ReportError(f"{path} has no instance or total_w column")
+        for row in rows:
+            if row and row[header.index("instance")] in ENGINES:
+                loads[row[header.index("instance")]] = 1e3 * float(row[header.index("total_w")])
+    if set(loads) != set(ENGINES):
+        raise ReportError(f"{path} does not list every engine")
+    return loads
+
+
+def read_signoff(folder, build, level):
     path = folder / level / "report.json"
     result = {"level": level, "path": path, "limit": signoff_limit(level), "rails": {}}
     if not path.is_file():
@@ -155,23 +174,44 @@ def read_signoff(folder, level):
     except json.JSONDecodeError as error:
         raise ReportError(f"{path} cannot be read: {error}")
     result["verdict"] = report.get("verdict", "none")
-    checks = report.get("checks")
-    if isinstance(checks, dict):
-        checks = [dict(check, name=name) for name, check in checks.items()]
-    ir = [check for check in checks or [] if check.get("name") == "ir"]
-    if not ir:
+
+    # A run on another layout than the one reported on is stale.
+    layout = build / level / "final.def"
+    digests = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(f"{level}/final.def")]
+    if len(digests) != 1:
+        result["state"] = f"the run names no {level}/final.def among its inputs"
+        return result
+    if not layout.is_file() or hashlib.sha256(layout.read_bytes()).hexdigest() != digests[0]:
+        result["state"] = f"stale, the run was made on another {layout}"
+        return result
+
+    # The top takes each engine's power from the engine's own run, and a run without the power
+    # check gives none, so the top's drop then leaves out the engines' current.
+    if level == "cepheus_me":
+        loads = engine_loads(folder / level / "power" / "instances.tsv")
+        if loads is None:
+            result["state"] = "no instance power in the run, so the engines' load is unknown"
+            return result
+        if min(loads.values()) <= 0:
+            result["state"] = "the engines carried no power in the run (the engine's run had no power check)"
+            return result
+        result["engine_mw"] = loads
+
+    ir = report.get("checks", {}).get("ir")
+    if not isinstance(ir, dict):
         result["state"] = "no ir check in the run"
         return result
-    for item in ir[0].get("items", []):
-        name = item.get("name", item.get("item", ""))
+    for item in ir.get("items", []):
+        name = item.get("name", "")
         if not name.startswith("drop/"):
             continue
-        rail = name.split("/", 1)[1]
-        value = item.get("value", item.get("figure"))
-        if not isinstance(value, (int, float)):
-            raise ReportError(f"{path}: the ir item {name} has no number")
-        result["rails"][rail] = {"pct": float(value), "state": item.get("state", item.get("status", "")),
-                                 "text": item.get("text", item.get("message", ""))}
+        found = re.match(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)$", item.get("text", ""))
+        if not found:
+            raise ReportError(f"{path}: cannot read the ir item {name}: '{item.get('text', '')}'")
+        if float(found.group(2)) != result["limit"]:
+            raise ReportError(f"{path}: the ir limit {found.group(2)}% is not the {result['limit']}% of the limits file")
+        result["rails"][name.split("/", 1)[1]] = {"pct": float(found.group(1)), "mv": float(found.group(3)),
+                                                  "status": item.get("status", ""), "where": found.group(4)}
     missing = [rail for rail in RAILS if rail not in result["rails"]]
     result["state"] = f"no drop of {', '.join(missing)}" if missing else "read"
     return result
@@ -316,6 +356,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grid", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--record", type=Path, required=True)
     parser.add_argument("--command", required=True)
     parser.add_argument("--layout-only", action="store_true")
@@ -345,22 +386,29 @@ def main():
     signoff_rows = []
     signoff_notes = []
     for level in LEVELS:
-        figures = read_signoff(options.signoff, level)
+        figures = read_signoff(options.signoff, options.build, level)
         for rail in RAILS:
             if figures["state"] == "read":
                 value = figures["rails"][rail]["pct"]
                 state = "met" if value <= figures["limit"] else "over"
+                if (state == "met") != (figures["rails"][rail]["status"] == "pass"):
+                    raise ReportError(f"{figures['path']}: {rail} is {figures['rails'][rail]['status']} at {value}%")
                 if state == "over":
                     faults.append(f"sign-off: {level} {rail} drop {value:.3f}% over its {figures['limit']}%")
                 signoff_rows.append((rail, level, f"{value:.3f}", f"{figures['limit']:.1f}", state,
-                                     figures["rails"][rail]["text"]))
+                                     f"{figures['rails'][rail]['mv']:.2f} mV at {figures['rails'][rail]['where']}"))
             else:
                 state = "not read, layout-only report" if options.layout_only else figures["state"]
                 if not options.layout_only:
                     faults.append(f"sign-off: {level} {rail}: {figures['state']} ({figures['path']})")
                 signoff_rows.append((rail, level, "-", f"{figures['limit']:.1f}", state, ""))
         if figures["state"] == "read":
-            signoff_notes.append(f"``{figures['path']}``, verdict {figures['verdict']}")
+            partial = ", a run of some checks only" if figures["verdict"] == "PARTIAL" else ""
+            loads = ""
+            if "engine_mw" in figures:
+                values = figures["engine_mw"].values()
+                loads = f", engines loaded with {min(values):.1f} to {max(values):.1f} mW each"
+            signoff_notes.append(f"``{figures['path']}`` (verdict {figures['verdict']}{partial}{loads})")
 
     # TAPS
     tm2 = [row for row in engines["layers"] if row["layer"] == "top:TopMetal2"]
@@ -464,6 +512,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (ReportError, OSError, subprocess.CalledProcessError) as error:
+    except (ReportError, OSError, ImportError, subprocess.CalledProcessError) as error:
         print(f"GRID REPORT FAIL: {error}")
         sys.exit(1)
