@@ -243,28 +243,47 @@ flat-timing: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb
 
 # ACTIVITY AND POWER
 # Gate-level runs of the testbench on both final netlists give the activity of the workload and idle
-# runs, each over its own window. The nets' activity is then handed to the pins of every cell.
+# runs, each over its own window. The nets' activity is then handed to the pins of every cell. A run
+# named TEST_SEGMENT takes one part of the test's window (idle_blank, idle_bypass, idle_open).
 ACTIVITY_DIR := $(BUILD_DIR)/cepheus_me/activity
 POWER_DIR    := $(BUILD_DIR)/cepheus_me/power
+IDLE_PARTS   := idle_blank idle_bypass idle_open
+activity_test = $(firstword $(subst _, ,$(1)))
 
 $(ACTIVITY_DIR)/%/pins.saif: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb tb/cepheus_me_tb.sv \
                              scripts/power/activity_window.sv scripts/power/saif_pins.py tools/gate_activity.sh
-	BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) tools/gate_activity.sh $* $(@D)
-	$(PYTHON) scripts/power/saif_pins.py --saif $(@D)/$*.saif --out $@ --top cepheus_me \
+	BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) tools/gate_activity.sh $(call activity_test,$*) $(@D) \
+	  $(word 2,$(subst _, ,$*))
+	$(PYTHON) scripts/power/saif_pins.py --saif $(@D)/$(call activity_test,$*).saif --out $@ --top cepheus_me \
 	  --scope cepheus_me_tb/dut --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v
 
 $(POWER_DIR)/%.rpt: $(ACTIVITY_DIR)/%/pins.saif scripts/activity_power.tcl
 	$(call run_layout,cepheus_me,scripts/activity_power.tcl,power_$*,ACTIVITY=$* SAIF=$<)
 
+# Share of its clock that every clock gate's output runs at, in each run.
+GATE_RUNS := workload idle $(IDLE_PARTS)
+
+$(POWER_DIR)/clock_gates.rpt: $(foreach run,$(GATE_RUNS),$(ACTIVITY_DIR)/$(run)/pins.saif) scripts/power/clock_gates.py
+	$(PYTHON) scripts/power/clock_gates.py --top cepheus_me --scope cepheus_me_tb/dut --out $@ \
+	  --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v \
+	  $(foreach run,$(GATE_RUNS),--run $(run)=$(ACTIVITY_DIR)/$(run)/$(call activity_test,$(run)).saif)
+
 # IDLE POWER
-# Standard-cell power of the idle run against the workload's. IDLE_POWER and WORKLOAD_POWER name the
-# two power reports, so that a swapped pair can be tried.
+# Standard-cell power of the idle run against the workload's, and of each part of the idle run.
+# IDLE_POWER and WORKLOAD_POWER name the two power reports, so that a swapped pair can be tried.
+# IDLE_RECORD names the committed summary, which is written whatever the verdict.
 IDLE_POWER     ?= $(POWER_DIR)/idle.rpt
 WORKLOAD_POWER ?= $(POWER_DIR)/workload.rpt
+IDLE_RECORD    ?= runs/idle_power.rst
 
 .PHONY: idle-power
-idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) scripts/idle_power.tcl
-	IDLE_POWER=$(IDLE_POWER) WORKLOAD_POWER=$(WORKLOAD_POWER) tclsh scripts/idle_power.tcl
+idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) $(foreach part,$(IDLE_PARTS),$(POWER_DIR)/$(part).rpt) \
+            $(POWER_DIR)/clock_gates.rpt scripts/idle_power.tcl scripts/power/idle_report.py
+	@IDLE_POWER=$(IDLE_POWER) WORKLOAD_POWER=$(WORKLOAD_POWER) IDLE_PARTS="$(foreach part,$(IDLE_PARTS),$(POWER_DIR)/$(part).rpt)" \
+	  tclsh scripts/idle_power.tcl > $(POWER_DIR)/idle_check.txt; status=$$?; cat $(POWER_DIR)/idle_check.txt; \
+	$(PYTHON) scripts/power/idle_report.py --check $(POWER_DIR)/idle_check.txt --gates $(POWER_DIR)/clock_gates.rpt \
+	  --activity $(ACTIVITY_DIR) --record $(IDLE_RECORD) --command "$(strip make idle-power $(MAKEOVERRIDES))" \
+	  || status=1; exit $$status
 
 # POWER GRID
 # Static drop and current density of the routed top with its engines, at 1.25 times the workload's

@@ -57,6 +57,18 @@ foreach level {top u_engine0 u_engine1 u_engine2 u_engine3} {
               [expr {1e3 * [dict get $power(workload) ${level}_cells]}] \
               [expr {100 * [dict get $power(idle) ${level}_cells] / [dict get $power(workload) ${level}_cells]}]]
 }
+# Parts of the idle run, for the record. Only the whole idle run is held to the limit.
+if {[info exists ::env(IDLE_PARTS)]} {
+    foreach path $::env(IDLE_PARTS) {
+        if {[catch {read_power $path} figures]} {
+            puts "IDLE POWER FAIL: $figures"
+            exit 1
+        }
+        set cells [dict get $figures standard_cells]
+        puts [format "  part %-12s %8.3f mW, %5.1f%% of the workload" [dict get $figures activity] \
+                  [expr {1e3 * $cells}] [expr {100 * $cells / $full}]]
+    }
+}
 puts [format "  ratio %.1f%%, limit %.0f%%" [expr {100 * $ratio}] [expr {100 * $limit}]]
 if {$ratio > $limit} {
     puts "IDLE POWER FAIL"
