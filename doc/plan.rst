@@ -488,6 +488,26 @@ workload on noise-textured, high-motion video. Static drop is linear in current,
 1.6% at peak. The drops of the two levels add, and we share them out as below. The top
 takes the larger part because it carries every engine's current from the taps.
 
+Peak power is measured on the testbench's ``+test=workload`` run, whose case the reference
+model's generator builds:
+
+- The picture is 256 by 32 pixels (``B`` = 8, ``R`` = 4), sent as two fields with the beats
+  in rotation, no gaps and no back-pressure.
+- Both frames show band-limited noise at full contrast, with a standard deviation of 41
+  levels and a mean step of 12 levels between neighbouring pixels.
+- The background moves by (23, 7) quarter pels of half-motion per field, which is 11.5 by
+  3.5 pixels between the two frames.
+- Four noise-textured objects cover 40 of the 128 blocks and move at (-38, 13), (41, -6),
+  (-17, -21) and (35, 18) quarter pels, up to 20.5 pixels between the frames. Every true
+  motion is fractional in x and in y, so both frames are interpolated.
+- The coarse inputs, and the temporal inputs of the first field, are the true motion within a
+  few quarter pels, with 15% replaced by random vectors over the whole range, so some
+  candidates land on the clamps. The second field takes the first field's refined vectors as
+  its temporal input.
+
+The power window runs from the first refined vector to the last. It therefore holds one field
+turnaround and, since the picture is small, more block-row starts per block than a 1080p field.
+
 .. list-table:: Static drop budget per rail
    :header-rows: 1
 
