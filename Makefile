@@ -268,6 +268,19 @@ $(POWER_DIR)/clock_gates.rpt: $(foreach run,$(GATE_RUNS),$(ACTIVITY_DIR)/$(run)/
 	  --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v \
 	  $(foreach run,$(GATE_RUNS),--run $(run)=$(ACTIVITY_DIR)/$(run)/$(call activity_test,$(run)).saif)
 
+# The gate table has to fail (exit 1) on activity in which the engines' root gate never toggles
+# while leaves under it do. The fault copies the open part's activity with the root's output set to
+# no toggles.
+.PHONY: clock-gates-fault
+clock-gates-fault: $(ACTIVITY_DIR)/idle_open/pins.saif scripts/power/clock_gates.py
+	@mkdir -p $(FAULT_DIR)
+	net=$$(grep -A4 'u_root_gate.u_cell' $(BUILD_DIR)/me_engine/final.v | sed -n 's/.*GCLK(\([^)]*\)).*/\1/p'); \
+	[ -n "$$net" ] && sed -E "s/^\($$net (.*) \(TC [0-9]+\)\)$$/($$net \1 (TC 0))/" \
+	  $(ACTIVITY_DIR)/idle_open/idle.saif > $(FAULT_DIR)/root_stuck.saif
+	$(call expect_failure,root_stuck,$(PYTHON) scripts/power/clock_gates.py --top cepheus_me --scope cepheus_me_tb/dut \
+	  --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v \
+	  --run idle_open=$(FAULT_DIR)/root_stuck.saif --out $(FAULT_DIR)/root_stuck.rpt,^fault idle_open engine)
+
 # IDLE POWER
 # Standard-cell power of the idle run against the workload's, and of each part of the idle run.
 # IDLE_POWER and WORKLOAD_POWER name the two power reports, so that a swapped pair can be tried.
