@@ -146,21 +146,15 @@ def signoff_limit(level):
     return float(limits["ir_drop_pct"])
 
 
-def engine_loads(path):
-    if not path.is_file():
-        return None
-    loads = {}
-    with path.open() as source:
-        rows = csv.reader(source, delimiter="\t")
-        header = next(rows, [])
-        if "instance" not in header or "total_w" not in header:
-            raise ReportError(f"{path} has no instance or total_w column")
-        for row in rows:
-            if row and row[header.index("instance")] in ENGINES:
-                loads[row[header.index("instance")]] = 1e3 * float(row[header.index("total_w")])
-    if set(loads) != set(ENGINES):
-        raise ReportError(f"{path} does not list every engine")
-    return loads
+def figure(report, name):
+    """A figure of a sign-off report, from its top-level figures or any check's."""
+    value = report.get("figures", {}).get(name)
+    for check in report.get("checks", {}).values():
+        if value is None and isinstance(check, dict):
+            value = check.get("figures", {}).get(name)
+    if isinstance(value, dict):
+        value = value.get("value")
+    return float(value) if isinstance(value, (int, float)) else None
 
 
 def read_signoff(folder, build, level):
@@ -185,17 +179,21 @@ def read_signoff(folder, build, level):
         result["state"] = f"stale, the run was made on another {layout}"
         return result
 
-    # The top takes each engine's power from the engine's own run, and a run without the power
-    # check gives none, so the top's drop then leaves out the engines' current.
+    # The top counts each engine with the power of the engine's own whole run. Without one it
+    # counts none, and the top's drop then leaves out the engines' current, so the top's power
+    # must hold four engines' worth.
     if level == "cepheus_me":
-        loads = engine_loads(folder / level / "power" / "instances.tsv")
-        if loads is None:
-            result["state"] = "no instance power in the run, so the engines' load is unknown"
+        engine_path = folder / "me_engine" / "report.json"
+        engine = json.loads(engine_path.read_text()) if engine_path.is_file() else {}
+        engine_mw, top_mw = figure(engine, "power_mw"), figure(report, "power_mw")
+        if engine_mw is None or top_mw is None:
+            result["state"] = "no power_mw figure in the engine's or the top's run"
             return result
-        if min(loads.values()) <= 0:
-            result["state"] = "the engines carried no power in the run (the engine's run had no power check)"
+        if top_mw < 4 * engine_mw:
+            result["state"] = (f"the engines are not loaded: the top's run has {top_mw:.1f} mW in all, "
+                               f"less than four engines of {engine_mw:.1f} mW")
             return result
-        result["engine_mw"] = loads
+        result["loads"] = (engine_mw, top_mw)
 
     ir = report.get("checks", {}).get("ir")
     if not isinstance(ir, dict):
@@ -211,7 +209,8 @@ def read_signoff(folder, build, level):
         if float(found.group(2)) != result["limit"]:
             raise ReportError(f"{path}: the ir limit {found.group(2)}% is not the {result['limit']}% of the limits file")
         result["rails"][name.split("/", 1)[1]] = {"pct": float(found.group(1)), "mv": float(found.group(3)),
-                                                  "status": item.get("status", ""), "where": found.group(4)}
+                                                  "status": item.get("status", ""),
+                                                  "where": found.group(4).split(" [")[0]}
     missing = [rail for rail in RAILS if rail not in result["rails"]]
     result["state"] = f"no drop of {', '.join(missing)}" if missing else "read"
     return result
@@ -385,8 +384,12 @@ def main():
     # SIGN-OFF
     signoff_rows = []
     signoff_notes = []
+    signoff_sums = {rail: [] for rail in RAILS}
     for level in LEVELS:
         figures = read_signoff(options.signoff, options.build, level)
+        for rail, values in figures["rails"].items():
+            if figures["state"] == "read" and rail in signoff_sums:
+                signoff_sums[rail].append(values["pct"])
         for rail in RAILS:
             if figures["state"] == "read":
                 value = figures["rails"][rail]["pct"]
@@ -405,9 +408,8 @@ def main():
         if figures["state"] == "read":
             partial = ", a run of some checks only" if figures["verdict"] == "PARTIAL" else ""
             loads = ""
-            if "engine_mw" in figures:
-                values = figures["engine_mw"].values()
-                loads = f", engines loaded with {min(values):.1f} to {max(values):.1f} mW each"
+            if "loads" in figures:
+                loads = f", {figures['loads'][1]:.1f} mW in all with each engine at {figures['loads'][0]:.1f} mW"
             signoff_notes.append(f"``{figures['path']}`` (verdict {figures['verdict']}{partial}{loads})")
 
     # TAPS
@@ -483,6 +485,10 @@ def main():
     lines += rst_table(("rail", "level", "drop", "limit", "state", "where"), signoff_rows)
     if signoff_notes:
         lines += ["", "Read from " + " and ".join(signoff_notes) + "."]
+    if all(len(values) == len(LEVELS) for values in signoff_sums.values()):
+        lines += ["", "Summed over both levels at peak: "
+                  + ", ".join(f"{rail} {sum(values):.3f}%" for rail, values in signoff_sums.items())
+                  + f", against {RAIL_LIMIT_PCT / scale:.1f}%."]
     lines += ["", "Supply taps", "-----------", "",
               f"Current at {scale:g} times peak, and density against {100 * DENSITY_SHARE:.0f}% of "
               f"TopMetal2's DC limit of {tm2_limit:g} mA/um.", ""]
