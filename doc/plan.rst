@@ -672,10 +672,10 @@ its activity and that of the idle run give the power figures.
    * - current density and drop per rail and per tap on the routed top, at 1.25 times
        peak
      - the drop budget and the 70% density limit
-     - to come, under ``scripts/``
+     - ``make grid-check``, and ``make grid-report`` with the sign-off's drop and the maps
    * - idle power ratio from the workload and idle activity
      - standard-cell idle power at most 15% of full load
-     - to come
+     - ``make idle-power``
    * - scan shift through every chain on the final netlists
      - all 24 chains
      - to come
