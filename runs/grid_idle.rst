@@ -155,6 +155,8 @@ Fault runs
 
    * - run
      - result
+   * - ``make grid-check SKIP_TAP=3``
+     - GRID FAIL from the engine solve's verdict, make exits 2
    * - ``make grid-report SKIP_TAP=3 GRID_RECORD=build/grid_faults/skip_tap``
      - GRID REPORT FAIL: the north tap of each rail left out, the top's drop to every engine over
        1.25% on both rails, the remaining north VDD tap at 54.0% of the rail
