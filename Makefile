@@ -335,28 +335,60 @@ exceptions-%:
 
 # ACTIVITY AND POWER
 # Gate-level runs of the testbench on both final netlists give the activity of the workload and idle
-# runs, each over its own window. The nets' activity is then handed to the pins of every cell.
+# runs, each over its own window. The nets' activity is then handed to the pins of every cell. A run
+# named TEST_SEGMENT takes one part of the test's window (idle_blank, idle_bypass, idle_open).
 ACTIVITY_DIR := $(BUILD_DIR)/cepheus_me/activity
 POWER_DIR    := $(BUILD_DIR)/cepheus_me/power
+IDLE_PARTS   := idle_blank idle_bypass idle_open
+activity_test = $(firstword $(subst _, ,$(1)))
 
 $(ACTIVITY_DIR)/%/pins.saif: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb tb/cepheus_me_tb.sv \
                              scripts/power/activity_window.sv scripts/power/saif_pins.py tools/gate_activity.sh
-	BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) tools/gate_activity.sh $* $(@D)
-	$(PYTHON) scripts/power/saif_pins.py --saif $(@D)/$*.saif --out $@ --top cepheus_me \
+	BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) tools/gate_activity.sh $(call activity_test,$*) $(@D) \
+	  $(word 2,$(subst _, ,$*))
+	$(PYTHON) scripts/power/saif_pins.py --saif $(@D)/$(call activity_test,$*).saif --out $@ --top cepheus_me \
 	  --scope cepheus_me_tb/dut --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v
 
 $(POWER_DIR)/%.rpt: $(ACTIVITY_DIR)/%/pins.saif scripts/activity_power.tcl
 	$(call run_layout,cepheus_me,scripts/activity_power.tcl,power_$*,ACTIVITY=$* SAIF=$<)
 
+# Share of its clock that every clock gate's output runs at, in each run.
+GATE_RUNS := workload idle $(IDLE_PARTS)
+
+$(POWER_DIR)/clock_gates.rpt: $(foreach run,$(GATE_RUNS),$(ACTIVITY_DIR)/$(run)/pins.saif) scripts/power/clock_gates.py
+	$(PYTHON) scripts/power/clock_gates.py --top cepheus_me --scope cepheus_me_tb/dut --out $@ \
+	  --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v \
+	  $(foreach run,$(GATE_RUNS),--run $(run)=$(ACTIVITY_DIR)/$(run)/$(call activity_test,$(run)).saif)
+
+# The gate table has to fail (exit 1) on activity in which the engines' root gate never toggles
+# while leaves under it do. The fault copies the open part's activity with the root's output set to
+# no toggles.
+.PHONY: clock-gates-fault
+clock-gates-fault: $(ACTIVITY_DIR)/idle_open/pins.saif scripts/power/clock_gates.py
+	@mkdir -p $(FAULT_DIR)
+	net=$$(grep -A4 'u_root_gate.u_cell' $(BUILD_DIR)/me_engine/final.v | sed -n 's/.*GCLK(\([^)]*\)).*/\1/p'); \
+	[ -n "$$net" ] && sed -E "s/^\($$net (.*) \(TC [0-9]+\)\)$$/($$net \1 (TC 0))/" \
+	  $(ACTIVITY_DIR)/idle_open/idle.saif > $(FAULT_DIR)/root_stuck.saif
+	$(call expect_failure,root_stuck,$(PYTHON) scripts/power/clock_gates.py --top cepheus_me --scope cepheus_me_tb/dut \
+	  --netlist $(BUILD_DIR)/me_engine/final.v --netlist $(BUILD_DIR)/cepheus_me/final.v \
+	  --run idle_open=$(FAULT_DIR)/root_stuck.saif --out $(FAULT_DIR)/root_stuck.rpt,^fault idle_open engine)
+
 # IDLE POWER
-# Standard-cell power of the idle run against the workload's. IDLE_POWER and WORKLOAD_POWER name the
-# two power reports, so that a swapped pair can be tried.
+# Standard-cell power of the idle run against the workload's, and of each part of the idle run.
+# IDLE_POWER and WORKLOAD_POWER name the two power reports, so that a swapped pair can be tried.
+# IDLE_RECORD names the committed summary, which is written whatever the verdict.
 IDLE_POWER     ?= $(POWER_DIR)/idle.rpt
 WORKLOAD_POWER ?= $(POWER_DIR)/workload.rpt
+IDLE_RECORD    ?= runs/idle_power.rst
 
 .PHONY: idle-power
-idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) scripts/idle_power.tcl
-	IDLE_POWER=$(IDLE_POWER) WORKLOAD_POWER=$(WORKLOAD_POWER) tclsh scripts/idle_power.tcl
+idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) $(foreach part,$(IDLE_PARTS),$(POWER_DIR)/$(part).rpt) \
+            $(POWER_DIR)/clock_gates.rpt scripts/idle_power.tcl scripts/power/idle_report.py
+	@IDLE_POWER=$(IDLE_POWER) WORKLOAD_POWER=$(WORKLOAD_POWER) IDLE_PARTS="$(foreach part,$(IDLE_PARTS),$(POWER_DIR)/$(part).rpt)" \
+	  tclsh scripts/idle_power.tcl > $(POWER_DIR)/idle_check.txt; status=$$?; cat $(POWER_DIR)/idle_check.txt; \
+	$(PYTHON) scripts/power/idle_report.py --check $(POWER_DIR)/idle_check.txt --gates $(POWER_DIR)/clock_gates.rpt \
+	  --activity $(ACTIVITY_DIR) --record $(IDLE_RECORD) --command "$(strip make idle-power $(MAKEOVERRIDES))" \
+	  || status=1; exit $$status
 
 # POWER GRID
 # Static drop and current density of the routed top with its engines, at 1.25 times the workload's
@@ -364,13 +396,29 @@ idle-power: $(IDLE_POWER) $(WORKLOAD_POWER) scripts/idle_power.tcl
 # load, then every engine copy from the points where the top's straps land on it. SKIP_TAP=N leaves
 # out one tap of each rail, to see the check fail.
 GRID_SAIF := $(ACTIVITY_DIR)/workload/pins.saif
+GRID_DIR  := $(BUILD_DIR)/cepheus_me/grid
 
-.PHONY: grid-check
-grid-check: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb $(GRID_SAIF) $(POWER_DIR)/workload.rpt \
+.PHONY: grid-solve grid-check grid-report
+grid-solve: $(BUILD_DIR)/cepheus_me/final.odb $(BUILD_DIR)/me_engine/final.odb $(GRID_SAIF) $(POWER_DIR)/workload.rpt \
             scripts/grid_common.tcl scripts/grid_top.tcl scripts/grid_engine.tcl
 	$(call run_layout,cepheus_me,scripts/grid_top.tcl,grid_top,SAIF=$(GRID_SAIF) POWER=$(POWER_DIR)/workload.rpt $(if $(SKIP_TAP),SKIP_TAP=$(SKIP_TAP)))
 	$(call run_layout,cepheus_me,scripts/grid_engine.tcl,grid_engine,SAIF=$(GRID_SAIF))
-	@cat $(BUILD_DIR)/cepheus_me/grid/summary.rpt
+
+grid-check: grid-solve
+	@cat $(GRID_DIR)/summary.rpt
+	@grep -qx 'verdict PASS' $(GRID_DIR)/engine.rpt
+
+# The report adds the sign-off's drop at peak from both levels' runs, and draws a drop map per rail.
+# GRID_RECORD names the committed summary and its pictures. LAYOUT_ONLY=1 makes a report of the
+# layout alone, which then says that the sign-off figures were not read. LAYOUT_COMMIT names the
+# commit that the layout was built from, where it is not the checked-out one.
+GRID_RECORD   ?= runs/grid
+LAYOUT_COMMIT ?=
+
+grid-report: grid-solve scripts/grid_report.py
+	$(PYTHON) scripts/grid_report.py --grid $(GRID_DIR) --signoff $(SIGNOFF_OUT) --build $(BUILD_DIR) --record $(GRID_RECORD) \
+	  $(if $(filter 1,$(LAYOUT_ONLY)),--layout-only) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
+	  --command "$(strip make grid-report $(MAKEOVERRIDES))"
 
 # CI
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \
