@@ -537,12 +537,21 @@ views-gds-%: $(VIEW_FILES) scripts/views/gds_check.py
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level (the engine first, since
-# the top's run asks for the engine's), and the project's own scripts. Outside CI.
-signoff: views check-floorplan check-flow xcheck scan-shift bist-netlist
-	signoff run signoff/me_engine.toml --out $(SIGNOFF_OUT)/me_engine
-	signoff run signoff/cepheus_me.toml --out $(SIGNOFF_OUT)/cepheus_me
-	NUM_THREADS=$(NUM_THREADS) tools/equiv.sh me_engine final
-	NUM_THREADS=$(NUM_THREADS) tools/equiv.sh cepheus_me final
-	$(MAKE) flat-timing
-	scripts/listed_miss.sh grid_check $(MAKE) grid-check
-	$(MAKE) idle-power
+# the top's run asks for the engine's), and the project's own scripts. Every step runs even when one
+# before it fails, and the target fails at the end with the list of failed steps. Outside CI.
+SIGNOFF_STEPS := equiv-me_engine-final equiv-cepheus_me-final flat-timing grid-report idle-power
+
+signoff: views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed"; exit 1; fi; \
+	echo "WHOLE SIGN-OFF PASSED: both levels and $(words $(SIGNOFF_STEPS)) own steps"
+
+.PHONY: equiv-me_engine-final equiv-cepheus_me-final
+equiv-%-final:
+	NUM_THREADS=$(NUM_THREADS) tools/equiv.sh $* final
