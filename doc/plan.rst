@@ -378,6 +378,13 @@ The band's rows are 51.0% full at the floorplan, 57.8% after placement and 64.5%
 fill aside. The engine's rows are 61.4%, 64.7% and 68.1% full at the same stages, from its
 62% starting utilization.
 
+We tried a shorter band once, sized at 60% of its free area (d = 0.6): 357.0 um instead of
+415.4 um, and a 5.61 mm2 die. It looked routable at global route (10,426 gcell edges over the
+adjusted capacity against 2,864, all with free tracks, and the same slack) and routed with no
+violation. Sign-off then missed setup by 0.08 ns on the band's input paths (pix_valid into the
+stream splitter's port registers), and still by 0.007 ns after the timing ECO, where the
+50% band passes with +0.203 ns. The band therefore stays at d = 0.5 (run record Closure).
+
 Placed cells
 ~~~~~~~~~~~~
 
