@@ -1,18 +1,18 @@
 name,figure,value
 cepheus_me,bench_block_cycles,243
-cepheus_me,cell_area_um2,770367
+cepheus_me,cell_area_um2,772408
 cepheus_me,core_area_um2,1.41793e+06
 cepheus_me,die_area_um2,5.81197e+06
 cepheus_me,excepted_endpoints,452
 cepheus_me,exceptions,20
-cepheus_me,hold_slack_ns,0.073739
+cepheus_me,hold_slack_ns,0.05146
 cepheus_me,max_delays_ns,6.45
 cepheus_me,period_ns,6.45
-cepheus_me,power_mw,231.456
-cepheus_me,setup_slack_ns,0.198141
-cepheus_me,synth_cells,21746
+cepheus_me,power_mw,230.487
+cepheus_me,setup_slack_ns,0.203354
+cepheus_me,synth_cells,21776
 cepheus_me,timed_endpoints,72005
-cepheus_me,wire_length_um,3.74055e+06
+cepheus_me,wire_length_um,3.51103e+06
 me_engine,bench_block_cycles,243
 me_engine,cell_area_um2,404874
 me_engine,core_area_um2,1.00065e+06
