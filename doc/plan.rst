@@ -638,6 +638,12 @@ model's generator builds:
 The power window runs from the first refined vector to the last. It therefore holds one field
 turnaround and, since the picture is small, more block-row starts per block than a 1080p field.
 
+The workload is not the bench's highest-power run. The ``edges`` run (motion of (-58, 27)
+quarter pels in a 1080p-wide field) draws 245.3 mW, 13.6% over the workload's 215.9 mW, and
+``integer`` and ``straddle`` draw 228.8 and 227.8 mW (run record Grid report and idle parts). The drop
+and current density limits at 1.25 times the workload (269.9 mW) still cover all three, but the
+sign-off's own figures are taken at the workload's power.
+
 .. list-table:: Static drop budget per rail
    :header-rows: 1
 
