@@ -130,9 +130,41 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
      - 0 (router and deck)
      - 3513.8 x 1654.1
      - 770,367 (placed, macros aside)
+   * - 6, 14 um engine straps, pin order, capacitance margin (``6f6003f``)
+     - me_engine
+     - sign-off, all checks
+     - +0.531
+     - 0
+     - +0.093
+     - 0
+     - 0 (router and deck)
+     - 853.4 x 1190.7
+     - 404,874 (placed, SRAMs aside)
+   * - 6, band at 60% of its free area (trial)
+     - cepheus_me
+     - sign-off, slack only
+     - -0.080
+     - -0.130
+     - +0.091
+     - 0
+     - 0 (router)
+     - 3513.8 x 1597.4
+     - not recorded
+   * - 7, band at 50%, timing ECO (``030e2a2``)
+     - cepheus_me
+     - sign-off, all checks
+     - +0.203
+     - 0
+     - +0.051
+     - 0
+     - 0 (router and deck)
+     - 3513.8 x 1654.1
+     - 772,408 (placed, macros aside)
 
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
 ``mutant_base.rst`` (the function checks), ``mutants.rst`` (the survivors at both levels),
 ``netlist_checks.rst`` and ``level_checks.rst`` (the own scripts), ``bench_resets.rst`` (the resets
-run and the BIST assertions). Sign-off lines are in ``signoff_excerpts.rst``.
+run and the BIST assertions), ``corner_parasitics.rst``, ``constraints.rst``, ``grid_idle.rst`` and
+``closure.rst`` (runs 6 and 7), ``release.rst`` (the release run). Sign-off lines are in
+``signoff_excerpts.rst``.
