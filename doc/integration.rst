@@ -29,13 +29,13 @@ already holds the engines. ``make -k views-check`` reads every view back once (s
    * - GDS
      - ``cepheus_me.gds`` with the four engines merged in, ``me_engine.gds``
      - ``scripts/gds_merge.py`` in KLayout, from the final DEF and the kit's cell and SRAM layouts
-     - KLayout: top cell, used cells, bounding box against the LEF
+     - KLayout, which checks the top cell, the used cells and the bounding box against the LEF
    * - abstract LEF
      - ``cepheus_me.lef``, ``me_engine.lef``
      - the router's abstract writer, in ``flow/cepheus_me/abstract.tcl`` and
        ``flow/me_engine/abstract.tcl``, from each level's final database
-     - the router: placed alone in a block with the technology LEF, pins against the netlist;
-       the engine's also links the top's netlist
+     - the router, placed alone in a block with the technology LEF and its pins checked against
+       the netlist, and the engine's also linked with the top's netlist
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - the same scripts, one session a corner with only that corner's libraries loaded, from the
@@ -47,14 +47,16 @@ already holds the engines. ``make -k views-check`` reads every view back once (s
      - the router's timing sessions
    * - SPEF
      - ``LEVEL_slow.spef`` (maximum RC), ``LEVEL_typ.spef``, ``LEVEL_fast.spef`` (minimum RC)
-     - the final stage's extraction, one file a corner
+     - the final stage, one extraction with the kit's rules and the technology LEF's via
+       resistance, its capacitance scaled by 1.12 at slow and 0.88 at fast
      - the router's timing sessions, with every loaded driver annotated
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
      - copies of ``constraints/LEVEL/``
      - the router's timing sessions, each mode as a scene of its own
    * - scan order
-     - ``LEVEL_scan_order.txt``, one line a register: chain, position from ``scan_in``, name
+     - ``LEVEL_scan_order.txt``, one line a register with its chain, its position from
+       ``scan_in`` and its name
      - ``scripts/scan_chains.tcl`` in the router, from the final database
      - not read back (see Scan)
    * - pin order
@@ -65,15 +67,16 @@ already holds the engines. ``make -k views-check`` reads every view back once (s
 The top's Liberty models the ``func`` mode alone. Its scan shift and BIST paths are in the netlist
 and SDC views only.
 
-The layouts were built with ``make all NUM_THREADS=3`` at commit ``2bde541``, whose layout inputs
-are unchanged at ``38b91cd``. The views were made at ``38b91cd`` with ``make views NUM_THREADS=3``
-and read back with ``make -k views-check NUM_THREADS=3``. In that build the final stage still wrote one
-extraction, so the three SPEF files of each level were copies of it, made by hand in the build
-folder. The typical and fast SPEF, and every figure below that was timed with them, therefore carry
-the one extraction model, and they are estimates until the final stage writes a file for each
-corner. Every timing figure also rests on the kit's SRAM Liberty and, at the top, on the engine's
-Liberty abstract, so they are estimates of the same kind. The flat timing of the top with the four
-engine netlists (``make flat-timing``) is the fuller check.
+We built the layouts and views with ``make signoff NUM_THREADS=4`` at commit ``030e2a2``, in a
+fresh clone with an empty build folder. We call this the release run. Its ``make views-check`` step
+read every view back (see Read-back). Every measured figure below comes from its files.
+
+The final stage writes a SPEF file for each corner from the kit's extraction rules, with the via
+resistance of the technology LEF. The rules are nominal, so the slow file (maximum RC) and the fast
+file (minimum RC) differ from the typical one in capacitance alone, by factors of 1.12 and 0.88.
+Every timing figure also rests on the kit's SRAM Liberty and, at the top, on the engine's Liberty
+abstract, so the figures are estimates. The flat timing of the top with the four engine netlists
+(``make flat-timing``) is the fuller check.
 
 Supply
 ------
@@ -81,8 +84,9 @@ Supply
 The block has one supply (``VDD`` and ``VSS``) at the kit's core voltage. Each rail enters at five
 TopMetal2 taps from the core ring, three on the south edge near its quarter points and two on the
 north edge near its thirds. At each point the two rails' taps stand side by side, 15 um apart. Each
-tap is 20 um wide, and its pin reaches 2 um into the outline. The positions below are read from the
-routed database (``flow/cepheus_me/taps.tcl``, called from ``flow/cepheus_me/pdn.tcl``).
+tap is 20 um wide, and its pin reaches 2 um into the outline. ``flow/cepheus_me/taps.tcl``, called
+from ``flow/cepheus_me/pdn.tcl``, places them. We read the positions below from the ``VDD`` and
+``VSS`` pins of the release run's final DEF, whose outline is 3513.76 by 1654.06 um.
 
 .. list-table:: Supply taps, TopMetal2, x from the west edge
    :header-rows: 1
@@ -108,8 +112,10 @@ routed database (``flow/cepheus_me/taps.tcl``, called from ``flow/cepheus_me/pdn
 
 Every tap must be joined, because the straps at each tap are sized for 30% of the rail's current.
 At 70% of the technology LEF's TopMetal2 limit (11.2 mA/um) a 20 um tap carries up to 224 mA. The
-current at peak, per rail and per tap, and the static drop inside the block are given in the power
-grid run record, from ``make grid-check``. The drop in the ring and the package is the chip's.
+current at peak on each rail and each tap, and the static drop inside the block, are given in the
+Power grid report (Supply taps and Static drop, sign-off), which ``make grid-report`` writes. The
+release run is regenerating that report, so we do not copy its figures here. The drop in the ring
+and the package is the chip's.
 
 Clocks and resets
 -----------------
@@ -123,11 +129,11 @@ Clocks and resets
      - source
    * - ``clk``
      - 6.45 ns (155 MHz) at the slow corner
-     - south edge, x = 1642.06 um, at the middle of the pixel pins
+     - south edge, x = 1718.40 um, between ``pix_data[127]`` and ``pix_data[128]``
      - the chip's core clock
    * - ``tck``
      - 40 ns (25 MHz), asynchronous to ``clk``
-     - south edge, x = 2118.86 um, first of the test pins
+     - south edge, x = 2247.36 um, first of the test pins
      - the chip's test controller
 
 Both clocks are timed with 0.2 ns of setup and 50 ps of hold uncertainty. ``clk`` passes the test
@@ -136,7 +142,7 @@ shift, every scanned register through the same mux. The chip's tree must treat t
 pins as sinks with the insertion delay that the Liberty view gives them (its clock tree path arcs),
 because the port budgets count from the registers' mean clock arrival, not from the pin.
 
-.. list-table:: Mean clock arrival at the registers, from the pin (``make -k views-check``, estimates)
+.. list-table:: Mean clock arrival at the top's registers in ``func``, from the pin (release run, ``make views-check``, estimates)
    :header-rows: 1
 
    * - clock
@@ -144,13 +150,13 @@ because the port budgets count from the registers' mean clock arrival, not from 
      - typ (ns)
      - fast (ns)
    * - ``clk``
-     - 3.60
-     - 2.34
-     - 1.60
+     - 3.31
+     - 2.18
+     - 1.52
    * - ``tck``
-     - 3.19
-     - 2.03
-     - 1.40
+     - 2.97
+     - 1.90
+     - 1.32
 
 .. list-table::
    :header-rows: 1
@@ -252,57 +258,95 @@ their hold is not timed, and in ``shift`` the same holds for ``trst_n``.
 The crossings between ``clk`` and ``tck`` are bounded to one ``clk`` period, because each goes
 through a two-stage synchronizer or is held static until read.
 
-Read back at the pins, the top's Liberty meets these budgets at every corner with the clock pins
-early by the mean arrival above (estimates).
+Read back at the pins in the release run, the top's Liberty meets these budgets at every corner
+with the clock pins early by the mean arrival above. Its 421 model pins match the netlist's 421 port
+bits.
 
-.. list-table:: Worst slack at the pins, ``func``, top's Liberty in a wrapper (``make -k views-check``)
+.. list-table:: Worst slack at the pins, ``func``, top's Liberty in a wrapper (release run, ``make views-check``, estimates)
    :header-rows: 1
 
    * - corner
      - setup (ns)
      - hold (ns)
    * - slow
-     - +0.264
-     - +0.357
+     - +0.309
+     - +0.471
    * - typ
-     - +1.282
-     - +0.189
+     - +1.132
+     - +0.251
    * - fast
-     - +1.864
-     - +0.104
+     - +1.641
+     - +0.125
 
 Pins
 ----
 
-The 421 signal pins are on Metal2, 0.2 um wide at a pitch of 3.36 um, between the two SRAM pairs
-from x = 883.34 um to 2434.74 um. The order of every bit is in the top's pin order file
-(``flow/cepheus_me/pins.cfg``), and the engine's in ``flow/me_engine/pins.cfg``.
+The pin orders of both levels are agreed, and integration takes them as they are. The top's order
+is in ``flow/cepheus_me/pins.cfg`` and the engine's in ``flow/me_engine/pins.cfg``, one group a line
+from west to east, and each level's floorplan places its pins from its own file.
 
-.. list-table:: Pin groups, west to east
+Every signal pin of both levels is on Metal2, 0.2 um wide and 0.8 um tall. Its center stands 0.4 um
+above the south edge, so the pin lies inside the outline. The positions below are pin centers, which
+we read from the final DEF of each level in the release run.
+
+The top's 421 signal pins are spread at a pitch of 3.84 um between the two SRAM pairs, from
+x = 883.20 um to 2600.16 um, with a gap of 18.72 um between groups.
+
+.. list-table:: Top pin groups, west to east (release run)
    :header-rows: 1
 
    * - first pin at x (um)
      - group
-   * - 883.34
+   * - 883.20
      - ``tvec_valid``, ``tvec_ready``, ``tvec_data[31:0]``
-   * - 1017.58
+   * - 1028.64
      - ``cvec_valid``, ``cvec_ready``, ``cvec_data[31:0]``
-   * - 1151.82
+   * - 1174.08
      - ``pix_valid``, ``pix_ready``, ``pix_engine[1:0]``, ``pix_frame``, ``pix_sof``
-   * - 1191.98
+   * - 1212.00
      - ``pix_data[127:0]``
-   * - 1642.06
+   * - 1718.40
      - ``clk``, ``rst_n``
-   * - 1668.78
+   * - 1740.96
      - ``pix_data[255:128]``
-   * - 2118.86
+   * - 2247.36
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``,
        ``scan_in[23:0]``, ``scan_out[23:0]``
-   * - 2323.66
+   * - 2473.44
      - ``rvec_valid``, ``rvec_ready``, ``rvec_data[31:0]``
 
-Note that each signal pin is 0.8 um tall and centered on the south edge, so it reaches 0.4 um
-below the outline in the LEF, the DEF and the GDS. The read-back fails on it (see Read-back).
+The engine's order follows the band's flow below the engines. Candidates come from the upsampler in
+the west, fill data from the stream splitter in the middle and results go to the output merge in the
+east. The engine's 358 signal pins are placed as follows.
+
+- The clock group (``clk``, ``rst_n``, ``eng_active``) is centered on the south edge, with
+  ``rst_n`` at the middle of the edge, x = 426.72 um.
+- The candidate, configuration and test groups share the west half at a pitch of 6.24 um.
+- The fill and result groups share the east half at a pitch of 0.96 um.
+- Bits ``j`` and ``j + 128`` of ``fill_data`` stand side by side, in the order ``fill_data[0]``,
+  ``fill_data[128]``, ``fill_data[1]``, ``fill_data[129]`` and so on, because both leave the same
+  slice of the splitter's beat and fill registers.
+
+.. list-table:: Engine pin groups, west to east (release run)
+   :header-rows: 1
+
+   * - first pin at x (um)
+     - group
+   * - 13.44
+     - ``cand_valid``, ``cand_ready``, ``cand_type[2:0]``, ``cand_data[23:0]``
+   * - 198.72
+     - ``cfg_valid``, ``cfg_addr[3:0]``, ``cfg_data[15:0]``
+   * - 334.08
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``mbist_start``, ``mbist_done``,
+       ``mbist_fail``
+   * - 425.76
+     - ``clk``, ``rst_n``, ``eng_active``
+   * - 437.28
+     - ``fill_valid``, ``fill_ready``, ``fill_row_start``
+   * - 499.68
+     - ``fill_data``, bits ``j`` and ``j + 128`` side by side
+   * - 804.96
+     - ``res_valid``, ``res_ready``, ``res_data[31:0]``
 
 Port rules
 ----------
@@ -386,10 +430,12 @@ registers are on no chain. No chain inverts. The first register after ``scan_in`
 the scan order file, so after as many ``tck`` cycles as the chain is long, the first bit shifted in
 sits in the last register.
 
-The table below was written by ``scripts/scan_chains.tcl`` (``make scan-chains``) from the final
-databases of commit ``38b91cd``. Its lengths agree with the netlist trace of the scan shift check.
+The table below is the release run's, written by ``scripts/scan_chains.tcl`` (``make
+scan-chains``) from the final databases. In the same run's scan shift check (``make scan-shift``)
+the simulator loaded every chain of both netlists with as many bits as the table gives, and no bit
+was wrong.
 
-.. list-table::
+.. list-table:: Scan chains (release run)
    :header-rows: 1
 
    * - chains
@@ -400,63 +446,63 @@ databases of commit ``38b91cd``. Its lengths agree with the netlist trace of the
    * - 0, 4, 8, 12
      - 762
      - engine chain 0
-     - ``u_engineE/u_cand.word_data[8]$_DFF_P_``
-     - ``u_engineE/u_cand.queue[0][21]$_DFFE_PP_``
+     - ``u_engineE/u_cand.word_data[1]$_DFF_P_``
+     - ``u_engineE/u_cand.word_data[18]$_DFF_P_``
    * - 1, 5, 9, 13
      - 762
      - engine chain 1
-     - ``u_engineE/u_decision.res_data[4]$_DFFE_PP_``
-     - ``u_engineE/u_regs.seed[8]$_DFFE_PN0P_``
+     - ``u_engineE/u_regs.cfg_data_q[4]$_DFF_PN0_``
+     - ``u_engineE/u_cand.queue[0][18]$_DFFE_PP_``
    * - 2, 6, 10, 14
      - 762
      - engine chain 2
-     - ``u_engineE/u_regs.penalty[35]$_DFFE_PN0P_``
-     - ``u_engineE/u_regs.penalty[28]$_DFFE_PN0P_``
+     - ``u_engineE/u_cand.queue[1][1]$_DFFE_PP_``
+     - ``u_engineE/u_fill.group[78]$_DFFE_PP_``
    * - 3, 7, 11, 15
      - 763
      - engine chain 3
-     - ``u_engineE/u_fill.group[213]$_DFFE_PP_``
-     - ``u_engineE/u_fill.group[177]$_DFFE_PP_``
+     - ``u_engineE/u_fill.group[104]$_DFFE_PP_``
+     - ``u_engineE/u_fill.group[187]$_DFFE_PP_``
    * - 16
      - 923
      - top
-     - ``u_mbist.read_word[48]$_DFF_P_``
-     - ``u_mbist.read_word[62]$_DFF_P_``
+     - ``u_mbist.read_word[47]$_DFF_P_``
+     - ``u_mbist.read_word[58]$_DFF_P_``
    * - 17
      - 923
      - top
-     - ``u_mbist.read_word[84]$_DFF_P_``
-     - ``u_cfg_decoder.u_pins.entry0[11]$_DFF_PP0_``
+     - ``u_mbist.read_word[86]$_DFF_P_``
+     - ``u_cfg_decoder.u_pins.entry0[19]$_DFF_PP0_``
    * - 18
      - 923
      - top
-     - ``u_cfg_decoder.u_pins.entry1[0]$_DFF_PP0_``
-     - ``u_upsampler.g_slot[0].g_col[52].entry[7]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[24].entry[10]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[51].entry[7]$_DFF_PP0_``
    * - 19
      - 923
      - top
-     - ``u_upsampler.g_slot[0].g_col[104].entry[5]$_DFF_PP0_``
-     - ``u_stream_split.u_pins.entry0[21]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[106].entry[1]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[118].entry[8]$_DFF_PP0_``
    * - 20
      - 923
      - top
-     - ``u_stream_split.u_pins.entry1[136]$_DFF_PP0_``
-     - ``u_stream_split.u_pins.entry0[135]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry0[46]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry0[196]$_DFF_PP0_``
    * - 21
      - 923
      - top
-     - ``u_stream_split.u_pins.entry0[255]$_DFF_PP0_``
-     - ``g_queue[1].u_cand_queue.above_value[10]$_DFFE_PP0P_``
+     - ``u_stream_split.u_pins.entry0[231]$_DFF_PP0_``
+     - ``g_queue[3].u_cand_queue.colocated_value[11]$_DFFE_PP0P_``
    * - 22
      - 923
      - top
-     - ``g_queue[2].u_cand_queue.left_value[11]$_DFFE_PP0P_``
-     - ``u_output_merge.head[13]$_DFF_PP0_``
+     - ``u_cfg_decoder.pin_row[5]$_DFFE_PP0P_``
+     - ``g_queue[2].u_cand_queue.row[4]$_DFFE_PP0P_``
    * - 23
      - 924
      - top
-     - ``u_mbist.read_word[2]$_DFF_P_``
-     - ``u_mbist.read_word[25]$_DFF_P_``
+     - ``u_mbist.read_word[126]$_DFF_P_``
+     - ``u_mbist.read_word[26]$_DFF_P_``
 
 The script writes one row a chain. We joined the rows of the four engines, which are identical but
 for the instance, and ``u_engineE`` stands for ``u_engine0`` to ``u_engine3``. The chain pins lie
@@ -467,11 +513,12 @@ file gives its registers.
 Read-back
 ---------
 
-``make -k views-check`` read every view below once at commit ``38b91cd`` and took about one
-minute. Each read-back writes ``summary.rpt`` in ``build/views_check/``, and the target fails on
-any fault.
+In the release run, ``make signoff NUM_THREADS=4`` at commit ``030e2a2`` ran ``make views-check``,
+which read every view below once. Each read-back writes ``summary.rpt`` in
+``build/views_check/``, and the target fails on any fault. Every read-back of the release run
+passed.
 
-.. list-table::
+.. list-table:: View read-back (release run)
    :header-rows: 1
 
    * - read-back
@@ -483,21 +530,27 @@ any fault.
      - pass
    * - the top's Liberty at its pins in a wrapper, ``func``, slow, typ and fast
      - the top's Liberty, LEF, netlist (for its ports) and functional SDC
-     - pass
+     - pass, 421 model pins for 421 port bits
    * - the engine's LEF placed in a block of its own
      - technology LEF, engine LEF, engine netlist (for its ports)
-     - pass
+     - pass, 853.44 by 1190.7 um, 358 signal pins for 358 port bits, ``VDD`` and ``VSS`` with 19
+       shapes each on TopMetal1, obstructions from Metal1 to TopMetal1
    * - the top's LEF placed in a block of its own
      - technology LEF, top LEF, top netlist (for its ports)
-     - fail: all 421 signal pins reach 0.4 um below the outline
+     - pass, 3513.76 by 1654.06 um, 421 signal pins for 421 port bits, ``VDD`` and ``VSS`` with 5
+       shapes each on TopMetal2, obstructions from Metal1 to TopMetal2
    * - the engine's GDS
      - engine GDS and LEF
-     - pass
+     - pass, bounding box equal to the LEF's outline
    * - the top's GDS
      - top GDS, top LEF and engine LEF
-     - fail: the bounding box reaches y = -0.4 um, for the same pins
+     - pass, bounding box equal to the LEF's outline, ``me_engine`` placed 4 times
 
-.. list-table:: Worst slack of the netlist views (``make -k views-check``, estimates)
+In the top's timing sessions, 58 drivers have no parasitics, and none of them has a load. They are
+bits 8 to 11, 19 to 23 and 27 to 31 of each engine's ``res_data`` and two cells' outputs. Every
+driver of the engine has parasitics.
+
+.. list-table:: Worst slack of the netlist views (release run, ``make views-check``, estimates)
    :header-rows: 1
 
    * - level
@@ -507,57 +560,94 @@ any fault.
      - ``mbist`` setup / hold (ns)
    * - ``cepheus_me``
      - slow
-     - +0.072 / +0.127
-     - +1.252 / +0.127
-     - +0.072 / +0.127
+     - +0.058 / +0.284
+     - +1.423 / +0.284
+     - +0.058 / +0.284
    * - ``cepheus_me``
      - typ
-     - +1.159 / +0.096
-     - +3.088 / +0.096
-     - +1.159 / +0.096
+     - +1.003 / +0.126
+     - +3.150 / +0.126
+     - +1.003 / +0.126
    * - ``cepheus_me``
      - fast
-     - +1.774 / +0.066
-     - +4.151 / +0.066
-     - +1.774 / +0.066
+     - +1.546 / +0.014
+     - +4.172 / +0.014
+     - +1.546 / +0.014
    * - ``me_engine``
      - slow
-     - +0.471 / +0.324
-     - +24.545 / +0.324
-     - +0.471 / +0.324
+     - +0.335 / +0.278
+     - +24.022 / +0.278
+     - +0.335 / +0.278
    * - ``me_engine``
      - typ
-     - +1.817 / +0.184
-     - +25.367 / +0.184
-     - +1.817 / +0.184
+     - +1.538 / +0.144
+     - +25.088 / +0.144
+     - +1.538 / +0.144
    * - ``me_engine``
      - fast
-     - +2.308 / +0.069
-     - +25.858 / +0.069
-     - +2.308 / +0.069
+     - +2.132 / +0.074
+     - +25.682 / +0.074
+     - +2.132 / +0.074
 
-The engine's figures at slow and fast match its final stage's report to 5 ps. At the top the
-read-back finds less setup than the final stage's report: 14 ps less in ``func`` (+0.086 ns there),
-56 ps in ``mbist`` and 0.49 ns in ``shift``. The final stage times ``func`` with the layout SDC,
-where ``scan_en`` is free, and both corners in one session, so its port budgets may count from
-another reference register. We did not trace the difference further. Hold is the same in both.
+The engine's mean ``clk`` arrival at its registers in ``func`` is 1.49 ns at slow, 0.95 ns at typ
+and 0.64 ns at fast in the same read-back.
 
-Each read-back was seen to fail on a bad input, in copies of the views in the build folder:
+We compared these figures with the final stage's timing report of the same run, which times slow
+and fast only.
 
-- the engine's LEF cut to its first 100,000 bytes stopped the three timing sessions of the top, the
-  engine's LEF session and both GDS checks (``LEFPARS-1: the file ends too early``);
-- the engine's slow SPEF cut short stopped its timing session with a syntax error, and the same
-  SPEF without one net's parasitics failed it with "1 loaded drivers have no parasitics";
-- the top's slow Liberty cut short stopped the wrapper session with a syntax error;
-- the scan chain script stopped on an engine database with one register's scan input cut ("chain
+.. list-table:: Setup slack, read-back against the final stage (release run, ns)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - ``func``
+     - ``shift``
+     - ``mbist``
+   * - ``cepheus_me``
+     - slow
+     - +0.058 against +0.058
+     - +1.423 against +1.943
+     - +0.058 against +0.058
+   * - ``cepheus_me``
+     - fast
+     - +1.546 against +1.565
+     - +4.172 against +4.452
+     - +1.546 against +1.562
+   * - ``me_engine``
+     - slow
+     - +0.335 against +0.335
+     - +24.022 against +24.051
+     - +0.335 against +0.335
+   * - ``me_engine``
+     - fast
+     - +2.132 against +2.138
+     - +25.682 against +25.696
+     - +2.132 against +2.146
+
+At slow the two agree in ``func`` and ``mbist`` at both levels. At fast the read-back finds 6 to
+19 ps less setup in those modes. In ``shift`` it finds less setup at both corners, most at the top,
+by 0.52 ns at slow and 0.28 ns at fast. Hold agrees at slow, and at fast the read-back finds 3 ps
+more in the engine's ``shift`` and ``mbist`` and 5 ps more in the top's ``shift``. We did not trace
+these differences.
+
+The fault cases below were run with the earlier read-back at commit ``38b91cd``, on copies
+of the views in the build folder. We did not repeat them in the release run.
+
+- The engine's LEF cut to its first 100,000 bytes stopped the three timing sessions of the top, the
+  engine's LEF session and both GDS checks (``LEFPARS-1: the file ends too early``).
+- The engine's slow SPEF cut short stopped its timing session with a syntax error. The same SPEF
+  without one net's parasitics failed it with "1 loaded drivers have no parasitics".
+- The top's slow Liberty cut short stopped the wrapper session with a syntax error.
+- The scan chain script stopped on an engine database with one register's scan input cut ("chain
   0 ... reaches 0 scan inputs").
 
-These were not read back or checked:
+These were not read back or checked.
 
-- the scan order files, beyond their lengths against the netlist trace;
-- the SDCs outside a timing session. Each one sources the sign-off's port budget helper from
-  ``/opt/signoff/sdc.tcl``, so a tool without that file can't read them;
-- the top's Liberty in ``shift`` and ``mbist``, which it does not model;
-- the GDS against the kit's rules and the netlist, which the sign-off runs on the same layouts;
-- the LEF's antenna figures, and the chip-level access to pins that lie under the abstract's
-  obstructions, which cover the whole outline on every layer in use, the pins' own layers too.
+- The scan order files, beyond their chain lengths, which the scan shift check matches.
+- The SDCs outside a timing session. Each one sources the sign-off's port budget helper from
+  ``/opt/signoff/sdc.tcl``, so a tool without that file can't read them.
+- The top's Liberty in ``shift`` and ``mbist``, which it does not model.
+- The GDS against the kit's rules and the netlist, which the sign-off runs on the same layouts.
+- The LEF's antenna figures.
+- The chip-level access to pins that lie under the abstract's obstructions. These cover the whole
+  outline on every layer in use, the pins' own layers too.
