@@ -538,20 +538,34 @@ views-gds-%: $(VIEW_FILES) scripts/views/gds_check.py
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level (the engine first, since
 # the top's run asks for the engine's), and the project's own scripts. Every step runs even when one
-# before it fails, and the target fails at the end with the list of failed steps. Outside CI.
-SIGNOFF_STEPS := equiv-me_engine-final equiv-cepheus_me-final flat-timing grid-report idle-power
+# before it fails, a step that runs nothing fails, and the target fails at the end with the list of
+# failed steps. Outside CI.
+SIGNOFF_STEPS := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power
 
 signoff: views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory signoff-steps || failed="$$failed own-steps"; \
 	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed"; exit 1; fi; \
 	echo "WHOLE SIGN-OFF PASSED: both levels and $(words $(SIGNOFF_STEPS)) own steps"
 
-.PHONY: equiv-me_engine-final equiv-cepheus_me-final
-equiv-%-final:
+# The own steps after the sign-off runs. Each must print its own PASS line, so that a step that
+# runs nothing fails: SIGNOFF_STEPS=pictures shows it.
+.PHONY: signoff-steps
+signoff-steps:
+	@failed=""; mkdir -p $(BUILD_DIR)/signoff_steps; \
+	for step in $(SIGNOFF_STEPS); do \
+	  log=$(BUILD_DIR)/signoff_steps/$$step.log; \
+	  $(MAKE) --no-print-directory $$step > $$log 2>&1; status=$$?; cat $$log; \
+	  if ! grep -qE "^[A-Z][A-Z ]* PASS" $$log; then echo "$$step printed no PASS line"; status=1; fi; \
+	  [ $$status -eq 0 ] || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN STEPS PASSED: $(SIGNOFF_STEPS)"
+
+# The proof of each final netlist against the RTL, with no pending key to pass over a failure.
+.PHONY: $(addprefix equiv-final-,$(LEVELS))
+$(addprefix equiv-final-,$(LEVELS)): equiv-final-%: $(BUILD_DIR)/%/final.odb
 	NUM_THREADS=$(NUM_THREADS) tools/equiv.sh $* final
