@@ -352,9 +352,9 @@ The top's floorplan sets the band height as
     h_band = (A_top / d + A_sram) / W_band
 
 and the die height as h_band plus the engine height and a 10 um halo, rounded down to whole
-rows, plus the two 20 um edges. The figures below come from commit ``6a99795`` with
-``make sizing NUM_THREADS=2``. That command prints each of them, so a change of the band's
-density is read off its next run.
+rows, plus the two 20 um edges. The figures below come from the release build (``make sizing
+NUM_THREADS=4`` after ``make signoff`` at ``051188f``). That command prints each of them, so a
+change of the band's density is read off its next run.
 
 .. list-table:: Band height at three lanes
    :header-rows: 1
@@ -374,8 +374,8 @@ density is read off its next run.
    * - die height, with the 1190.70 um engine, the halo, 3.78 um rows and the edges
      - 1654.06 um
 
-The band's rows are 51.0% full at the floorplan, 57.8% after placement and 64.5% when routed,
-fill aside. The engine's rows are 61.4%, 64.7% and 68.1% full at the same stages, from its
+The band's rows are 51.0% full at the floorplan, 57.7% after placement and 64.8% when routed,
+fill aside. The engine's rows are 61.4%, 64.7% and 67.4% full at the same stages, from its
 62% starting utilization.
 
 We tried a shorter band once, sized at 60% of its free area (d = 0.6): 357.0 um instead of
@@ -389,10 +389,9 @@ Placed cells
 ~~~~~~~~~~~~
 
 The specification gives about 133,000 cells as placed. We count the standard cells in the
-routed layouts of both levels from the same run, four times the engine's plus the top's own.
-The run record "Engine sizing from the first synthesis" (section "Outline at each lane count")
-notes the state of those layouts. Fill is the kit's fill and decap cells. The kit has no tap
-cells, so none are placed. The 20 SRAMs are not counted.
+routed layouts of the release run (``make sizing NUM_THREADS=4`` on the build of ``make signoff``
+at ``051188f``), four times the engine's plus the top's own. Fill is the kit's fill cells. The
+kit has no tap cells, so none are placed. The 20 SRAMs are not counted.
 
 .. list-table:: Standard cells in the routed layouts
    :header-rows: 1
@@ -403,22 +402,22 @@ cells, so none are placed. The 20 SRAMs are not counted.
      - without fill
      - antenna diodes, counted in both
    * - ``me_engine``, each
-     - 49,547
-     - 24,416
-     - 25,131
-     - 7
+     - 49,371
+     - 24,526
+     - 24,845
+     - 13
    * - ``cepheus_me``, own cells
-     - 83,523
-     - 46,978
-     - 36,545
-     - 1,376
+     - 85,354
+     - 47,940
+     - 37,414
+     - 1,379
    * - chip, four engines and the top
-     - 281,711
-     - 144,642
-     - 137,069
-     - 1,404
+     - 282,838
+     - 146,044
+     - 136,794
+     - 1,431
 
-Without fill the chip has 137,069 cells, 3% above the specification's figure.
+Without fill the chip has 136,794 cells, 2.9% above the specification's figure.
 
 Engine
 ~~~~~~
@@ -771,7 +770,8 @@ had 36,227, so ``LANES`` is 3 and a block takes at most 260 cycles.
 
 After the area work we size the engine at each accepted lane count by the two floorplans'
 rules, from its synthesized cell area with every flop taken as its scan flop. The run is
-commit ``6a99795`` with ``make sizing NUM_THREADS=2``, which synthesizes six and nine lanes
+commit ``6a99795`` with ``make sizing NUM_THREADS=2``, repeated on the release build at
+``051188f`` with the same table, and it synthesizes six and nine lanes
 from a copy of the RTL with the same script and constraints. At the built count of three the
 rules give exactly the routed outlines of both levels, and the command fails if they do not.
 The six- and nine-lane rows are estimates from the rules, not layouts.

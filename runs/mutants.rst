@@ -49,6 +49,14 @@ The earlier record listed the BIST term of a functional SRAM enable as a top sur
 draw (mutant 25) the check itself proved it equivalent. Every functional access is already held
 off by ``bist_busy``, whose window contains the whole of the controller's ``active``.
 
+In the release run (run record Release run) the same mutant 25 was drawn again and survived
+without a proof, beside 5, 8 and 97. The reasoning above stands: with ``bist_busy`` covering
+``active``, the functional enable is low whenever the dropped term would have cleared it, so no
+port or TAP register can show it. The bench's BIST run sends a field before and after the run
+and one after a core reset in the middle of a run, and all of them pass with the mutant in.
+The engine's survivors in the release run were 10 and 14 of the whole draw and 90, 95, 96 and
+109 of the control draw, the same as here.
+
 New tests
 ---------
 

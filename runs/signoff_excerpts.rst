@@ -113,3 +113,87 @@ for the levels check::
 
 The goals check also lists the block-time goal as open (243 against the nine-lane 112), as
 ``signoff/pending`` gives it.
+
+Release run
+-----------
+
+From ``make signoff NUM_THREADS=4`` at ``051188f`` (run record Release run). Check lines and
+verdicts only, in the order printed.
+
+``signoff run signoff/me_engine.toml --out build/signoff/me_engine``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  placement    3 of 3 items passed, 6 s
+    PASS  grid         7 of 7 items passed, 11 s
+    PASS  structure    6 of 6 items passed, 11 s
+    PASS  antenna      1 of 1 items passed, 23 s
+    PASS  crossings    4 of 4 items passed, 34 s
+    PASS  macros       7 of 7 items passed, 48 s
+    PASS  equiv        6 of 6 items passed, 62 s
+    PASS  bench        15 of 15 items passed, 68 s
+    PASS  parasitics   3 of 3 items passed, 90 s
+    PASS  electrical   28 of 28 items passed, 90 s
+    PASS  corners      15 of 15 items passed, 91 s
+    PASS  slack        63 of 63 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 102 s
+    PASS  exceptions   3 of 3 items passed, 145 s
+    PASS  constrained  26 of 26 items passed, 145 s
+    PASS  clocks       15 of 15 items passed, 145 s
+    PASS  sdc          32 of 32 items passed, 146 s
+    PASS  power        3 of 3 items passed, 188 s
+    PASS  routing      6 of 6 items passed, 189 s
+    PASS  rtl          6 of 6 items passed, 189 s
+    PASS  gatesim      24 of 24 items passed, 190 s
+    PASS  ir           2 of 2 items passed, 213 s
+    PASS  lvs          10 of 10 items passed, 242 s
+    PASS  mutants      2 of 2 items passed, 269 s
+    PASS  drc          3 of 3 items passed, 504 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_block_cycles=243 synth_cells=21075 die_area_um2=1.0162e+06 core_area_um2=1.0007e+06 cell_area_um2=4.0487e+05 wire_length_um=1.4765e+06 power_mw=50.449 period_ns=6.45 setup_slack_ns=0.53099 hold_slack_ns=0.09283 timed_endpoints=22452 exceptions=3 excepted_endpoints=0
+    SIGNOFF PASS me_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/cepheus_me.toml --out build/signoff/cepheus_me``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  placement    3 of 3 items passed, 13 s
+    PASS  structure    7 of 7 items passed, 21 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  antenna      1 of 1 items passed, 48 s
+    PASS  bench        16 of 16 items passed, 64 s
+    PASS  crossings    7 of 7 items passed, 76 s
+    PASS  parasitics   3 of 3 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 86 s
+    PASS  electrical   28 of 28 items passed, 87 s
+    PASS  corners      15 of 15 items passed, 87 s
+    PASS  macros       11 of 11 items passed, 89 s
+    PASS  slack        72 of 72 items passed, 90 s
+    PASS  rtl          6 of 6 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  gatesim      24 of 24 items passed, 216 s
+    PASS  clocks       21 of 21 items passed, 287 s
+    PASS  exceptions   3 of 3 items passed, 288 s
+    PASS  constrained  26 of 26 items passed, 288 s
+    PASS  power        4 of 4 items passed, 290 s
+    PASS  sdc          33 of 33 items passed, 299 s
+    PASS  routing      6 of 6 items passed, 344 s
+    PASS  ir           2 of 2 items passed, 408 s
+    PASS  lvs          11 of 11 items passed, 527 s
+    PASS  mutants      2 of 2 items passed, 536 s
+    PASS  drc          3 of 3 items passed, 553 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_block_cycles=243 synth_cells=21776 die_area_um2=5.812e+06 core_area_um2=1.4179e+06 cell_area_um2=7.7241e+05 wire_length_um=3.511e+06 power_mw=230.49 period_ns=6.45 setup_slack_ns=0.20335 hold_slack_ns=0.05146 timed_endpoints=72005 exceptions=20 excepted_endpoints=452 max_delays_ns=6.45
+    SIGNOFF PASS cepheus_me: 31 passed; not applicable: frozen, rebuilt, faults
