@@ -68,8 +68,10 @@ The top's Liberty models the ``func`` mode alone. Its scan shift and BIST paths 
 and SDC views only.
 
 We built the layouts and views with ``make signoff NUM_THREADS=4`` at commit ``030e2a2``, in a
-fresh clone with an empty build folder. We call this the release run. Its ``make views-check`` step
-read every view back (see Read-back). Every measured figure below comes from its files.
+fresh clone with an empty build folder. Its ``make views-check`` step read every view back (see
+Read-back), and every measured figure below comes from its files. The release run at ``051188f``
+(release 1.0), which differs only in the make target of the own steps, rebuilt both levels'
+final DEF byte for byte and passed the same read-back.
 
 The final stage writes a SPEF file for each corner from the kit's extraction rules, with the via
 resistance of the technology LEF. The rules are nominal, so the slow file (maximum RC) and the fast
@@ -513,7 +515,7 @@ file gives its registers.
 Read-back
 ---------
 
-In the release run, ``make signoff NUM_THREADS=4`` at commit ``030e2a2`` ran ``make views-check``,
+In the run at commit ``030e2a2``, ``make signoff NUM_THREADS=4`` ran ``make views-check``,
 which read every view below once. Each read-back writes ``summary.rpt`` in
 ``build/views_check/``, and the target fails on any fault. Every read-back of the release run
 passed.
