@@ -50,7 +50,8 @@ own PASS line. With ``SIGNOFF_STEPS=pictures``, a step that prints none, the ste
     OWN STEPS FAILED: pictures
 
 The two proofs then passed on the first run's layout, and the run was repeated from a fresh
-clone at ``051188f``.
+clone at ``051188f``. Both final DEFs of the repeat equal those of the first attempt byte for
+byte.
 
 Fault runs on the release layout
 --------------------------------
