@@ -243,10 +243,11 @@ early-%:
 equiv-%: $(BUILD_DIR)/%/final.odb
 	NUM_THREADS=$(NUM_THREADS) scripts/listed_miss.sh equiv_$* tools/equiv.sh $* final
 
-# The proof has to find a difference (exit 1) in the placed netlist with one gate swapped. The
-# instances are named by synthesis, so a new netlist can need new ones.
-EQUIV_FAULT_me_engine  := _51493_=sg13g2_nor2_1
-EQUIV_FAULT_cepheus_me := _42727_=sg13g2_nand2_1
+# The proof has to find a difference (exit 1) in the placed netlist with one gate swapped: the gate
+# at the D input of the engine's res_valid register, and one in the cone of the top's pix_ready.
+# The instances are named by synthesis, so a new netlist can need new ones.
+EQUIV_FAULT_me_engine  := _33920_=sg13g2_and2_1
+EQUIV_FAULT_cepheus_me := _28493_=sg13g2_o21ai_1
 
 equiv-fault-%: $(BUILD_DIR)/%/place.odb
 	@NUM_THREADS=$(NUM_THREADS) tools/equiv.sh $* place $(EQUIV_FAULT_$*); status=$$?; \

@@ -66,8 +66,9 @@ Not run or not passed
 
 - The top's DRC ran the kit's main rules (590). The extra rules are left out, as at every top
   run since the first part of them ran past 21 minutes.
-- ``make equiv-fault-me_engine`` names instances of an older netlist and ends with exit 2
-  (no answer), so the proofs were not seen to fail on this netlist. They were on earlier ones
-  (Tools, section Equivalence).
+- ``make equiv-fault-me_engine`` named instances of an older netlist and ended with exit 2 (no
+  answer). After the release run both fault targets were given gates of the current netlist
+  (commit after ``051188f``), and on the release build both proofs found the swapped gate
+  (EQUIV FAULT FOUND at each level).
 - Mutants were drawn by the sign-off runs themselves. The survivors are explained in the mutants
   record, from an earlier draw.

@@ -72,8 +72,6 @@ Open, and listed in the run records rather than in `signoff/pending`, since no t
 - The hand-off SDCs source the sign-off command's port-budget helper, so a chip team without it
   must replace those lines. The top's Liberty models the `func` mode only, and scan capture
   (`test_mode` high, `scan_en` low) has no SDC of its own and is not timed.
-- `make equiv-fault-LEVEL` names instances of an older netlist and ends without an answer, so the
-  proofs were last seen to fail on earlier netlists.
 
 ## Building
 
