@@ -66,7 +66,7 @@ Open, and listed in the run records rather than in `signoff/pending`, since no t
   1.25 times margin of the drop and density limits covers it, but sign-off takes the workload.
 - The surviving mutants of the release run (top 5, 8, 25 and 97, engine 14, 90, 95, 96 and 109)
   change nothing at a port or TAP register, by the reasoning in `runs/mutants.rst`. Engine
-  survivor 10 does, in a case that no bench run has yet.
+  survivor 10 would show in a straddling case in stripe 0, which no bench case has yet.
 - The top's DRC runs the kit's main rules. The extra rules' first part had not ended after 21
   minutes and is not run.
 - The hand-off SDCs source the sign-off command's port-budget helper, so a chip team without it
@@ -83,6 +83,8 @@ equivalence tools named in `tools/README.rst`.
     make all          # both levels from synthesis to GDS, and the routed pictures
     make model        # regenerate tests/cases from the reference model
     make ci           # the test command: everything CI runs
+    make views        # the hand-off views under build/views (make views-check reads them back)
+    make signoff      # the release run: both levels rebuilt, the sign-off command and the own scripts
 
 `build/` may be a link to a cache folder. Each stage reruns only when the content of its inputs
 changes. Runs repeat exactly at a fixed `NUM_THREADS` (4 by default).
