@@ -538,8 +538,34 @@ def coarse_case():
     return Case("coarse", fields, streams.build(fields), field_sizes=True)
 
 
+def wrap_case():
+    """A straddling line whose middle word lies in the slot past the window's wrap, in stripe 0.
+
+    Block 7 of a stripe keeps its window in slots 3 to 9 and 0 to 1, so a line whose leftmost
+    pixel lies in column 2 to its right and at offset 7 takes its middle word and its edge word
+    from slot 0. Position (95, -1) reads such lines in the next frame. A flat box moving at
+    (95, 0) covers every pixel that positions 94 to 96 read in both frames for block (7, 1), and
+    the previous vector there is (96, 0) with the lowest penalty. So (95, -1) wins at its penalty
+    alone, and any other pixel in place of the left one of a line moves the choice.
+    """
+    rng = random.Random(1009)
+    blocks, rows = 8, 2
+    scene = make_scene(rng, blocks, rows, motion=(-26, 7), radius=1, passes=1, objects=[
+        ((150, 2, 40, 10), (41, -9)),
+        ((200, 4, 30, 12), (-60, 5)),
+    ])
+    scene.objects.insert(0, MovingObject(Flat(140), (31.5, 7, 9, 10), (95, 0)))
+    temporal = plausible_temporal(rng, scene, 0, blocks, rows)
+    temporal[4 * blocks + 7] = (96, 0)
+    penalties = [12, 6, 8, 6, 0, 4, 4, 6]
+    fields = [field_from_scene(
+        scene, 0, blocks, rows, vector_words(plausible_coarse(rng, scene, 0, blocks, rows)),
+        vector_words(temporal), geometry_writes(blocks, rows) + penalty_writes(BROADCAST, penalties))]
+    return Case("wrap", fields, streams.build(fields))
+
+
 CASES = (workload_case, idle_case, integer_case, straddle_case, edges_case, config_case,
-         small_case, coarse_case)
+         small_case, coarse_case, wrap_case)
 
 
 # OUTPUT

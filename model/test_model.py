@@ -387,3 +387,40 @@ def test_coarse_case_needs_every_entry_of_both_slots():
     deciding = entries_that_decide(item, coarse, temporal, engines, case.streams.results[1])
     missing = sorted({(row, column) for row in (0, 1) for column in range(width)} - deciding)
     assert not missing
+
+
+@functools.cache
+def wrap_case():
+    return cases.wrap_case()
+
+
+def test_wrap_case_straddles_past_the_slot_wrap_in_stripe_0():
+    case = wrap_case()
+    item, coarse, temporal, engines = case_inputs(case, 0)
+    columns = 4 * item.blocks
+    bx, by = 7, 1
+    x, y, kind = case.streams.results[0][by * columns + bx]
+    assert (x, y, kind) == (95, -1, model.PREVIOUS)
+    assert temporal[by * columns + bx] == (96, 0)
+    # next frame: the leftmost pixel of each line is at offset 7 of column bx + 2, so the
+    # middle word is in column bx + 3, whose slot bx % blocks + 3 lies past the wrap at 10
+    left = (4 * 8 * bx + x) >> 2
+    assert left % 8 == 7 and left // 8 - bx == 2
+    assert bx // item.blocks == 0 and bx % item.blocks + 3 >= 10
+
+
+def test_wrap_case_needs_the_left_pixel_of_each_straddling_line():
+    case = wrap_case()
+    item, coarse, temporal, engines = case_inputs(case, 0)
+    expected = case.streams.results[0]
+    index = 4 * item.blocks + 7
+    assert model.refine_field(item.blocks, item.rows, item.previous, item.next, coarse,
+                              temporal, engines) == expected
+    for delta in (4, 64, 128, 252):
+        changed = [list(row) for row in item.next]
+        for row in range(7, 16):
+            changed[row][79] = (changed[row][79] + delta) % 256
+        result = model.refine_field(item.blocks, item.rows, item.previous, changed, coarse,
+                                    temporal, engines)
+        assert result[:index] == expected[:index]
+        assert result[index] != expected[index]
