@@ -57,7 +57,7 @@
    "+test=workload",
    "+test=idle",
    "+test=integer",
-   "+test=straddle",
+   "+test=straddle +then=wrap",
    "+test=edges",
    "+test=config",
    "+test=small +then=coarse",

@@ -1562,7 +1562,7 @@ module cepheus_me_tb;
     parse_case();
     cycle_limit = 300000 + 8 * pix_count;
     case (test_name)
-      "workload", "integer", "straddle", "edges", "config", "small", "coarse": begin
+      "workload", "integer", "straddle", "edges", "config", "small", "coarse", "wrap": begin
         measure_blocks = 1'b1;
         power_up();
         test_case();
