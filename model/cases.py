@@ -539,30 +539,39 @@ def coarse_case():
 
 
 def wrap_case():
-    """A straddling line whose middle word lies in the slot past the window's wrap, in stripe 0.
+    """Straddling lines of stripe 0 whose middle word lies in a slot past the window's wrap.
 
-    Block 7 of a stripe keeps its window in slots 3 to 9 and 0 to 1, so a line whose leftmost
-    pixel lies in column 2 to its right and at offset 7 takes its middle word and its edge word
-    from slot 0. Position (95, -1) reads such lines in the next frame. A flat box moving at
-    (95, 0) covers every pixel that positions 94 to 96 read in both frames for block (7, 1), and
-    the previous vector there is (96, 0) with the lowest penalty. So (95, -1) wins at its penalty
-    alone, and any other pixel in place of the left one of a line moves the choice.
+    The window of a block in slot s keeps column bx + k in slot (s + k) mod 10, and the slot
+    counts blocks from 0 in each row. At ten blocks a stripe, blocks 7, 8 and 9 of row 1 take
+    the previous vectors (96, 0), (64, 0) and (32, 0). Position (32k - 1, -1) of each reads lines
+    whose leftmost pixel lies at offset 7 of column bx + k - 1, so their middle and edge words
+    lie in slot s + k, past the wrap, for k = 3, 2 and 1. Flat boxes cover every pixel that
+    the three positions of row -1 read in both frames, and the previous vector has the lowest
+    penalty. So (32k - 1, -1) wins at its penalty alone, and any other pixel in place of the
+    left one of a line moves the choice to (32k, -1).
     """
     rng = random.Random(1009)
-    blocks, rows = 8, 2
+    blocks, rows = 10, 2
     scene = make_scene(rng, blocks, rows, motion=(-26, 7), radius=1, passes=1, objects=[
-        ((150, 2, 40, 10), (41, -9)),
-        ((200, 4, 30, 12), (-60, 5)),
+        ((190, 2, 40, 10), (41, -9)),
+        ((250, 4, 30, 12), (-60, 5)),
     ])
-    scene.objects.insert(0, MovingObject(Flat(140), (31.5, 7, 9, 10), (95, 0)))
     temporal = plausible_temporal(rng, scene, 0, blocks, rows)
-    temporal[4 * blocks + 7] = (96, 0)
+    for bx, k in WRAP_BLOCKS:
+        motion = 32 * k - 1
+        # next frame pixels 8 bx + 8k - 1 to 8 bx + 8k + 7, rows 7 to 16
+        left = 8 * bx + 8 * k - 1 - 2 * motion / 4
+        scene.objects.insert(0, MovingObject(Flat(140), (left, 7, 9, 10), (motion, 0)))
+        temporal[4 * blocks + bx] = (32 * k, 0)
     penalties = [12, 6, 8, 6, 0, 4, 4, 6]
     fields = [field_from_scene(
         scene, 0, blocks, rows, vector_words(plausible_coarse(rng, scene, 0, blocks, rows)),
         vector_words(temporal), geometry_writes(blocks, rows) + penalty_writes(BROADCAST, penalties))]
     return Case("wrap", fields, streams.build(fields))
 
+
+# Blocks of row 1 in the wrap case, with the column step k of their straddling middle word.
+WRAP_BLOCKS = ((7, 3), (8, 2), (9, 1))
 
 CASES = (workload_case, idle_case, integer_case, straddle_case, edges_case, config_case,
          small_case, coarse_case, wrap_case)

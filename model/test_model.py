@@ -394,33 +394,63 @@ def wrap_case():
     return cases.wrap_case()
 
 
+def replay_block(item, coarse, temporal, engines, expected, target, next_frame):
+    """Choice of one block with the expected results as history and another next frame."""
+    columns = 4 * item.blocks
+    grid = model.grid(coarse, 2 * item.blocks, (item.rows + 1) // 2)
+    temporal_grid = model.grid(temporal, columns, item.rows)
+    back, ahead = model.Picture(item.previous), model.Picture(next_frame)
+    states = [model.lfsr_load(engine.seed, stripe) for stripe, engine in enumerate(engines)]
+    chosen = [[None] * columns for _ in range(item.rows)]
+    for by in range(item.rows):
+        for bx in range(columns):
+            stripe = bx // item.blocks
+            states[stripe] = model.lfsr_step(states[stripe])
+            if (bx, by) == target:
+                candidates = model.block_candidates(bx, by, item.blocks, chosen, temporal_grid,
+                                                    grid, states[stripe])
+
+                def cost(kind, position):
+                    return (model.block_sad(back, ahead, 8 * bx, 8 * by, position)
+                            + engines[stripe].penalties[kind])
+
+                position, kind = model.choose(candidates, cost)
+                return position[0], position[1], kind
+            chosen[by][bx] = expected[by * columns + bx][:2]
+    raise ValueError(f"no block {target}")
+
+
 def test_wrap_case_straddles_past_the_slot_wrap_in_stripe_0():
     case = wrap_case()
     item, coarse, temporal, engines = case_inputs(case, 0)
     columns = 4 * item.blocks
-    bx, by = 7, 1
-    x, y, kind = case.streams.results[0][by * columns + bx]
-    assert (x, y, kind) == (95, -1, model.PREVIOUS)
-    assert temporal[by * columns + bx] == (96, 0)
-    # next frame: the leftmost pixel of each line is at offset 7 of column bx + 2, so the
-    # middle word is in column bx + 3, whose slot bx % blocks + 3 lies past the wrap at 10
-    left = (4 * 8 * bx + x) >> 2
-    assert left % 8 == 7 and left // 8 - bx == 2
-    assert bx // item.blocks == 0 and bx % item.blocks + 3 >= 10
+    by = 1
+    for bx, k in cases.WRAP_BLOCKS:
+        assert temporal[by * columns + bx] == (32 * k, 0)
+        x, y, kind = case.streams.results[0][by * columns + bx]
+        assert (x, y, kind) == (32 * k - 1, -1, model.PREVIOUS)
+        # next frame: the leftmost pixel of a line is at offset 7 of column bx + k - 1, so the
+        # middle word is in column bx + k, whose slot lies past the wrap at 10
+        left = (4 * 8 * bx + x) >> 2
+        assert left % 8 == 7 and left // 8 - bx == k - 1
+        assert bx // item.blocks == 0 and bx % item.blocks + k >= 10
+    assert sorted(k for _, k in cases.WRAP_BLOCKS) == [1, 2, 3]
 
 
 def test_wrap_case_needs_the_left_pixel_of_each_straddling_line():
     case = wrap_case()
     item, coarse, temporal, engines = case_inputs(case, 0)
     expected = case.streams.results[0]
-    index = 4 * item.blocks + 7
-    assert model.refine_field(item.blocks, item.rows, item.previous, item.next, coarse,
-                              temporal, engines) == expected
-    for delta in (4, 64, 128, 252):
-        changed = [list(row) for row in item.next]
-        for row in range(7, 16):
-            changed[row][79] = (changed[row][79] + delta) % 256
-        result = model.refine_field(item.blocks, item.rows, item.previous, changed, coarse,
-                                    temporal, engines)
-        assert result[:index] == expected[:index]
-        assert result[index] != expected[index]
+    columns = 4 * item.blocks
+    by = 1
+    for bx, k in cases.WRAP_BLOCKS:
+        index = by * columns + bx
+        assert replay_block(item, coarse, temporal, engines, expected, (bx, by),
+                            item.next) == expected[index]
+        left = 8 * bx + 8 * k - 1
+        for delta in (4, 64, 128, 252):
+            changed = [list(row) for row in item.next]
+            for row in range(8 * by - 1, 8 * by + 8):
+                changed[row][left] = (changed[row][left] + delta) % 256
+            assert replay_block(item, coarse, temporal, engines, expected, (bx, by),
+                                changed) == (32 * k, -1, model.PREVIOUS)
