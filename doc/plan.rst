@@ -844,8 +844,10 @@ Every run asserts the beat rotation on its own stimulus.
    * - ``+test=integer``
      - every candidate with integer x and y
      - the longest block, with every candidate reading 10 lines and straddling
-   * - ``+test=straddle``
-     - straddling candidates in both frames at several columns
+   * - ``+test=straddle +then=wrap``
+     - straddling candidates in both frames at several columns, then after a core reset a
+       field of ten blocks a stripe whose blocks 7 to 9 in stripe 0 read straddling lines from
+       slots past the window's wrap
      - every vector against the model
    * - ``+test=edges``
      - vectors pointing off the first and last rows and columns, every stripe start

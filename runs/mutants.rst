@@ -132,12 +132,8 @@ time changed, and neither watched case occurred.
 Open
 ----
 
-- Engine 10, bit 2 of the constant in ``sum -= 10`` inverted in ``slot_edge``. It reads the wrong
-  edge word for a straddling line whose middle word lies in a slot past the wrap, which at
-  ``B`` = 8 is block 7 of a row with a candidate at x = +96. Applied to all engines it fails
-  ``+test=straddle`` at block column 15, which is local block 7 of stripe 1. Engine 0's stripe has
-  no such candidate in any case. A case with the same object in stripe 0 would catch it. It was
-  not written in this pass.
+Nothing is open at either level. Engine survivor 10 is caught by the wrap case since
+``c2c279e`` (section Engine survivor 10).
 
 How the new checks were seen to fail
 ------------------------------------
@@ -158,3 +154,65 @@ At ``b166a00`` both levels passed ``--only lock,design,bench`` (twelve runs each
 of 788 branches, the engine 721 of 723 and 306 of 308. The model's tests pass (26).
 
 Not run here: the gate-level runs, and the whole sign-off of either level.
+
+Engine survivor 10
+------------------
+
+Mutant 10 inverts bit 2 of the constant in ``sum -= 10`` in one of the nine subtractions of
+``slot_edge``. The check's mutated netlist shows that it is the one for column ``bx + 2``, so it
+acts only in a block whose slot is 8 or 9, which needs at least nine blocks a stripe. There it
+changes the edge word of a straddling line whose leftmost pixel lies at offset 7 of column
+``bx + 1``. The earlier reading (block 7 with a candidate at x = +96) holds for the same change
+made in every column.
+
+The wrap case has one field of ten blocks a stripe and two block rows, and the straddle run
+goes on to it after a core reset (``+test=straddle +then=wrap``). Blocks 7, 8 and 9 of stripe 0
+in row 1 take the previous vectors (96, 0), (64, 0) and (32, 0), whose type has the lowest
+penalty. Position (32k - 1, -1) then reads straddling lines whose middle word lies k columns to
+the right, past the wrap, for k = 3, 2 and 1. Flat boxes cover every pixel that the first row of
+each neighborhood reads in both frames, so that position wins at its penalty alone. The model's
+test ``test_wrap_case_needs_the_left_pixel_of_each_straddling_line`` replays each block with the
+left pixel of its lines changed and finds the choice at (32k, -1). Both new model tests failed
+with a previous vector of (68, 0) at block 8 and with boxes one pixel narrower. The straddle run
+grows from 8,096 to 14,364 clk cycles (0.3 s at the top).
+
+We ran the bench with the simulator (``tools/bench_sim.sh``, start seed 0) on copies of the RTL
+in our build folder, where ``u_engine0`` alone instantiates renamed copies of ``me_engine`` and
+``me_fetch_seq`` with the change.
+
+.. list-table:: The straddle run on changed copies at ``c2c279e``
+   :header-rows: 1
+
+   * - copy
+     - result of ``+test=straddle +then=wrap``
+   * - column ``bx + 2`` only, as drawn
+     - BENCH FAIL, rvec word 48, block column 8, row 1: expected 04fff03f, seen 04fff040
+   * - every column of ``slot_edge``
+     - BENCH FAIL, rvec word 47, block column 7, row 1: expected 04fff05f, seen 04fff060
+   * - unchanged RTL
+     - BENCH PASS, 176 refined vectors
+
+A first version of the case at eight blocks a stripe (``412631d``) failed on the copy with every
+column changed, but mutant 10 survived it in the check, which is how we found the drawn
+column.
+
+.. list-table:: Engine mutant scores at ``c2c279e``
+   :header-rows: 1
+
+   * - draw
+     - score
+     - survivors
+   * - all
+     - 29 of 30, 96.7% (2 proved equivalent, 2 set aside)
+     - 14
+   * - control
+     - 16 of 20, 80% (1 set aside)
+     - 90, 95, 96, 109
+
+Mutant 10 was drawn again and caught by ``test=straddle,then=wrap``. The commands were
+``signoff run signoff/me_engine.toml --only lock,design,bench,mutants --out
+build/signoff/engine_function`` and ``signoff run signoff/cepheus_me.toml --only
+lock,design,bench --out build/signoff/top_function``, both passing with
+``bench_block_cycles=243`` (engine bench 67 s, mutants 290 s, top bench 42 s). The model's tests
+pass (28). Not run here: coverage, the top's mutants, the gate-level runs and the whole
+sign-off of either level.

@@ -65,8 +65,8 @@ Open, and listed in the run records rather than in `signoff/pending`, since no t
 - The workload run is not the bench's highest-power run (the `edges` run draws 13.6% more). The
   1.25 times margin of the drop and density limits covers it, but sign-off takes the workload.
 - The surviving mutants of the release run (top 5, 8, 25 and 97, engine 14, 90, 95, 96 and 109)
-  change nothing at a port or TAP register, by the reasoning in `runs/mutants.rst`. Engine
-  survivor 10 would show in a straddling case in stripe 0, which no bench case has yet.
+  change nothing at a port or TAP register, by the reasoning in the record Mutant survivors.
+  Engine survivor 10 of that run is caught by the wrap case since `c2c279e`.
 - The top's DRC runs the kit's main rules. The extra rules' first part had not ended after 21
   minutes and is not run.
 - The hand-off SDCs source the sign-off command's port-budget helper, so a chip team without it
