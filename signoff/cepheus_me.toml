@@ -16,7 +16,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # PORT BUDGETS
 # Budgets for the ports and modes that the specification's table leaves open: the clocks' and
 # resets' drivers, the scan pins in the functional modes (as the vector ports), and every data
-# port in shift, which a quarter of the 40 ns test clock bounds as it does the scan pins.
+# port in shift and capture, which a quarter of the 40 ns test clock bounds as it does the scan pins.
 [[timing.port]]
 name = "tck"
 driver = "sg13g2_buf_8"
@@ -42,7 +42,7 @@ load_ff = 15
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
@@ -69,6 +69,10 @@ sdc = ["constraints/cepheus_me/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/cepheus_me/mbist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cepheus_me/capture.sdc"]
 
 # SCAN
 [[inserted]]

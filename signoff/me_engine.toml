@@ -16,8 +16,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # PORT BUDGETS
 # Both sides of the boundary register at the pins. The top takes 3.0 ns from its register to an
-# engine pin, which leaves the engine 6.45 - 3.0 - 0.2 = 3.25 ns from pin to register. In shift the
-# chain pins have the top's 10 ns outside plus 3 ns across the band.
+# engine pin, which leaves the engine 6.45 - 3.0 - 0.2 = 3.25 ns from pin to register. In shift and
+# capture the pins have the top's 10 ns outside plus 3 ns across the band.
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_8"
@@ -33,11 +33,19 @@ load_ff = 15
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 13.0]
 output_ns = [0.0, 13.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
+
+# CAPTURE CLOCK
+# In scan capture the top drives the engine's clock pin from the 25 MHz test clock, as in shift.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
 
 # MODES
 [[mode]]
@@ -51,6 +59,10 @@ sdc = ["constraints/me_engine/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/me_engine/mbist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/me_engine/capture.sdc"]
 
 # SCAN
 [[inserted]]

@@ -35,4 +35,4 @@ set timing_groups {
 set scan_exclude {u_tap.*}
 set scan_chains  {16 17 18 19 20 21 22 23}
 
-set layout_modes {func shift mbist}
+set layout_modes {func shift mbist capture}

@@ -33,4 +33,4 @@ set timing_groups {
 set scan_exclude {}
 set scan_chains  {0 1 2 3}
 
-set layout_modes {func shift mbist}
+set layout_modes {func shift mbist capture}
