@@ -36,3 +36,7 @@ tool-versions:
 	@$(LAYOUT_TOOL) --version
 	@poppy --version
 	@eqcheck --version
+
+# PREREQUISITES
+# The commands of the four tools, for the release run's check before its first step.
+TEAM_TOOLS := $(SYNTH_TOOL) $(LAYOUT_TOOL) poppy eqcheck
