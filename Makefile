@@ -536,6 +536,27 @@ views-gds-%: $(VIEW_FILES) scripts/views/gds_check.py
 	  $(addprefix --child ,$(GDS_CHILDREN_$*)) > $(VIEWS_CHECK)/gds_$*/summary.rpt 2>&1; \
 	status=$$?; cat $(VIEWS_CHECK)/gds_$*/summary.rpt; exit $$status
 
+# PREREQUISITES
+# Every command, Python package and kit folder that the release run's steps use is checked when make
+# reads this file for the signoff goal, so that a missing one stops the run before its first step.
+PREREQUISITE_ARGS = $(addprefix --command ,$(TEAM_TOOLS))
+
+.PHONY: prerequisites prerequisites-fault
+prerequisites:
+	@PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh $(PREREQUISITE_ARGS)
+
+prerequisites-fault:
+	$(call expect_failure,prerequisites,PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh \
+	  $(PREREQUISITE_ARGS) --module $(PYTHON):absent_package,Python package absent_package)
+
+PREREQUISITE_GOALS ?= signoff
+ifneq ($(filter $(PREREQUISITE_GOALS),$(MAKECMDGOALS)),)
+PREREQUISITES_STATUS := $(shell PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh $(PREREQUISITE_ARGS) >&2; echo $$?)
+ifneq ($(PREREQUISITES_STATUS),0)
+$(error the release run needs what is listed above)
+endif
+endif
+
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level (the engine first, since
 # the top's run asks for the engine's), and the project's own scripts. Every step runs even when one
@@ -543,7 +564,7 @@ views-gds-%: $(VIEW_FILES) scripts/views/gds_check.py
 # failed steps. Outside CI.
 SIGNOFF_STEPS := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power
 
-signoff: views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
+signoff: prerequisites views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \

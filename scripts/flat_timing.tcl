@@ -3,7 +3,7 @@ foreach script [glob flow/common/*.tcl] { source $script }
 set build    $::env(BUILD_DIR)
 set out_dir  $build/cepheus_me/flat_timing
 set corners  {slow fast}
-set modes    {func shift mbist}
+set modes    {func shift mbist capture}
 set engines  {u_engine0 u_engine1 u_engine2 u_engine3}
 set faults   {}
 file mkdir $out_dir

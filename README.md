@@ -78,7 +78,12 @@ Open, and listed in the run records rather than in `signoff/pending`, since no t
 The tools are the IHP SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, Python 3 with pytest, NumPy
 and Matplotlib (Debian's `python3-matplotlib`, for the drop maps of `make grid-report`), the
 installed `signoff` command (the project's sign-off), and the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`.
+equivalence tools named in `tools/README.rst`. On Debian the Python packages come with
+
+    apt-get install python3-pytest python3-numpy python3-matplotlib
+
+`make signoff` checks every command, Python package and kit folder that its steps use before its
+first step, and stops with the list of what is missing (`make prerequisites` runs the check alone).
 
     make all          # both levels from synthesis to GDS, and the routed pictures
     make model        # regenerate tests/cases from the reference model
