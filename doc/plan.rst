@@ -585,10 +585,20 @@ Modes
    * - ``mbist``
      - ``test_mode`` 0, ``scan_en`` 0, BIST enabled
      - ``clk`` 6.45 ns on the BIST controllers and SRAM BIST pins, ``tck`` on the TAP
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``tck`` 40 ns on every register, the TAP's own and the muxed tree as one clock
 
 ``rst_n`` asserts asynchronously and is released by a two-stage synchronizer on ``clk``,
 which ``test_mode`` bypasses. The engines get the synchronized reset. ``trst_n`` resets the
-TAP alone. The core's copy of the TAP's BIST run bit has no reset of its own and follows
+TAP alone.
+
+In ``capture`` the paths that ``func`` and ``mbist`` treat as crossings become paths within
+``tck``. The TAP's run bit is launched on the falling edge of ``tck`` and caught on the rising
+edge behind the mux, so it has half a test period either way. The BIST status bits go from the
+muxed tree back to the TAP's rising-edge synchronizer, and the bypassed reset synchronizer
+hands ``rst_n`` to every register as an input timed to ``tck``. The layout repairs hold in all
+four modes at once, so a repair for ``capture`` is never paid for out of a ``func`` margin. The core's copy of the TAP's BIST run bit has no reset of its own and follows
 the bit through a core reset, so a core reset never starts a run.
 
 Power grid
@@ -729,8 +739,8 @@ across the channel and band, the capture setup and the uncertainty. We split it 
 engine pin. An engine input gets an input delay of the top's clock-to-output plus the wire,
 and the engine's own path from pin to register takes the rest. Outputs are split the same
 way. The top takes 3.0 ns from its register to an engine pin, and the engine keeps
-6.45 - 3.0 - 0.2 = 3.25 ns from the pin to its register. In ``shift`` the chain pins have the
-top's 10 ns outside plus 3 ns across the band.
+6.45 - 3.0 - 0.2 = 3.25 ns from the pin to its register. In ``shift`` and ``capture`` the
+engine's pins have the top's 10 ns outside plus 3 ns across the band.
 
 .. list-table::
    :header-rows: 1
@@ -741,8 +751,10 @@ top's 10 ns outside plus 3 ns across the band.
      - 0 to 3.0 ns
    * - engine output delay, ``func`` and ``mbist``
      - 0 to 3.0 ns
-   * - engine pins in ``shift``
+   * - engine pins in ``shift`` and ``capture``
      - 0 to 13.0 ns
+   * - top pins in ``shift`` and ``capture``, on ``tck``
+     - 0 to 10.0 ns
 
 Flat timing across the hierarchy checks the split, since a budget met on both sides can
 still hide a skew at the port registers.
