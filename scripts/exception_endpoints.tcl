@@ -11,9 +11,9 @@ proc fault {message} {
     puts "EXCEPTION FAULT: $message"
 }
 
-# Sign-off's three modes and the layout SDC, which sources func.sdc and adds its own lines.
+# Sign-off's four modes and the layout SDC, which sources func.sdc and adds its own lines.
 set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/$design"}]
-set mode_files [dict create func func.sdc shift shift.sdc mbist mbist.sdc layout flow.sdc]
+set mode_files [dict create func func.sdc shift shift.sdc mbist mbist.sdc capture capture.sdc layout flow.sdc]
 set commands {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis
               unset_case_analysis set_clock_groups set_disable_timing}
 
@@ -124,13 +124,13 @@ close $detail
 # SUMMARY
 set out [open $out_dir/summary.rpt w]
 puts $out "EXCEPTIONS $design at slow with maximum RC, endpoints of the paths each one selects"
-puts $out [format "\n%-6s %-16s %-5s %9s  %s" mode line kind endpoints text]
+puts $out [format "\n%-7s %-16s %-5s %9s  %s" mode line kind endpoints text]
 foreach row $rows {
-    puts $out [format "%-6s %-16s %-5s %9s  %s" {*}$row]
+    puts $out [format "%-7s %-16s %-5s %9s  %s" {*}$row]
 }
 puts $out "\nendpoints under any exception, by mode (each endpoint once; endpoints.rpt names them)"
 dict for {mode count} $totals {
-    puts $out [format "%-6s %6d" $mode $count]
+    puts $out [format "%-7s %6d" $mode $count]
 }
 puts $out "\n[llength $faults] faults"
 foreach message $faults { puts $out "  $message" }
