@@ -438,8 +438,8 @@ TOP_VIEWS    := $(foreach c,slow typ fast,$(TOP_ABSTRACT)/cepheus_me_$(c).lib) $
 $(BUILD_DIR)/%/final.v: $(BUILD_DIR)/%/final.odb ;
 
 $(BUILD_DIR)/cepheus_me/abstract.hash: $(BUILD_DIR)/cepheus_me/final.odb $(foreach c,slow typ fast,$(BUILD_DIR)/cepheus_me/final_$(c).spef) \
-                                       flow/cepheus_me/abstract.tcl flow/cepheus_me/setup.tcl constraints/cepheus_me/func.sdc \
-                                       $(ENGINE_VIEWS) FORCE
+                                       flow/cepheus_me/abstract.tcl flow/cepheus_me/setup.tcl flow/common/pin_access.tcl \
+                                       constraints/cepheus_me/func.sdc $(ENGINE_VIEWS) FORCE
 	$(call write_hash,abstract)
 
 $(TOP_ABSTRACT)/cepheus_me_%.lib: $(BUILD_DIR)/cepheus_me/abstract.hash

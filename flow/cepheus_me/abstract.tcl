@@ -26,7 +26,9 @@ write_timing_model -library_name cepheus_me_$corner $views/cepheus_me_$corner.li
 
 # ABSTRACT
 # The top's straps cover the die up to TopMetal2, so every layer in use is blocked whole and the chip
-# routes over none of it.
+# routes over none of it. The blockage is then opened around each pin on the pin's own layer, because
+# a chip router may keep a wire out of a pin that an obstruction covers.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/cepheus_me.lef
+    write_abstract_lef -bloat_occupied_layers $views/cepheus_me_covered.lef
+    open_pin_access $views/cepheus_me_covered.lef $views/cepheus_me.lef
 }
