@@ -503,7 +503,7 @@ level_views   = $(filter $(VIEWS)/$(1)/%,$(VIEW_FILES))
 
 .PHONY: views-check
 views-check: $(foreach c,$(VIEW_CORNERS),views-timing-me_engine-$(c) views-timing-cepheus_me-$(c) views-boundary-$(c)) \
-             $(foreach l,$(LEVELS),views-lef-$(l) views-gds-$(l))
+             $(foreach l,$(LEVELS),views-lef-$(l) views-gds-$(l)) views-pin-access-cepheus_me
 	@grep -h "^VIEWS .* PASS$$" $(VIEWS_CHECK)/*/summary.rpt
 
 views-timing-me_engine-%: $(call level_views,me_engine) scripts/views/timing.tcl
@@ -527,6 +527,27 @@ views-lef-%: $$(call level_views,$$*) scripts/views/lef.tcl
 	@rm -rf $(VIEWS_CHECK)/lef_$*
 	$(call run_layout,$*,scripts/views/lef.tcl,views_lef,VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/lef_$*)
 	@cat $(VIEWS_CHECK)/lef_$*/summary.rpt
+
+# The top's LEF in a wrapper of its own, with a port below each signal pin and one net each, routed
+# by global and detailed routing. Every pin must be reached with no violation and be clear of the
+# obstruction by its layer's widest spacing.
+views-pin-access-cepheus_me: $(VIEWS)/cepheus_me/cepheus_me.lef scripts/views/pin_access.tcl
+	@rm -rf $(VIEWS_CHECK)/pin_access_cepheus_me
+	$(call run_layout,cepheus_me,scripts/views/pin_access.tcl,views_pin_access,VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/pin_access_cepheus_me)
+	@cat $(VIEWS_CHECK)/pin_access_cepheus_me/summary.rpt
+
+# The pin access read-back has to fail on the LEF as first written, which covers every pin, and on
+# a copy whose Metal2 openings leave 0.1 um beside each pin, where the router breaks its spacing.
+pin_access_run = LEVEL=cepheus_me NUM_THREADS=$(NUM_THREADS) LEF=$(1) CHECK_DIR=$(FAULT_DIR)/$(2) \
+  $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_THREADS) scripts/views/pin_access.tcl
+
+.PHONY: views-pin-access-fault
+views-pin-access-fault: $(TOP_ABSTRACT)/cepheus_me.lef scripts/views/pin_access.tcl scripts/views/narrow_openings.tcl
+	@mkdir -p $(FAULT_DIR)
+	$(call expect_failure,covered_pins,$(call pin_access_run,$(TOP_ABSTRACT)/cepheus_me_covered.lef,covered_pins),^fault: [0-9]+ pins lie closer)
+	COVERED=$(TOP_ABSTRACT)/cepheus_me_covered.lef NARROW=$(FAULT_DIR)/narrow_openings.lef \
+	  $(LAYOUT_TOOL) -exit -no_init scripts/views/narrow_openings.tcl > $(FAULT_DIR)/narrow_openings_lef.log 2>&1
+	$(call expect_failure,narrow_openings,$(call pin_access_run,$(FAULT_DIR)/narrow_openings.lef,narrow_openings),^fault: the router left [0-9]+ violations)
 
 GDS_CHILDREN_cepheus_me := me_engine:4:$(VIEWS)/me_engine/me_engine.lef
 
