@@ -528,13 +528,14 @@ views-lef-%: $$(call level_views,$$*) scripts/views/lef.tcl
 	$(call run_layout,$*,scripts/views/lef.tcl,views_lef,VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/lef_$*)
 	@cat $(VIEWS_CHECK)/lef_$*/summary.rpt
 
-# The top's LEF in a wrapper of its own, with a port below each signal pin and one net each, routed
+# A level's LEF in a wrapper of its own, with a port below each signal pin and one net each, routed
 # by global and detailed routing. Every pin must be reached with no violation and be clear of the
-# obstruction by its layer's widest spacing.
-views-pin-access-cepheus_me: $(VIEWS)/cepheus_me/cepheus_me.lef scripts/views/pin_access.tcl
-	@rm -rf $(VIEWS_CHECK)/pin_access_cepheus_me
-	$(call run_layout,cepheus_me,scripts/views/pin_access.tcl,views_pin_access,VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/pin_access_cepheus_me)
-	@cat $(VIEWS_CHECK)/pin_access_cepheus_me/summary.rpt
+# obstruction by its layer's widest spacing. Only the top's LEF is opened for it, and the engine's
+# fails.
+views-pin-access-%: $$(VIEWS)/$$*/$$*.lef scripts/views/pin_access.tcl
+	@rm -rf $(VIEWS_CHECK)/pin_access_$*
+	$(call run_layout,$*,scripts/views/pin_access.tcl,views_pin_access,VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/pin_access_$*)
+	@cat $(VIEWS_CHECK)/pin_access_$*/summary.rpt
 
 # The pin access read-back has to fail on the LEF as first written, which covers every pin, and on
 # a copy whose Metal2 openings leave 0.1 um beside each pin, where the router breaks its spacing.

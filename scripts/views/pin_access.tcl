@@ -228,7 +228,7 @@ if {$violations != 0} { fault "the router left $violations violations, listed in
 # SUMMARY
 set out [open $out_dir/summary.rpt w]
 puts $out "$level abstract ([file tail $lef]) in a wrapper [expr {$margin / double($dbu)}] um larger on each side"
-puts $out "pin shapes $shapes, closer to the obstruction than their layer's widest spacing [llength $covered]"
+puts $out "pins [llength [$master getMTerms]] with $shapes shapes, closer to the obstruction than their layer's widest spacing [llength $covered]"
 puts $out "signal nets $count, routed $routed, pins reached $reached"
 puts $out "router violations $violations"
 puts $out "routing time [format %.1f $seconds] s on $::env(NUM_THREADS) threads"
