@@ -6,7 +6,8 @@ instances ``u_engine0`` to ``u_engine3``) placed and routed inside it. The route
 3513.76 by 1654.06 um. Every signal pin is on the south edge, toward the memory controller and the
 interpolator. The block takes one supply from the chip's core ring at five TopMetal2 taps per rail.
 Its abstract blocks every layer from Metal1 to TopMetal2 over the whole outline, so no chip-level
-wiring may cross it.
+wiring may cross it. The only openings are around the pins, on each pin's own layer (see Pin
+access).
 
 What is seen at the ports and registers, including the field sequence and every register, is set
 by the Cepheus-ME interface specification. These notes cover what the chip integrator needs beyond
@@ -33,9 +34,11 @@ already holds the engines. ``make -k views-check`` reads every view back once (s
    * - abstract LEF
      - ``cepheus_me.lef``, ``me_engine.lef``
      - the router's abstract writer, in ``flow/cepheus_me/abstract.tcl`` and
-       ``flow/me_engine/abstract.tcl``, from each level's final database
+       ``flow/me_engine/abstract.tcl``, from each level's final database, with the top's
+       obstruction then opened around each pin by ``flow/common/pin_access.tcl``
      - the router, placed alone in a block with the technology LEF and its pins checked against
-       the netlist, and the engine's also linked with the top's netlist
+       the netlist, the engine's also linked with the top's netlist, and the top's routed to from
+       a wrapper port below each signal pin
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - the same scripts, one session a corner with only that corner's libraries loaded, from the
@@ -350,6 +353,29 @@ east. The engine's 358 signal pins are placed as follows.
    * - 804.96
      - ``res_valid``, ``res_ready``, ``res_data[31:0]``
 
+Pin access
+~~~~~~~~~~
+
+The top's abstract is written with every layer blocked over the whole outline, and the obstruction
+is then opened around each pin shape on the pin's own layer. Each opening reaches from the outline
+edge to the layer's widest spacing beside and above the pin, 0.60 um on Metal2 and 2.0 um on
+TopMetal2. A chip router can ask for the 0.60 um beside an obstruction wider than 10 um over a run
+of 10 um or more, so a wire on the pin keeps its rule whatever the run length. Every other layer
+stays blocked over the whole outline, so a pin is reached only by a wire on its own layer that
+arrives from outside the edge. Each signal pin thus has a 1.4 by 1.4 um opening on Metal2, and
+each supply tap a 24 by 4 um opening on TopMetal2.
+
+The real layout's metal inside an opening is not written as an obstruction. Another net's wire or
+via landing can lie there, beside the pin at the minimum spacing or more. This is safe because no
+other wire fits into an opening, which would take twice the minimum spacing plus the minimum width
+(0.62 um on Metal2, 6 um on TopMetal2). The only metal a chip router can add inside the outline
+lies on the pin itself.
+
+We showed the access by routing (see Read-back). The engine's abstract is not opened in the same
+way. Its pins lie under its whole-outline obstruction as the top's did, and the top's router
+reaches them because it lets a wire into a pin that an obstruction covers. The engine's views are
+for reference only, and opening its abstract would change the top's layout inputs.
+
 Port rules
 ----------
 
@@ -548,6 +574,63 @@ passed.
      - top GDS, top LEF and engine LEF
      - pass, bounding box equal to the LEF's outline, ``me_engine`` placed 4 times
 
+The pin access read-back (``make views-pin-access-cepheus_me``, part of ``make views-check``)
+came after the release. It places the top's LEF in a wrapper 10.08 um larger on each side, with
+only the technology LEF loaded, puts a port on the wrapper's edge below each signal pin on the
+pin's layer and routes one net to each pin with global and detailed routing. It passes when every
+net is routed, every pin is reached by its net's wires, the router leaves no violation and every
+pin, supply taps included, is clear of the obstruction by its layer's widest spacing. The router
+lets a wire into a pin that an obstruction covers, so the clearance test is what finds a covered
+pin. The router's own spacing to an obstruction is short of the 0.60 um rule, too. A copy with
+0.3 um openings, which we routed once by hand in the same run, gave no violation.
+
+We ran the slow abstract session alone on the release run's final database at commit ``59ebe62``,
+then the read-back and its fault target (``make views-pin-access-fault``) with
+``NUM_THREADS=3``. The engine's row comes from ``make views-pin-access-me_engine`` in the same run.
+
+.. list-table:: Pin access read-back (run at ``59ebe62``)
+   :header-rows: 1
+
+   * - LEF
+     - pins too close
+     - nets routed
+     - pins reached
+     - violations
+     - routing (s)
+     - result
+   * - top, opened (hand-off)
+     - 0 of 423
+     - 421 of 421
+     - 421
+     - 0
+     - 0.1
+     - pass
+   * - top, as first written, every layer blocked whole
+     - 423 of 423
+     - 421 of 421
+     - 421
+     - 0
+     - 0.1
+     - fail
+   * - top, fault copy with 0.1 um Metal2 openings
+     - 421 of 423
+     - 421 of 421
+     - 421
+     - 842 (Metal2 spacing)
+     - 1.0
+     - fail
+   * - engine, as handed off
+     - 360 of 360
+     - 358 of 358
+     - 358
+     - 0
+     - 0.0
+     - fail
+
+Every wire is a straight Metal2 stub from the port to the pin, 4243 um in all at the top. The
+supply taps are checked for clearance only, since the chip's power grid and not its signal router
+joins them.
+
 In the top's timing sessions, 58 drivers have no parasitics, and none of them has a load. They are
 bits 8 to 11, 19 to 23 and 27 to 31 of each engine's ``res_data`` and two cells' outputs. Every
 driver of the engine has parasitics.
@@ -651,5 +734,6 @@ These were not read back or checked.
 - The top's Liberty in ``shift`` and ``mbist``, which it does not model.
 - The GDS against the kit's rules and the netlist, which the sign-off runs on the same layouts.
 - The LEF's antenna figures.
-- The chip-level access to pins that lie under the abstract's obstructions. These cover the whole
-  outline on every layer in use, the pins' own layers too.
+- Routing to the top's ``VDD`` and ``VSS`` taps. Only their clearance is checked.
+- The openings against the real layout beneath them, beyond the reasoning in Pin access.
+- Pin access to the engine's LEF, which still covers its pins (see Pin access).
