@@ -263,13 +263,21 @@ random-start:
 	NUM_THREADS=$(NUM_THREADS) scripts/random_start/run.sh
 
 # NETLIST SIMULATION
-# Scan shift through every chain and memory BIST, on the final netlists of both levels.
-.PHONY: scan-shift scan-shift-fault bist-netlist bist-netlist-fault
+# Scan shift through every chain, then scan capture, and memory BIST, on the final netlists of both
+# levels.
+.PHONY: scan-shift scan-capture scan-shift-fault bist-netlist bist-netlist-fault
 FINAL_NETLISTS := $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.odb
+SCAN_CAPTURE   := NUM_THREADS=$(NUM_THREADS) $(PYTHON) scripts/scan_shift/capture.py
 
 scan-shift: $(FINAL_NETLISTS)
 	$(PYTHON) scripts/scan_shift/run.py me_engine --build $(BUILD_DIR)
 	$(PYTHON) scripts/scan_shift/run.py cepheus_me --build $(BUILD_DIR)
+	$(SCAN_CAPTURE) me_engine --build $(BUILD_DIR)
+	$(SCAN_CAPTURE) cepheus_me --build $(BUILD_DIR)
+
+scan-capture: $(FINAL_NETLISTS)
+	$(SCAN_CAPTURE) me_engine --build $(BUILD_DIR)
+	$(SCAN_CAPTURE) cepheus_me --build $(BUILD_DIR)
 
 bist-netlist: $(FINAL_NETLISTS)
 	$(PYTHON) scripts/bist_netlist/run.py me_engine --build $(BUILD_DIR)
@@ -299,6 +307,21 @@ scan-shift-fault: $(FINAL_NETLISTS)
 	  --module cepheus_me --chain 18 --position 500 --kind tie-sce
 	$(call expect_failure,top_tie_sce,$(PYTHON) scripts/scan_shift/run.py cepheus_me --build $(BUILD_DIR) \
 	  --netlist $(FAULT_DIR)/top_tie_sce.v --work $(FAULT_DIR)/top_tie_sce,^chain 18 +top .*FAIL$$)
+# A register whose scan enable is tied high still shifts, so the shift check has to pass on it, and
+# only the capture check sees it take SCD in place of D. fault.py counts positions from 0, the
+# capture check from 1.
+	$(PYTHON) scripts/scan_shift/fault.py $(BUILD_DIR)/me_engine/final.v $(FAULT_DIR)/sce_high.v \
+	  --chain 1 --position 100 --kind tie-sce-high
+	$(PYTHON) scripts/scan_shift/run.py me_engine --build $(BUILD_DIR) \
+	  --netlist $(FAULT_DIR)/sce_high.v --work $(FAULT_DIR)/sce_high_shift
+	$(call expect_failure,sce_high,$(SCAN_CAPTURE) me_engine --build $(BUILD_DIR) \
+	  --netlist $(FAULT_DIR)/sce_high.v --work $(FAULT_DIR)/sce_high,^MISMATCH pattern [0-9]+ chain 1 position 101 )
+	$(PYTHON) scripts/scan_shift/fault.py $(BUILD_DIR)/cepheus_me/final.v $(FAULT_DIR)/top_sce_high.v \
+	  --module cepheus_me --chain 18 --position 499 --kind tie-sce-high
+	$(PYTHON) scripts/scan_shift/run.py cepheus_me --build $(BUILD_DIR) \
+	  --netlist $(FAULT_DIR)/top_sce_high.v --work $(FAULT_DIR)/top_sce_high_shift
+	$(call expect_failure,top_sce_high,$(SCAN_CAPTURE) cepheus_me --build $(BUILD_DIR) \
+	  --netlist $(FAULT_DIR)/top_sce_high.v --work $(FAULT_DIR)/top_sce_high,^MISMATCH pattern [0-9]+ chain 18 position 500 )
 
 bist-netlist-fault: $(FINAL_NETLISTS)
 	$(call expect_failure,engine_stuck,$(PYTHON) scripts/bist_netlist/run.py me_engine --build $(BUILD_DIR) \

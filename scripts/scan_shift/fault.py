@@ -24,7 +24,7 @@ def main():
     parser.add_argument("--module", default="me_engine")
     parser.add_argument("--chain", type=int, default=1)
     parser.add_argument("--position", type=int, default=100, help="flop in shift order, from 0")
-    parser.add_argument("--kind", choices=["reconnect-scd", "tie-sce"], required=True)
+    parser.add_argument("--kind", choices=["reconnect-scd", "tie-sce", "tie-sce-high"], required=True)
     args = parser.parse_args()
 
     module = netlist.read_modules(args.netlist)[args.module]
@@ -42,8 +42,9 @@ def main():
         changed = re.sub(r"\.SCD\([^;]*?\)(?=,|\))", lambda _: f".SCD({verilog_name(source)})", statement, count=1)
         note = f"SCD of {victim.name} now from {source}"
     else:
-        changed = re.sub(r"\.SCE\([^;]*?\)(?=,|\))", ".SCE(1'b0)", statement, count=1)
-        note = f"SCE of {victim.name} tied low"
+        level = "1'b1" if args.kind == "tie-sce-high" else "1'b0"
+        changed = re.sub(r"\.SCE\([^;]*?\)(?=,|\))", f".SCE({level})", statement, count=1)
+        note = f"SCE of {victim.name} tied {'high' if args.kind == 'tie-sce-high' else 'low'}"
     if changed == statement:
         sys.exit(f"fault: no pin changed on {victim.name}")
     with open(args.output, "w") as handle:

@@ -11,6 +11,10 @@ TOKEN = re.compile(r"""
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
+FLOP = re.compile(r"sg13g2_s?df")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
+MACRO = re.compile(r"RM_IHPSG13_")
+TIE_CELL = re.compile(r"sg13g2_tie(hi|lo)$")
 PASS_CELL = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
@@ -246,9 +250,10 @@ def scan_ends(graph, net):
     return ends
 
 
-def trace_chain(graph, start, finish, block_chains=None):
+def trace_chain(graph, start, finish, block_chains=None, parities=None):
     """Returns the flops from start to finish in shift order, with a block's chain as
-    (instance, chain, length), and the parity of the inversions on the way."""
+    (instance, chain, length), and the parity of the inversions on the way. A list given as
+    parities receives, for each item, the parity from start to its scan input."""
     order = []
     visited = set()
     inversion = 0
@@ -260,6 +265,8 @@ def trace_chain(graph, start, finish, block_chains=None):
             raise TraceError(f"net {net} reaches {len(ends)} scan inputs ({names})")
         kind, item, parity = ends[0]
         inversion ^= parity
+        if parities is not None and kind != "port":
+            parities.append(inversion)
         if kind == "port":
             if item != finish:
                 raise TraceError(f"the chain ends at {item}, not {finish}")
@@ -301,3 +308,86 @@ def chain_length(order):
 
 def scan_flops(module):
     return [instance.name for instance in module.instances if SCAN_FLOP.match(instance.master)]
+
+
+# DRIVERS
+class Drivers:
+    def __init__(self, module, blocks=None):
+        self.module = module
+        self.blocks = blocks or {}
+        self.by_net = {}        # net -> (instance, pin), or (None, source net) for an assign
+        for instance in module.instances:
+            block = self.blocks.get(instance.master)
+            for pin, nets in instance.pins.items():
+                if block is not None:
+                    if block.ports[pin][0] == "output":
+                        for bit, net in zip(port_bits(block, pin), nets):
+                            self.by_net[net] = (instance, bit)
+                elif pin in OUTPUT_PINS:
+                    for net in nets:
+                        self.by_net[net] = (instance, pin)
+        for left, right in module.assigns:
+            self.by_net[left] = (None, right)
+
+    def driver(self, net):
+        return self.by_net.get(net)
+
+
+def clock_path(drivers, net):
+    """Follows a clock net back through buffers, inverters and clock gates. Returns the gates
+    passed, nearest first, the net or instance where the path ends, and its inversion parity."""
+    gates = []
+    parity = 0
+    seen = set()
+    while True:
+        if net in seen:
+            raise TraceError(f"the clock loops at {net}")
+        seen.add(net)
+        found = drivers.driver(net)
+        if found is None:
+            return gates, net, parity
+        instance, pin = found
+        if instance is None:
+            net = pin
+        elif CLOCK_GATE.match(instance.master):
+            gates.append(instance)
+            net = instance.pins["CLK"][0]
+        elif PASS_CELL.match(instance.master):
+            net = instance.pins["A"][0]
+        elif INVERTER.match(instance.master):
+            parity ^= 1
+            net = instance.pins["A"][0]
+        else:
+            return gates, instance, parity
+
+
+def cone_sources(drivers, net):
+    """Where the combinational cone of a net starts: ("register", instance), ("macro", instance),
+    ("block", (instance, output bit)), ("port", net) or ("undriven", net)."""
+    sources = set()
+    seen = set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current in seen or current.startswith("1'b"):
+            continue
+        seen.add(current)
+        found = drivers.driver(current)
+        if found is None:
+            port = drivers.module.ports.get(re.sub(r"\[\d+\]$", "", current))
+            sources.add(("port" if port and port[0] == "input" else "undriven", current))
+            continue
+        instance, pin = found
+        if instance is None:
+            pending.append(pin)
+        elif instance.master in drivers.blocks:
+            sources.add(("block", (instance.name, pin)))
+        elif MACRO.match(instance.master):
+            sources.add(("macro", instance.name))
+        elif FLOP.match(instance.master) or CLOCK_GATE.match(instance.master):
+            sources.add(("register", instance.name))
+        elif not TIE_CELL.match(instance.master):
+            for input_pin, nets in instance.pins.items():
+                if input_pin not in OUTPUT_PINS:
+                    pending += nets
+    return sources
