@@ -360,6 +360,7 @@ def x_cause(level, register):
 # VERDICT
 def check(level, patterns, loads, probes, unloads, edges, work):
     problems = []
+    wrong_edges = 0
     mismatches = []
     causes = {}
     totals = {"captured": 0, "differs": 0, "held": 0, "reset": 0, "x": 0, "mismatch": 0, "load": 0, "seen": 0}
@@ -377,7 +378,7 @@ def check(level, patterns, loads, probes, unloads, edges, work):
         if edges.get(pattern) != wanted:
             print(f"pattern {pattern}: {edges.get(pattern)} test clock edges at the clock root "
                   f"with scan_en low, expected {wanted}  FAIL")
-            problems.append(f"{edges.get(pattern)} clock edges in pattern {pattern}")
+            wrong_edges += 1
         d, scd, q, reset, gate = (probes[(kind, pattern)] for kind in "DSQRG")
         if pattern == patterns:
             reset = probes[("L", pattern)]
@@ -454,6 +455,8 @@ def check(level, patterns, loads, probes, unloads, edges, work):
         unexplained += 0 if explained else len(names)
     if unexplained:
         problems.append(f"{unexplained} X bits of no known cause")
+    if wrong_edges:
+        problems.insert(0, f"{wrong_edges} patterns with a wrong count of clock edges")
     if mismatches:
         problems.insert(0, f"{len(mismatches)} mismatches")
     totals["seen"] = len(seen)
