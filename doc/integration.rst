@@ -199,13 +199,18 @@ Modes
      - 1
      - 1
      - pins held by the tester, chains shifted on ``tck``
+   * - ``capture``
+     - 1
+     - 0
+     - one ``tck`` pulse between a load and an unload (see Scan)
    * - ``mbist``
      - 0
      - 0
      - a rising edge of the TAP's ``run`` bit (see Memory BIST)
 
-``test_mode`` and ``scan_en`` are static in each mode and are not timed against a clock. Scan
-capture (``test_mode`` 1, ``scan_en`` 0) has no SDC of its own and is not timed.
+``test_mode`` and ``scan_en`` are static in each mode and are not timed against a clock. The
+release 1.1 constraints add ``capture`` with the test pins' budgets on ``tck``. The release 1.0
+layout was built and signed off without that mode, so its capture paths are not timed.
 
 Port timing
 -----------
@@ -427,8 +432,8 @@ Scan
 ~~~~
 
 There are 24 chains, shifted on ``tck`` with ``test_mode`` and ``scan_en`` high. Chain ``i`` of
-engine ``e`` is top chain ``4e + i``, and chains 16 to 23 hold the top's own registers. The TAP's
-registers are on no chain. No chain inverts. The first register after ``scan_in`` is position 1 in
+engine ``e`` is top chain ``4e + i``, and chains 16 to 23 hold the top's own registers. No chain
+inverts. The first register after ``scan_in`` is position 1 in
 the scan order file, so after as many ``tck`` cycles as the chain is long, the first bit shifted in
 sits in the last register.
 
@@ -511,6 +516,91 @@ for the instance, and ``u_engineE`` stands for ``u_engine0`` to ``u_engine3``. T
 between the top's ``scan_in`` and ``scan_out`` pins and the engine's, with no register of the top
 on an engine's chain. The top's scan order file lists an engine chain as one line, and the engine's
 file gives its registers.
+
+Every scanned register is on a chain. These registers are not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - clock and reset in scan
+   * - TAP (``u_tap``), with its status synchronizer
+     - 66
+     - ``tck`` directly (6 of them on its falling edge), held in reset by ``trst_n``
+   * - clock gate latches
+     - 265 in the top, 208 in each engine
+     - transparent while their clock is low
+   * - SRAM arrays
+     - 4 in the top, 4 in each engine
+     - their gated clocks, no reset
+
+Capture
+~~~~~~~
+
+A scan test loads every chain, gives exactly one capture pulse and unloads every chain while
+loading the next pattern. The clocks are stopped (``tck`` low) at every change of a test pin:
+
+#. Hold ``trst_n`` low for the whole scan test, so the TAP stays in Test-Logic-Reset and its
+   ``run`` bit stays 0. Set ``test_mode`` to 1, ``scan_en`` to 1 and ``rst_n`` high, and hold the
+   functional inputs at fixed values.
+#. Shift 924 ``tck`` cycles, the longest chain, to load every chain.
+#. With ``tck`` low, set ``scan_en`` to 0.
+#. Give one ``tck`` pulse.
+#. With ``tck`` low, set ``scan_en`` to 1, and shift the next load while the captured values come
+   out on ``scan_out``.
+
+``scan_en`` is not timed as a path, so the tester changes it only with ``tck`` low and leaves a
+whole ``tck`` period (40 ns) before the next rising edge, as the check below does. The clock mux is
+a plain ``sg13g2_mux2``, which can glitch when ``test_mode`` switches under a running ``clk``. That
+does no harm at entry, because the load overwrites every register, nor at exit, because both
+resets must be applied after a scan test and before functional use.
+
+With ``test_mode`` high the clock mux sends ``tck`` to the whole core tree and to the engines'
+``clk`` pins, and ``clk`` has no effect, whether it runs or not. ``rst_n`` reaches the core
+registers directly instead of through the synchronizer. The clock gates (``sg13g2_slgcp_1``) take
+``scan_en`` at their test enable, so every gate is open in shift. In capture each gate follows its
+functional enable, latched while ``tck`` is low, so a register behind a closed gate keeps its
+loaded value and shifts it out unchanged. The enables come from the loaded registers and the
+held inputs. In each engine 1,410 of the 3,049 registers sit behind the root gate and a leaf gate
+in series, and are clocked only where both are open.
+
+The SRAMs are not bypassed in scan. Their clocks pass the same gates, and their enables,
+addresses and data come from scan registers, so every load and capture pulse reads and writes
+them at random, through the BIST port where the loaded ``bist_enable`` is 1. Their contents after
+a scan test are undefined. The registers that take SRAM read data therefore capture the output of
+the last read, and the tester must mask them unless its patterns model the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - registers at the SRAM outputs
+     - count
+   * - each engine
+     - ``u_store.read_data``
+     - 256
+   * - top
+     - ``u_mbist.read_word``
+     - 128
+   * - top
+     - ``u_output_merge.captured``
+     - 18
+   * - top
+     - ``u_line_buffers.above_q``, ``even_q``, ``odd_q``
+     - 15 each
+
+The BIST controllers' registers are on the chains and take one step at the capture pulse like
+any other register. No run is started from the TAP in scan, because ``trst_n`` holds ``run`` at 0.
+The engines' ``mbist_start`` comes from the top's registers, so the load decides it.
+
+A low ``rst_n`` clears 8,413 of the 19,581 chain registers at once, including 290 in each engine,
+and the other 11,168 have no reset. The tester keeps ``rst_n`` high except in a pattern that tests
+the reset itself: load, pulse ``rst_n`` low with the clocks stopped, unload.
+
+In the scan capture check (``make scan-shift``, after the shift check) on the release 1.0 layout,
+16 random patterns and one reset pattern gave no mismatch at either level. The Scan capture on
+the release netlists record has its figures and what was not checked.
 
 Read-back
 ---------

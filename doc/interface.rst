@@ -232,7 +232,7 @@ of ``clk``, from and into registers at the pins.
    * - ``scan_en``
      - in
      - 1
-     - 1 shifts the scan chains
+     - 1 shifts the scan chains, 0 with ``test_mode`` high captures (see Scan)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 24, 24
@@ -512,6 +512,32 @@ start to done. Done and fail stay until the
 next run or a core reset. SRAM contents after a run are undefined, and the next field
 starts from its own data as always.
 
+Scan
+----
+
+Both levels are full scan. Every register is on a chain except the TAP's 66 registers, which run
+on ``tck`` alone and are held in reset by ``trst_n`` during a scan test. With ``test_mode`` high
+each rising edge of ``tck`` does the following, and the engine alone behaves the same with its
+``clk`` in place of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - chain registers
+   * - 1 (shift)
+     - every chain moves one place toward ``scan_out``, whatever the clock gates' enables
+   * - 0 (capture)
+     - a register takes its functional input where every clock gate on its clock is enabled, and
+       keeps its value otherwise
+
+A capture pulse acts as one ``clk`` cycle of the core from the loaded state, with the inputs
+that the tester holds. Registers with a reset go to 0 while ``rst_n`` is low, in shift and in
+capture alike. The SRAMs are read and written at every pulse as the loaded registers direct, so
+their contents after a scan test are undefined, and a register at an SRAM output captures the
+word of the last read. A BIST controller takes one step at a capture pulse, like the rest of the
+core, and the TAP starts no run while ``trst_n`` is low.
+
 Resets
 ------
 
@@ -543,4 +569,5 @@ be applied, ``trst_n`` no later than ``rst_n`` ends. ``trst_n`` must be released
 high, so that the TAP controller stays in Test-Logic-Reset whatever ``tck`` does at the release.
 
 ``rst_n`` is synchronized once at the top, and the engines get the synchronized reset.
-With ``test_mode`` high the synchronizer is bypassed.
+With ``test_mode`` high the synchronizer is bypassed, and ``rst_n`` acts on the core registers at
+once.
