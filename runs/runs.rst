@@ -164,7 +164,8 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
 ``mutant_base.rst`` (the function checks), ``mutants.rst`` (the survivors at both levels),
-``netlist_checks.rst``, ``level_checks.rst`` and ``scan_capture.rst`` (the own scripts), ``bench_resets.rst`` (the resets
-run and the BIST assertions), ``corner_parasitics.rst``, ``constraints.rst``, ``grid_idle.rst`` and
-``closure.rst`` (runs 6 and 7), ``release.rst`` (the release run). Sign-off lines are in
+``netlist_checks.rst``, ``level_checks.rst`` and ``scan_capture.rst`` (the own scripts),
+``bench_resets.rst`` (the resets run and the BIST assertions), ``corner_parasitics.rst``,
+``constraints.rst``, ``grid_idle.rst`` and ``closure.rst`` (runs 6 and 7), ``release.rst`` (the
+release run). Sign-off lines are in
 ``signoff_excerpts.rst``.
