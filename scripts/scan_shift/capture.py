@@ -223,9 +223,7 @@ def held_inputs(module, level, float_input):
 def bench_include(level, held):
     connections = dict(TEST_PORTS[level.level])
     connections.update(held)
-    pins = []
-    for port, (direction, _) in sorted(level.module.ports.items()):
-        pins.append(f"    .{port} ({connections.get(port, '') if direction == 'input' or port == 'scan_out' else ''})")
+    pins = [f"    .{port} ({connections.get(port, '')})" for port in sorted(level.module.ports)]
     lines = [f"  {level.level} dut (", ",\n".join(pins), "  );", ""]
     root = "dut.\\u_clock_mux.u_cell .X" if level.level == "cepheus_me" else "test_clock"
     lines += [f"  assign root_clock = {root};", "", "  task automatic read_probes();"]
@@ -358,7 +356,7 @@ def x_cause(level, register):
 
 
 # VERDICT
-def check(level, patterns, loads, probes, unloads, edges, work):
+def check(level, patterns, loads, probes, unloads, edges):
     problems = []
     wrong_edges = 0
     mismatches = []
@@ -432,8 +430,8 @@ def check(level, patterns, loads, probes, unloads, edges, work):
                                   f"(D {d[index]}, SCD {scd[index]}, loaded {q[index]})")
         if pattern < patterns:
             print(f"pattern {pattern}: {len(registers)} registers, {counts['captured']} captured from D "
-                  f"({counts['differs']} unlike SCD), {counts['held']} held by a closed gate, {counts['reset']} cleared by reset, "
-                  f"{counts['x']} X, {counts['mismatch']} mismatches")
+                  f"({counts['differs']} unlike SCD), {counts['held']} held by a closed gate, "
+                  f"{counts['reset']} cleared by reset, {counts['x']} X, {counts['mismatch']} mismatches")
             for key in totals:
                 totals[key] += counts[key]
         else:
@@ -503,8 +501,8 @@ def main():
                      if netlist.SCAN_FLOP.match(instance.master))
     if scan_flops != len(level.registers):
         fail(f"{scan_flops} scan flops, {len(level.registers)} of them on the chains", 1)
-    print(f"traced: {len(level.chains)} chains, {len(level.registers)} registers, {len(level.gates)} clock gates, "
-          f"{len(level.macros)} SRAMs ({time.time() - began:.0f} s)")
+    print(f"traced: {len(level.chains)} chains, {len(level.registers)} registers, "
+          f"{len(level.gates)} clock gates, {len(level.macros)} SRAMs ({time.time() - began:.0f} s)")
     if level.outside:
         clocks = sorted({f"{clock}{' inverted' if parity else ''}" for _, clock, parity in level.outside})
         print(f"outside the chains: {len(level.outside)} registers ({', '.join(clocks)}), "
@@ -527,18 +525,19 @@ def main():
     probes, unloads, edges = simulate(work, files + [os.path.join(ROOT, "scripts/scan_shift/capture_tb.sv")],
                                       defines, lines, bench_include(level, held), args.timeout)
 
-    problems, totals, reset = check(level, args.patterns, loads, probes, unloads, edges, work)
+    problems, totals, reset = check(level, args.patterns, loads, probes, unloads, edges)
     bits = len(level.registers) * args.patterns
     print(f"SCAN CAPTURE {args.level}: {args.patterns} patterns of {len(level.registers)} registers, "
-          f"{bits} bits, {totals['captured']} captured from D ({totals['differs']} unlike SCD), {totals['held']} held by a closed gate, "
-          f"{totals['reset']} cleared by reset, {totals['x']} X, {totals['mismatch']} mismatches; "
+          f"{bits} bits, {totals['captured']} captured from D ({totals['differs']} unlike SCD), "
+          f"{totals['held']} held by a closed gate, {totals['reset']} cleared by reset, {totals['x']} X, "
+          f"{totals['mismatch']} mismatches; "
           f"reset pattern {reset['cleared']} cleared, {reset['kept']} kept, {reset['x']} X, "
           f"{reset['mismatch']} mismatches")
     with open(os.path.join(work, "not_seen.txt"), "w") as handle:
         handle.write("".join(f"{name}\t{reason}\n" for name, reason in totals["not_seen"]))
     print(f"scan enable stuck high would show at {totals['seen']} of {len(level.registers)} registers, "
-          f"which captured a D unlike their SCD at least once; {totals['unclocked']} were behind a closed gate "
-          f"in every pattern (list in {work}/not_seen.txt)")
+          f"which captured a D unlike their SCD at least once; {totals['unclocked']} were behind a closed "
+          f"gate in every pattern (list in {work}/not_seen.txt)")
     if problems:
         fail(f"{args.level}, {', '.join(problems)}", 1)
     unknown = totals["x"] + reset["x"]
