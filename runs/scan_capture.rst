@@ -2,7 +2,7 @@ Scan capture on the release netlists
 ====================================
 
 We ran ``make -o build/me_engine/final.odb -o build/cepheus_me/final.odb scan-shift
-NUM_THREADS=3`` at commit ``a04ce42`` on the release 1.0 layout in the build folder. The ``-o``
+NUM_THREADS=3`` at commit ``f9f82db`` on the release 1.0 layout in the build folder. The ``-o``
 options keep make from rebuilding the final databases, so both checks read the release final
 netlists. The shift check passed at both levels as before, and the capture check that follows it
 passed at both levels.
@@ -99,9 +99,9 @@ none in the reset pattern at both levels. At the top the check found the TAP's 6
 the chains, 60 on ``tck`` and 6 on its falling edge, and no other register off a chain. ::
 
     SCAN CAPTURE me_engine: 16 patterns of 3049 registers, 48784 bits, 27413 captured from D (13562 unlike SCD), 21371 held by a closed gate, 0 cleared by reset, 0 X, 0 mismatches; reset pattern 290 cleared, 2759 kept, 0 X, 0 mismatches
-    SCAN CAPTURE PASS: me_engine, 16 patterns and a reset pattern, 3049 registers (3 s)
+    SCAN CAPTURE PASS: me_engine, 16 patterns and a reset pattern, 3049 registers (4 s)
     SCAN CAPTURE cepheus_me: 16 patterns of 19581 registers, 313296 bits, 139316 captured from D (69012 unlike SCD), 173980 held by a closed gate, 0 cleared by reset, 0 X, 0 mismatches; reset pattern 8413 cleared, 11168 kept, 0 X, 0 mismatches
-    SCAN CAPTURE PASS: cepheus_me, 16 patterns and a reset pattern, 19581 registers (26 s)
+    SCAN CAPTURE PASS: cepheus_me, 16 patterns and a reset pattern, 19581 registers (23 s)
 
 Bad inputs
 ----------
@@ -151,7 +151,8 @@ Coverage of the patterns
 
 A register whose SCE is stuck high is seen only where its gates are open and its D differs from
 its SCD in some pattern. The check prints how many registers met that, and lists the others in
-``not_seen.txt`` in the run folder.
+``not_seen.txt`` in the run folder. The rows for 4 and 64 patterns come from runs by hand with
+``--patterns``.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +160,7 @@ its SCD in some pattern. The check prints how many registers met that, and lists
    * - patterns
      - engine, registers seen
      - top, registers seen
-     - top, run time
+     - top, check time
    * - 4
      - 2,055 of 3,049
      - 9,190 of 19,581
@@ -167,7 +168,7 @@ its SCD in some pattern. The check prints how many registers met that, and lists
    * - 16 (the default)
      - 2,495
      - 12,513
-     - 26 s
+     - 23 s
    * - 64
      - 2,787
      - 14,370
@@ -190,11 +191,11 @@ Run times
      - wall time
      - peak memory
    * - ``make scan-shift``, both shift and both capture checks
-     - 36 s (capture 3 s at the engine, 26 s at the top)
-     - 1.3 GB
+     - 39 s (capture 4 s at the engine, 23 s at the top)
+     - 1.4 GB
    * - ``make scan-shift-fault``, the three earlier faults and both new ones
-     - 51 s
-     - 1.3 GB
+     - 62 s
+     - 1.5 GB
 
 Not checked
 -----------
