@@ -532,8 +532,8 @@ each rising edge of ``tck`` does the following, and the engine alone behaves the
        keeps its value otherwise
 
 A capture pulse acts as one ``clk`` cycle of the core from the loaded state, with the inputs
-that the tester holds. Registers with a reset go to 0 while ``rst_n`` is low, in shift and in
-capture alike. The SRAMs are read and written at every pulse as the loaded registers direct, so
+that the tester holds. Registers with a reset take their reset values while ``rst_n`` is low,
+in shift and in capture alike. The SRAMs are read and written at every pulse as the loaded registers direct, so
 their contents after a scan test are undefined, and a register at an SRAM output captures the
 word of the last read. A BIST controller takes one step at a capture pulse, like the rest of the
 core, and the TAP starts no run while ``trst_n`` is low.
