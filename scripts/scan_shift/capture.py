@@ -13,19 +13,25 @@ import netlist
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 ENGINE_CHAINS = 4
 TOP_CHAINS = 24
-PATTERNS = 16
+PATTERNS = 80
 SEED = 1
 SHOWN = 20          # mismatches printed one by one
 TOP_ROOT = "u_clock_mux.u_cell"
 PROBES = {"D", "S", "Q", "R", "G", "L"}   # D, SCD, Q, RESET_B, gate enables, RESET_B with rst_n low
 
-# Ports the bench drives itself. Every other input is held at a seeded random value.
+# Ports the bench drives itself. Every other input is drawn anew for each pattern.
 TEST_PORTS = {
     "me_engine": {"clk": "test_clock", "rst_n": "rst_n", "scan_en": "scan_en", "scan_in": "scan_in",
                   "scan_out": "scan_out"},
     "cepheus_me": {"clk": "clk", "tck": "test_clock", "rst_n": "rst_n", "trst_n": "1'b0", "tms": "1'b1",
                    "tdi": "1'b0", "test_mode": "1'b1", "scan_en": "scan_en", "scan_in": "scan_in",
                    "scan_out": "scan_out"},
+}
+
+# Handshake and enable inputs, each high in half the patterns.
+HANDSHAKES = {
+    "me_engine": ["eng_active", "fill_valid", "cand_valid", "cfg_valid", "res_ready", "mbist_start"],
+    "cepheus_me": ["pix_valid", "cvec_valid", "tvec_valid", "rvec_ready"],
 }
 
 
@@ -104,6 +110,7 @@ class Level:
             self.engines = [instance.name for instance in self.module.instances if instance.master == "me_engine"]
             self.trace_top(engine_orders)
         self.registers = [register for chain in sorted(self.chains) for register in self.chains[chain][0]]
+        self.by_register = {register.name: register for register in self.registers}
         self.by_name = {prefix: {instance.name: instance for instance in module.instances}
                         for prefix, module in self.hierarchy()}
         self.clock_gates()
@@ -205,26 +212,45 @@ def describe(end):
 
 
 # BENCH
-def held_inputs(module, level, float_input):
+def input_draws(module, level, patterns, float_input):
+    """The value of every input that the bench does not drive itself, for each capture pattern and
+    the reset pattern. An input keeps its value from the first shift of its pattern's load to the
+    end of its capture."""
     generator = random.Random(SEED)
-    values = {}
-    for port, (direction, width) in sorted(module.ports.items()):
-        if direction != "input" or port in TEST_PORTS[level]:
-            continue
-        if port == float_input:
-            values[port] = f"{width}'bz"
+    ports = {port: width for port, (direction, width) in sorted(module.ports.items())
+             if direction == "input" and port not in TEST_PORTS[level]}
+    if float_input and float_input not in ports:
+        fail(f"{float_input} is not an input that the bench draws")
+    for port in HANDSHAKES[level]:
+        if ports.get(port) != 1:
+            fail(f"{port} is not a one-bit input of {level}")
+    draws = [{} for _ in range(patterns + 1)]
+    for port, width in ports.items():
+        if port in HANDSHAKES[level]:
+            high = set(generator.sample(range(patterns + 1), (patterns + 1) // 2))
+            values = [int(pattern in high) for pattern in range(patterns + 1)]
         else:
-            values[port] = f"{width}'h{generator.getrandbits(width):x}"
-    if float_input and float_input not in values:
-        fail(f"{float_input} is not an input that the bench holds")
-    return values
+            values = [generator.getrandbits(width) for _ in range(patterns + 1)]
+        for pattern, value in enumerate(values):
+            draws[pattern][port] = f"{width}'bz" if port == float_input else f"{width}'h{value:x}"
+    return ports, draws
 
 
-def bench_include(level, held):
+def bench_include(level, ports, draws):
     connections = dict(TEST_PORTS[level.level])
-    connections.update(held)
+    lines = []
+    for port, width in ports.items():
+        lines.append(f"  logic [{width - 1}:0] input_{port};")
+        connections[port] = f"input_{port}"
     pins = [f"    .{port} ({connections.get(port, '')})" for port in sorted(level.module.ports)]
-    lines = [f"  {level.level} dut (", ",\n".join(pins), "  );", ""]
+    lines += ["", f"  {level.level} dut (", ",\n".join(pins), "  );", ""]
+    lines += ["  task automatic apply_inputs(input int pattern);", "    case (pattern)"]
+    for pattern, values in enumerate(draws):
+        lines.append(f"      {pattern}: begin")
+        lines += [f"        input_{port} = {value};" for port, value in values.items()]
+        lines.append("      end")
+    lines += ["      default: $fatal(1, \"no inputs drawn for pattern %0d\", pattern);", "    endcase",
+              "  endtask", ""]
     root = "dut.\\u_clock_mux.u_cell .X" if level.level == "cepheus_me" else "test_clock"
     lines += [f"  assign root_clock = {root};", "", "  task automatic read_probes();"]
     for index, register in enumerate(level.registers):
@@ -366,6 +392,7 @@ def check(level, patterns, loads, probes, unloads, edges):
     registers = level.registers
     seen = set()        # registers at which a scan enable stuck high would show
     clocked = set()
+    opened = set()      # gates enabled in at least one capture pattern
     for pattern in range(patterns + 1):
         for kind in "DSQRG" if pattern < patterns else "DSQRGL":
             width = len(level.gates) if kind == "G" else len(registers)
@@ -380,6 +407,8 @@ def check(level, patterns, loads, probes, unloads, edges):
         d, scd, q, reset, gate = (probes[(kind, pattern)] for kind in "DSQRG")
         if pattern == patterns:
             reset = probes[("L", pattern)]
+        if pattern < patterns:
+            opened |= {index for index, value in enumerate(gate) if value == "1"}
         counts = dict.fromkeys(totals, 0)
         for index, register in enumerate(registers):
             loaded = loads[pattern][register.name]
@@ -459,9 +488,44 @@ def check(level, patterns, loads, probes, unloads, edges):
         problems.insert(0, f"{len(mismatches)} mismatches")
     totals["seen"] = len(seen)
     totals["unclocked"] = len(registers) - len(clocked)
+    totals["same"] = len(clocked) - len(seen)
+    totals["opened"] = opened
     totals["not_seen"] = [(register.name, "gate closed" if index not in clocked else "D equal to SCD")
                           for index, register in enumerate(registers) if index not in seen]
     return problems, totals, reset_totals
+
+
+# CLOSED GATES
+def closed_gates(level, totals):
+    """Each gate that no capture pattern enabled, nearest the root first along a register's clock,
+    with the registers that it kept from capturing and where its enable comes from."""
+    blocked = {}
+    together = 0
+    for name, reason in totals["not_seen"]:
+        if reason != "gate closed":
+            continue
+        register = level.by_register[name]
+        closed = [index for index in register.gates if index not in totals["opened"]]
+        if closed:
+            blocked.setdefault(closed[-1], []).append(name)
+        else:
+            together += 1
+    rows = []
+    for index, names in sorted(blocked.items(), key=lambda item: (-len(item[1]), level.gates[item[0]])):
+        rows.append((level.gates[index], len(names), gate_sources(level, level.gates[index])))
+    return rows, together
+
+
+def gate_sources(level, path):
+    prefix = path[:-1]
+    drivers = level.engine_drivers if prefix else level.drivers
+    sources = netlist.cone_sources(drivers, level.instance(path).pins["GATE"][0])
+    ports = sorted(item for kind, item in sources if kind in ("port", "undriven"))
+    registers = sorted(item for kind, item in sources if kind == "register")
+    others = sorted(f"{item[0]}.{item[1]}" if kind == "block" else item
+                    for kind, item in sources if kind in ("block", "macro"))
+    inside = f"{prefix[0]}/" if prefix else ""
+    return [f"{inside}{item}" for item in ports + others + registers]
 
 
 def main():
@@ -508,11 +572,15 @@ def main():
         print(f"outside the chains: {len(level.outside)} registers ({', '.join(clocks)}), "
               f"{level.outside[0][0]} first")
 
-    held = held_inputs(level.module, args.level, args.float_input)
+    ports, draws = input_draws(level.module, args.level, args.patterns, args.float_input)
     os.makedirs(work, exist_ok=True)
-    with open(os.path.join(work, "held_inputs.txt"), "w") as handle:
-        handle.write("".join(f"{port}\t{value}\n" for port, value in held.items()))
-    print(f"held inputs: {len(held)} ports at random values from seed {SEED}"
+    with open(os.path.join(work, "inputs.txt"), "w") as handle:
+        handle.write("pattern\t" + "\t".join(ports) + "\n")
+        for pattern, values in enumerate(draws):
+            name = "reset" if pattern == args.patterns else str(pattern)
+            handle.write(name + "\t" + "\t".join(values[port] for port in ports) + "\n")
+    print(f"inputs: {len(ports)} ports drawn for each pattern from seed {SEED}, "
+          f"{', '.join(HANDSHAKES[args.level])} high in {(args.patterns + 1) // 2} of {args.patterns + 1}"
           f"{', ' + args.float_input + ' undriven' if args.float_input else ''}"
           f"{', SRAM models not filled' if args.no_fill else ''}")
     lines, loads, shifts = stimulus(level, args.patterns)
@@ -523,7 +591,7 @@ def main():
     if args.no_fill:
         defines.append("NO_FILL")
     probes, unloads, edges = simulate(work, files + [os.path.join(ROOT, "scripts/scan_shift/capture_tb.sv")],
-                                      defines, lines, bench_include(level, held), args.timeout)
+                                      defines, lines, bench_include(level, ports, draws), args.timeout)
 
     problems, totals, reset = check(level, args.patterns, loads, probes, unloads, edges)
     bits = len(level.registers) * args.patterns
@@ -535,9 +603,18 @@ def main():
           f"{reset['mismatch']} mismatches")
     with open(os.path.join(work, "not_seen.txt"), "w") as handle:
         handle.write("".join(f"{name}\t{reason}\n" for name, reason in totals["not_seen"]))
-    print(f"scan enable stuck high would show at {totals['seen']} of {len(level.registers)} registers, "
-          f"which captured a D unlike their SCD at least once; {totals['unclocked']} were behind a closed "
-          f"gate in every pattern (list in {work}/not_seen.txt)")
+    rows, together = closed_gates(level, totals)
+    with open(os.path.join(work, "closed_gates.txt"), "w") as handle:
+        for gate, count, sources in rows:
+            handle.write(f"{'/'.join(gate)}\t{count}\t{len(sources)}\t{' '.join(sources)}\n")
+    print(f"registers compared with D at least once: {len(level.registers) - totals['unclocked']} of "
+          f"{len(level.registers)}; never clocked: {totals['unclocked']}; D always equal to SCD: "
+          f"{totals['same']}; a scan enable stuck high would show at {totals['seen']} (list in "
+          f"{work}/not_seen.txt)")
+    print(f"gates never enabled: {len(level.gates) - len(totals['opened'])} of {len(level.gates)}; "
+          f"{len(rows)} of them nearest the root of {totals['unclocked'] - together} never clocked "
+          f"registers, and {together} more behind gates never enabled together (list in "
+          f"{work}/closed_gates.txt)")
     if problems:
         fail(f"{args.level}, {', '.join(problems)}", 1)
     unknown = totals["x"] + reset["x"]

@@ -64,11 +64,15 @@ module capture_tb;
     dump = $fopen(name, "w");
     if (dump == 0) $fatal(1, "cannot write %s", name);
     void'($urandom(Seed));
+    apply_inputs(0);
     #(4 * TckHalf);
 
     for (int pattern = 0; pattern <= Patterns + 1; pattern++) begin
       // LOAD AND UNLOAD
+      // The inputs of a pattern are applied before its first shift and held through its capture.
+      // Its unload shares the shifts of the next load, so it runs under the next pattern's inputs.
       // scan_out is sampled on the falling edge of the test clock, before scan_in changes.
+      if (pattern > 0 && pattern <= Patterns) apply_inputs(pattern);
       for (int shift = 0; shift < Shifts; shift++) begin
         if (pattern > 0) $fdisplay(dump, "U %0d %0d %b", pattern - 1, shift, scan_out);
         scan_in = rows[pattern * Shifts + shift];
