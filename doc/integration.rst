@@ -625,7 +625,8 @@ and the other 11,168 have no reset. The tester keeps ``rst_n`` high except in a 
 the reset itself: load, pulse ``rst_n`` low with the clocks stopped, unload.
 
 In the scan capture check (``make scan-shift``, after the shift check) on the release 1.0 layout,
-16 random patterns and one reset pattern gave no mismatch at either level. The Scan capture on
+80 random patterns and one reset pattern gave no mismatch at either level. The inputs are drawn
+anew for each pattern and held through its load and capture. The Scan capture on
 the release netlists record has its figures and what was not checked.
 
 Read-back
