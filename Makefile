@@ -129,12 +129,15 @@ $(BUILD_DIR)/cepheus_me/final.gds: $(BUILD_DIR)/cepheus_me/final.def $(BUILD_DIR
 # ENGINE ABSTRACT
 # Each corner's timing view is written in a session of its own, with only that corner and its own
 # parasitics loaded, so that no view takes another corner's delays. The slow session also writes the LEF.
+# The functional session writes the view that the top reads and its copy under the mode's name, and
+# every other mode has a session of its own at each corner (rules under HAND-OFF VIEWS).
+VIEW_MODES      := func shift capture mbist
 ENGINE_ABSTRACT := $(BUILD_DIR)/me_engine/abstract
 ENGINE_VIEWS    := $(foreach c,slow typ fast,$(ENGINE_ABSTRACT)/me_engine_$(c).lib) $(ENGINE_ABSTRACT)/me_engine.lef
 
 $(BUILD_DIR)/me_engine/abstract.hash: $(BUILD_DIR)/me_engine/final.odb $(call CORNER_SPEFS,me_engine) \
                                       flow/me_engine/abstract.tcl flow/me_engine/setup.tcl \
-                                      constraints/me_engine/func.sdc FORCE
+                                      $(foreach mode,$(VIEW_MODES),constraints/me_engine/$(mode).sdc) FORCE
 	$(call write_hash,abstract)
 
 $(ENGINE_ABSTRACT)/me_engine_%.lib: $(BUILD_DIR)/me_engine/abstract.hash
@@ -438,8 +441,8 @@ TOP_VIEWS    := $(foreach c,slow typ fast,$(TOP_ABSTRACT)/cepheus_me_$(c).lib) $
 $(BUILD_DIR)/%/final.v: $(BUILD_DIR)/%/final.odb ;
 
 $(BUILD_DIR)/cepheus_me/abstract.hash: $(BUILD_DIR)/cepheus_me/final.odb $(foreach c,slow typ fast,$(BUILD_DIR)/cepheus_me/final_$(c).spef) \
-                                       flow/cepheus_me/abstract.tcl flow/cepheus_me/setup.tcl constraints/cepheus_me/func.sdc \
-                                       $(ENGINE_VIEWS) FORCE
+                                       flow/cepheus_me/abstract.tcl flow/cepheus_me/setup.tcl \
+                                       $(foreach mode,$(VIEW_MODES),constraints/cepheus_me/$(mode).sdc) $(ENGINE_VIEWS) FORCE
 	$(call write_hash,abstract)
 
 $(TOP_ABSTRACT)/cepheus_me_%.lib: $(BUILD_DIR)/cepheus_me/abstract.hash
@@ -464,8 +467,8 @@ scan-chains: $(foreach l,$(LEVELS),$(BUILD_DIR)/$(l)/scan_chains/chains.tsv)
 	@cat $^
 
 # HAND-OFF VIEWS
-# Copies of the final views under one name a level. The SDCs handed off are the sign-off's modes,
-# not the layout SDC.
+# Copies of the final views under one name a level, with an SDC and a timing view for each mode and
+# corner. The SDCs handed off are the sign-off's modes, not the layout SDC.
 VIEWS      := $(BUILD_DIR)/views
 VIEW_FILES :=
 
@@ -479,31 +482,67 @@ endef
 
 abstract_dir = $(if $(filter me_engine,$(1)),$(ENGINE_ABSTRACT),$(TOP_ABSTRACT))
 
+# Timing views of the test modes, each in a session of its own from the mode's SDC. The functional
+# session writes the func view beside the corner's own.
+# $(call mode_view,LEVEL,MODE,CORNER)
+define mode_view
+$(call abstract_dir,$(1))/$(1)_$(2)_$(3).lib: $(BUILD_DIR)/$(1)/abstract.hash
+	$$(call run_layout,$(1),flow/$(1)/abstract.tcl,abstract_$(2)_$(3),CORNER=$(3) MODE=$(2))
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,\
+  $(eval $(call abstract_dir,$(level))/$(level)_func_$(corner).lib: $(call abstract_dir,$(level))/$(level)_$(corner).lib ;)\
+  $(foreach mode,$(filter-out func,$(VIEW_MODES)),$(eval $(call mode_view,$(level),$(mode),$(corner))))))
+
+# Hand-off SDCs, with every port budget as a plain number against its clock. Each is written in a
+# timer session of the final netlist with one corner's parasitics, from the committed SDC and the
+# sign-off's helper, which also lists the port slacks that the read-back must match.
+HANDOFF_SDC := $(BUILD_DIR)/handoff_sdc
+
+# $(call run_timer,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one timer session of a single thread.
+run_timer = LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) $(strip $(4)) $(OPENROAD) -no_splash -no_init -threads 1 -exit $(2) \
+	    > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+define handoff_sdc
+$(HANDOFF_SDC)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final_$(3).spef constraints/$(1)/$(2).sdc \
+                                        scripts/views/handoff_sdc.tcl scripts/views/session.tcl \
+                                        $(if $(filter cepheus_me,$(1)),$(ENGINE_VIEWS))
+	@mkdir -p $$(@D)
+	$$(call run_timer,$(1),scripts/views/handoff_sdc.tcl,$$(@D)/$(1)_$(2)_$(3).log,MODE=$(2) CORNER=$(3) OUT_DIR=$$(@D))
+$(HANDOFF_SDC)/$(1)/$(1)_$(2)_$(3)_reference.tsv: $(HANDOFF_SDC)/$(1)/$(1)_$(2)_$(3).sdc ;
+endef
+
 $(foreach level,$(LEVELS),\
   $(eval $(call add_view,$(level),$(level).gds,$(BUILD_DIR)/$(level)/final.gds))\
   $(eval $(call add_view,$(level),$(level).lef,$(call abstract_dir,$(level))/$(level).lef))\
   $(eval $(call add_view,$(level),$(level).v,$(BUILD_DIR)/$(level)/final.v))\
   $(eval $(call add_view,$(level),$(level)_scan_order.txt,$(BUILD_DIR)/$(level)/scan_chains/order.txt))\
   $(foreach corner,slow typ fast,\
-    $(eval $(call add_view,$(level),$(level)_$(corner).lib,$(call abstract_dir,$(level))/$(level)_$(corner).lib))\
-    $(eval $(call add_view,$(level),$(level)_$(corner).spef,$(BUILD_DIR)/$(level)/final_$(corner).spef)))\
-  $(foreach mode,func shift mbist,\
-    $(eval $(call add_view,$(level),$(level)_$(mode).sdc,constraints/$(level)/$(mode).sdc))))
+    $(eval $(call add_view,$(level),$(level)_$(corner).spef,$(BUILD_DIR)/$(level)/final_$(corner).spef))\
+    $(foreach mode,$(VIEW_MODES),\
+      $(eval $(call handoff_sdc,$(level),$(mode),$(corner)))\
+      $(eval $(call add_view,$(level),$(level)_$(mode)_$(corner).sdc,$(HANDOFF_SDC)/$(level)/$(level)_$(mode)_$(corner).sdc))\
+      $(eval $(call add_view,$(level),$(level)_$(mode)_$(corner).lib,$(call abstract_dir,$(level))/$(level)_$(mode)_$(corner).lib)))))
 
+# A view that is no longer handed off is taken out of the folder.
 views: $(VIEW_FILES)
+	@for file in $(filter-out $(VIEW_FILES),$(wildcard $(VIEWS)/*/*)); do rm -f $$file; echo "removed $$file"; done
 
 # VIEW READ-BACK
 # Each view is read once by a tool that uses it: the netlists, SPEF, SDCs and the engine's Liberty
 # in timing sessions, the top's Liberty in a wrapper at its pins, each LEF placed in a block of its
-# own, and each GDS by KLayout against its LEF. VIEWS=DIR reads another copy of the views, and
-# make -k goes on past a failed read-back.
+# own, and each GDS by KLayout against its LEF. The hand-off SDCs are also timed on their own and
+# their port slacks compared, and each mode's timing view is compared arc by arc with the func view.
+# VIEWS=DIR reads another copy of the views, and make -k goes on past a failed read-back.
 VIEWS_CHECK  := $(BUILD_DIR)/views_check
 VIEW_CORNERS := slow typ fast
 level_views   = $(filter $(VIEWS)/$(1)/%,$(VIEW_FILES))
 
 .PHONY: views-check
-views-check: $(foreach c,$(VIEW_CORNERS),views-timing-me_engine-$(c) views-timing-cepheus_me-$(c) views-boundary-$(c)) \
-             $(foreach l,$(LEVELS),views-lef-$(l) views-gds-$(l))
+views-check: $(foreach c,$(VIEW_CORNERS),views-timing-me_engine-$(c) views-timing-cepheus_me-$(c)) \
+             $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),views-boundary-$(m)-$(c))) \
+             $(foreach l,$(LEVELS),views-lef-$(l) views-gds-$(l) views-ports-$(l) views-arcs-$(l))
 	@grep -h "^VIEWS .* PASS$$" $(VIEWS_CHECK)/*/summary.rpt
 
 views-timing-me_engine-%: $(call level_views,me_engine) scripts/views/timing.tcl
@@ -516,11 +555,13 @@ views-timing-cepheus_me-%: $(VIEW_FILES) scripts/views/timing.tcl
 	$(call run_layout,cepheus_me,scripts/views/timing.tcl,views_timing_$*,CORNER=$* VIEWS=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK)/timing_cepheus_me_$*)
 	@cat $(VIEWS_CHECK)/timing_cepheus_me_$*/summary.rpt
 
-# The top's timing view takes the registers' clock arrival from the netlist's session.
-views-boundary-%: views-timing-cepheus_me-% scripts/views/boundary.tcl
+# The top's timing view of each mode, in a wrapper under that mode's hand-off SDC.
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval views-boundary-$(mode)-$(corner): VIEW_MODE := $(mode))\
+  $(eval views-boundary-$(mode)-$(corner): VIEW_CORNER := $(corner))))
+views-boundary-%: $(call level_views,cepheus_me) scripts/views/boundary.tcl
 	@rm -rf $(VIEWS_CHECK)/boundary_$*
-	$(call run_layout,cepheus_me,scripts/views/boundary.tcl,views_boundary_$*,CORNER=$* VIEWS=$(VIEWS) \
-	  CHECK_DIR=$(VIEWS_CHECK)/boundary_$* CLOCK_ARRIVAL=$(VIEWS_CHECK)/timing_cepheus_me_$*/clock_arrival.txt)
+	$(call run_layout,cepheus_me,scripts/views/boundary.tcl,views_boundary_$*,MODE=$(VIEW_MODE) CORNER=$(VIEW_CORNER) VIEWS=$(VIEWS) \
+	  CHECK_DIR=$(VIEWS_CHECK)/boundary_$*)
 	@cat $(VIEWS_CHECK)/boundary_$*/summary.rpt
 
 views-lef-%: $$(call level_views,$$*) scripts/views/lef.tcl
@@ -535,6 +576,85 @@ views-gds-%: $(VIEW_FILES) scripts/views/gds_check.py
 	@$(KLAYOUT_PY) scripts/views/gds_check.py --gds $(VIEWS)/$*/$*.gds --top $* --lef $(VIEWS)/$*/$*.lef \
 	  $(addprefix --child ,$(GDS_CHILDREN_$*)) > $(VIEWS_CHECK)/gds_$*/summary.rpt 2>&1; \
 	status=$$?; cat $(VIEWS_CHECK)/gds_$*/summary.rpt; exit $$status
+
+# PORT SLACKS OF THE HAND-OFF SDCS
+# Each hand-off SDC is timed in a session that has no helper, on the hand-off netlist and SPEF, and
+# its port slacks are compared with the reference session that wrote it (same netlist, parasitics and
+# libraries, so the numbers agree to rounding) and with the sign-off's own run of the mode and
+# corner where its reports are in SIGNOFF_OUT (its own extraction, so within the wider tolerance).
+PORT_TOLERANCE_PS    := 1
+SIGNOFF_TOLERANCE_PS := 50
+
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval views-ports-$(level)-$(mode)-$(corner): $(call level_views,$(level)) $(if $(filter cepheus_me,$(level)),$(call level_views,me_engine)) \
+         $(HANDOFF_SDC)/$(level)/$(level)_$(mode)_$(corner)_reference.tsv scripts/views/port_timing.tcl scripts/views/session.tcl)\
+  $(eval views-ports-$(level)-$(mode)-$(corner): VIEW_LEVEL := $(level))\
+  $(eval views-ports-$(level)-$(mode)-$(corner): VIEW_MODE := $(mode))\
+  $(eval views-ports-$(level)-$(mode)-$(corner): VIEW_CORNER := $(corner)))))
+
+views-ports-%:
+	@mkdir -p $(VIEWS_CHECK)/ports
+	$(call run_timer,$(VIEW_LEVEL),scripts/views/port_timing.tcl,$(VIEWS_CHECK)/ports/$*.log,\
+	  MODE=$(VIEW_MODE) CORNER=$(VIEW_CORNER) VIEWS=$(VIEWS) OUT_DIR=$(VIEWS_CHECK)/ports)
+
+# $(call port_compare,LEVEL,MODES,CORNERS,HANDOFF_DIR,SUMMARY)
+port_compare = $(PYTHON) scripts/views/port_compare.py --level $(1) --modes $(2) --corners $(3) \
+	  --reference $(HANDOFF_SDC)/$(1) --handoff $(4) --signoff $(SIGNOFF_OUT)/$(1)/timing \
+	  --tolerance-ps $(PORT_TOLERANCE_PS) --signoff-tolerance-ps $(SIGNOFF_TOLERANCE_PS) --out $(5)
+
+$(addprefix views-ports-,$(LEVELS)): views-ports-%: $$(foreach m,$$(VIEW_MODES),$$(foreach c,$$(VIEW_CORNERS),views-ports-$$*-$$(m)-$$(c))) \
+                                    scripts/views/port_compare.py
+	@rm -f $(VIEWS_CHECK)/ports_$*/summary.rpt
+	@$(call port_compare,$*,$(VIEW_MODES),$(VIEW_CORNERS),$(VIEWS_CHECK)/ports,$(VIEWS_CHECK)/ports_$*/summary.rpt)
+
+# The read-back has to fail on the engine's func SDC at slow with the output budget of fill_ready
+# 0.1 ns larger, and on the committed SDC, which sources the helper, handed off in its place.
+PORT_FAULT_DIR := $(FAULT_DIR)/views_ports
+
+.PHONY: views-ports-fault
+views-ports-fault: $(call level_views,me_engine) $(HANDOFF_SDC)/me_engine/me_engine_func_slow_reference.tsv \
+                   scripts/views/port_timing.tcl scripts/views/session.tcl scripts/views/port_compare.py
+	@rm -rf $(PORT_FAULT_DIR) && mkdir -p $(PORT_FAULT_DIR)/budget/me_engine $(PORT_FAULT_DIR)/helper/me_engine
+	@for copy in budget helper; do \
+	  ln -s $(abspath $(VIEWS))/me_engine/me_engine.v $(abspath $(VIEWS))/me_engine/me_engine_slow.spef $(PORT_FAULT_DIR)/$$copy/me_engine/; \
+	done
+	awk '!done && /^set_output_delay .* -max .*fill_ready/ { $$5 = sprintf("%.4f", $$5 + 0.1); done = 1 } { print }' \
+	  $(VIEWS)/me_engine/me_engine_func_slow.sdc > $(PORT_FAULT_DIR)/budget/me_engine/me_engine_func_slow.sdc
+	! cmp -s $(VIEWS)/me_engine/me_engine_func_slow.sdc $(PORT_FAULT_DIR)/budget/me_engine/me_engine_func_slow.sdc
+	cp constraints/me_engine/func.sdc $(PORT_FAULT_DIR)/helper/me_engine/me_engine_func_slow.sdc
+	$(call expect_failure,views_ports_budget,sh -c '$(call run_timer,me_engine,scripts/views/port_timing.tcl,$(PORT_FAULT_DIR)/budget.log,\
+	  MODE=func CORNER=slow VIEWS=$(PORT_FAULT_DIR)/budget OUT_DIR=$(PORT_FAULT_DIR)/budget) && \
+	  $(call port_compare,me_engine,func,slow,$(PORT_FAULT_DIR)/budget,$(PORT_FAULT_DIR)/budget/summary.rpt)',\
+	  ^fault: func slow: fill_ready setup differs by -100)
+	$(call expect_failure,views_ports_helper,sh -c '$(call run_timer,me_engine,scripts/views/port_timing.tcl,$(PORT_FAULT_DIR)/helper.log,\
+	  MODE=func CORNER=slow VIEWS=$(PORT_FAULT_DIR)/helper OUT_DIR=$(PORT_FAULT_DIR)/helper)',\
+	  VIEWS FAULT: .* line [0-9]+ needs more than the timer: source /opt/signoff/sdc.tcl)
+
+# ARCS OF THE MODES' TIMING VIEWS
+# Each mode's view against the func view of the same level and corner, arc by arc. The modes named in
+# ARC_SAME_LEVEL must add no arc, drop none and move no value by more than ARC_TOLERANCE_PS. The top's
+# layout and sign-off read the engine's func view in every mode, which that check allows.
+ARC_TOLERANCE_PS      := 1
+ARC_SAME_me_engine    := shift capture mbist
+ARC_SAME_cepheus_me   := mbist
+
+$(addprefix views-arcs-,$(LEVELS)): views-arcs-%: $$(call level_views,$$*) scripts/views/lib_compare.py
+	@rm -rf $(VIEWS_CHECK)/arcs_$* && mkdir -p $(VIEWS_CHECK)/arcs_$*
+	@$(PYTHON) scripts/views/lib_compare.py --views $(VIEWS)/$* --level $* --corners $(VIEW_CORNERS) \
+	  --modes $(filter-out func,$(VIEW_MODES)) --require-same $(ARC_SAME_$*) --tolerance-ps $(ARC_TOLERANCE_PS) \
+	  > $(VIEWS_CHECK)/arcs_$*/summary.rpt 2>&1; status=$$?; cat $(VIEWS_CHECK)/arcs_$*/summary.rpt; exit $$status
+
+# The arc check has to fail on the engine's shift view at slow with one setup value 2 ps larger.
+.PHONY: views-arcs-fault
+views-arcs-fault: $(call level_views,me_engine) scripts/views/lib_compare.py
+	@rm -rf $(FAULT_DIR)/views_arcs && mkdir -p $(FAULT_DIR)/views_arcs
+	cp $(VIEWS)/me_engine/me_engine_func_*.lib $(VIEWS)/me_engine/me_engine_capture_*.lib $(VIEWS)/me_engine/me_engine_mbist_*.lib \
+	  $(VIEWS)/me_engine/me_engine_shift_typ.lib $(VIEWS)/me_engine/me_engine_shift_fast.lib $(FAULT_DIR)/views_arcs/
+	$(PYTHON) scripts/views/lib_fault.py --in $(VIEWS)/me_engine/me_engine_shift_slow.lib \
+	  --out $(FAULT_DIR)/views_arcs/me_engine_shift_slow.lib --pin 'fill_data[0]' --type setup_rising --add-ps 2
+	$(call expect_failure,views_arcs,$(PYTHON) scripts/views/lib_compare.py --views $(FAULT_DIR)/views_arcs --level me_engine \
+	  --corners $(VIEW_CORNERS) --modes $(filter-out func,$(VIEW_MODES)) --require-same $(ARC_SAME_me_engine) \
+	  --tolerance-ps $(ARC_TOLERANCE_PS),changed clk -> fill_data\[0\] setup_rising.*: 2\.00 ps)
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level (the engine first, since

@@ -1,16 +1,18 @@
 source flow/cepheus_me/setup.tcl
 
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+
 read_db $build/final.odb
 set views $build/abstract
 file mkdir $views
 
 # TIMING CONSTRAINTS
 # The driving cells name the slow library and would add a port driver's delay to every arc of every
-# corner, so the views' copy of the functional SDC leaves them out.
-set source [open constraints/cepheus_me/func.sdc]
+# corner, so the views' copy of the mode's SDC leaves them out.
+set source [open constraints/cepheus_me/$mode.sdc]
 set lines [split [read $source] \n]
 close $source
-set views_sdc $views/func_views_$corner.sdc
+set views_sdc $views/${mode}_views_$corner.sdc
 set target [open $views_sdc w]
 puts $target [join [lsearch -all -inline -not -glob $lines set_driving_cell*] \n]
 close $target
@@ -22,6 +24,10 @@ read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 
 # TIMING VIEW
+# The functional view is also written under the corner's name alone, and the test modes' sessions
+# write their view and nothing else.
+write_timing_model -library_name cepheus_me_${mode}_$corner $views/cepheus_me_${mode}_$corner.lib
+if {$mode ne "func"} return
 write_timing_model -library_name cepheus_me_$corner $views/cepheus_me_$corner.lib
 
 # ABSTRACT

@@ -1,6 +1,7 @@
 foreach script [glob flow/common/*.tcl] { source $script }
 
 set corner  $::env(CORNER)
+set mode    $::env(MODE)
 set views   $::env(VIEWS)/cepheus_me
 set out_dir $::env(CHECK_DIR)
 set faults  {}
@@ -11,9 +12,9 @@ proc fault {message} {
     puts "VIEWS FAULT: $message"
 }
 
-set library $views/cepheus_me_$corner.lib
-set arrival_file $::env(CLOCK_ARRIVAL)
-set inputs [list $library $views/cepheus_me.lef $views/cepheus_me.v $views/cepheus_me_func.sdc $arrival_file]
+set library $views/cepheus_me_${mode}_$corner.lib
+set sdc     $views/cepheus_me_${mode}_$corner.sdc
+set inputs [list $library $views/cepheus_me.lef $views/cepheus_me.v $sdc]
 foreach file $inputs {
     if {![file exists $file] || [file size $file] == 0} {
         puts "VIEWS FAULT: $file is missing or empty"
@@ -23,7 +24,7 @@ foreach file $inputs {
 
 # WRAPPER
 # One instance of the block, each port wired straight to a port of the same name, so that the
-# functional SDC applies unchanged at the block's pins. The ports come from the netlist view.
+# mode's SDC applies unchanged at the block's pins. The ports come from the netlist view.
 set source [open $views/cepheus_me.v]
 set declarations {}
 while {[gets $source line] >= 0} {
@@ -62,6 +63,9 @@ set model [get_lib_cells -quiet -of_objects $block]
 if {[llength $model] != 1 || [get_name $model] ne "cepheus_me"} {
     fault "u_block is not linked to the timing view's cell cepheus_me"
 }
+if {[get_name [get_property $model library]] ne "cepheus_me_${mode}_$corner"} {
+    fault "u_block is linked to [get_name [get_property $model library]], not to the $mode view"
+}
 set pins [llength [get_pins u_block/*]]
 set bits 0
 foreach item $declarations {
@@ -71,22 +75,10 @@ foreach item $declarations {
 if {$pins != $bits} { fault "the model has $pins pins and the netlist $bits port bits" }
 
 # TIMING
-# The view has no registers, so the budgets count from the clock edge at the wrapper's ports. Those
-# of the block count from the mean arrival at its registers, which the netlist's session measured.
-# The block's clock pins therefore get that arrival as a negative latency, as a chip's tree that
-# balances the block would give them.
+# The view has no registers and its arcs count from the block's clock pins, which the wrapper's clocks
+# reach with no delay. The hand-off budgets already hold the clock's arrival inside the block.
 set ::clock_tree_built 1
-read_sdc $views/cepheus_me_func.sdc
-set source [open $arrival_file]
-set arrivals [string trim [read $source]]
-close $source
-foreach clock {clk tck} {
-    if {![dict exists $arrivals $clock] || ![string is double -strict [dict get $arrivals $clock]]} {
-        fault "$arrival_file gives no arrival of $clock"
-        continue
-    }
-    set_clock_latency -[dict get $arrivals $clock] [get_pins u_block/$clock]
-}
+read_sdc $sdc
 set row {}
 foreach {side delay} {setup max hold min} {
     set wns [worst_slack -$delay]
@@ -103,11 +95,10 @@ report_checks -path_delay min -group_path_count 10 -format end >> $out_dir/bound
 
 # SUMMARY
 set out [open $out_dir/summary.rpt w]
-puts $out "cepheus_me timing view at $corner, linked in a wrapper under the functional SDC"
+puts $out "cepheus_me $mode timing view at $corner, linked in a wrapper under the $mode hand-off SDC"
 puts $out "model pins $pins, netlist port bits $bits"
-puts $out "block clock pins early by the registers' mean arrival: $arrivals"
-puts $out [format "%-6s %9s %9s" mode setup hold]
-puts $out [format "%-6s %9s %9s" func {*}$row]
+puts $out [format "%-8s %9s %9s" mode setup hold]
+puts $out [format "%-8s %9s %9s" $mode {*}$row]
 foreach message $faults { puts $out "fault: $message" }
 puts $out [expr {[llength $faults] ? "VIEWS BOUNDARY FAIL" : "VIEWS BOUNDARY PASS"}]
 close $out

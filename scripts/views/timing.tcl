@@ -4,7 +4,7 @@ set level   $::env(LEVEL)
 set corner  $::env(CORNER)
 set views   $::env(VIEWS)
 set out_dir $::env(CHECK_DIR)
-set modes   {func shift mbist}
+set modes   {func shift capture mbist}
 set faults  {}
 file mkdir $out_dir
 
@@ -17,12 +17,12 @@ proc fault {message} {
 set netlist $views/$level/$level.v
 set spef    $views/$level/${level}_$corner.spef
 set inputs  [list $netlist $spef]
-foreach mode $modes { lappend inputs $views/$level/${level}_$mode.sdc }
+foreach mode $modes { lappend inputs $views/$level/${level}_${mode}_$corner.sdc }
 if {$level eq "cepheus_me"} {
     set srams  {RM_IHPSG13_1P_256x32_c2_bm_bist}
-    set engine_lib $views/me_engine/me_engine_$corner.lib
     set engine_lef $views/me_engine/me_engine.lef
-    lappend inputs $engine_lib $engine_lef
+    lappend inputs $engine_lef
+    foreach mode $modes { lappend inputs $views/me_engine/me_engine_${mode}_$corner.lib }
 } else {
     set srams {RM_IHPSG13_1P_256x64_c2_bm_bist}
 }
@@ -35,10 +35,11 @@ foreach file $inputs {
 
 # NETLIST
 read_kit $corner $srams
-# The engine is linked to its abstract and to this corner's timing view.
+# The engine is linked to its abstract, and each mode's scene times it with that mode's view.
+set kit_libraries [dict get $::scene_libraries $corner]
 if {$level eq "cepheus_me"} {
     read_lef $engine_lef
-    read_corner_library $corner $engine_lib
+    foreach mode $modes { read_liberty $views/me_engine/me_engine_${mode}_$corner.lib }
 }
 read_verilog $netlist
 link_design $level
@@ -57,8 +58,10 @@ if {$level eq "cepheus_me"} {
 # SCENES
 # Scenes come before the parasitics, which reach only the scenes that exist when they are read.
 foreach mode $modes {
+    set libraries $kit_libraries
+    if {$level eq "cepheus_me"} { lappend libraries me_engine_${mode}_$corner }
     set_mode $mode
-    define_scene $mode -mode $mode -liberty [dict get $::scene_libraries $corner]
+    define_scene $mode -mode $mode -liberty $libraries
 }
 
 # PARASITICS
@@ -88,7 +91,7 @@ if {[llength $counts] != 4} {
 # CONSTRAINTS
 set ::clock_tree_built 1
 foreach mode $modes {
-    read_sdc -mode $mode $views/$level/${level}_$mode.sdc
+    read_sdc -mode $mode $views/$level/${level}_${mode}_$corner.sdc
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
@@ -113,29 +116,11 @@ foreach mode $modes {
     report_checks -scenes $mode -path_delay min -format full_clock_expanded -digits 3 >> $file
 }
 
-# CLOCK ARRIVAL
-# The port budgets count from the mean clock arrival at the registers. The boundary check of the top's
-# timing view needs it, since the view holds only the pins.
-set arrivals {}
-set_mode func
-foreach clock [lmap item [all_clocks] { get_name $item }] {
-    set mean [mean_clock_arrival $clock func]
-    if {![string is double -strict $mean] || $mean <= 0} {
-        fault "no clock arrival of $clock at the registers"
-        continue
-    }
-    lappend arrivals $clock [format %.4f $mean]
-}
-set out [open $out_dir/clock_arrival.txt w]
-puts $out $arrivals
-close $out
-
 # SUMMARY
 set out [open $out_dir/summary.rpt w]
-puts $out "$level at $corner: netlist, SPEF and SDC views[expr {$level eq "cepheus_me" ? ", engine Liberty" : ""}]"
-puts $out [format "%-6s %9s %9s" mode setup hold]
-foreach row $rows { puts $out [format "%-6s %9s %9s" {*}$row] }
-foreach {clock mean} $arrivals { puts $out "mean arrival of $clock at the registers in func: $mean ns" }
+puts $out "$level at $corner: netlist, SPEF and SDC views[expr {$level eq "cepheus_me" ? ", engine Liberty of each mode" : ""}]"
+puts $out [format "%-8s %9s %9s" mode setup hold]
+foreach row $rows { puts $out [format "%-8s %9s %9s" {*}$row] }
 foreach message $faults { puts $out "fault: $message" }
 puts $out [expr {[llength $faults] ? "VIEWS TIMING FAIL" : "VIEWS TIMING PASS"}]
 close $out
