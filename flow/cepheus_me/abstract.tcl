@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 # The functional view is also written under the corner's name alone, and the test modes' sessions
 # write their view and nothing else.
 write_timing_model -library_name cepheus_me_${mode}_$corner $views/cepheus_me_${mode}_$corner.lib
-if {$mode ne "func"} return
+if {$mode ne "func"} { exit }
 write_timing_model -library_name cepheus_me_$corner $views/cepheus_me_$corner.lib
 
 # ABSTRACT
