@@ -579,11 +579,13 @@ views-gds-%: $(VIEW_FILES) scripts/views/gds_check.py
 
 # PORT SLACKS OF THE HAND-OFF SDCS
 # Each hand-off SDC is timed in a session that has no helper, on the hand-off netlist and SPEF, and
-# its port slacks are compared with the reference session that wrote it (same netlist, parasitics and
-# libraries, so the numbers agree to rounding) and with the sign-off's own run of the mode and
-# corner where its reports are in SIGNOFF_OUT (its own extraction, so within the wider tolerance).
+# its port slacks are compared with the reference session that wrote it, and with the sign-off's own
+# run of the mode and corner where its reports are in SIGNOFF_OUT. The reference session has the same
+# netlist, parasitics and libraries, so only the budgets' rounding to 0.1 ps can differ. The sign-off
+# extracts the layout itself with less capacitance, which moves the clock arrival and every budget
+# with it, so that comparison only gets a tolerance of 0.1 ns and the first one pins each budget.
 PORT_TOLERANCE_PS    := 1
-SIGNOFF_TOLERANCE_PS := 50
+SIGNOFF_TOLERANCE_PS := 100
 
 $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(eval views-ports-$(level)-$(mode)-$(corner): $(call level_views,$(level)) $(if $(filter cepheus_me,$(level)),$(call level_views,me_engine)) \
@@ -609,7 +611,9 @@ $(addprefix views-ports-,$(LEVELS)): views-ports-%: $$(foreach m,$$(VIEW_MODES),
 
 # The read-back has to fail on the engine's func SDC at slow with the output budget of fill_ready
 # 0.1 ns larger, and on the committed SDC, which sources the helper, handed off in its place.
-PORT_FAULT_DIR := $(FAULT_DIR)/views_ports
+PORT_FAULT_DIR    := $(FAULT_DIR)/views_ports
+PORT_FAULT_BUDGET := ^fault: func slow: fill_ready setup differs by -100
+PORT_FAULT_HELPER := ^VIEWS FAULT: .* line [0-9]+ needs more than the timer: source /opt/signoff/sdc.tcl
 
 .PHONY: views-ports-fault
 views-ports-fault: $(call level_views,me_engine) $(HANDOFF_SDC)/me_engine/me_engine_func_slow_reference.tsv \
@@ -624,11 +628,9 @@ views-ports-fault: $(call level_views,me_engine) $(HANDOFF_SDC)/me_engine/me_eng
 	cp constraints/me_engine/func.sdc $(PORT_FAULT_DIR)/helper/me_engine/me_engine_func_slow.sdc
 	$(call expect_failure,views_ports_budget,sh -c '$(call run_timer,me_engine,scripts/views/port_timing.tcl,$(PORT_FAULT_DIR)/budget.log,\
 	  MODE=func CORNER=slow VIEWS=$(PORT_FAULT_DIR)/budget OUT_DIR=$(PORT_FAULT_DIR)/budget) && \
-	  $(call port_compare,me_engine,func,slow,$(PORT_FAULT_DIR)/budget,$(PORT_FAULT_DIR)/budget/summary.rpt)',\
-	  ^fault: func slow: fill_ready setup differs by -100)
+	  $(call port_compare,me_engine,func,slow,$(PORT_FAULT_DIR)/budget,$(PORT_FAULT_DIR)/budget/summary.rpt)',$(PORT_FAULT_BUDGET))
 	$(call expect_failure,views_ports_helper,sh -c '$(call run_timer,me_engine,scripts/views/port_timing.tcl,$(PORT_FAULT_DIR)/helper.log,\
-	  MODE=func CORNER=slow VIEWS=$(PORT_FAULT_DIR)/helper OUT_DIR=$(PORT_FAULT_DIR)/helper)',\
-	  VIEWS FAULT: .* line [0-9]+ needs more than the timer: source /opt/signoff/sdc.tcl)
+	  MODE=func CORNER=slow VIEWS=$(PORT_FAULT_DIR)/helper OUT_DIR=$(PORT_FAULT_DIR)/helper)',$(PORT_FAULT_HELPER))
 
 # ARCS OF THE MODES' TIMING VIEWS
 # Each mode's view against the func view of the same level and corner, arc by arc. The modes named in

@@ -75,10 +75,11 @@ foreach item $declarations {
 if {$pins != $bits} { fault "the model has $pins pins and the netlist $bits port bits" }
 
 # TIMING
-# The view has no registers and its arcs count from the block's clock pins, which the wrapper's clocks
-# reach with no delay. The hand-off budgets already hold the clock's arrival inside the block.
+# The view carries the block's clock insertion as clock tree paths at its clock pins, which count only
+# on a propagated clock. The hand-off budgets already hold the clock's arrival inside the block.
 set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 set row {}
 foreach {side delay} {setup max hold min} {
     set wns [worst_slack -$delay]

@@ -29,7 +29,7 @@ proc helper_procs {} { concat [info commands at_mean_arrival] [info commands mea
 # SESSION
 if {[llength [helper_procs]] != 1} { error "a helper proc exists before the SDC is read" }
 if {$level eq "cepheus_me"} {
-    read_timing_design $level $corner $views/$level/$level.v $views/me_engine/me_engine_$corner.lib $views/me_engine/me_engine.lef
+    read_timing_design $level $corner $views/$level/$level.v $views/me_engine/me_engine_func_$corner.lib $views/me_engine/me_engine.lef
 } else {
     read_timing_design $level $corner $views/$level/$level.v
 }
