@@ -37,10 +37,12 @@ already holds the engines. ``make -k views-check`` reads every view back once (s
      - the router, placed alone in a block with the technology LEF and its pins checked against
        the netlist, and the engine's also linked with the top's netlist
    * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - the same scripts, one session a corner with only that corner's libraries loaded, from the
-       functional SDC without its driving cells
-     - the engine's by the top's timing sessions, the top's in a wrapper at its pins
+     - ``LEVEL_MODE_CORNER.lib`` for the modes ``func``, ``shift``, ``capture`` and ``mbist`` and
+       the corners ``slow``, ``typ`` and ``fast``
+     - the same scripts, one session a mode and corner with only that corner's libraries loaded,
+       from the mode's SDC without its driving cells
+     - the engine's by the top's timing sessions, each mode with its own, the top's in a wrapper at
+       its pins under the same mode's SDC, and each against the ``func`` view arc by arc
    * - netlist
      - ``LEVEL.v``, the engines as instances of ``me_engine``
      - the final stage, from the final database
@@ -51,9 +53,11 @@ already holds the engines. ``make -k views-check`` reads every view back once (s
        resistance, its capacitance scaled by 1.12 at slow and 0.88 at fast
      - the router's timing sessions, with every loaded driver annotated
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
-     - copies of ``constraints/LEVEL/``
-     - the router's timing sessions, each mode as a scene of its own
+     - ``LEVEL_MODE_CORNER.sdc``, the same modes and corners
+     - ``scripts/views/handoff_sdc.tcl``, a timer session of the final netlist with the corner's
+       SPEF, from the mode's SDC in ``constraints/LEVEL/``
+     - the router's timing sessions, each mode as a scene of its own, and a timer session with no
+       helper whose port slacks are compared (see Views by mode)
    * - scan order
      - ``LEVEL_scan_order.txt``, one line a register with its chain, its position from
        ``scan_in`` and its name
@@ -64,8 +68,9 @@ already holds the engines. ``make -k views-check`` reads every view back once (s
      - committed files, which the floorplans read
      - through the LEF
 
-The top's Liberty models the ``func`` mode alone. Its scan shift and BIST paths are in the netlist
-and SDC views only.
+Each mode has its own SDC and Liberty at each corner, because the port budgets hold the clock's
+arrival at that corner, and at the top the modes time the core on different clocks (see Views by
+mode).
 
 We built the layouts and views with ``make signoff NUM_THREADS=4`` at commit ``030e2a2``, in a
 fresh clone with an empty build folder. Its ``make views-check`` step read every view back (see
@@ -140,9 +145,11 @@ Clocks and resets
 
 Both clocks are timed with 0.2 ns of setup and 50 ps of hold uncertainty. ``clk`` passes the test
 clock mux and drives the whole block through its own tree. ``tck`` always runs the TAP and, in scan
-shift, every scanned register through the same mux. The chip's tree must treat the block's clock
-pins as sinks with the insertion delay that the Liberty view gives them (its clock tree path arcs),
-because the port budgets count from the registers' mean clock arrival, not from the pin.
+shift and capture, every scanned register through the same mux. The chip's tree must treat the
+block's clock pins as sinks with the insertion delay that the Liberty view gives them (its clock
+tree path arcs). The committed SDCs count the port budgets from the clock's arrival at a register
+near the mean, and the hand-off SDCs give each budget with that arrival already added, as a plain
+delay against the clock at the pin.
 
 .. list-table:: Mean clock arrival at the top's registers in ``func``, from the pin (release run, ``make views-check``, estimates)
    :header-rows: 1
@@ -199,13 +206,16 @@ Modes
      - 1
      - 1
      - pins held by the tester, chains shifted on ``tck``
+   * - ``capture``
+     - 1
+     - 0
+     - the capture pulse on ``tck`` between shifts
    * - ``mbist``
      - 0
      - 0
      - a rising edge of the TAP's ``run`` bit (see Memory BIST)
 
-``test_mode`` and ``scan_en`` are static in each mode and are not timed against a clock. Scan
-capture (``test_mode`` 1, ``scan_en`` 0) has no SDC of its own and is not timed.
+``test_mode`` and ``scan_en`` are static in each mode and are not timed against a clock.
 
 Port timing
 -----------
@@ -254,31 +264,157 @@ minimum delay of every budget is 0.
      - 10.0
      - 10.0
 
-In ``shift`` every data port, the chain pins and ``rst_n`` are timed on ``tck`` with 10 ns on each
-side. In ``func`` and ``mbist`` the paths from ``rst_n`` and ``trst_n`` are bounded to 6.45 ns and
+In ``shift`` and ``capture`` every data port, the chain pins and ``rst_n`` are timed on ``tck``
+with 10 ns on each side. In ``func`` and ``mbist`` the paths from ``rst_n`` and ``trst_n`` are bounded to 6.45 ns and
 their hold is not timed, and in ``shift`` the same holds for ``trst_n``.
 The crossings between ``clk`` and ``tck`` are bounded to one ``clk`` period, because each goes
 through a two-stage synchronizer or is held static until read.
 
-Read back at the pins in the release run, the top's Liberty meets these budgets at every corner
-with the clock pins early by the mean arrival above. Its 421 model pins match the netlist's 421 port
-bits.
+Views by mode
+-------------
 
-.. list-table:: Worst slack at the pins, ``func``, top's Liberty in a wrapper (release run, ``make views-check``, estimates)
+The sign-off's SDCs take each port's clock reference from a helper (``/opt/signoff/sdc.tcl``) that
+picks the register nearest the mean clock arrival and passes it to the timer as a reference pin.
+The hand-off SDC of a mode and corner is written by ``scripts/views/handoff_sdc.tcl`` in a timer
+session of the final netlist with that corner's SPEF. The session reads the committed SDC with the
+helper, and each budget is then written as a plain number against its clock, with the reference
+register's arrival added to an input delay and taken from an output delay. The late arrival goes
+into ``-max`` and the early one into ``-min``, because that is what the timer uses for a reference
+pin on each side. A budget without ``-max`` or ``-min`` becomes one line of each. The file's first
+comment line says that it is generated and by which script, and a comment names the reference
+register and its arrivals. The timer sessions read the sign-off's Liberty (the flow platform's
+cells and the kit's SRAMs), and they run in OpenROAD, the sign-off's timer (see the tools' notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - models
+     - left out
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the mode's clocks, case analysis, derates, drivers, loads, budgets and exceptions at one
+       corner
+     - the helper's choice at another corner or on another extraction, since the budgets hold this
+       corner's arrival on the hand-off SPEF
+   * - ``me_engine_MODE_CORNER.lib``
+     - the engine's pins against its ``clk`` pin, with its tree as clock tree path arcs
+     - paths inside the engine, which only the netlist views and the flat timing see
+   * - ``cepheus_me_MODE_CORNER.lib``
+     - the top's pins against ``clk`` and ``tck``, with the engines inside read through their
+       ``func`` views
+     - paths inside the block, the path exceptions (``set_max_delay`` from ``rst_n`` and
+       ``trst_n``, the crossings between the clocks and every ``-hold`` false path), which a model
+       of the pins cannot hold
+
+The timing views follow the mode's case analysis. At the top, ``test_mode`` selects the clock mux,
+so in ``func`` and ``mbist`` the core's arcs are on ``clk`` and only the TAP's are on ``tck``,
+and in ``shift`` and ``capture`` every arc is on ``tck`` and ``clk`` has none. A chip that times
+the block in a test mode must therefore read that mode's view. At the engine, ``scan_en`` picks
+the scan input of each register, but the kit's scan register checks both data inputs in every
+state of ``scan_en``, so every mode keeps the same arcs. The top's layout and its sign-off read the
+engine's ``func`` views under their old names (``me_engine_CORNER.lib``) in every mode, which the
+arc comparison below allows.
+
+These figures come from ``make views`` at ``806b427`` and ``make -k -j3 NUM_THREADS=1 views-check``
+at ``79c7a94`` on the release layout, whose generators are the same. Every read-back passed.
+
+.. list-table:: Each mode's Liberty against ``func``, arc by arc (``scripts/views/lib_compare.py``)
+   :header-rows: 1
+
+   * - level
+     - modes
+     - result at slow, typ and fast
+   * - ``me_engine``
+     - ``shift``, ``capture``, ``mbist``
+     - 716 arcs in each, none added or removed, largest change 0.21 ps (``shift``, ``clk`` to
+       ``res_data[28]`` at slow)
+   * - ``cepheus_me``
+     - ``mbist``
+     - 809 arcs, the same values
+   * - ``cepheus_me``
+     - ``shift``, ``capture``
+     - 806 arcs against 809, the 792 pin checks and arcs on ``tck`` in place of 795 on ``clk``, and
+       ``tck``'s own tree and pulse figures changed
+
+The arc comparison must find the engine's three test modes and the top's ``mbist`` the same as
+``func`` within 1 ps, and fails otherwise.
+
+The port read-back times each hand-off SDC in a session that sources nothing and defines no helper
+proc, on the hand-off netlist and SPEF. The file must name no helper, source nothing and hold no
+reference pin. The worst setup and hold slack from or to every port is compared with the session
+that wrote the file, on the same netlist, parasitics and Liberty, within 1 ps. Only the rounding of
+the written budgets to 0.1 ps can differ there. Every endpoint whose worst path starts or ends at a
+port is also compared with the sign-off's report of the same mode and corner, within 0.1 ns. The
+sign-off extracts the layout itself, with less capacitance than the hand-off SPEF, and that moves
+the clock's arrival and so every budget. The sign-off has no ``capture`` report, so ``capture`` is
+compared with the writing session alone.
+
+.. list-table:: Worst port slack difference, hand-off SDC against the helper (ps)
+   :header-rows: 1
+
+   * - level
+     - mode
+     - own session, slow / typ / fast
+     - sign-off, slow / typ / fast
+   * - ``me_engine``
+     - ``func``, ``mbist``
+     - +0.02 / +0.04 / -0.03
+     - -37.5 / -20.2 / -11.7
+   * - ``me_engine``
+     - ``shift``
+     - +0.02 / -0.04 / -0.03
+     - -37.5 / -20.2 / -11.7
+   * - ``me_engine``
+     - ``capture``
+     - +0.02 / -0.04 / -0.03
+     - not run
+   * - ``cepheus_me``
+     - ``func``, ``mbist``
+     - +0.05 / +0.04 / +0.04
+     - -83.8 / -63.5 / -48.2
+   * - ``cepheus_me``
+     - ``shift``
+     - +0.05 / -0.05 / -0.05
+     - -91.0 / -67.6 / -52.5
+   * - ``cepheus_me``
+     - ``capture``
+     - +0.05 / -0.05 / -0.05
+     - not run
+
+The own session is the check that holds each budget, and the sign-off comparison would miss a
+budget error of less than 0.1 ns. ``make views-ports-fault`` passes only when the read-back fails on
+the engine's ``func`` SDC at slow with the output budget of ``fill_ready`` 0.1 ns larger ("fill_ready
+setup differs by -100.0 ps") and on the committed SDC handed off in its place ("line 26 needs more
+than the timer: source /opt/signoff/sdc.tcl"). ``make views-arcs-fault`` passes only when the arc
+comparison fails on the engine's ``shift`` view at slow with one setup value of ``fill_data[0]`` 2 ps
+larger. All three faults were found.
+
+.. list-table:: Worst slack at the pins, top's Liberty in a wrapper under the same mode's hand-off SDC (ns, estimates)
    :header-rows: 1
 
    * - corner
-     - setup (ns)
-     - hold (ns)
+     - ``func``, ``mbist`` setup / hold
+     - ``shift`` setup / hold
+     - ``capture`` setup / hold
    * - slow
-     - +0.309
-     - +0.471
+     - +0.169 / +0.662
+     - +4.207 / +0.670
+     - +4.207 / +0.670
    * - typ
-     - +1.132
-     - +0.251
+     - +1.036 / +0.375
+     - +4.943 / +0.383
+     - +4.943 / +0.382
    * - fast
-     - +1.641
-     - +0.125
+     - +1.574 / +0.210
+     - +5.413 / +0.215
+     - +5.413 / +0.215
+
+The wrapper times the view on a propagated clock, so its clock tree path arcs count. Its 421 model
+pins match the netlist's 421 port bits in every mode.
+
+``make views`` took 11 min 35 s in two runs with ``-j3 NUM_THREADS=1`` (the first stopped at the
+top's first test-mode view), most of it in the 24 sessions that write the hand-off SDCs (about 40 s
+each at the engine and 100 s at the top, timed alone). ``make views-check`` took 8 min 31 s with the same options, on a machine that other jobs shared.
 
 Pins
 ----
@@ -528,7 +664,8 @@ passed.
      - result
    * - timing of each level's netlist, every mode, slow, typ and fast
      - netlist, SPEF and the three SDCs of each level, and at the top the engine's LEF and
-       Liberty of the corner
+       Liberty of the corner (since then, four hand-off SDCs of the corner and the engine's
+       Liberty of each mode, see Views by mode)
      - pass
    * - the top's Liberty at its pins in a wrapper, ``func``, slow, typ and fast
      - the top's Liberty, LEF, netlist (for its ports) and functional SDC
@@ -646,9 +783,9 @@ of the views in the build folder. We did not repeat them in the release run.
 These were not read back or checked.
 
 - The scan order files, beyond their chain lengths, which the scan shift check matches.
-- The SDCs outside a timing session. Each one sources the sign-off's port budget helper from
-  ``/opt/signoff/sdc.tcl``, so a tool without that file can't read them.
-- The top's Liberty in ``shift`` and ``mbist``, which it does not model.
+- The hand-off SDCs and Liberty in any timer but OpenROAD and the layout tool.
+- The hand-off SDCs against the sign-off closer than 0.1 ns, and ``capture`` against the sign-off
+  at all, since the sign-off has no ``capture`` report (see Views by mode).
 - The GDS against the kit's rules and the netlist, which the sign-off runs on the same layouts.
 - The LEF's antenna figures.
 - The chip-level access to pins that lie under the abstract's obstructions. These cover the whole

@@ -69,9 +69,10 @@ Open, and listed in the run records rather than in `signoff/pending`, since no t
   Engine survivor 10 of that run is caught by the wrap case since `c2c279e`.
 - The top's DRC runs the kit's main rules. The extra rules' first part had not ended after 21
   minutes and is not run.
-- The hand-off SDCs source the sign-off command's port-budget helper, so a chip team without it
-  must replace those lines. The top's Liberty models the `func` mode only, and scan capture
-  (`test_mode` high, `scan_en` low) has no SDC of its own and is not timed.
+- The hand-off SDCs give every port budget as a plain number at one corner, so a chip team needs
+  no helper, but they match the sign-off's budgets only to 0.1 ns, since the sign-off extracts the
+  layout itself. Each mode has its own SDC and Liberty at each corner, and the top's `shift` and
+  `capture` views time the core on `tck`.
 
 ## Building
 
