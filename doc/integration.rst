@@ -414,7 +414,8 @@ pins match the netlist's 421 port bits in every mode.
 
 ``make views`` took 11 min 35 s in two runs with ``-j3 NUM_THREADS=1`` (the first stopped at the
 top's first test-mode view), most of it in the 24 sessions that write the hand-off SDCs (about 40 s
-each at the engine and 100 s at the top, timed alone). ``make views-check`` took 8 min 31 s with the same options, on a machine that other jobs shared.
+each at the engine and 100 s at the top, timed alone). ``make views-check`` took 8 min 31 s with
+the same options, on a machine that other jobs shared.
 
 Pins
 ----
