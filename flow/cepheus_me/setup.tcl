@@ -36,3 +36,11 @@ set scan_exclude {u_tap.*}
 set scan_chains  {16 17 18 19 20 21 22 23}
 
 set layout_modes {func shift mbist capture}
+
+# Spare bundles for metal-only fixes, as {region cells bundles}.
+set spare_regions {
+    split u_stream_split.* 7
+    merge u_output_merge.* 7
+    cfg   u_cfg_decoder.*  6
+    tap   u_tap.*          4
+}

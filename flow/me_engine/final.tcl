@@ -15,6 +15,9 @@ report_clock_skew > $build/final_skew.rpt
 report_design_area
 report_flow_checks $build
 
+# SPARE CELLS
+puts "spare cells: [check_spares [ord::get_db_block] $spare_regions $build/spares.tsv $build/final_spares.rpt]"
+
 # HAND-OFF
 save_stage $build final
 write_verilog $build/final.v

@@ -25,6 +25,12 @@ set chain_lengths [stitch_scan_chains $block \
     [lmap chain $scan_chains { format {scan_out[%d]} $chain }] $scan_exclude]
 puts "scan chains: $chain_lengths"
 
+# SPARE CELLS
+# Added after the chains are stitched, so that none is swapped or stitched. The record is what the
+# final stage holds them to.
+puts "spare cells: [insert_spares $block $spare_regions]"
+write_spare_record $block $build/spares.tsv
+
 # REPAIR
 estimate_parasitics -placement
 # The SRAMs' inputs take at most 0.6 ns of slew at slow, and extraction reads a little slower

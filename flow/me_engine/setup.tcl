@@ -34,3 +34,10 @@ set scan_exclude {}
 set scan_chains  {0 1 2 3}
 
 set layout_modes {func shift mbist capture}
+
+# Spare bundles for metal-only fixes, as {region cells bundles}.
+set spare_regions {
+    decision u_decision.* 7
+    cand     u_cand.*     6
+    fetch    u_fetch.*    5
+}
