@@ -452,6 +452,118 @@ order. Each engine's fill registers, candidate queue and result register lie in 
 under it. The floorplan sets 20 um channels between the engines, under the specification's
 limit of 25 um.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a small logic fix can be made in the metal layers alone.
+The spares come in bundles, each about what one such fix needs, and the bundles sit among the
+cells of the units where a fix is most likely. The units are found by their cells' names, and
+each unit's bundles are spread over it, one at the centroid of each equal slice of its cells
+along the longer side of their bounding box.
+
+.. list-table:: One spare bundle
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+   * - ``sg13g2_inv_1``
+     - 2
+     - tied low
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - tied low
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - tied low
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - tied low
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - tied low
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - clock, data and reset tied low, so it is held in reset
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - clock and data tied low, reset tied high
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+     - 
+   * - spares, ties aside
+     - 16
+     - 
+
+The kit has no flop without a reset pin, so the ``dfrbpq_1`` with its reset tied high is the
+bundle's flop without reset. A fix takes the single-drive cells that synthesis uses for control
+logic, and the ``buf_4`` serves a new net that runs further than its unit. The logic spares share
+four ``tielo`` cells, since the kit's fanout limit of 8 binds tie nets too. A bundle takes 73.44 um
+of row, 277.6 um2.
+
+.. list-table:: Spare bundles by region
+   :header-rows: 1
+
+   * - level
+     - region
+     - unit
+     - bundles
+     - spares
+   * - ``me_engine``
+     - ``decision``
+     - decision (``u_decision``)
+     - 7
+     - 112
+   * - 
+     - ``cand``
+     - candidate generation with its fetch descriptor (``u_cand``)
+     - 6
+     - 96
+   * - 
+     - ``fetch``
+     - fetch sequencer (``u_fetch``)
+     - 5
+     - 80
+   * - ``cepheus_me``
+     - ``split``
+     - stream splitter (``u_stream_split``)
+     - 7
+     - 112
+   * - 
+     - ``merge``
+     - output merge (``u_output_merge``)
+     - 7
+     - 112
+   * - 
+     - ``cfg``
+     - configuration decoder (``u_cfg_decoder``)
+     - 6
+     - 96
+   * - 
+     - ``tap``
+     - TAP (``u_tap``)
+     - 4
+     - 64
+
+We budget about 1% of each level's cells. The engine's 288 spares are 1.2% of its 24,845 routed
+cells without fill, and the top's 384 are 1.0% of its 37,414. With their ties they take 4,997 um2
+of the engine's rows (0.83%) and 6,662 um2 of the band's (0.56%). The decision unit and the
+candidate generation get the most, because the 13-cycle decision loop cannot take another stage,
+so a fix there has to be made in gates. At the top the splitter and the merge carry the stream
+rules of the interface, and the TAP is small, with four bundles for a test-access fix.
+
+The spares are added in the placement stage, after global placement and the scan stitching, so
+none is swapped or stitched. They are legalized with the other cells and then held in place
+(FIRM), so that later legalization, repair and fill work around them. The logic spares, their
+tie cells and tie nets are kept from optimization (dont_touch). The flops are not, because a
+dont_touch flop stops the tree builder, but their tied clock pins keep them out of the tree and
+out of timing. The floorplan sizes the core before the spares exist, so the starting utilization
+stays 62%. The final stage compares every spare and tie with the record written when they were
+placed and fails if one is missing, resized or moved.
+
 Clocks and modes
 ----------------
 
