@@ -172,6 +172,25 @@ check-floorplan-fault: $(BUILD_DIR)/me_engine/place.odb
 	$(call expect_failure,pin_order,$(PYTHON) scripts/check_floorplan.py --build $(BUILD_DIR) \
 	  --pin-order me_engine=$(FAULT_DIR)/me_engine_pins_swapped.cfg me_engine,^FAIL me_engine: signal pins west to east)
 
+# The spare checks have to fail on the engine's placement with one spare flop's clock pin moved from
+# its tie onto a clock net.
+.PHONY: check-floorplan-spares-fault
+check-floorplan-spares-fault: $(BUILD_DIR)/me_engine/place.odb
+	@mkdir -p $(FAULT_DIR)/spare_clock/me_engine
+	cp $(BUILD_DIR)/me_engine/floorplan.def $(FAULT_DIR)/spare_clock/me_engine/floorplan.def
+	$(PYTHON) scripts/spare_clock_fault.py $(BUILD_DIR)/me_engine/place.def $(FAULT_DIR)/spare_clock/me_engine/place.def \
+	  spare_decision_dfrbp_1_0
+	$(call expect_failure,spare_clock,$(PYTHON) scripts/check_floorplan.py --build $(FAULT_DIR)/spare_clock \
+	  me_engine,^FAIL me_engine: .*inputs not on a spare tie .*spare_decision_dfrbp_1_0/CLK)
+
+# The final stage's spare count has to fail on the engine's final database with one spare moved by
+# a site.
+.PHONY: spares-fault
+spares-fault: $(BUILD_DIR)/me_engine/final.odb
+	$(call expect_failure,spare_moved,LEVEL=me_engine BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) \
+	  SPARE=spare_fetch_mux2_1_0 REPORT=$(FAULT_DIR)/spare_moved.rpt $(LAYOUT_TOOL) -exit -no_init \
+	  -threads $(NUM_THREADS) scripts/spares_fault.tcl,spares: 288 of 288 found. 1 placed cells missing or changed)
+
 check-flow: $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.odb
 	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) me_engine
 	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) cepheus_me
@@ -420,6 +439,22 @@ grid-report: grid-solve scripts/grid_report.py
 	$(PYTHON) scripts/grid_report.py --grid $(GRID_DIR) --signoff $(SIGNOFF_OUT) --build $(BUILD_DIR) --record $(GRID_RECORD) \
 	  $(if $(filter 1,$(LAYOUT_ONLY)),--layout-only) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
 	  --command "$(strip make grid-report $(MAKEOVERRIDES))"
+
+# METAL-ONLY ECO
+# Rewires spares in a level's final database by the edit in EDIT (eco/LEVEL.tcl unless given),
+# reroutes only the nets whose pins changed and writes spare_eco.odb, .def and .v beside final.odb,
+# which stays as it was. The stage fails if the edit adds, removes, resizes or moves a cell.
+# Outside all and signoff.
+.PHONY: eco-metal-fault
+eco-metal-%: $(BUILD_DIR)/%/final.odb flow/eco/spare_eco.tcl flow/eco/%.tcl
+	$(call run_layout,$*,flow/eco/$*.tcl,spare_eco,EDIT=$(or $(EDIT),eco/$*.tcl))
+	@cat $(BUILD_DIR)/$*/spare_eco_summary.rpt
+
+# The stage has to refuse an edit that adds a cell.
+eco-metal-fault: $(BUILD_DIR)/me_engine/final.odb
+	$(call expect_failure,eco_added_cell,LEVEL=me_engine BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) \
+	  EDIT=tests/cases/eco/added_cell.tcl ECO_NAME=eco_fault $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_THREADS) \
+	  flow/eco/me_engine.tcl,the base layers changed: 1 cells added .spare_eco_added.)
 
 # CI
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \

@@ -28,6 +28,9 @@ TAPS_PER_RAIL = {"south": 3, "north": 2}
 
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbpq?_\d$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
+SPARE = re.compile(r"^spare_")
+TIE_PINS = {"L_LO", "L_HI"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N"} | TIE_PINS
 
 
 class Failures:
@@ -272,16 +275,48 @@ def scan_excluded(level):
     return [re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in found[0].split()]
 
 
+def spare_pins(design):
+    """Each spare's pins as {cell: {pin: net}}, and the nets that a spare tie cell drives."""
+    pins = collections.defaultdict(dict)
+    tied = set()
+    for net, members in design["nets"].items():
+        for cell, pin in members:
+            if SPARE.match(cell):
+                pins[cell][pin] = net
+                if pin in TIE_PINS:
+                    tied.add(net)
+    return pins, tied
+
+
+def check_spares(failures, design, level):
+    """Spares hold every input on a spare tie cell and drive nothing, so none is in a chain or the tree."""
+    pins, tied = spare_pins(design)
+    spares = [name for name, item in design["components"].items()
+              if SPARE.match(name) and not item["master"].startswith("sg13g2_tie")]
+    loaded = [name for name in spares for pin, net in pins[name].items()
+              if pin in OUTPUT_PINS and len(design["nets"][net]) > 1]
+    free = [f"{name}/{pin}" for name in spares for pin, net in pins[name].items()
+            if pin not in OUTPUT_PINS and net not in tied]
+    failures.check(spares and not loaded and not free, level,
+                   f"{len(spares)} spares, {len(free)} inputs not on a spare tie {free[:3]}, "
+                   f"{len(loaded)} driving a load {loaded[:3]}")
+
+
 def check_scan(failures, design, level, chains):
     excluded = scan_excluded(level)
     kept_out = lambda name: any(pattern.match(name.replace("\\", "")) for pattern in excluded)
+    # A spare flop is no plain flop in the chains' way while its clock pin is tied.
+    pins, tied = spare_pins(design)
+    spare = lambda name: SPARE.match(name) and pins[name].get("CLK") in tied
     plain = [name for name, item in design["components"].items()
-             if PLAIN_FLOP.match(item["master"]) and not kept_out(name)]
+             if PLAIN_FLOP.match(item["master"]) and not kept_out(name) and not spare(name)]
+    spares = sum(1 for name, item in design["components"].items() if PLAIN_FLOP.match(item["master"]) and spare(name))
     scan = sum(1 for item in design["components"].values() if SCAN_FLOP.match(item["master"]))
     left_out = sum(1 for name, item in design["components"].items()
                    if PLAIN_FLOP.match(item["master"]) and kept_out(name))
     failures.check(scan > 0 and not plain, level,
-                   f"{scan} scan flops, {len(plain)} plain flops outside the excluded {left_out}")
+                   f"{scan} scan flops, {len(plain)} plain flops outside the excluded {left_out} "
+                   f"and the {spares} spares with a tied clock")
     enables = buffered_fanout(design, "scan_en")
     enabled = {cell for cell, pin, inverted in enables
                if pin == "SCE" and not inverted and SCAN_FLOP.match(design["components"][cell]["master"])}
@@ -340,6 +375,7 @@ def check_engine(failures, build):
     check_pins(failures, design, level)
     check_pin_order(failures, design, level, PIN_ORDER[level])
     check_layers(failures, design, level)
+    check_spares(failures, design, level)
     check_scan(failures, design, level, ENGINE_CHAINS)
 
 
@@ -375,6 +411,7 @@ def check_top(failures, build):
     check_pins(failures, design, level)
     check_pin_order(failures, design, level, PIN_ORDER[level])
     check_layers(failures, design, level)
+    check_spares(failures, design, level)
     check_scan(failures, design, level, TOP_OWN_CHAINS)
 
 
