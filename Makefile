@@ -161,6 +161,16 @@ runs/%_routed.png: $(BUILD_DIR)/%/final.def scripts/picture.tcl
 
 pictures: $(foreach l,$(LEVELS),runs/$(l)_routed.png)
 
+# Each level's spares, a colour a region. Highlights need the GUI, so openroad runs with -gui on an
+# offscreen display. Outside all.
+.PHONY: spare-pictures
+runs/%_spares.png: $(BUILD_DIR)/%/final.def scripts/spares_picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD_DIR) IMAGE=$@ WIDTH=$(if $(filter cepheus_me,$*),1400,700) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -no_splash scripts/spares_picture.tcl > $(BUILD_DIR)/$*/spares_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$*/spares_picture.log; exit 1; }
+
+spare-pictures: $(foreach l,$(LEVELS),runs/$(l)_spares.png)
+
 # CHECKS
 check-floorplan: $(BUILD_DIR)/me_engine/place.odb $(BUILD_DIR)/cepheus_me/place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD_DIR) me_engine cepheus_me
