@@ -548,9 +548,10 @@ of row, 277.6 um2.
      - 4
      - 64
 
-We budget about 1% of each level's cells. The engine's 288 spares are 1.2% of its 24,845 routed
-cells without fill, and the top's 384 are 1.0% of its 37,414. With their ties they take 4,997 um2
-of the engine's rows (0.83%) and 6,662 um2 of the band's (0.56%). The decision unit and the
+We budget about 1% of each level's cells. The engine's 288 spares are 1.2% of the 24,845 routed
+cells without fill that the release run gave it, and the top's 384 are 1.0% of its 37,414. With
+their ties they take 4,997 um2 of the engine's rows (0.83%) and 6,662 um2 of the band's (0.56%) in
+the placed layouts of the run at ``015a971`` (run record Spare cells). The decision unit and the
 candidate generation get the most, because the 13-cycle decision loop cannot take another stage,
 so a fix there has to be made in gates. At the top the splitter and the merge carry the stream
 rules of the interface, and the TAP is small, with four bundles for a test-access fix.

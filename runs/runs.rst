@@ -166,5 +166,5 @@ Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.
 ``mutant_base.rst`` (the function checks), ``mutants.rst`` (the survivors at both levels),
 ``netlist_checks.rst`` and ``level_checks.rst`` (the own scripts), ``bench_resets.rst`` (the resets
 run and the BIST assertions), ``corner_parasitics.rst``, ``constraints.rst``, ``grid_idle.rst`` and
-``closure.rst`` (runs 6 and 7), ``release.rst`` (the release run). Sign-off lines are in
-``signoff_excerpts.rst``.
+``closure.rst`` (runs 6 and 7), ``release.rst`` (the release run), ``spares.rst`` (the spare cells
+and the metal-only ECO, after the release). Sign-off lines are in ``signoff_excerpts.rst``.

@@ -12,5 +12,8 @@ examples and test inputs, not fixes of the design.
    * - ``me_engine_example.tcl``
      - rewires a spare inverter and a spare NAND of the engine's decision unit onto the result
        valid register and leaves the NAND's output open, so the function is unchanged
+   * - ``cepheus_me_example.tcl``
+     - the same at the top, with a spare inverter and a spare NOR of the configuration decoder on
+       its bypass register
    * - ``added_cell.tcl``
      - adds a cell, which the stage must refuse (``make eco-metal-fault``)

@@ -85,6 +85,7 @@ equivalence tools named in `tools/README.rst`.
     make ci           # the test command: everything CI runs
     make views        # the hand-off views under build/views (make views-check reads them back)
     make signoff      # the release run: both levels rebuilt, the sign-off command and the own scripts
+    make eco-metal-me_engine EDIT=FILE   # a metal-only fix that rewires spares, outside the build
 
 `build/` may be a link to a cache folder. Each stage reruns only when the content of its inputs
 changes. Runs repeat exactly at a fixed `NUM_THREADS` (4 by default).
@@ -95,7 +96,7 @@ changes. Runs repeat exactly at a fixed `NUM_THREADS` (4 by default).
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | the top-level testbench and its run list |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | generated bench cases |
+| `tests/cases/` | generated bench cases, and example edits for the metal-only ECO stage |
 | `constraints/` | SDC for each level and mode, and the layout SDC |
 | `flow/` | the Tcl flow, per level and stage |
 | `signoff/` | sign-off configurations, locked limits, pending items |
