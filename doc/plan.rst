@@ -499,8 +499,8 @@ along the longer side of their bounding box.
      - 
 
 The kit has no flop without a reset pin, so the ``dfrbpq_1`` with its reset tied high is the
-bundle's flop without reset. A fix takes the single-drive cells that synthesis uses for control
-logic, and the ``buf_4`` serves a new net that runs further than its unit. The logic spares share
+bundle's flop without reset. The gates are the kit's single-drive cells, which suit a fix inside
+a unit, and the ``buf_4`` serves a new net that runs further than its unit. The logic spares share
 four ``tielo`` cells, since the kit's fanout limit of 8 binds tie nets too. A bundle takes 73.44 um
 of row, 277.6 um2.
 
@@ -552,16 +552,16 @@ We budget about 1% of each level's cells. The engine's 288 spares are 1.2% of th
 cells without fill that the release run gave it, and the top's 384 are 1.0% of its 37,414. With
 their ties they take 4,997 um2 of the engine's rows (0.83%) and 6,662 um2 of the band's (0.56%) in
 the placed layouts of the run at ``015a971`` (run record Spare cells). The decision unit and the
-candidate generation get the most, because the 13-cycle decision loop cannot take another stage,
-so a fix there has to be made in gates. At the top the splitter and the merge carry the stream
+candidate generation get the most. They hold most of the engine's control logic, and a fix in the
+13-cycle decision loop has to be made in gates, since the loop cannot take another stage. At the top the splitter and the merge carry the stream
 rules of the interface, and the TAP is small, with four bundles for a test-access fix.
 
-The spares are added in the placement stage, after global placement and the scan stitching, so
+The spares are added in the placement stage after global placement and the scan stitching, and
 none is swapped or stitched. They are legalized with the other cells and then held in place
-(FIRM), so that later legalization, repair and fill work around them. The logic spares, their
+(FIRM), and later legalization, repair and fill work around them. The logic spares, their
 tie cells and tie nets are kept from optimization (dont_touch). The flops are not, because a
 dont_touch flop stops the tree builder, but their tied clock pins keep them out of the tree and
-out of timing. The floorplan sizes the core before the spares exist, so the starting utilization
+out of timing. The floorplan sizes the core before the spares exist, and the starting utilization
 stays 62%. The final stage compares every spare and tie with the record written when they were
 placed and fails if one is missing, resized or moved.
 
