@@ -205,6 +205,17 @@ check-flow: $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.odb
 	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) me_engine
 	$(PYTHON) scripts/check_flow.py --build $(BUILD_DIR) cepheus_me
 
+# The flow check has to fail on the engine's final layout with one spare flop's clock pin moved
+# onto a clock net.
+.PHONY: check-flow-spares-fault
+check-flow-spares-fault: $(BUILD_DIR)/me_engine/final.odb
+	@mkdir -p $(FAULT_DIR)/final_spare_clock/me_engine
+	cp $(addprefix $(BUILD_DIR)/me_engine/,final_checks.rpt final_spares.rpt final.log) $(FAULT_DIR)/final_spare_clock/me_engine/
+	$(PYTHON) scripts/spare_clock_fault.py $(BUILD_DIR)/me_engine/final.def $(FAULT_DIR)/final_spare_clock/me_engine/final.def \
+	  spare_cand_dfrbpq_1_2
+	$(call expect_failure,final_spare_clock,$(PYTHON) scripts/check_flow.py --build $(FAULT_DIR)/final_spare_clock \
+	  me_engine,^FAIL flow_me_engine:spare_ties .*spare_cand_dfrbpq_1_2/CLK)
+
 # SIZING
 # The engine at every lane count it accepts, sized by the floorplans' rules from its synthesized
 # cells. The RTL default is the built count, whose routed layouts must match the rule. The other

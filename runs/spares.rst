@@ -138,7 +138,7 @@ Checks
    * - ``make check-floorplan``
      - FLOORPLAN CHECK PASSED, with 288 and 384 spares, every input tied and every output open
    * - ``make check-flow``
-     - FLOW PASS at both levels
+     - FLOW PASS at both levels, with every spare counted, tied and open in the final layout
    * - ``make equiv-final-me_engine``, ``make equiv-final-cepheus_me``
      - EQUIV PASS at both levels
    * - ``make scan-shift``
@@ -147,12 +147,15 @@ Checks
      - FAULT FOUND, a spare flop's clock moved onto a clock net
    * - ``make spares-fault``
      - FAULT FOUND, a spare moved by a site in the engine's final database
+   * - ``make check-flow-spares-fault``
+     - FAULT FOUND, a spare flop's clock moved onto a clock net in the engine's final DEF
    * - ``make eco-metal-fault``
      - FAULT FOUND, an edit that adds a cell
 
 The floorplan check was adapted where the spares change a count. Its plain flop rule now passes
 over a spare flop whose clock pin is on a spare tie net, and it has a new line that holds every
-spare input to a spare tie and every spare output open.
+spare input to a spare tie and every spare output open. The flow check holds the final layout to
+the same rule and to the final stage's spare count.
 
 Metal-only ECO
 --------------

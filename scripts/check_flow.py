@@ -1,14 +1,17 @@
 """Holds a level's final layout to the flow's zero targets, as CI must.
 
 Fails on router violations, unrouted nets, unconstrained endpoints, supply pins on no net,
-negative setup or hold slack, and constraints that match nothing, unless signoff/pending lists
-the item as flow_LEVEL:ITEM. A missing or unreadable report fails.
+negative setup or hold slack, constraints that match nothing, and spares that are missing, moved,
+untied or loaded, unless signoff/pending lists the item as flow_LEVEL:ITEM. A missing or
+unreadable report fails.
 """
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+from check_floorplan import OUTPUT_PINS, SPARE, read_def, spare_pins
 
 ZERO = ["router_violations", "unrouted_nets", "unconstrained_endpoints", "unconnected_supply_pins"]
 SLACK = ["setup_wns_ns", "hold_wns_ns"]
@@ -63,6 +66,27 @@ def main():
     if unmatched:
         misses.append(("unmatched_constraints", f"{len(unmatched)}, first: {unmatched[0]}"))
 
+    # SPARES
+    # The final stage's count against the placement record, and every spare still tied and open.
+    spare_report = folder / "final_spares.rpt"
+    if not spare_report.exists():
+        print(f"FAIL {args.level}: {spare_report} is missing")
+        return 1
+    count = dict(line.split() for line in spare_report.read_text().splitlines())
+    if count["spares_found"] != count["spares_planned"] or count["spare_cells_missing_or_changed"] != "0" \
+            or count["spare_cells_new_or_changed"] != "0":
+        misses.append(("spare_count", " ".join(f"{name}={value}" for name, value in count.items())))
+    design = read_def(folder / "final.def")
+    pins, tied = spare_pins(design)
+    spares = [name for name, item in design["components"].items()
+              if SPARE.match(name) and not item["master"].startswith("sg13g2_tie")]
+    untied = [f"{name}/{pin}" for name in spares for pin, net in pins[name].items()
+              if pin not in OUTPUT_PINS and net not in tied]
+    loaded = [name for name in spares for pin, net in pins[name].items()
+              if pin in OUTPUT_PINS and len(design["nets"][net]) > 1]
+    if not spares or untied or loaded:
+        misses.append(("spare_ties", f"{len(spares)} spares, untied {untied[:3]}, loaded {loaded[:3]}"))
+
     listed = pending_keys(Path(args.pending))
     status = 0
     for name, value in misses:
@@ -74,6 +98,8 @@ def main():
             status = 1
     for name in ZERO + SLACK:
         print(f"{args.level} {name} {figures[name]}")
+    print(f"{args.level} spares {count['spares_found']} of {count['spares_planned']}, {len(untied)} inputs untied, "
+          f"{len(loaded)} driving a load")
     if not misses:
         print(f"FLOW PASS {args.level}")
     return status
