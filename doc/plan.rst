@@ -1007,8 +1007,11 @@ its activity and that of the idle run give the power figures.
      - CI
    * - ``scripts/check_floorplan.py``
      - utilization, keep-outs, pin sides, macro orientation, channel widths, scan chains,
-       routing layers
+       routing layers, spares tied and open
      - CI
+   * - spare count at the final stage, and ``scripts/check_flow.py``
+     - every spare of the plan where the placement stage put it, still tied and open
+     - every build, and CI
    * - current density and drop per rail and per tap on the routed top, at 1.25 times
        peak
      - the drop budget and the 70% density limit
