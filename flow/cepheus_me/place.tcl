@@ -40,12 +40,6 @@ set chain_lengths [stitch_scan_chains $block \
     [lmap chain $scan_chains { format {scan_out[%d]} $chain }] $scan_exclude]
 puts "scan chains: $chain_lengths"
 
-# SPARE CELLS
-# Added after the chains are stitched, so that none is swapped or stitched. The record is what the
-# final stage holds them to.
-puts "spare cells: [insert_spares $block $spare_regions]"
-write_spare_record $block $build/spares.tsv
-
 # REPAIR
 estimate_parasitics -placement
 # The SRAMs' inputs take at most 0.6 ns of slew at slow, and extraction reads a little slower
@@ -53,6 +47,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement
+
+# SPARE CELLS
+# Added once the chains are stitched and the cells repaired and legal, so that none is swapped,
+# stitched or repaired. Added ahead of repair, they changed the repairs and the tree that followed
+# and cost the engine's BIST compare path 0.3 ns. The record is what the final stage holds them to.
+puts "spare cells: [insert_spares $block $spare_regions]"
+write_spare_record $block $build/spares.tsv
 check_placement -verbose
 
 # REPORTS
