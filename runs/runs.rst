@@ -167,5 +167,5 @@ Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.
 ``netlist_checks.rst``, ``level_checks.rst`` and ``scan_capture.rst`` (the own scripts),
 ``bench_resets.rst`` (the resets run and the BIST assertions), ``corner_parasitics.rst``,
 ``constraints.rst``, ``grid_idle.rst`` and ``closure.rst`` (runs 6 and 7), ``release.rst`` (the
-release run). Sign-off lines are in
+release runs), ``spares.rst`` (the spare cells and the metal-only ECO). Sign-off lines are in
 ``signoff_excerpts.rst``.
