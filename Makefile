@@ -467,9 +467,22 @@ grid-report: grid-solve scripts/grid_report.py
 # which stays as it was. The stage fails if the edit adds, removes, resizes or moves a cell.
 # Outside all and signoff.
 .PHONY: eco-metal-fault
-eco-metal-%: $(BUILD_DIR)/%/final.odb flow/eco/spare_eco.tcl flow/eco/%.tcl
+eco-metal-%: $(BUILD_DIR)/%/final.odb flow/eco/spare_eco.tcl flow/eco/%.tcl scripts/eco_wires.py
 	$(call run_layout,$*,flow/eco/$*.tcl,spare_eco,EDIT=$(or $(EDIT),eco/$*.tcl))
 	@cat $(BUILD_DIR)/$*/spare_eco_summary.rpt
+	$(PYTHON) scripts/eco_wires.py --before $(BUILD_DIR)/$*/final.def --after $(BUILD_DIR)/$*/spare_eco.def \
+	  --routed $(BUILD_DIR)/$*/spare_eco_nets.txt $*
+
+# The wiring comparison has to fail on the engine's ECO DEF with the first coordinate of its supply
+# wiring changed.
+.PHONY: eco-wires-fault
+eco-wires-fault: $(BUILD_DIR)/me_engine/spare_eco.def
+	@mkdir -p $(FAULT_DIR)
+	$(PYTHON) -c "import sys; t = open(sys.argv[1]).read(); i = t.index('( ', t.index('\nSPECIALNETS ')) + 2; \
+	  open(sys.argv[2], 'w').write(t[:i] + '1' + t[i:])" $< $(FAULT_DIR)/supply_moved.def
+	$(call expect_failure,eco_supply_moved,$(PYTHON) scripts/eco_wires.py --before $(BUILD_DIR)/me_engine/final.def \
+	  --after $(FAULT_DIR)/supply_moved.def --routed $(BUILD_DIR)/me_engine/spare_eco_nets.txt \
+	  me_engine,^ECO WIRES FAIL me_engine: supply nets changed)
 
 # The stage has to refuse an edit that adds a cell.
 eco-metal-fault: $(BUILD_DIR)/me_engine/final.odb

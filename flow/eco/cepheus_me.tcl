@@ -18,6 +18,9 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # EDIT
 set nets [apply_spare_edit $block $::env(EDIT)]
 puts "nets routed again: [join [lmap net $nets { $net getName }] {, }]"
+set out [open $build/${name}_nets.txt w]
+foreach net $nets { puts $out [$net getName] }
+close $out
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/${name}_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
