@@ -524,7 +524,7 @@ reset tied high, which serves as the flop without reset. Every input of a spare,
 included, is tied to a ``tielo`` or ``tiehi`` cell of its own bundle, and every output is open. No
 spare is on a scan chain or on the clock tree, and every spare is fixed in place in the final DEF.
 
-.. list-table:: Spares by region, in the final layout of the run at ``015a971``
+.. list-table:: Spares by region, in the final layout of the run at ``12055a4``
    :header-rows: 1
 
    * - level
@@ -538,43 +538,43 @@ spare is on a scan chain or on the clock tree, and every spare is fixed in place
      - ``u_decision``
      - 112
      - 42
-     - 146 to 848, 87 to 174, along the south edge
+     - 146 to 848, 83 to 174, along the south edge
    * - 
      - ``cand``
      - ``u_cand``
      - 96
      - 36
-     - 177 to 815, 19 to 219, along the south edge
+     - 174 to 817, 19 to 215, along the south edge
    * - 
      - ``fetch``
      - ``u_fetch``
      - 80
      - 30
-     - 599 to 725, 208 to 703, below the next-frame SRAM pair and in its channel
+     - 597 to 726, 204 to 711, below the next-frame SRAM pair and in its channel
    * - ``cepheus_me``
      - ``split``
      - ``u_stream_split``
      - 112
      - 42
-     - 1416 to 3277, 208 to 378, across the middle of the band
+     - 1405 to 3287, 208 to 378, across the middle of the band
    * - 
      - ``merge``
      - ``u_output_merge``
      - 112
      - 42
-     - 2749 to 3266, 242 to 363, in the band's east part
+     - 2703 to 3271, 242 to 348, in the band's east part
    * - 
      - ``cfg``
      - ``u_cfg_decoder``
      - 96
      - 36
-     - 922 to 3324, 102 to 333, across the band
+     - 926 to 3342, 98 to 333, across the band
    * - 
      - ``tap``
      - ``u_tap``
      - 64
      - 24
-     - 3441 to 3482, 197 to 325, at the band's east end
+     - 3437 to 3490, 197 to 325, at the band's east end
 
 A spare is named ``spare_REGION_CELL_INDEX`` (``spare_decision_nand2_1_3``), and a tie cell
 ``spare_REGION_tielo_INDEX`` with its net ``spare_REGION_tielo_INDEX_net``. The placement stage
@@ -582,7 +582,7 @@ writes every spare's name, cell and place to ``build/LEVEL/spares.tsv``.
 
 .. figure:: ../runs/me_engine_spares.png
 
-   The engine's final layout from the run at ``015a971``, with the spares and ties of ``cand`` in
+   The engine's final layout from the run at ``12055a4``, with the spares and ties of ``cand`` in
    green, ``decision`` in yellow and ``fetch`` in cyan (``make spare-pictures``, which runs
    ``scripts/spares_picture.tcl``).
 
@@ -595,17 +595,19 @@ Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
 A fix is written as a netlist edit in ``eco/LEVEL.tcl``, with ``connect_pin``, ``disconnect_pin``
-and ``make_net`` commands and no others. A spare's input is taken off its tie net before it is
+and ``make_net`` commands, and nets may be looked up by a register's pin. A spare's input is taken off its tie net before it is
 connected, for example ``disconnect_pin spare_decision_tielo_0_net spare_decision_inv_1_0/A``, and
 the spares are best taken from the bundle nearest the logic that they join. The edit in
 ``tests/cases/eco/me_engine_example.tcl`` shows the form.
 
 ``make eco-metal-LEVEL`` (``EDIT=FILE`` for another file) then reads the level's final database and
 applies the edit. It fails if the edit added, removed, resized or moved a cell. It takes the wires
-off every net whose pins changed, routes those nets again (global routing, then detailed routing)
-and leaves all other wires as they were. It then checks the placement and the cells once more and
-writes ``spare_eco.odb``, ``spare_eco.def`` and ``spare_eco.v`` beside ``final.odb``, with the
-router's violations in ``spare_eco_summary.rpt``. The final database stays as it was.
+off every net whose pins changed and routes those nets again (global routing, then detailed
+routing). It then checks the placement and the cells once more and writes ``spare_eco.odb``,
+``spare_eco.def`` and ``spare_eco.v`` beside ``final.odb``, with the router's violations in
+``spare_eco_summary.rpt``. The final database stays as it was. The detailed router may also take
+up a few neighbouring nets, so the target compares the wiring of both DEFs, lists every net that
+changed and fails if a supply net's wiring changed.
 
 The stage adds no antenna diode, since that would change the base layers, and reports the antenna
 check only. It does not extract, time or stream the edited layout, so a fix still needs the final

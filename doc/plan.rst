@@ -551,14 +551,16 @@ of row, 277.6 um2.
 We budget about 1% of each level's cells. The engine's 288 spares are 1.2% of the 24,845 routed
 cells without fill that the release run gave it, and the top's 384 are 1.0% of its 37,414. With
 their ties they take 4,997 um2 of the engine's rows (0.83%) and 6,662 um2 of the band's (0.56%) in
-the placed layouts of the run at ``015a971`` (run record Spare cells). The decision unit and the
+the placed layouts of the run at ``12055a4`` (run record Spare cells). The decision unit and the
 candidate generation get the most. They hold most of the engine's control logic, and a fix in the
 13-cycle decision loop has to be made in gates, since the loop cannot take another stage. At the top the splitter and the merge carry the stream
 rules of the interface, and the TAP is small, with four bundles for a test-access fix.
 
-The spares are added in the placement stage after global placement and the scan stitching, and
-none is swapped or stitched. They are legalized with the other cells and then held in place
-(FIRM), and later legalization, repair and fill work around them. The logic spares, their
+The spares are added at the end of the placement stage, once the scan chains are stitched and the
+cells are repaired and legal, and none is swapped, stitched or repaired there. They are legalized
+into the room near their anchors and then held in place (FIRM), and later legalization, repair
+and fill work around them. Added ahead of the placement stage's repair, they had cost the
+engine's BIST compare path 0.3 ns (run record Spare cells). The logic spares, their
 tie cells and tie nets are kept from optimization (dont_touch). The flops are not, because a
 dont_touch flop stops the tree builder, but their tied clock pins keep them out of the tree and
 out of timing. The floorplan sizes the core before the spares exist, and the starting utilization
