@@ -463,9 +463,10 @@ grid-report: grid-solve scripts/grid_report.py
 
 # METAL-ONLY ECO
 # Rewires spares in a level's final database by the edit in EDIT (eco/LEVEL.tcl unless given),
-# reroutes only the nets whose pins changed and writes spare_eco.odb, .def and .v beside final.odb,
-# which stays as it was. The stage fails if the edit adds, removes, resizes or moves a cell.
-# Outside all and signoff.
+# routes the nets whose pins changed again and writes spare_eco.odb, .def and .v beside final.odb,
+# which stays as it was. The stage fails if the edit adds, removes, resizes or moves a cell. The
+# router can take up a few neighbouring nets too, which the wiring comparison lists. Outside all
+# and signoff.
 .PHONY: eco-metal-fault
 eco-metal-%: $(BUILD_DIR)/%/final.odb flow/eco/spare_eco.tcl flow/eco/%.tcl scripts/eco_wires.py
 	$(call run_layout,$*,flow/eco/$*.tcl,spare_eco,EDIT=$(or $(EDIT),eco/$*.tcl))
