@@ -303,14 +303,14 @@ foreach corner $corners {
 # SUMMARY
 set out [open $out_dir/summary.rpt w]
 puts $out "FLAT TIMING cepheus_me with four engine netlists and parasitics"
-puts $out [format "\n%-6s %-5s %9s %9s %9s %9s %14s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unconstrained]
+puts $out [format "\n%-7s %-5s %9s %9s %9s %9s %14s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unconstrained]
 foreach row $summary {
-    puts $out [format "%-6s %-5s %9s %9s %9s %9s  %s" {*}$row]
+    puts $out [format "%-7s %-5s %9s %9s %9s %9s  %s" {*}$row]
 }
 puts $out "\nworst paths across an engine edge (ns)"
-puts $out [format "%-6s %-5s %-5s %7s  %-20s %s" mode corner check slack crossing path]
+puts $out [format "%-7s %-5s %-5s %7s  %-20s %s" mode corner check slack crossing path]
 foreach row $crossing_rows {
-    puts $out [format "%-6s %-5s %-5s %7s  %-20s %s" {*}$row]
+    puts $out [format "%-7s %-5s %-5s %7s  %-20s %s" {*}$row]
 }
 puts $out "\nclk arrival in mode func (ns, mean of early and late)"
 puts $out [format "%-5s %-24s %6s %7s %7s %7s %7s" corner group pins min mean max spread]
