@@ -7,8 +7,15 @@ CORNER_FOLDERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fa
 SIDES = {"max": "setup", "min": "hold"}
 
 
+def end_key(side, endpoint, startpoint, directions):
+    """An output by itself, and an endpoint behind the inputs as the worst of their paths."""
+    if directions.get(endpoint) == "out":
+        return (side, endpoint)
+    return (side, endpoint, "from an input")
+
+
 def read_session(path):
-    """Port rows {(port, side): slack or None}, the port directions, and endpoint rows {(side, endpoint): slack}."""
+    """Port rows {(port, side): slack or None}, the port directions, and endpoint rows keyed by end_key."""
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         raise ValueError(f"{path} is missing or empty")
     ports, directions, ends = {}, {}, {}
@@ -20,7 +27,7 @@ def read_session(path):
                 for side, value in zip(("max", "min"), fields[3:]):
                     ports[(fields[1], side)] = None if value == "-" else float(value)
             elif fields[0] == "end" and len(fields) == 5:
-                ends[(fields[1], fields[2])] = float(fields[4])
+                ends[end_key(fields[1], fields[2], fields[3], directions)] = float(fields[4])
             else:
                 raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
     if not ports:
@@ -40,7 +47,7 @@ def read_signoff(path, directions):
                 raise ValueError(f"{path}: cannot read '{line.rstrip()}'")
             side, port_end, slack, endpoint, startpoint = fields[1], fields[3], fields[4], fields[5], fields[6]
             if port_end == "1" or directions.get(startpoint) == "in":
-                ends[(side, endpoint)] = float(slack)
+                ends[end_key(side, endpoint, startpoint, directions)] = float(slack)
     if not ends:
         raise ValueError(f"{path} lists no port path")
     return ends

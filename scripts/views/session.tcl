@@ -48,13 +48,27 @@ proc write_port_slacks {file} {
             puts $out [join $row \t]
         }
     }
+
+    # The worst path from any data input to each endpoint that one reaches, and the worst path into
+    # each output. An endpoint is keyed without its input, since another extraction can put either
+    # of two inputs first where they come within a few picoseconds of each other.
+    set clock_sources [concat {*}[lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_sources} { lappend data_inputs $port }
+    }
     foreach side {max min} {
-        foreach end [find_timing_paths -path_delay $side -group_path_count 10000000] {
-            set start [get_property $end startpoint]
+        foreach end [find_timing_paths -from $data_inputs -path_delay $side -group_path_count 10000000 \
+                         -endpoint_path_count 1] {
             set finish [get_property $end endpoint]
-            if {![$start is_top_level_port] && ![$finish is_top_level_port]} continue
-            puts $out [join [list end $side [get_full_name $finish] [get_full_name $start] \
+            if {[$finish is_top_level_port]} continue
+            puts $out [join [list end $side [get_full_name $finish] [get_full_name [get_property $end startpoint]] \
                                  [format %.6f [get_property $end slack]]] \t]
+        }
+        foreach end [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 10000000 \
+                         -endpoint_path_count 1] {
+            puts $out [join [list end $side [get_full_name [get_property $end endpoint]] \
+                                 [get_full_name [get_property $end startpoint]] [format %.6f [get_property $end slack]]] \t]
         }
     }
     close $out
