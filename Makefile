@@ -747,6 +747,10 @@ views-ports-fault: $(call level_views,me_engine) $(HANDOFF_SDC)/me_engine/me_eng
 	  $(call port_compare,me_engine,func,slow,$(PORT_FAULT_DIR)/budget,$(PORT_FAULT_DIR)/budget/summary.rpt)',$(PORT_FAULT_BUDGET))
 	$(call expect_failure,views_ports_helper,sh -c '$(call run_timer,me_engine,scripts/views/port_timing.tcl,$(PORT_FAULT_DIR)/helper.log,\
 	  MODE=func CORNER=slow VIEWS=$(PORT_FAULT_DIR)/helper OUT_DIR=$(PORT_FAULT_DIR)/helper)',$(PORT_FAULT_HELPER))
+	@mkdir -p $(PORT_FAULT_DIR)/no_signoff
+	$(call expect_failure,views_ports_no_signoff,$(PYTHON) scripts/views/port_compare.py --level me_engine --modes func \
+	  --corners slow --reference $(HANDOFF_SDC)/me_engine --handoff $(VIEWS_CHECK)/ports \
+	  --signoff $(PORT_FAULT_DIR)/no_signoff --require-signoff --out $(PORT_FAULT_DIR)/no_signoff/summary.rpt,report .* is missing)
 
 # ARCS OF THE MODES' TIMING VIEWS
 # Each mode's view against the func view of the same level and corner, arc by arc. The modes named in
@@ -795,12 +799,24 @@ $(error the release run needs what is listed above)
 endif
 endif
 
+# PORT SLACKS AGAINST THE SIGN-OFF
+# The comparison of the read-back's port slacks once more, after the sign-off runs, so that every
+# mode and corner is also held to the sign-off's own report. The timing sessions are those of
+# views-check, and a missing session or report fails here.
+.PHONY: views-ports
+views-ports:
+	@for level in $(LEVELS); do \
+	  $(call port_compare,$$level,$(VIEW_MODES),$(VIEW_CORNERS),$(VIEWS_CHECK)/ports,$(VIEWS_CHECK)/ports_$${level}_signoff/summary.rpt) \
+	    --require-signoff || exit 1; \
+	done
+	@echo "VIEWS PORTS PASS: $(LEVELS), every mode and corner against the sign-off's reports"
+
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level (the engine first, since
 # the top's run asks for the engine's), and the project's own scripts. Every step runs even when one
 # before it fails, a step that runs nothing fails, and the target fails at the end with the list of
 # failed steps. Outside CI.
-SIGNOFF_STEPS := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power
+SIGNOFF_STEPS := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power views-ports
 
 signoff: prerequisites views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
 	@failed=""; \

@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="the sign-off's timing folder of the level")
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--signoff-tolerance-ps", type=float, default=50.0)
+    parser.add_argument("--require-signoff", action="store_true",
+                        help="fail where the sign-off's report of a mode and corner is missing")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -109,6 +111,8 @@ def main():
 
             signoff_path = os.path.join(args.signoff, mode, CORNER_FOLDERS[corner], "sta.tsv")
             signoff_text, paths = "not run", "-"
+            if args.require_signoff and not os.path.isfile(signoff_path):
+                faults.append(f"{mode} {corner}: the sign-off's report {signoff_path} is missing")
             if os.path.isfile(signoff_path):
                 try:
                     signoff = read_signoff(signoff_path, directions)
