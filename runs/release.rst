@@ -1,5 +1,101 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``f3791f9``. We cloned it into an empty folder, linked ``build/`` to an
+empty cache folder, and ran ``make -j4 signoff NUM_THREADS=4`` once. The prerequisite check passed
+before the first step. The run rebuilt both levels from the RTL to GDS with the capture mode among
+the layout's modes and the spare bundles in place, built and read back the hand-off views of all
+four modes, ran the floorplan, flow, four-state reset, random-start, scan shift and capture and BIST
+checks, then the sign-off command at each level and the project's own steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - whole run
+     - 46 minutes 55 seconds, ``WHOLE SIGN-OFF PASSED: both levels and 5 own steps``
+   * - ``me_engine``
+     - SIGNOFF PASS, 30 checks passed, setup +0.520 ns, hold +0.090 ns, four modes
+   * - ``cepheus_me``
+     - SIGNOFF PASS, 31 checks passed, setup +0.180 ns, hold +0.045 ns, four modes, the engine's
+       run read by ``levels``
+   * - ``capture`` at sign-off
+     - engine setup +24.302 ns, hold +0.090 ns; top setup +1.249 ns, hold +0.045 ns
+   * - views read back (``make views-check``)
+     - every read-back passed: timing of both netlists at three corners, the top's views in its
+       wrapper in four modes at three corners, the plain-number SDCs within 0.05 ps of the
+       helper's budgets, the mode views' arcs, both LEFs and GDS, and 421 of 421 top pins routed
+       from outside
+   * - floorplan and flow checks
+     - both levels passed, with 288 engine and 384 top spares tied and counted
+   * - four-state reset, random start
+     - passed, 8 of 8 random starts
+   * - scan shift and capture, BIST on the final netlists
+     - 4 engine chains and 24 top chains shifted, 80 capture patterns and a reset pattern with no
+       mismatch at either level, 6 and 12 BIST checks passed
+   * - final netlists against the RTL
+     - both proved
+   * - flat timing, slow at maximum and fast at minimum RC
+     - setup +0.163 ns, hold +0.018 ns over four modes, ``capture`` +1.478 / +0.018 ns
+   * - grid report at 1.25 times peak
+     - 1.212% VDD, 0.982% VSS summed, worst density 26.6% of the DC limit (a north tap, VSS)
+   * - idle power
+     - 11.7% of the workload's standard-cell power
+
+Both final DEFs equal byte for byte those of the build that renewed the sign-off record for the
+capture mode's timing figures, so the record check passed at both levels. The mutants were drawn
+by these runs. The engine's draw caught 29 of 30 (survivor 14) and 16 of 20 control mutants
+(survivors 90, 95, 96 and 109), and the top's 27 of 30 (5, 8 and 25) and 19 of 20 (97). These are
+the survivors that the record Mutant survivors explains. Engine survivor 10 of release 1.0 is
+caught by the wrap case.
+
+Sign-off excerpts::
+
+    signoff 1.6d: me_engine (block, ihp-sg13g2)
+    PASS  slack        84 of 84 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       15 of 15 items passed
+    figures: ... power_mw=50.301 period_ns=6.45 setup_slack_ns=0.51975 hold_slack_ns=0.089889
+             timed_endpoints=29936 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS me_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: cepheus_me (block, ihp-sg13g2)
+    PASS  crossings    9 of 9 items passed
+    PASS  slack        96 of 96 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    figures: ... power_mw=229.95 period_ns=6.45 setup_slack_ns=0.18006 hold_slack_ns=0.045404
+             timed_endpoints=96006 exceptions=24 excepted_endpoints=584 max_delays_ns=6.45
+    SIGNOFF PASS cepheus_me: 31 passed; not applicable: frozen, rebuilt, faults
+
+After the run
+~~~~~~~~~~~~~
+
+The release's ``make views-check`` ran before the sign-off, so its port comparison had no sign-off
+report to read. On the release build, ``make views-ports`` (added to the own steps after the
+release) compared every mode and corner with the sign-off's own reports: worst 0.05 ps against the
+helper's session, and 33.5 ps (engine) and 92.6 ps (top) against the sign-off, within the stated
+0.1 ns. @FAULTS@
+
+Not run or not passed
+~~~~~~~~~~~~~~~~~~~~~
+
+- The top's DRC ran the kit's main rules (590), as at every top run since the extra rules' first
+  part ran past 21 minutes.
+- The metal-only ECO stage is not part of the release. It ran once on an earlier build with the
+  same layout inputs (record Spare cells).
+- The capture check leaves 3,818 top and 138 engine registers uncompared, behind clock gates that
+  no random load opens (record Scan capture).
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ``051188f``. We cloned it into an empty folder, linked ``build/`` to an
 empty cache folder, and ran ``make signoff NUM_THREADS=4`` once. The run rebuilt both levels from
@@ -39,7 +135,7 @@ The figures match those recorded in ``signoff.csv`` within the record check's 2%
 layout stage repeats exactly at a fixed thread count.
 
 First attempt
--------------
+~~~~~~~~~~~~~
 
 The first release run, at ``030e2a2``, also ended with both levels at SIGNOFF PASS and took 25
 minutes 45 seconds. Its list of own steps named the final netlists' proofs as phony pattern
@@ -54,7 +150,7 @@ clone at ``051188f``. Both final DEFs of the repeat equal those of the first att
 byte.
 
 Fault runs on the release layout
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make scan-shift-fault bist-netlist-fault check-floorplan-fault`` on the first run's build
 (whose layout inputs equal the release's) found every planted fault: a scan input reconnected
@@ -62,7 +158,7 @@ and a scan enable tied in an engine chain, a top chain's scan enable tied, a stu
 each level, and two pin groups swapped in the engine's order file.
 
 Not run or not passed
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - The top's DRC ran the kit's main rules (590). The extra rules are left out, as at every top
   run since the first part of them ran past 21 minutes.

@@ -160,6 +160,46 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
      - 0 (router and deck)
      - 3513.8 x 1654.1
      - 772,408 (placed, macros aside)
+   * - 8, capture mode, spares ahead of the placement repair (``015a971``)
+     - me_engine
+     - sign-off, all checks
+     - +0.208
+     - 0
+     - +0.089
+     - 0
+     - 0 (router and deck)
+     - 853.4 x 1190.7
+     - 410,653 (placed, SRAMs aside)
+   * - 8, capture mode, spares ahead of the placement repair (``015a971``)
+     - cepheus_me
+     - sign-off, all checks
+     - +0.188
+     - 0
+     - +0.061
+     - 0
+     - 0 (router and deck)
+     - 3513.8 x 1654.1
+     - 785,138 (placed, macros aside)
+   * - 9, spares after the placement repair, release 1.1 (``f3791f9``)
+     - me_engine
+     - sign-off, all checks
+     - +0.520
+     - 0
+     - +0.090
+     - 0
+     - 0 (router and deck)
+     - 853.4 x 1190.7
+     - 409,298 (placed, SRAMs aside)
+   * - 9, spares after the placement repair, release 1.1 (``f3791f9``)
+     - cepheus_me
+     - sign-off, all checks
+     - +0.180
+     - 0
+     - +0.045
+     - 0
+     - 0 (router and deck)
+     - 3513.8 x 1654.1
+     - 771,574 (placed, macros aside)
 
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),

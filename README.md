@@ -7,72 +7,86 @@ candidates and their 3x3 quarter-pel neighborhoods. The top (`cepheus_me`, with 
 SRAMs) splits the pixel stream, builds the candidates, merges the results into raster order and
 decodes in-band configuration.
 
-Release 1.0 is commit `051188f`. From a fresh clone with an empty `build/`, one `make signoff`
-gave SIGNOFF PASS at both levels, and every one of the project's own scripts passed, so the
-design is signed off. `signoff/pending` is empty.
+Release 1.1 is commit `f3791f9`. From a fresh clone with an empty `build/`, one `make signoff`
+gave SIGNOFF PASS at both levels in four modes (`func`, `shift`, `capture` and `mbist`), and every
+one of the project's own scripts passed, so the design is signed off. `signoff/pending` is empty.
+Release 1.1 adds the timed scan capture mode, hand-off constraints and Liberty for each mode, a
+top LEF whose pins can be reached from outside, and spare cells for metal-only fixes. Release 1.0
+(commit `051188f`) stays buildable from its commit, and `runs/release.rst` keeps both records.
 
 ![cepheus_me routed: the four engines along the north, the top's band and SRAM pairs along the south](runs/cepheus_me_routed.png)
 
 ## Targets and results
 
-Every figure below comes from the release run (`make signoff NUM_THREADS=4` at `051188f`, fresh
-clone, empty build folder), as recorded in `runs/release.rst`, `runs/signoff.csv` and the
-generated summaries under `runs/`.
+Every figure below comes from the release 1.1 run (`make -j4 signoff NUM_THREADS=4` at
+`f3791f9`, fresh clone, empty build folder), as recorded in `runs/release.rst`,
+`runs/signoff.csv` and the generated summaries under `runs/`.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup and hold, every mode, slow and fast (sign-off) | 0 | engine +0.531 / +0.093 ns; top +0.203 / +0.051 ns | met |
-| flat timing, top with the four engine netlists, slow at maximum and fast at minimum RC | 0 | setup +0.044 ns, hold +0.014 ns over every mode and corner; across an engine edge +0.044 / +0.103 ns (`make flat-timing`) | met |
+| setup and hold, every mode, slow and fast (sign-off) | 0 | engine +0.520 / +0.090 ns; top +0.180 / +0.045 ns | met |
+| scan capture timed, slow and fast (sign-off, mode `capture`) | 0 | engine +24.302 / +0.090 ns; top +1.249 / +0.045 ns | met |
+| flat timing, top with the four engine netlists, slow at maximum and fast at minimum RC | 0 | setup +0.163 ns, hold +0.018 ns over every mode and corner, `capture` +1.478 / +0.018 ns; across an engine edge +0.163 / +0.209 ns (`make flat-timing`) | met |
 | block time at the built size (three lanes) | 260 cycles | 243 cycles (`+test=workload`) | met |
-| partition starting utilization | 62% | 62% at the floorplan (`make check-floorplan`) | met |
+| partition starting utilization | 62% | 62% at the floorplan (61.4% of the free rows, `make check-floorplan`) | met |
 | top channels between engines | 25 um | 20.16, 19.68, 19.68 um | met |
 | outline | 7 mm2 | 5.81 mm2 (3513.76 by 1654.06 um) | met |
+| outline aspect ratio | about 2.3:1 | 2.12:1. The engines' 1:1.4 set the width and their height, and the band is sized for the top's cells at 50% density. 2.3:1 would need a 287 um band at 79% (plan, Outline and band height) | near |
 | die area at RTL freeze | engine 1,020,000 um2, top 5,830,000 um2 | engine 1,016,191 um2, top 5,811,970 um2 | met |
-| static IR drop at peak, sign-off | engine 0.6%, top 1.0% | engine 0.051% VDD, 0.067% VSS; top 0.570% VDD, 0.776% VSS | met |
-| static IR drop at 1.25 times peak, own grid model, both levels summed | 2% per rail | 1.145% VDD, 1.036% VSS at `u_engine3` (`make grid-report`, `runs/grid.rst`) | met |
-| supply current density at 1.25 times peak | 70% of the DC limit | worst 4.27 mA/um, on a north tap's TopMetal2 strap: 26.7% of the limit (`runs/grid.rst`) | met |
-| standard-cell idle power | 15% of full load | 11.6% (15.04 of 129.66 mW, gate-level activity, `make idle-power`, `runs/idle_power.rst`) | met |
+| static IR drop at peak, sign-off | engine 0.6%, top 1.0% | engine 0.058% VDD, 0.053% VSS; top 0.568% VDD, 0.773% VSS | met |
+| static IR drop at 1.25 times peak, own grid model, both levels summed | 2% per rail | 1.212% VDD, 0.982% VSS at `u_engine3` (`make grid-report`, `runs/grid.rst`) | met |
+| supply current density at 1.25 times peak | 70% of the DC limit | worst 4.26 mA/um, on a north tap's TopMetal2 strap (VSS): 26.6% of the limit (`runs/grid.rst`) | met |
+| standard-cell idle power | 15% of full load | 11.7% (`make idle-power`, `runs/idle_power.rst`) | met |
 | bench on RTL and netlists | every run passes | 12 of 12 runs on RTL, synthesized and final netlists, both levels | met |
 | coverage | 90% of lines and branches | engine 99.7% and 99.4%, top 99.5% and 98.6% | met |
-| mutants | 85% of all, 70% of control | engine 28 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | met |
-| final netlist equal to RTL | proof | both levels proved by the sign-off and by the own proof (`make equiv-LEVEL-final`) | met |
+| mutants | 85% of all, 70% of control | engine 29 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | met |
+| final netlist equal to RTL | proof | both levels proved by the sign-off and by the own proof (`make equiv-final-LEVEL`) | met |
 | DRC and LVS | no marker, no mismatch | both levels clean (the top with the kit's main rules, as at a release) | met |
 | scan shift through every chain, final netlists | all chains | 4 engine chains and all 24 top chains (`make scan-shift`) | met |
+| scan capture, final netlists | every register takes its D, or keeps its load behind a closed gate | 80 patterns and a reset pattern, no mismatch at either level; a scan enable tied high is found (`make scan-shift`, `make scan-shift-fault`) | met |
 | memory BIST through the TAP, final netlists | no failure | all 20 SRAMs pass (`make bist-netlist`) | met |
 | four-state reset check | no unknown control output | pass (`make xcheck`) | met |
 | resets run from random start states | every run passes, no RTL assertion fails | 8 of 8 (`make random-start`) | met |
-| hand-off views read back | every view | all read-backs pass (`make views-check`) | met |
-| placed cells, four engines and the top | about 133,000 | 136,794 without fill, 2.9% over (`make sizing` on the release build) | near |
+| hand-off views read back | every view | every read-back passes, the plain-number SDCs of four modes within 0.05 ps of the helper's budgets (`make views-check`) and within 0.1 ns of the sign-off's own port slacks (worst 92.6 ps, `make views-ports` on the release build) | met |
+| top pins reachable from outside its LEF | every pin | 421 of 421 routed from a wrapper, no violation, every pin clear of the obstruction by its layer's widest spacing | met |
+| spare cells for metal-only fixes | about 1 to 2% of each level's cells | 288 in each engine, 384 at the top (about 1%), placed at the units named in the plan | met |
+| placed cells, four engines and the top | about 133,000 | 137,820 without fill, spares and their ties included, 3.6% over | near |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the plan and its review table, the reference
-model and its cases, the RTL of both levels, the testbench, constraints for the `func`, `shift`
-and `mbist` modes, the flow from synthesis to GDS at both levels (scan chains stitched by
-location, clock trees, routing with antenna repair and fill, the top's timing ECO, extraction at
-each corner, GDS) and the hand-off views of both levels (`make views`, listed in the integration
-notes with the agreed pin orders). CI routes both levels.
+model and its cases, the RTL of both levels, the testbench, constraints for the `func`, `shift`,
+`capture` and `mbist` modes, the flow from synthesis to GDS at both levels (scan chains stitched
+by location, spare bundles, clock trees, hold repaired in all four modes at once, routing with
+antenna repair and fill, the top's timing ECO, extraction at each corner, GDS), the metal-only
+ECO stage (`make eco-metal-LEVEL`, not run on the release), and the hand-off views of both levels
+(`make views`, listed in the integration notes with the pin orders, the views of each mode and
+the spares). CI routes both levels.
 
-RTL freeze: the RTL was frozen at commit `87267c6`. Two changes followed, each from a finding:
-the TAP's instruction and `run` now update on the falling edge of `tck`, as IEEE 1149.1 asks, and
-the BIST assertions no longer check while `rst_n` is low, where a random start state made them
-fire without any fault of the RTL.
+RTL freeze: the RTL was frozen at commit `87267c6`. Two changes followed in release 1.0, each from
+a finding: the TAP's instruction and `run` now update on the falling edge of `tck`, as IEEE 1149.1
+asks, and the BIST assertions no longer check while `rst_n` is low. Release 1.1 changes no RTL.
 
 Open, and listed in the run records rather than in `signoff/pending`, since no target fails:
 
-- The engine's clock insertion is 1.48 ns at slow against the planned 1.0 ns, and the SRAM clock
-  leads are 0.14 to 0.37 ns against 0.4 ns. The plan's clock section gives the cause.
+- The engine's clock insertion is 1.50 ns at slow against the planned 1.0 ns. The SRAM clock
+  leads, measured on release 1.0 at 0.14 to 0.37 ns, fall short of the planned 0.4 ns. The plan's
+  clock section gives the cause.
 - The workload run is not the bench's highest-power run (the `edges` run draws 13.6% more). The
   1.25 times margin of the drop and density limits covers it, but sign-off takes the workload.
 - The surviving mutants of the release run (top 5, 8, 25 and 97, engine 14, 90, 95, 96 and 109)
   change nothing at a port or TAP register, by the reasoning in the record Mutant survivors.
-  Engine survivor 10 of that run is caught by the wrap case since `c2c279e`.
 - The top's DRC runs the kit's main rules. The extra rules' first part had not ended after 21
   minutes and is not run.
-- The hand-off SDCs give every port budget as a plain number at one corner, so a chip team needs
-  no helper, but they match the sign-off's budgets only to 0.1 ns, since the sign-off extracts the
-  layout itself. Each mode has its own SDC and Liberty at each corner, and the top's `shift` and
-  `capture` views time the core on `tck`.
+- The hand-off SDCs match the helper's budgets within 0.05 ps on our extraction, and the
+  sign-off's own port slacks within 0.1 ns only, because the sign-off extracts the layout itself.
+  The top's views carry none of its path exceptions.
+- The scan capture check compares every register, but 3,818 of the top's and 138 of the engine's
+  registers sit behind clock gates that no random load opens, so their D paths are not compared
+  (record Scan capture).
+- The LEF's pin openings leave out the layout's own metal inside them. That is safe while no other
+  wire fits into an opening, which the abstract step checks. The engine's LEF stays covered, as it
+  is handed off for reference only.
 
 ## Building
 
@@ -94,7 +108,8 @@ first step, and stops with the list of what is missing (`make prerequisites` run
     make eco-metal-me_engine EDIT=FILE   # a metal-only fix that rewires spares, outside the build
 
 `build/` may be a link to a cache folder. Each stage reruns only when the content of its inputs
-changes. Runs repeat exactly at a fixed `NUM_THREADS` (4 by default).
+changes. Runs repeat exactly at a fixed `NUM_THREADS` (4 by default), and `make -j4` only runs
+independent steps side by side, such as the views' single-threaded timing sessions.
 
 | folder | contents |
 |---|---|
