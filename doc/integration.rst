@@ -75,11 +75,11 @@ Each mode has its own SDC and Liberty at each corner, because the port budgets h
 arrival at that corner, and at the top the modes time the core on different clocks (see Views by
 mode).
 
-We built the layouts and views with ``make signoff NUM_THREADS=4`` at commit ``030e2a2``, in a
-fresh clone with an empty build folder. Its ``make views-check`` step read every view back (see
-Read-back), and every measured figure below comes from its files. The release run at ``051188f``
-(release 1.0), which differs only in the make target of the own steps, rebuilt both levels'
-final DEF byte for byte and passed the same read-back.
+Release 1.1 was built with ``make -j4 signoff NUM_THREADS=4`` at commit ``f3791f9``, in a fresh
+clone with an empty build folder. We call this the release 1.1 run. Its ``make views-check`` step
+read every view back (see Read-back), and the measured figures below come from its files. A few
+figures have no counterpart in that run and come from earlier runs on the release 1.0 layout,
+which was built at ``051188f``. Each of them names its run.
 
 The final stage writes a SPEF file for each corner from the kit's extraction rules, with the via
 resistance of the technology LEF. The rules are nominal, so the slow file (maximum RC) and the fast
@@ -96,7 +96,8 @@ TopMetal2 taps from the core ring, three on the south edge near its quarter poin
 north edge near its thirds. At each point the two rails' taps stand side by side, 15 um apart. Each
 tap is 20 um wide, and its pin reaches 2 um into the outline. ``flow/cepheus_me/taps.tcl``, called
 from ``flow/cepheus_me/pdn.tcl``, places them. We read the positions below from the ``VDD`` and
-``VSS`` pins of the release run's final DEF, whose outline is 3513.76 by 1654.06 um.
+``VSS`` pins of the final DEF of the release 1.1 run at ``f3791f9``, whose outline is 3513.76 by
+1654.06 um.
 
 .. list-table:: Supply taps, TopMetal2, x from the west edge
    :header-rows: 1
@@ -154,7 +155,7 @@ tree path arcs). The committed SDCs count the port budgets from the clock's arri
 near the mean, and the hand-off SDCs give each budget with that arrival already added, as a plain
 delay against the clock at the pin.
 
-.. list-table:: Mean clock arrival at the top's registers in ``func``, from the pin (release run, ``make views-check``, estimates)
+.. list-table:: Clock arrival at the reference registers of the top's ``func`` hand-off SDCs, from the pin, early to late (release 1.1 run at ``f3791f9``, estimates)
    :header-rows: 1
 
    * - clock
@@ -162,13 +163,15 @@ delay against the clock at the pin.
      - typ (ns)
      - fast (ns)
    * - ``clk``
-     - 3.31
-     - 2.18
-     - 1.52
+     - 3.25 to 3.59
+     - 2.12 to 2.34
+     - 1.46 to 1.61
    * - ``tck``
-     - 2.97
-     - 1.90
-     - 1.32
+     - 2.74 to 3.03
+     - 1.75 to 1.93
+     - 1.20 to 1.33
+
+The reference register is chosen at each corner and is named in a comment of the SDC file.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +321,8 @@ state of ``scan_en``, so every mode keeps the same arcs. The top's layout and it
 engine's ``func`` views under their old names (``me_engine_CORNER.lib``) in every mode, which the
 arc comparison below allows.
 
-These figures come from ``make views`` at ``806b427`` and ``make -k -j3 NUM_THREADS=1 views-check``
-at ``79c7a94`` on the release layout, whose generators are the same. Every read-back passed.
+The figures below come from the release 1.1 run at ``f3791f9`` unless they name another run. Every
+read-back passed.
 
 .. list-table:: Each mode's Liberty against ``func``, arc by arc (``scripts/views/lib_compare.py``)
    :header-rows: 1
@@ -329,8 +332,8 @@ at ``79c7a94`` on the release layout, whose generators are the same. Every read-
      - result at slow, typ and fast
    * - ``me_engine``
      - ``shift``, ``capture``, ``mbist``
-     - 716 arcs in each, none added or removed, largest change 0.21 ps (``shift``, ``clk`` to
-       ``res_data[28]`` at slow)
+     - 716 arcs in each, none added or removed, largest change 0.23 ps (``shift``, ``clk`` to
+       ``scan_out[3]`` at typ)
    * - ``cepheus_me``
      - ``mbist``
      - 809 arcs, the same values
@@ -361,27 +364,27 @@ compared with the writing session alone.
      - sign-off, slow / typ / fast
    * - ``me_engine``
      - ``func``, ``mbist``
-     - +0.02 / +0.04 / -0.03
+     - +0.02 / -0.05 / -0.05
      - -37.5 / -20.2 / -11.7
    * - ``me_engine``
      - ``shift``
-     - +0.02 / -0.04 / -0.03
+     - +0.02 / -0.05 / -0.05
      - -37.5 / -20.2 / -11.7
    * - ``me_engine``
      - ``capture``
-     - +0.02 / -0.04 / -0.03
+     - +0.02 / -0.05 / -0.05
      - not run
    * - ``cepheus_me``
      - ``func``, ``mbist``
-     - +0.05 / +0.04 / +0.04
+     - -0.05 / -0.04 / +0.04
      - -83.8 / -63.5 / -48.2
    * - ``cepheus_me``
      - ``shift``
-     - +0.05 / -0.05 / -0.05
+     - +0.05 / +0.01 / +0.04
      - -91.0 / -67.6 / -52.5
    * - ``cepheus_me``
      - ``capture``
-     - +0.05 / -0.05 / -0.05
+     - +0.05 / +0.01 / +0.04
      - not run
 
 The own session is the check that holds each budget, and the sign-off comparison would miss a
@@ -390,7 +393,8 @@ the engine's ``func`` SDC at slow with the output budget of ``fill_ready`` 0.1 n
 setup differs by -100.0 ps") and on the committed SDC handed off in its place ("line 26 needs more
 than the timer: source /opt/signoff/sdc.tcl"). ``make views-arcs-fault`` passes only when the arc
 comparison fails on the engine's ``shift`` view at slow with one setup value of ``fill_data[0]`` 2 ps
-larger. All three faults were found.
+larger. The release 1.1 run does not run these fault targets. In the views run at ``79c7a94`` on
+the release 1.0 layout all three faults were found.
 
 .. list-table:: Worst slack at the pins, top's Liberty in a wrapper under the same mode's hand-off SDC (ns, estimates)
    :header-rows: 1
@@ -400,25 +404,27 @@ larger. All three faults were found.
      - ``shift`` setup / hold
      - ``capture`` setup / hold
    * - slow
-     - +0.169 / +0.662
-     - +4.207 / +0.670
-     - +4.207 / +0.670
+     - +0.081 / +0.716
+     - +3.817 / +0.722
+     - +3.817 / +0.722
    * - typ
-     - +1.036 / +0.375
-     - +4.943 / +0.383
-     - +4.943 / +0.382
+     - +1.065 / +0.407
+     - +4.735 / +0.412
+     - +4.735 / +0.412
    * - fast
-     - +1.574 / +0.210
-     - +5.413 / +0.215
-     - +5.413 / +0.215
+     - +1.634 / +0.228
+     - +5.285 / +0.232
+     - +5.285 / +0.232
 
 The wrapper times the view on a propagated clock, so its clock tree path arcs count. Its 421 model
 pins match the netlist's 421 port bits in every mode.
 
-``make views`` took 11 min 35 s in two runs with ``-j3 NUM_THREADS=1`` (the first stopped at the
-top's first test-mode view), most of it in the 24 sessions that write the hand-off SDCs (about 40 s
-each at the engine and 100 s at the top, timed alone). ``make views-check`` took 8 min 31 s with
-the same options, on a machine that other jobs shared.
+The run times come from the views run on the release 1.0 layout, since the release 1.1 run built
+the views in parallel with other steps. There ``make views`` at ``806b427`` took 11 min 35 s in two
+runs with ``-j3 NUM_THREADS=1`` (the first stopped at the top's first test-mode view), most of it in
+the 24 sessions that write the hand-off SDCs (about 40 s each at the engine and 100 s at the top,
+timed alone). ``make views-check`` at ``79c7a94`` took 8 min 31 s with the same options, on a
+machine that other jobs shared.
 
 Pins
 ----
@@ -429,12 +435,12 @@ from west to east, and each level's floorplan places its pins from its own file.
 
 Every signal pin of both levels is on Metal2, 0.2 um wide and 0.8 um tall. Its center stands 0.4 um
 above the south edge, so the pin lies inside the outline. The positions below are pin centers, which
-we read from the final DEF of each level in the release run.
+we read from the final DEF of each level in the release 1.1 run at ``f3791f9``.
 
 The top's 421 signal pins are spread at a pitch of 3.84 um between the two SRAM pairs, from
 x = 883.20 um to 2600.16 um, with a gap of 18.72 um between groups.
 
-.. list-table:: Top pin groups, west to east (release run)
+.. list-table:: Top pin groups, west to east (release 1.1 run)
    :header-rows: 1
 
    * - first pin at x (um)
@@ -469,7 +475,7 @@ east. The engine's 358 signal pins are placed as follows.
   ``fill_data[128]``, ``fill_data[1]``, ``fill_data[129]`` and so on, because both leave the same
   slice of the splitter's beat and fill registers.
 
-.. list-table:: Engine pin groups, west to east (release run)
+.. list-table:: Engine pin groups, west to east (release 1.1 run)
    :header-rows: 1
 
    * - first pin at x (um)
@@ -595,12 +601,12 @@ inverts. The first register after ``scan_in`` is position 1 in
 the scan order file, so after as many ``tck`` cycles as the chain is long, the first bit shifted in
 sits in the last register.
 
-The table below is the release run's, written by ``scripts/scan_chains.tcl`` (``make
-scan-chains``) from the final databases. In the same run's scan shift check (``make scan-shift``)
+The table below is that of the release 1.1 run at ``f3791f9``, written by
+``scripts/scan_chains.tcl`` (``make scan-chains``) from the final databases. In the same run's scan shift check (``make scan-shift``)
 the simulator loaded every chain of both netlists with as many bits as the table gives, and no bit
 was wrong.
 
-.. list-table:: Scan chains (release run)
+.. list-table:: Scan chains (release 1.1 run)
    :header-rows: 1
 
    * - chains
@@ -631,38 +637,38 @@ was wrong.
    * - 16
      - 923
      - top
-     - ``u_mbist.read_word[47]$_DFF_P_``
-     - ``u_mbist.read_word[58]$_DFF_P_``
+     - ``u_mbist.read_word[49]$_DFF_P_``
+     - ``u_mbist.read_word[63]$_DFF_P_``
    * - 17
      - 923
      - top
-     - ``u_mbist.read_word[86]$_DFF_P_``
-     - ``u_cfg_decoder.u_pins.entry0[19]$_DFF_PP0_``
+     - ``u_mbist.read_word[83]$_DFF_P_``
+     - ``u_cfg_decoder.u_pins.entry0[23]$_DFF_PP0_``
    * - 18
      - 923
      - top
-     - ``u_upsampler.g_slot[0].g_col[24].entry[10]$_DFF_PP0_``
+     - ``u_upsampler.u_pins.entry1[21]$_DFF_PP0_``
      - ``u_upsampler.g_slot[0].g_col[51].entry[7]$_DFF_PP0_``
    * - 19
      - 923
      - top
-     - ``u_upsampler.g_slot[0].g_col[106].entry[1]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[104].entry[1]$_DFF_PP0_``
      - ``u_upsampler.g_slot[0].g_col[118].entry[8]$_DFF_PP0_``
    * - 20
      - 923
      - top
-     - ``u_stream_split.u_pins.entry0[46]$_DFF_PP0_``
-     - ``u_stream_split.u_pins.entry0[196]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry1[78]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry0[182]$_DFF_PP0_``
    * - 21
      - 923
      - top
-     - ``u_stream_split.u_pins.entry0[231]$_DFF_PP0_``
-     - ``g_queue[3].u_cand_queue.colocated_value[11]$_DFFE_PP0P_``
+     - ``u_stream_split.u_pins.entry0[232]$_DFF_PP0_``
+     - ``g_queue[3].u_cand_queue.below_value[4]$_DFFE_PP0P_``
    * - 22
      - 923
      - top
-     - ``u_cfg_decoder.pin_row[5]$_DFFE_PP0P_``
-     - ``g_queue[2].u_cand_queue.row[4]$_DFFE_PP0P_``
+     - ``u_cfg_decoder.pin_row[4]$_DFFE_PP0P_``
+     - ``u_output_merge.head[3]$_DFF_PP0_``
    * - 23
      - 924
      - top
@@ -753,13 +759,14 @@ any other register. No run is started from the TAP in scan, because ``trst_n`` h
 The engines' ``mbist_start`` comes from the top's registers, so the load decides it.
 
 A low ``rst_n`` clears 8,413 of the 19,581 chain registers at once, including 290 in each engine,
-and the other 11,168 have no reset. The tester keeps ``rst_n`` high except in a pattern that tests
+and the other 11,168 have no reset, as the reset pattern of the capture check on the release 1.0
+layout found. The tester keeps ``rst_n`` high except in a pattern that tests
 the reset itself: load, pulse ``rst_n`` low with the clocks stopped, unload.
 
-In the scan capture check (``make scan-shift``, after the shift check) on the release 1.0 layout,
-80 random patterns and one reset pattern gave no mismatch at either level. The inputs are drawn
-anew for each pattern and held through its load and capture. The Scan capture on
-the release netlists record has its figures and what was not checked.
+The scan capture check (``make scan-shift``, after the shift check) passed at both levels in the
+release 1.1 run at ``f3791f9``, with 80 random patterns and one reset pattern. The inputs are drawn
+anew for each pattern and held through its load and capture. The Scan capture on the release
+netlists record has the check's figures on the release 1.0 layout and what was not checked.
 
 Spare cells
 -----------
@@ -773,7 +780,7 @@ reset tied high, which serves as the flop without reset. Every input of a spare,
 included, is tied to a ``tielo`` or ``tiehi`` cell of its own bundle, and every output is open. No
 spare is on a scan chain or on the clock tree, and every spare is fixed in place in the final DEF.
 
-.. list-table:: Spares by region, in the final layout of the run at ``12055a4``
+.. list-table:: Spares by region, in the final layout of the release 1.1 run at ``f3791f9``
    :header-rows: 1
 
    * - level
