@@ -872,25 +872,31 @@ stage's extraction, the GDS and the sign-off on the edited database before it is
 Read-back
 ---------
 
-In the run at commit ``030e2a2``, ``make signoff NUM_THREADS=4`` ran ``make views-check``,
-which read every view below once. Each read-back writes ``summary.rpt`` in
-``build/views_check/``, and the target fails on any fault. Every read-back of the release run
+In the release 1.1 run at ``f3791f9``, ``make -j4 signoff NUM_THREADS=4`` ran ``make
+views-check``, which read every view below once. Each read-back writes ``summary.rpt`` in
+``build/views_check/``, and the target fails on any fault. Every read-back of the release 1.1 run
 passed.
 
-.. list-table:: View read-back (release run)
+.. list-table:: View read-back (release 1.1 run)
    :header-rows: 1
 
    * - read-back
      - views read
      - result
    * - timing of each level's netlist, every mode, slow, typ and fast
-     - netlist, SPEF and the three SDCs of each level, and at the top the engine's LEF and
-       Liberty of the corner (since then, four hand-off SDCs of the corner and the engine's
-       Liberty of each mode, see Views by mode)
+     - netlist, SPEF and the four hand-off SDCs of the corner, and at the top the engine's LEF and
+       its Liberty of each mode at the corner
      - pass
-   * - the top's Liberty at its pins in a wrapper, ``func``, slow, typ and fast
-     - the top's Liberty, LEF, netlist (for its ports) and functional SDC
-     - pass, 421 model pins for 421 port bits
+   * - the top's Liberty at its pins in a wrapper, every mode, slow, typ and fast
+     - the mode's top Liberty, the top's LEF, netlist (for its ports) and the mode's hand-off SDC
+     - pass, 421 model pins for 421 port bits in every mode
+   * - port slacks of each hand-off SDC against the session that wrote it, every mode and corner
+     - netlist, SPEF and hand-off SDC of each level, and at the top the engine's ``func`` Liberty
+     - pass, 712 port checks at the engine, 798 (``func``, ``mbist``) and 799 (``shift``,
+       ``capture``) at the top, the sign-off comparison not made (see Views by mode)
+   * - each mode's Liberty against ``func``, arc by arc
+     - the Liberty views of each level
+     - pass
    * - the engine's LEF placed in a block of its own
      - technology LEF, engine LEF, engine netlist (for its ports)
      - pass, 853.44 by 1190.7 um, 358 signal pins for 358 port bits, ``VDD`` and ``VSS`` with 19
@@ -899,6 +905,9 @@ passed.
      - technology LEF, top LEF, top netlist (for its ports)
      - pass, 3513.76 by 1654.06 um, 421 signal pins for 421 port bits, ``VDD`` and ``VSS`` with 5
        shapes each on TopMetal2, obstructions from Metal1 to TopMetal2
+   * - the top's LEF routed to in a wrapper
+     - technology LEF, top LEF
+     - pass, 421 of 421 nets routed, no violation (see the pin access table below)
    * - the engine's GDS
      - engine GDS and LEF
      - pass, bounding box equal to the LEF's outline
@@ -906,24 +915,27 @@ passed.
      - top GDS, top LEF and engine LEF
      - pass, bounding box equal to the LEF's outline, ``me_engine`` placed 4 times
 
-The pin access read-back (``make views-pin-access-cepheus_me``, part of ``make views-check``)
-came after the release. It places the top's LEF in a wrapper 10.08 um larger on each side, with
+The pin access read-back (``make views-pin-access-cepheus_me``) is part of ``make views-check``
+and ran in the release 1.1 run. It places the top's LEF in a wrapper 10.08 um larger on each side, with
 only the technology LEF loaded, puts a port on the wrapper's edge below each signal pin on the
 pin's layer and routes one net to each pin with global and detailed routing. It passes when every
 net is routed, every pin is reached by its net's wires, the router leaves no violation and every
 pin, supply taps included, is clear of the obstruction by its layer's widest spacing. The router
 lets a wire into a pin that an obstruction covers, so the clearance test is what finds a covered
-pin. The router's own spacing to an obstruction is short of the 0.60 um rule, too. A copy with
-0.3 um openings, which we routed once by hand in the same run, gave no violation.
+pin. The router's own spacing to an obstruction is short of the 0.60 um rule, too.
 
-We ran the slow abstract session alone on the release run's final database at commit ``59ebe62``,
-then the read-back and its fault target (``make views-pin-access-fault``) with
-``NUM_THREADS=3``. The engine's row comes from ``make views-pin-access-me_engine`` in the same run.
+The first row below is the release 1.1 run's. That run does not run the fault target
+(``make views-pin-access-fault``) or the engine's read-back, so the other rows come from a run on
+the release 1.0 layout. There we ran the slow abstract session alone on the final database at
+commit ``59ebe62``, then the read-back, its fault target and ``make views-pin-access-me_engine``
+with ``NUM_THREADS=3``. A copy with 0.3 um openings, which we routed once by hand in that run,
+gave no violation.
 
-.. list-table:: Pin access read-back (run at ``59ebe62``)
+.. list-table:: Pin access read-back
    :header-rows: 1
 
    * - LEF
+     - run
      - pins too close
      - nets routed
      - pins reached
@@ -931,6 +943,7 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - routing (s)
      - result
    * - top, opened (hand-off)
+     - release 1.1, ``f3791f9``
      - 0 of 423
      - 421 of 421
      - 421
@@ -938,6 +951,7 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - 0.1
      - pass
    * - top, as first written, every layer blocked whole
+     - ``59ebe62``
      - 423 of 423
      - 421 of 421
      - 421
@@ -945,6 +959,7 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - 0.1
      - fail
    * - top, fault copy with 0.1 um Metal2 openings
+     - ``59ebe62``
      - 421 of 423
      - 421 of 421
      - 421
@@ -952,6 +967,7 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - 1.0
      - fail
    * - engine, as handed off
+     - ``59ebe62``
      - 360 of 360
      - 358 of 358
      - 358
@@ -959,96 +975,114 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - 0.0
      - fail
 
-Every wire is a straight Metal2 stub from the port to the pin, 4243 um in all at the top. The
+In the release 1.1 run every wire is a straight Metal2 stub from the port to the pin, 4243 um in
+all, with no via. The
 supply taps are checked for clearance only, since the chip's power grid and not its signal router
 joins them.
 
-In the top's timing sessions, 58 drivers have no parasitics, and none of them has a load. They are
-bits 8 to 11, 19 to 23 and 27 to 31 of each engine's ``res_data`` and two cells' outputs. Every
-driver of the engine has parasitics.
+In the top's timing sessions of the release 1.1 run, 465 drivers have no parasitics, and none of
+them has a load. They are the 408 outputs of the top's spares, bits 8 to 11, 19 to 23 and 27 to 31
+of each engine's ``res_data`` and one buffer's output. In the engine's sessions the 306 outputs of
+its spares are the only drivers without parasitics.
 
-.. list-table:: Worst slack of the netlist views (release run, ``make views-check``, estimates)
-   :header-rows: 1
-
-   * - level
-     - corner
-     - ``func`` setup / hold (ns)
-     - ``shift`` setup / hold (ns)
-     - ``mbist`` setup / hold (ns)
-   * - ``cepheus_me``
-     - slow
-     - +0.058 / +0.284
-     - +1.423 / +0.284
-     - +0.058 / +0.284
-   * - ``cepheus_me``
-     - typ
-     - +1.003 / +0.126
-     - +3.150 / +0.126
-     - +1.003 / +0.126
-   * - ``cepheus_me``
-     - fast
-     - +1.546 / +0.014
-     - +4.172 / +0.014
-     - +1.546 / +0.014
-   * - ``me_engine``
-     - slow
-     - +0.335 / +0.278
-     - +24.022 / +0.278
-     - +0.335 / +0.278
-   * - ``me_engine``
-     - typ
-     - +1.538 / +0.144
-     - +25.088 / +0.144
-     - +1.538 / +0.144
-   * - ``me_engine``
-     - fast
-     - +2.132 / +0.074
-     - +25.682 / +0.074
-     - +2.132 / +0.074
-
-The engine's mean ``clk`` arrival at its registers in ``func`` is 1.49 ns at slow, 0.95 ns at typ
-and 0.64 ns at fast in the same read-back.
-
-We compared these figures with the final stage's timing report of the same run, which times slow
-and fast only.
-
-.. list-table:: Setup slack, read-back against the final stage (release run, ns)
+.. list-table:: Worst slack of the netlist views, setup / hold (release 1.1 run, ``make views-check``, ns, estimates)
    :header-rows: 1
 
    * - level
      - corner
      - ``func``
      - ``shift``
+     - ``capture``
      - ``mbist``
    * - ``cepheus_me``
      - slow
-     - +0.058 against +0.058
-     - +1.423 against +1.943
-     - +0.058 against +0.058
+     - +0.079 / +0.241
+     - +1.146 / +0.241
+     - +1.146 / +0.241
+     - +0.079 / +0.241
+   * - ``cepheus_me``
+     - typ
+     - +1.063 / +0.113
+     - +3.034 / +0.113
+     - +3.034 / +0.113
+     - +1.063 / +0.113
    * - ``cepheus_me``
      - fast
-     - +1.546 against +1.565
-     - +4.172 against +4.452
-     - +1.546 against +1.562
+     - +1.632 / +0.018
+     - +4.113 / +0.018
+     - +4.113 / +0.018
+     - +1.632 / +0.018
    * - ``me_engine``
      - slow
-     - +0.335 against +0.335
-     - +24.022 against +24.051
-     - +0.335 against +0.335
+     - +0.267 / +0.284
+     - +24.248 / +0.285
+     - +24.248 / +0.284
+     - +0.267 / +0.284
+   * - ``me_engine``
+     - typ
+     - +1.642 / +0.151
+     - +25.192 / +0.151
+     - +25.192 / +0.151
+     - +1.642 / +0.151
    * - ``me_engine``
      - fast
-     - +2.132 against +2.138
-     - +25.682 against +25.696
-     - +2.132 against +2.146
+     - +2.192 / +0.081
+     - +25.742 / +0.081
+     - +25.742 / +0.081
+     - +2.192 / +0.081
 
-At slow the two agree in ``func`` and ``mbist`` at both levels. At fast the read-back finds 6 to
-19 ps less setup in those modes. In ``shift`` it finds less setup at both corners, most at the top,
-by 0.52 ns at slow and 0.28 ns at fast. Hold agrees at slow, and at fast the read-back finds 3 ps
-more in the engine's ``shift`` and ``mbist`` and 5 ps more in the top's ``shift``. We did not trace
-these differences.
+The engine's hand-off SDCs count its budgets from a register whose ``clk`` arrival in ``func`` is
+1.44 to 1.59 ns at slow, 0.92 to 1.02 ns at typ and 0.62 to 0.69 ns at fast, early to late, in the
+same run.
+
+We compared these figures with the final stage's timing report of the same run, which times slow
+and fast only.
+
+.. list-table:: Setup slack, read-back against the final stage (release 1.1 run, ns)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - ``func``
+     - ``shift``
+     - ``capture``
+     - ``mbist``
+   * - ``cepheus_me``
+     - slow
+     - +0.079 against +0.068
+     - +1.146 against +1.770
+     - +1.146 against +1.149
+     - +0.079 against +0.088
+   * - ``cepheus_me``
+     - fast
+     - +1.632 against +1.607
+     - +4.113 against +4.415
+     - +4.113 against +4.086
+     - +1.632 against +1.610
+   * - ``me_engine``
+     - slow
+     - +0.267 against +0.267
+     - +24.248 against +24.294
+     - +24.248 against +24.294
+     - +0.267 against +0.267
+   * - ``me_engine``
+     - fast
+     - +2.192 against +2.203
+     - +25.742 against +25.753
+     - +25.742 against +25.753
+     - +2.192 against +2.203
+
+At the engine the two agree in ``func`` and ``mbist`` at slow, and elsewhere the read-back finds
+less setup, by 46 ps in ``shift`` and ``capture`` at slow and by 11 ps in every mode at fast. At the
+top the read-back finds 11 ps more setup than the final stage in ``func`` at slow and 9 ps less in
+``mbist``, and 22 to 25 ps more in both at fast. The final stage times the top's ``shift`` and
+``capture`` differently, by 0.62 ns at slow, while the read-back gives both the same slack. The
+read-back thus finds 0.62 ns less setup in ``shift`` at slow and 0.30 ns less at fast, and in
+``capture`` 3 ps less at slow and 27 ps more at fast. Hold agrees at both levels, corners and modes.
+We did not trace these differences.
 
 The fault cases below were run with the earlier read-back at commit ``38b91cd``, on copies
-of the views in the build folder. We did not repeat them in the release run.
+of the views in the build folder. We did not repeat them in the release 1.1 run.
 
 - The engine's LEF cut to its first 100,000 bytes stopped the three timing sessions of the top, the
   engine's LEF session and both GDS checks (``LEFPARS-1: the file ends too early``).
