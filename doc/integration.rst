@@ -352,10 +352,16 @@ that wrote the file, on the same netlist, parasitics and Liberty, within 1 ps. O
 the written budgets to 0.1 ps can differ there. Every endpoint whose worst path starts or ends at a
 port is also compared with the sign-off's report of the same mode and corner, within 0.1 ns. The
 sign-off extracts the layout itself, with less capacitance than the hand-off SPEF, and that moves
-the clock's arrival and so every budget. The sign-off has no ``capture`` report, so ``capture`` is
-compared with the writing session alone.
+the clock's arrival and so every budget.
 
-.. list-table:: Worst port slack difference, hand-off SDC against the helper (ps)
+In the release 1.1 run ``make views-check`` ran before the sign-off, so the comparison found no
+sign-off report. Its summary gives "not run" for every mode and corner, and the check passed
+without it. We then ran ``scripts/views/port_compare.py`` of ``f3791f9`` by hand on the same run's
+files after both sign-off runs had passed, with the same tolerances. Every mode and corner passed,
+and its figures are the sign-off column below. From commit ``260e0d0`` the release run makes this
+comparison as an own step after the sign-off, and a missing report fails it.
+
+.. list-table:: Worst port slack difference, hand-off SDC against the helper (release 1.1 run, ps)
    :header-rows: 1
 
    * - level
@@ -363,32 +369,21 @@ compared with the writing session alone.
      - own session, slow / typ / fast
      - sign-off, slow / typ / fast
    * - ``me_engine``
-     - ``func``, ``mbist``
+     - every mode
      - +0.02 / -0.05 / -0.05
-     - -37.5 / -20.2 / -11.7
-   * - ``me_engine``
-     - ``shift``
-     - +0.02 / -0.05 / -0.05
-     - -37.5 / -20.2 / -11.7
-   * - ``me_engine``
-     - ``capture``
-     - +0.02 / -0.05 / -0.05
-     - not run
+     - -33.5 / -20.5 / -13.2
    * - ``cepheus_me``
      - ``func``, ``mbist``
      - -0.05 / -0.04 / +0.04
-     - -83.8 / -63.5 / -48.2
+     - -91.9 / -73.2 / -63.1
    * - ``cepheus_me``
-     - ``shift``
+     - ``shift``, ``capture``
      - +0.05 / +0.01 / +0.04
-     - -91.0 / -67.6 / -52.5
-   * - ``cepheus_me``
-     - ``capture``
-     - +0.05 / +0.01 / +0.04
-     - not run
+     - -92.6 / -72.9 / -62.9
 
 The own session is the check that holds each budget, and the sign-off comparison would miss a
-budget error of less than 0.1 ns. ``make views-ports-fault`` passes only when the read-back fails on
+budget error of less than 0.1 ns. At the top's slow corner the sign-off difference comes within
+8 ps of that tolerance. ``make views-ports-fault`` passes only when the read-back fails on
 the engine's ``func`` SDC at slow with the output budget of ``fill_ready`` 0.1 ns larger ("fill_ready
 setup differs by -100.0 ps") and on the committed SDC handed off in its place ("line 26 needs more
 than the timer: source /opt/signoff/sdc.tcl"). ``make views-arcs-fault`` passes only when the arc
@@ -1096,8 +1091,8 @@ These were not read back or checked.
 
 - The scan order files, beyond their chain lengths, which the scan shift check matches.
 - The hand-off SDCs and Liberty in any timer but OpenROAD and the layout tool.
-- The hand-off SDCs against the sign-off closer than 0.1 ns, and ``capture`` against the sign-off
-  at all, since the sign-off has no ``capture`` report (see Views by mode).
+- The hand-off SDCs against the sign-off closer than 0.1 ns. In the release 1.1 run that
+  comparison was made by hand after the run, not by ``make views-check`` (see Views by mode).
 - The GDS against the kit's rules and the netlist, which the sign-off runs on the same layouts.
 - The LEF's antenna figures.
 - Routing to the top's ``VDD`` and ``VSS`` taps. Only their clearance is checked.
