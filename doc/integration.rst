@@ -597,9 +597,9 @@ the scan order file, so after as many ``tck`` cycles as the chain is long, the f
 sits in the last register.
 
 The table below is that of the release 1.1 run at ``f3791f9``, written by
-``scripts/scan_chains.tcl`` (``make scan-chains``) from the final databases. In the same run's scan shift check (``make scan-shift``)
-the simulator loaded every chain of both netlists with as many bits as the table gives, and no bit
-was wrong.
+``scripts/scan_chains.tcl`` (``make scan-chains``) from the final databases. In the same run's scan
+shift check (``make scan-shift``) the simulator loaded every chain of both netlists with as many
+bits as the table gives, and no bit was wrong.
 
 .. list-table:: Scan chains (release 1.1 run)
    :header-rows: 1
@@ -755,8 +755,8 @@ The engines' ``mbist_start`` comes from the top's registers, so the load decides
 
 A low ``rst_n`` clears 8,413 of the 19,581 chain registers at once, including 290 in each engine,
 and the other 11,168 have no reset, as the reset pattern of the capture check on the release 1.0
-layout found. The tester keeps ``rst_n`` high except in a pattern that tests
-the reset itself: load, pulse ``rst_n`` low with the clocks stopped, unload.
+layout found. The tester keeps ``rst_n`` high except in a pattern that tests the reset itself: load,
+pulse ``rst_n`` low with the clocks stopped, unload.
 
 The scan capture check (``make scan-shift``, after the shift check) passed at both levels in the
 release 1.1 run at ``f3791f9``, with 80 random patterns and one reset pattern. The inputs are drawn
@@ -888,7 +888,8 @@ passed.
    * - port slacks of each hand-off SDC against the session that wrote it, every mode and corner
      - netlist, SPEF and hand-off SDC of each level, and at the top the engine's ``func`` Liberty
      - pass, 712 port checks at the engine, 798 (``func``, ``mbist``) and 799 (``shift``,
-       ``capture``) at the top, the sign-off comparison not made (see Views by mode)
+       ``capture``) at the top, the comparison with the sign-off made afterwards by hand (see
+       Views by mode)
    * - each mode's Liberty against ``func``, arc by arc
      - the Liberty views of each level
      - pass
@@ -911,8 +912,8 @@ passed.
      - pass, bounding box equal to the LEF's outline, ``me_engine`` placed 4 times
 
 The pin access read-back (``make views-pin-access-cepheus_me``) is part of ``make views-check``
-and ran in the release 1.1 run. It places the top's LEF in a wrapper 10.08 um larger on each side, with
-only the technology LEF loaded, puts a port on the wrapper's edge below each signal pin on the
+and ran in the release 1.1 run. It places the top's LEF in a wrapper 10.08 um larger on each side,
+with only the technology LEF loaded, puts a port on the wrapper's edge below each signal pin on the
 pin's layer and routes one net to each pin with global and detailed routing. It passes when every
 net is routed, every pin is reached by its net's wires, the router leaves no violation and every
 pin, supply taps included, is clear of the obstruction by its layer's widest spacing. The router
