@@ -171,7 +171,9 @@ delay against the clock at the pin.
      - 1.75 to 1.93
      - 1.20 to 1.33
 
-The reference register is chosen at each corner and is named in a comment of the SDC file.
+The reference register is chosen at each corner and is named in a comment of the SDC file. The
+flat timing of the same run (``make flat-timing``) puts the mean ``clk`` arrival over the top's
+7,385 registers in ``func`` at 3.42 ns at slow and 1.53 ns at fast.
 
 .. list-table::
    :header-rows: 1
