@@ -99,34 +99,51 @@ from ``flow/cepheus_me/pdn.tcl``, places them. We read the positions below from 
 ``VSS`` pins of the final DEF of the release 1.1 run at ``f3791f9``, whose outline is 3513.76 by
 1654.06 um.
 
-.. list-table:: Supply taps, TopMetal2, x from the west edge
+.. list-table:: Supply taps, TopMetal2, x from the west edge, and current at 1.25 times peak
    :header-rows: 1
 
    * - edge
      - ``VDD`` (um)
+     - ``VDD`` (mA)
      - ``VSS`` (um)
+     - ``VSS`` (mA)
    * - south
      - 850.94 to 870.94
+     - 17.25
      - 885.94 to 905.94
+     - 18.95
    * - south
      - 1729.38 to 1749.38
+     - 19.70
      - 1764.38 to 1784.38
+     - 21.07
    * - south
      - 2607.82 to 2627.82
+     - 22.49
      - 2642.82 to 2662.82
+     - 22.61
    * - north
      - 1178.64 to 1198.64
+     - 81.70
      - 1143.64 to 1163.64
+     - 75.36
    * - north
      - 2350.12 to 2370.12
+     - 81.98
      - 2315.12 to 2335.12
+     - 85.12
 
 Every tap must be joined, because the straps at each tap are sized for 30% of the rail's current.
 At 70% of the technology LEF's TopMetal2 limit (11.2 mA/um) a 20 um tap carries up to 224 mA. The
-current at peak on each rail and each tap, and the static drop inside the block, are given in the
-Power grid report (Supply taps and Static drop, sign-off), which ``make grid-report`` writes. The
-release run is regenerating that report, so we do not copy its figures here. The drop in the ring
-and the package is the chip's.
+currents above come from the Power grid report of the release 1.1 run at ``f3791f9`` (``make
+grid-report``, Supply taps), at 1.25 times the workload's peak of 214.2 mW at the typical corner.
+The north taps carry 34 to 38% of their rail's current, more than the 30% share. The straps were
+sized for that share of an estimated 450 mW peak, however, and the largest tap current (85.12 mA,
+4.26 mA/um) is 27% of the technology LEF's TopMetal2 limit.
+
+The same report gives the static drop inside the block at peak from both levels' sign-off runs
+(Static drop, sign-off). Summed over both levels it is 0.626% of the supply on ``VDD`` and 0.827%
+on ``VSS``, against 1.6%. The drop in the ring and the package is the chip's.
 
 Clocks and resets
 -----------------
