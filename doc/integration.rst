@@ -76,8 +76,10 @@ arrival at that corner, and at the top the modes time the core on different cloc
 mode).
 
 Release 1.1 was built with ``make -j4 signoff NUM_THREADS=4`` at commit ``f3791f9``, in a fresh
-clone with an empty build folder. We call this the release 1.1 run. Its ``make views-check`` step
-read every view back (see Read-back), and the measured figures below come from its files. A few
+clone with an empty build folder. We call this the release 1.1 run. The sign-off of both levels
+passed in it, and so did its own steps after the sign-off (equivalence of both final netlists, flat
+timing, grid report and idle power). Its ``make views-check`` step read every view back (see
+Read-back), and the measured figures below come from its files. A few
 figures have no counterpart in that run and come from earlier runs on the release 1.0 layout,
 which was built at ``051188f``. Each of them names its run.
 
@@ -377,7 +379,7 @@ In the release 1.1 run ``make views-check`` ran before the sign-off, so the comp
 sign-off report. Its summary gives "not run" for every mode and corner, and the check passed
 without it. We then ran ``scripts/views/port_compare.py`` of ``f3791f9`` by hand on the same run's
 files after both sign-off runs had passed, with the same tolerances. Every mode and corner passed,
-and its figures are the sign-off column below. From commit ``260e0d0`` the release run makes this
+and its figures are the sign-off column below. From commit ``260e0d0`` ``make signoff`` makes this
 comparison as an own step after the sign-off, and a missing report fails it.
 
 .. list-table:: Worst port slack difference, hand-off SDC against the helper (release 1.1 run, ps)
