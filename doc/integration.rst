@@ -79,9 +79,9 @@ Release 1.1 was built with ``make -j4 signoff NUM_THREADS=4`` at commit ``f3791f
 clone with an empty build folder. We call this the release 1.1 run. The sign-off of both levels
 passed in it, and so did its own steps after the sign-off (equivalence of both final netlists, flat
 timing, grid report and idle power). Its ``make views-check`` step read every view back (see
-Read-back), and the measured figures below come from its files. A few
-figures have no counterpart in that run and come from earlier runs on the release 1.0 layout,
-which was built at ``051188f``. Each of them names its run.
+Read-back), and the measured figures below come from its files. A few figures have no counterpart
+in that run and come from earlier runs on the release 1.0 layout, which was built at ``051188f``.
+Each of them names its run.
 
 The final stage writes a SPEF file for each corner from the kit's extraction rules, with the via
 resistance of the technology LEF. The rules are nominal, so the slow file (maximum RC) and the fast
