@@ -75,11 +75,13 @@ Each mode has its own SDC and Liberty at each corner, because the port budgets h
 arrival at that corner, and at the top the modes time the core on different clocks (see Views by
 mode).
 
-We built the layouts and views with ``make signoff NUM_THREADS=4`` at commit ``030e2a2``, in a
-fresh clone with an empty build folder. Its ``make views-check`` step read every view back (see
-Read-back), and every measured figure below comes from its files. The release run at ``051188f``
-(release 1.0), which differs only in the make target of the own steps, rebuilt both levels'
-final DEF byte for byte and passed the same read-back.
+Release 1.1 was built with ``make -j4 signoff NUM_THREADS=4`` at commit ``f3791f9``, in a fresh
+clone with an empty build folder. We call this the release 1.1 run. The sign-off of both levels
+passed in it, and so did its own steps after the sign-off (equivalence of both final netlists, flat
+timing, grid report and idle power). Its ``make views-check`` step read every view back (see
+Read-back), and the measured figures below come from its files. A few figures have no counterpart
+in that run and come from earlier runs on the release 1.0 layout, which was built at ``051188f``.
+Each of them names its run.
 
 The final stage writes a SPEF file for each corner from the kit's extraction rules, with the via
 resistance of the technology LEF. The rules are nominal, so the slow file (maximum RC) and the fast
@@ -96,36 +98,54 @@ TopMetal2 taps from the core ring, three on the south edge near its quarter poin
 north edge near its thirds. At each point the two rails' taps stand side by side, 15 um apart. Each
 tap is 20 um wide, and its pin reaches 2 um into the outline. ``flow/cepheus_me/taps.tcl``, called
 from ``flow/cepheus_me/pdn.tcl``, places them. We read the positions below from the ``VDD`` and
-``VSS`` pins of the release run's final DEF, whose outline is 3513.76 by 1654.06 um.
+``VSS`` pins of the final DEF of the release 1.1 run at ``f3791f9``, whose outline is 3513.76 by
+1654.06 um.
 
-.. list-table:: Supply taps, TopMetal2, x from the west edge
+.. list-table:: Supply taps, TopMetal2, x from the west edge, and current at 1.25 times peak
    :header-rows: 1
 
    * - edge
      - ``VDD`` (um)
+     - ``VDD`` (mA)
      - ``VSS`` (um)
+     - ``VSS`` (mA)
    * - south
      - 850.94 to 870.94
+     - 17.25
      - 885.94 to 905.94
+     - 18.95
    * - south
      - 1729.38 to 1749.38
+     - 19.70
      - 1764.38 to 1784.38
+     - 21.07
    * - south
      - 2607.82 to 2627.82
+     - 22.49
      - 2642.82 to 2662.82
+     - 22.61
    * - north
      - 1178.64 to 1198.64
+     - 81.70
      - 1143.64 to 1163.64
+     - 75.36
    * - north
      - 2350.12 to 2370.12
+     - 81.98
      - 2315.12 to 2335.12
+     - 85.12
 
 Every tap must be joined, because the straps at each tap are sized for 30% of the rail's current.
 At 70% of the technology LEF's TopMetal2 limit (11.2 mA/um) a 20 um tap carries up to 224 mA. The
-current at peak on each rail and each tap, and the static drop inside the block, are given in the
-Power grid report (Supply taps and Static drop, sign-off), which ``make grid-report`` writes. The
-release run is regenerating that report, so we do not copy its figures here. The drop in the ring
-and the package is the chip's.
+currents above come from the Power grid report of the release 1.1 run at ``f3791f9`` (``make
+grid-report``, Supply taps), at 1.25 times the workload's peak of 214.2 mW at the typical corner.
+The north taps carry 34 to 38% of their rail's current, more than the 30% share. The straps were
+sized for that share of an estimated 450 mW peak, however, and the largest tap current (85.12 mA,
+4.26 mA/um) is 27% of the technology LEF's TopMetal2 limit.
+
+The same report gives the static drop inside the block at peak from both levels' sign-off runs
+(Static drop, sign-off). Summed over both levels it is 0.626% of the supply on ``VDD`` and 0.827%
+on ``VSS``, against 1.6%. The drop in the ring and the package is the chip's.
 
 Clocks and resets
 -----------------
@@ -154,7 +174,7 @@ tree path arcs). The committed SDCs count the port budgets from the clock's arri
 near the mean, and the hand-off SDCs give each budget with that arrival already added, as a plain
 delay against the clock at the pin.
 
-.. list-table:: Mean clock arrival at the top's registers in ``func``, from the pin (release run, ``make views-check``, estimates)
+.. list-table:: Clock arrival at the reference registers of the top's ``func`` hand-off SDCs, from the pin, early to late (release 1.1 run at ``f3791f9``, estimates)
    :header-rows: 1
 
    * - clock
@@ -162,13 +182,17 @@ delay against the clock at the pin.
      - typ (ns)
      - fast (ns)
    * - ``clk``
-     - 3.31
-     - 2.18
-     - 1.52
+     - 3.25 to 3.59
+     - 2.12 to 2.34
+     - 1.46 to 1.61
    * - ``tck``
-     - 2.97
-     - 1.90
-     - 1.32
+     - 2.74 to 3.03
+     - 1.75 to 1.93
+     - 1.20 to 1.33
+
+The reference register is chosen at each corner and is named in a comment of the SDC file. The
+flat timing of the same run (``make flat-timing``) puts the mean ``clk`` arrival over the top's
+7,385 registers in ``func`` at 3.42 ns at slow and 1.53 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +342,8 @@ state of ``scan_en``, so every mode keeps the same arcs. The top's layout and it
 engine's ``func`` views under their old names (``me_engine_CORNER.lib``) in every mode, which the
 arc comparison below allows.
 
-These figures come from ``make views`` at ``806b427`` and ``make -k -j3 NUM_THREADS=1 views-check``
-at ``79c7a94`` on the release layout, whose generators are the same. Every read-back passed.
+The figures below come from the release 1.1 run at ``f3791f9`` unless they name another run. Every
+read-back passed.
 
 .. list-table:: Each mode's Liberty against ``func``, arc by arc (``scripts/views/lib_compare.py``)
    :header-rows: 1
@@ -329,8 +353,8 @@ at ``79c7a94`` on the release layout, whose generators are the same. Every read-
      - result at slow, typ and fast
    * - ``me_engine``
      - ``shift``, ``capture``, ``mbist``
-     - 716 arcs in each, none added or removed, largest change 0.21 ps (``shift``, ``clk`` to
-       ``res_data[28]`` at slow)
+     - 716 arcs in each, none added or removed, largest change 0.23 ps (``shift``, ``clk`` to
+       ``scan_out[3]`` at typ)
    * - ``cepheus_me``
      - ``mbist``
      - 809 arcs, the same values
@@ -349,10 +373,16 @@ that wrote the file, on the same netlist, parasitics and Liberty, within 1 ps. O
 the written budgets to 0.1 ps can differ there. Every endpoint whose worst path starts or ends at a
 port is also compared with the sign-off's report of the same mode and corner, within 0.1 ns. The
 sign-off extracts the layout itself, with less capacitance than the hand-off SPEF, and that moves
-the clock's arrival and so every budget. The sign-off has no ``capture`` report, so ``capture`` is
-compared with the writing session alone.
+the clock's arrival and so every budget.
 
-.. list-table:: Worst port slack difference, hand-off SDC against the helper (ps)
+In the release 1.1 run ``make views-check`` ran before the sign-off, so the comparison found no
+sign-off report. Its summary gives "not run" for every mode and corner, and the check passed
+without it. We then ran ``scripts/views/port_compare.py`` of ``f3791f9`` by hand on the same run's
+files after both sign-off runs had passed, with the same tolerances. Every mode and corner passed,
+and its figures are the sign-off column below. From commit ``260e0d0`` ``make signoff`` makes this
+comparison as an own step after the sign-off, and a missing report fails it.
+
+.. list-table:: Worst port slack difference, hand-off SDC against the helper (release 1.1 run, ps)
    :header-rows: 1
 
    * - level
@@ -360,37 +390,27 @@ compared with the writing session alone.
      - own session, slow / typ / fast
      - sign-off, slow / typ / fast
    * - ``me_engine``
-     - ``func``, ``mbist``
-     - +0.02 / +0.04 / -0.03
-     - -37.5 / -20.2 / -11.7
-   * - ``me_engine``
-     - ``shift``
-     - +0.02 / -0.04 / -0.03
-     - -37.5 / -20.2 / -11.7
-   * - ``me_engine``
-     - ``capture``
-     - +0.02 / -0.04 / -0.03
-     - not run
+     - every mode
+     - +0.02 / -0.05 / -0.05
+     - -33.5 / -20.5 / -13.2
    * - ``cepheus_me``
      - ``func``, ``mbist``
-     - +0.05 / +0.04 / +0.04
-     - -83.8 / -63.5 / -48.2
+     - -0.05 / -0.04 / +0.04
+     - -91.9 / -73.2 / -63.1
    * - ``cepheus_me``
-     - ``shift``
-     - +0.05 / -0.05 / -0.05
-     - -91.0 / -67.6 / -52.5
-   * - ``cepheus_me``
-     - ``capture``
-     - +0.05 / -0.05 / -0.05
-     - not run
+     - ``shift``, ``capture``
+     - +0.05 / +0.01 / +0.04
+     - -92.6 / -72.9 / -62.9
 
 The own session is the check that holds each budget, and the sign-off comparison would miss a
-budget error of less than 0.1 ns. ``make views-ports-fault`` passes only when the read-back fails on
+budget error of less than 0.1 ns. At the top's slow corner the sign-off difference comes within
+8 ps of that tolerance. ``make views-ports-fault`` passes only when the read-back fails on
 the engine's ``func`` SDC at slow with the output budget of ``fill_ready`` 0.1 ns larger ("fill_ready
 setup differs by -100.0 ps") and on the committed SDC handed off in its place ("line 26 needs more
 than the timer: source /opt/signoff/sdc.tcl"). ``make views-arcs-fault`` passes only when the arc
 comparison fails on the engine's ``shift`` view at slow with one setup value of ``fill_data[0]`` 2 ps
-larger. All three faults were found.
+larger. The release 1.1 run does not run these fault targets. In the views run at ``79c7a94`` on
+the release 1.0 layout all three faults were found.
 
 .. list-table:: Worst slack at the pins, top's Liberty in a wrapper under the same mode's hand-off SDC (ns, estimates)
    :header-rows: 1
@@ -400,25 +420,27 @@ larger. All three faults were found.
      - ``shift`` setup / hold
      - ``capture`` setup / hold
    * - slow
-     - +0.169 / +0.662
-     - +4.207 / +0.670
-     - +4.207 / +0.670
+     - +0.081 / +0.716
+     - +3.817 / +0.722
+     - +3.817 / +0.722
    * - typ
-     - +1.036 / +0.375
-     - +4.943 / +0.383
-     - +4.943 / +0.382
+     - +1.065 / +0.407
+     - +4.735 / +0.412
+     - +4.735 / +0.412
    * - fast
-     - +1.574 / +0.210
-     - +5.413 / +0.215
-     - +5.413 / +0.215
+     - +1.634 / +0.228
+     - +5.285 / +0.232
+     - +5.285 / +0.232
 
 The wrapper times the view on a propagated clock, so its clock tree path arcs count. Its 421 model
 pins match the netlist's 421 port bits in every mode.
 
-``make views`` took 11 min 35 s in two runs with ``-j3 NUM_THREADS=1`` (the first stopped at the
-top's first test-mode view), most of it in the 24 sessions that write the hand-off SDCs (about 40 s
-each at the engine and 100 s at the top, timed alone). ``make views-check`` took 8 min 31 s with
-the same options, on a machine that other jobs shared.
+The run times come from the views run on the release 1.0 layout, since the release 1.1 run built
+the views in parallel with other steps. There ``make views`` at ``806b427`` took 11 min 35 s in two
+runs with ``-j3 NUM_THREADS=1`` (the first stopped at the top's first test-mode view), most of it in
+the 24 sessions that write the hand-off SDCs (about 40 s each at the engine and 100 s at the top,
+timed alone). ``make views-check`` at ``79c7a94`` took 8 min 31 s with the same options, on a
+machine that other jobs shared.
 
 Pins
 ----
@@ -429,12 +451,12 @@ from west to east, and each level's floorplan places its pins from its own file.
 
 Every signal pin of both levels is on Metal2, 0.2 um wide and 0.8 um tall. Its center stands 0.4 um
 above the south edge, so the pin lies inside the outline. The positions below are pin centers, which
-we read from the final DEF of each level in the release run.
+we read from the final DEF of each level in the release 1.1 run at ``f3791f9``.
 
 The top's 421 signal pins are spread at a pitch of 3.84 um between the two SRAM pairs, from
 x = 883.20 um to 2600.16 um, with a gap of 18.72 um between groups.
 
-.. list-table:: Top pin groups, west to east (release run)
+.. list-table:: Top pin groups, west to east (release 1.1 run)
    :header-rows: 1
 
    * - first pin at x (um)
@@ -469,7 +491,7 @@ east. The engine's 358 signal pins are placed as follows.
   ``fill_data[128]``, ``fill_data[1]``, ``fill_data[129]`` and so on, because both leave the same
   slice of the splitter's beat and fill registers.
 
-.. list-table:: Engine pin groups, west to east (release run)
+.. list-table:: Engine pin groups, west to east (release 1.1 run)
    :header-rows: 1
 
    * - first pin at x (um)
@@ -595,12 +617,12 @@ inverts. The first register after ``scan_in`` is position 1 in
 the scan order file, so after as many ``tck`` cycles as the chain is long, the first bit shifted in
 sits in the last register.
 
-The table below is the release run's, written by ``scripts/scan_chains.tcl`` (``make
-scan-chains``) from the final databases. In the same run's scan shift check (``make scan-shift``)
-the simulator loaded every chain of both netlists with as many bits as the table gives, and no bit
-was wrong.
+The table below is that of the release 1.1 run at ``f3791f9``, written by
+``scripts/scan_chains.tcl`` (``make scan-chains``) from the final databases. In the same run's scan
+shift check (``make scan-shift``) the simulator loaded every chain of both netlists with as many
+bits as the table gives, and no bit was wrong.
 
-.. list-table:: Scan chains (release run)
+.. list-table:: Scan chains (release 1.1 run)
    :header-rows: 1
 
    * - chains
@@ -631,38 +653,38 @@ was wrong.
    * - 16
      - 923
      - top
-     - ``u_mbist.read_word[47]$_DFF_P_``
-     - ``u_mbist.read_word[58]$_DFF_P_``
+     - ``u_mbist.read_word[49]$_DFF_P_``
+     - ``u_mbist.read_word[63]$_DFF_P_``
    * - 17
      - 923
      - top
-     - ``u_mbist.read_word[86]$_DFF_P_``
-     - ``u_cfg_decoder.u_pins.entry0[19]$_DFF_PP0_``
+     - ``u_mbist.read_word[83]$_DFF_P_``
+     - ``u_cfg_decoder.u_pins.entry0[23]$_DFF_PP0_``
    * - 18
      - 923
      - top
-     - ``u_upsampler.g_slot[0].g_col[24].entry[10]$_DFF_PP0_``
+     - ``u_upsampler.u_pins.entry1[21]$_DFF_PP0_``
      - ``u_upsampler.g_slot[0].g_col[51].entry[7]$_DFF_PP0_``
    * - 19
      - 923
      - top
-     - ``u_upsampler.g_slot[0].g_col[106].entry[1]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[104].entry[1]$_DFF_PP0_``
      - ``u_upsampler.g_slot[0].g_col[118].entry[8]$_DFF_PP0_``
    * - 20
      - 923
      - top
-     - ``u_stream_split.u_pins.entry0[46]$_DFF_PP0_``
-     - ``u_stream_split.u_pins.entry0[196]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry1[78]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry0[182]$_DFF_PP0_``
    * - 21
      - 923
      - top
-     - ``u_stream_split.u_pins.entry0[231]$_DFF_PP0_``
-     - ``g_queue[3].u_cand_queue.colocated_value[11]$_DFFE_PP0P_``
+     - ``u_stream_split.u_pins.entry0[232]$_DFF_PP0_``
+     - ``g_queue[3].u_cand_queue.below_value[4]$_DFFE_PP0P_``
    * - 22
      - 923
      - top
-     - ``u_cfg_decoder.pin_row[5]$_DFFE_PP0P_``
-     - ``g_queue[2].u_cand_queue.row[4]$_DFFE_PP0P_``
+     - ``u_cfg_decoder.pin_row[4]$_DFFE_PP0P_``
+     - ``u_output_merge.head[3]$_DFF_PP0_``
    * - 23
      - 924
      - top
@@ -753,13 +775,14 @@ any other register. No run is started from the TAP in scan, because ``trst_n`` h
 The engines' ``mbist_start`` comes from the top's registers, so the load decides it.
 
 A low ``rst_n`` clears 8,413 of the 19,581 chain registers at once, including 290 in each engine,
-and the other 11,168 have no reset. The tester keeps ``rst_n`` high except in a pattern that tests
-the reset itself: load, pulse ``rst_n`` low with the clocks stopped, unload.
+and the other 11,168 have no reset, as the reset pattern of the capture check on the release 1.0
+layout found. The tester keeps ``rst_n`` high except in a pattern that tests the reset itself: load,
+pulse ``rst_n`` low with the clocks stopped, unload.
 
-In the scan capture check (``make scan-shift``, after the shift check) on the release 1.0 layout,
-80 random patterns and one reset pattern gave no mismatch at either level. The inputs are drawn
-anew for each pattern and held through its load and capture. The Scan capture on
-the release netlists record has its figures and what was not checked.
+The scan capture check (``make scan-shift``, after the shift check) passed at both levels in the
+release 1.1 run at ``f3791f9``, with 80 random patterns and one reset pattern. The inputs are drawn
+anew for each pattern and held through its load and capture. The Scan capture on the release
+netlists record has the check's figures on the release 1.0 layout and what was not checked.
 
 Spare cells
 -----------
@@ -773,7 +796,7 @@ reset tied high, which serves as the flop without reset. Every input of a spare,
 included, is tied to a ``tielo`` or ``tiehi`` cell of its own bundle, and every output is open. No
 spare is on a scan chain or on the clock tree, and every spare is fixed in place in the final DEF.
 
-.. list-table:: Spares by region, in the final layout of the run at ``12055a4``
+.. list-table:: Spares by region, in the final layout of the release 1.1 run at ``f3791f9``
    :header-rows: 1
 
    * - level
@@ -865,25 +888,32 @@ stage's extraction, the GDS and the sign-off on the edited database before it is
 Read-back
 ---------
 
-In the run at commit ``030e2a2``, ``make signoff NUM_THREADS=4`` ran ``make views-check``,
-which read every view below once. Each read-back writes ``summary.rpt`` in
-``build/views_check/``, and the target fails on any fault. Every read-back of the release run
+In the release 1.1 run at ``f3791f9``, ``make -j4 signoff NUM_THREADS=4`` ran ``make
+views-check``, which read every view below once. Each read-back writes ``summary.rpt`` in
+``build/views_check/``, and the target fails on any fault. Every read-back of the release 1.1 run
 passed.
 
-.. list-table:: View read-back (release run)
+.. list-table:: View read-back (release 1.1 run)
    :header-rows: 1
 
    * - read-back
      - views read
      - result
    * - timing of each level's netlist, every mode, slow, typ and fast
-     - netlist, SPEF and the three SDCs of each level, and at the top the engine's LEF and
-       Liberty of the corner (since then, four hand-off SDCs of the corner and the engine's
-       Liberty of each mode, see Views by mode)
+     - netlist, SPEF and the four hand-off SDCs of the corner, and at the top the engine's LEF and
+       its Liberty of each mode at the corner
      - pass
-   * - the top's Liberty at its pins in a wrapper, ``func``, slow, typ and fast
-     - the top's Liberty, LEF, netlist (for its ports) and functional SDC
-     - pass, 421 model pins for 421 port bits
+   * - the top's Liberty at its pins in a wrapper, every mode, slow, typ and fast
+     - the mode's top Liberty, the top's LEF, netlist (for its ports) and the mode's hand-off SDC
+     - pass, 421 model pins for 421 port bits in every mode
+   * - port slacks of each hand-off SDC against the session that wrote it, every mode and corner
+     - netlist, SPEF and hand-off SDC of each level, and at the top the engine's ``func`` Liberty
+     - pass, 712 port checks at the engine, 798 (``func``, ``mbist``) and 799 (``shift``,
+       ``capture``) at the top, the comparison with the sign-off made afterwards by hand (see
+       Views by mode)
+   * - each mode's Liberty against ``func``, arc by arc
+     - the Liberty views of each level
+     - pass
    * - the engine's LEF placed in a block of its own
      - technology LEF, engine LEF, engine netlist (for its ports)
      - pass, 853.44 by 1190.7 um, 358 signal pins for 358 port bits, ``VDD`` and ``VSS`` with 19
@@ -892,6 +922,9 @@ passed.
      - technology LEF, top LEF, top netlist (for its ports)
      - pass, 3513.76 by 1654.06 um, 421 signal pins for 421 port bits, ``VDD`` and ``VSS`` with 5
        shapes each on TopMetal2, obstructions from Metal1 to TopMetal2
+   * - the top's LEF routed to in a wrapper
+     - technology LEF, top LEF
+     - pass, 421 of 421 nets routed, no violation (see the pin access table below)
    * - the engine's GDS
      - engine GDS and LEF
      - pass, bounding box equal to the LEF's outline
@@ -899,24 +932,27 @@ passed.
      - top GDS, top LEF and engine LEF
      - pass, bounding box equal to the LEF's outline, ``me_engine`` placed 4 times
 
-The pin access read-back (``make views-pin-access-cepheus_me``, part of ``make views-check``)
-came after the release. It places the top's LEF in a wrapper 10.08 um larger on each side, with
-only the technology LEF loaded, puts a port on the wrapper's edge below each signal pin on the
+The pin access read-back (``make views-pin-access-cepheus_me``) is part of ``make views-check``
+and ran in the release 1.1 run. It places the top's LEF in a wrapper 10.08 um larger on each side,
+with only the technology LEF loaded, puts a port on the wrapper's edge below each signal pin on the
 pin's layer and routes one net to each pin with global and detailed routing. It passes when every
 net is routed, every pin is reached by its net's wires, the router leaves no violation and every
 pin, supply taps included, is clear of the obstruction by its layer's widest spacing. The router
 lets a wire into a pin that an obstruction covers, so the clearance test is what finds a covered
-pin. The router's own spacing to an obstruction is short of the 0.60 um rule, too. A copy with
-0.3 um openings, which we routed once by hand in the same run, gave no violation.
+pin. The router's own spacing to an obstruction is short of the 0.60 um rule, too.
 
-We ran the slow abstract session alone on the release run's final database at commit ``59ebe62``,
-then the read-back and its fault target (``make views-pin-access-fault``) with
-``NUM_THREADS=3``. The engine's row comes from ``make views-pin-access-me_engine`` in the same run.
+The first row below is the release 1.1 run's. That run does not run the fault target
+(``make views-pin-access-fault``) or the engine's read-back, so the other rows come from a run on
+the release 1.0 layout. There we ran the slow abstract session alone on the final database at
+commit ``59ebe62``, then the read-back, its fault target and ``make views-pin-access-me_engine``
+with ``NUM_THREADS=3``. A copy with 0.3 um openings, which we routed once by hand in that run,
+gave no violation.
 
-.. list-table:: Pin access read-back (run at ``59ebe62``)
+.. list-table:: Pin access read-back
    :header-rows: 1
 
    * - LEF
+     - run
      - pins too close
      - nets routed
      - pins reached
@@ -924,6 +960,7 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - routing (s)
      - result
    * - top, opened (hand-off)
+     - release 1.1, ``f3791f9``
      - 0 of 423
      - 421 of 421
      - 421
@@ -931,6 +968,7 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - 0.1
      - pass
    * - top, as first written, every layer blocked whole
+     - ``59ebe62``
      - 423 of 423
      - 421 of 421
      - 421
@@ -938,6 +976,7 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - 0.1
      - fail
    * - top, fault copy with 0.1 um Metal2 openings
+     - ``59ebe62``
      - 421 of 423
      - 421 of 421
      - 421
@@ -945,6 +984,7 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - 1.0
      - fail
    * - engine, as handed off
+     - ``59ebe62``
      - 360 of 360
      - 358 of 358
      - 358
@@ -952,96 +992,114 @@ then the read-back and its fault target (``make views-pin-access-fault``) with
      - 0.0
      - fail
 
-Every wire is a straight Metal2 stub from the port to the pin, 4243 um in all at the top. The
+In the release 1.1 run every wire is a straight Metal2 stub from the port to the pin, 4243 um in
+all, with no via. The
 supply taps are checked for clearance only, since the chip's power grid and not its signal router
 joins them.
 
-In the top's timing sessions, 58 drivers have no parasitics, and none of them has a load. They are
-bits 8 to 11, 19 to 23 and 27 to 31 of each engine's ``res_data`` and two cells' outputs. Every
-driver of the engine has parasitics.
+In the top's timing sessions of the release 1.1 run, 465 drivers have no parasitics, and none of
+them has a load. They are the 408 outputs of the top's spares, bits 8 to 11, 19 to 23 and 27 to 31
+of each engine's ``res_data`` and one buffer's output. In the engine's sessions the 306 outputs of
+its spares are the only drivers without parasitics.
 
-.. list-table:: Worst slack of the netlist views (release run, ``make views-check``, estimates)
-   :header-rows: 1
-
-   * - level
-     - corner
-     - ``func`` setup / hold (ns)
-     - ``shift`` setup / hold (ns)
-     - ``mbist`` setup / hold (ns)
-   * - ``cepheus_me``
-     - slow
-     - +0.058 / +0.284
-     - +1.423 / +0.284
-     - +0.058 / +0.284
-   * - ``cepheus_me``
-     - typ
-     - +1.003 / +0.126
-     - +3.150 / +0.126
-     - +1.003 / +0.126
-   * - ``cepheus_me``
-     - fast
-     - +1.546 / +0.014
-     - +4.172 / +0.014
-     - +1.546 / +0.014
-   * - ``me_engine``
-     - slow
-     - +0.335 / +0.278
-     - +24.022 / +0.278
-     - +0.335 / +0.278
-   * - ``me_engine``
-     - typ
-     - +1.538 / +0.144
-     - +25.088 / +0.144
-     - +1.538 / +0.144
-   * - ``me_engine``
-     - fast
-     - +2.132 / +0.074
-     - +25.682 / +0.074
-     - +2.132 / +0.074
-
-The engine's mean ``clk`` arrival at its registers in ``func`` is 1.49 ns at slow, 0.95 ns at typ
-and 0.64 ns at fast in the same read-back.
-
-We compared these figures with the final stage's timing report of the same run, which times slow
-and fast only.
-
-.. list-table:: Setup slack, read-back against the final stage (release run, ns)
+.. list-table:: Worst slack of the netlist views, setup / hold (release 1.1 run, ``make views-check``, ns, estimates)
    :header-rows: 1
 
    * - level
      - corner
      - ``func``
      - ``shift``
+     - ``capture``
      - ``mbist``
    * - ``cepheus_me``
      - slow
-     - +0.058 against +0.058
-     - +1.423 against +1.943
-     - +0.058 against +0.058
+     - +0.079 / +0.241
+     - +1.146 / +0.241
+     - +1.146 / +0.241
+     - +0.079 / +0.241
+   * - ``cepheus_me``
+     - typ
+     - +1.063 / +0.113
+     - +3.034 / +0.113
+     - +3.034 / +0.113
+     - +1.063 / +0.113
    * - ``cepheus_me``
      - fast
-     - +1.546 against +1.565
-     - +4.172 against +4.452
-     - +1.546 against +1.562
+     - +1.632 / +0.018
+     - +4.113 / +0.018
+     - +4.113 / +0.018
+     - +1.632 / +0.018
    * - ``me_engine``
      - slow
-     - +0.335 against +0.335
-     - +24.022 against +24.051
-     - +0.335 against +0.335
+     - +0.267 / +0.284
+     - +24.248 / +0.285
+     - +24.248 / +0.284
+     - +0.267 / +0.284
+   * - ``me_engine``
+     - typ
+     - +1.642 / +0.151
+     - +25.192 / +0.151
+     - +25.192 / +0.151
+     - +1.642 / +0.151
    * - ``me_engine``
      - fast
-     - +2.132 against +2.138
-     - +25.682 against +25.696
-     - +2.132 against +2.146
+     - +2.192 / +0.081
+     - +25.742 / +0.081
+     - +25.742 / +0.081
+     - +2.192 / +0.081
 
-At slow the two agree in ``func`` and ``mbist`` at both levels. At fast the read-back finds 6 to
-19 ps less setup in those modes. In ``shift`` it finds less setup at both corners, most at the top,
-by 0.52 ns at slow and 0.28 ns at fast. Hold agrees at slow, and at fast the read-back finds 3 ps
-more in the engine's ``shift`` and ``mbist`` and 5 ps more in the top's ``shift``. We did not trace
-these differences.
+The engine's hand-off SDCs count its budgets from a register whose ``clk`` arrival in ``func`` is
+1.44 to 1.59 ns at slow, 0.92 to 1.02 ns at typ and 0.62 to 0.69 ns at fast, early to late, in the
+same run.
+
+We compared these figures with the final stage's timing report of the same run, which times slow
+and fast only.
+
+.. list-table:: Setup slack, read-back against the final stage (release 1.1 run, ns)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - ``func``
+     - ``shift``
+     - ``capture``
+     - ``mbist``
+   * - ``cepheus_me``
+     - slow
+     - +0.079 against +0.068
+     - +1.146 against +1.770
+     - +1.146 against +1.149
+     - +0.079 against +0.088
+   * - ``cepheus_me``
+     - fast
+     - +1.632 against +1.607
+     - +4.113 against +4.415
+     - +4.113 against +4.086
+     - +1.632 against +1.610
+   * - ``me_engine``
+     - slow
+     - +0.267 against +0.267
+     - +24.248 against +24.294
+     - +24.248 against +24.294
+     - +0.267 against +0.267
+   * - ``me_engine``
+     - fast
+     - +2.192 against +2.203
+     - +25.742 against +25.753
+     - +25.742 against +25.753
+     - +2.192 against +2.203
+
+At the engine the two agree in ``func`` and ``mbist`` at slow, and elsewhere the read-back finds
+less setup, by 46 ps in ``shift`` and ``capture`` at slow and by 11 ps in every mode at fast. At the
+top the read-back finds 11 ps more setup than the final stage in ``func`` at slow and 9 ps less in
+``mbist``, and 22 to 25 ps more in both at fast. The final stage times the top's ``shift`` and
+``capture`` differently, by 0.62 ns at slow, while the read-back gives both the same slack. The
+read-back thus finds 0.62 ns less setup in ``shift`` at slow and 0.30 ns less at fast, and in
+``capture`` 3 ps less at slow and 27 ps more at fast. Hold agrees at both levels, corners and modes.
+We did not trace these differences.
 
 The fault cases below were run with the earlier read-back at commit ``38b91cd``, on copies
-of the views in the build folder. We did not repeat them in the release run.
+of the views in the build folder. We did not repeat them in the release 1.1 run.
 
 - The engine's LEF cut to its first 100,000 bytes stopped the three timing sessions of the top, the
   engine's LEF session and both GDS checks (``LEFPARS-1: the file ends too early``).
@@ -1055,8 +1113,8 @@ These were not read back or checked.
 
 - The scan order files, beyond their chain lengths, which the scan shift check matches.
 - The hand-off SDCs and Liberty in any timer but OpenROAD and the layout tool.
-- The hand-off SDCs against the sign-off closer than 0.1 ns, and ``capture`` against the sign-off
-  at all, since the sign-off has no ``capture`` report (see Views by mode).
+- The hand-off SDCs against the sign-off closer than 0.1 ns. In the release 1.1 run that
+  comparison was made by hand after the run, not by ``make views-check`` (see Views by mode).
 - The GDS against the kit's rules and the netlist, which the sign-off runs on the same layouts.
 - The LEF's antenna figures.
 - Routing to the top's ``VDD`` and ``VSS`` taps. Only their clearance is checked.
