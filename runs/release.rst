@@ -82,15 +82,29 @@ The release's ``make views-check`` ran before the sign-off, so its port comparis
 report to read. On the release build, ``make views-ports`` (added to the own steps after the
 release) compared every mode and corner with the sign-off's own reports: worst 0.05 ps against the
 helper's session, and 33.5 ps (engine) and 92.6 ps (top) against the sign-off, within the stated
-0.1 ns. @FAULTS@
+0.1 ns.
+
+Every fault target then ran on a build whose final DEFs equal the release's byte for byte (the
+working build of ``f3791f9`` and the commits after it), and each found its fault: the scan faults
+(a reconnected scan input, scan enables tied low, and a scan enable tied high at each level, which
+only the capture check sees), a stuck SRAM bit at each level, the pin order, a spare flop's clock on
+a clock net (placed and final), a moved spare, an ECO edit that adds a cell, the ECO's supply
+wiring, a missing prerequisite, the covered and narrowed LEF openings, a changed arc, a changed
+budget and a helper-sourcing SDC in the views, a missing sign-off report, a swapped gate at each
+level (proofs NOT-EQUIVALENT) and a stuck root clock gate. The metal-only ECO stage ran once with
+the engine's example edit on that build: no router violation, no unrouted net, three nets of the
+edit routed again and two neighbours taken up by the router, supply wiring unchanged.
 
 Not run or not passed
 ~~~~~~~~~~~~~~~~~~~~~
 
 - The top's DRC ran the kit's main rules (590), as at every top run since the extra rules' first
   part ran past 21 minutes.
-- The metal-only ECO stage is not part of the release. It ran once on an earlier build with the
-  same layout inputs (record Spare cells).
+- The metal-only ECO stage is not part of the release run. It ran only as described above, and
+  its edited database was not extracted, timed or signed off.
+- ``make eco-wires-fault`` stopped on its first try, because it reads the ECO stage's output and
+  no rule makes that for it. It found its fault after ``make eco-metal-me_engine`` with the example
+  edit had run.
 - The capture check leaves 3,818 top and 138 engine registers uncompared, behind clock gates that
   no random load opens (record Scan capture).
 
