@@ -1033,23 +1033,22 @@ its activity and that of the idle run give the power figures.
    * - idle power ratio from the workload and idle activity
      - standard-cell idle power at most 15% of full load
      - ``make idle-power``
-   * - scan shift through every chain on the final netlists
-     - all 24 chains
-     - to come
+   * - scan shift through every chain, and scan capture, on the final netlists
+     - all 24 chains shift; every register takes its D or, behind a closed gate, keeps its load
+     - ``make scan-shift``, CI and the release run
    * - memory BIST on the final netlists
      - every SRAM passes
-     - to come
+     - ``make bist-netlist``, CI and the release run
    * - four-state reset simulation
      - no control output unknown after reset
-     - to come
+     - ``make xcheck``, CI and the release run
    * - ``+test=resets`` from random start states (``make random-start``)
      - the run passes, and no RTL assertion fails, from eight random start states of the design
      - CI
    * - flat timing across the hierarchy
-     - the engine boundary budgets
-     - to come
+     - the engine boundary budgets, in all four modes
+     - ``make flat-timing``, the release run
 
 Sign-off runs the installed sign-off command with one configuration per level in
-``signoff/``. Nothing in this document has been measured yet. Every figure above is derived
-from the specification, the kit's macro views and the cell estimates, and the runs in
-``runs/`` replace them as they are made.
+``signoff/``. Figures above that are not named with a run are derived from the specification,
+the kit's macro views and the cell estimates. The runs in ``runs/`` give the measured ones.

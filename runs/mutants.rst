@@ -216,3 +216,11 @@ lock,design,bench --out build/signoff/top_function``, both passing with
 ``bench_block_cycles=243`` (engine bench 67 s, mutants 290 s, top bench 42 s). The model's tests
 pass (28). Not run here: coverage, the top's mutants, the gate-level runs and the whole
 sign-off of either level.
+
+Release 1.1
+-----------
+
+The sign-off runs of release 1.1 (``f3791f9``) drew the mutants again. The engine caught 29 of 30
+and 16 of 20 control mutants, with survivors 14, 90, 95, 96 and 109, and the top 27 of 30 and 19
+of 20, with survivors 5, 8, 25 and 97. These are the survivors explained above, and survivor 10 of
+the release 1.0 draw is caught by the wrap case.

@@ -363,8 +363,8 @@ Not checked
 - The expected values come from the same netlist simulation, so the check shows that every
   register takes its D, keeps its load behind a closed gate and maps to its chain position. It
   does not show that the logic before D is right, which the equivalence proofs cover.
-- The bench is zero-delay. The release 1.0 layout was not timed in ``capture``, and the settling of
-  ``scan_en`` before the pulse is not timed at all.
+- The bench is zero-delay. The settling of ``scan_en`` before the pulse is not timed. The
+  ``capture`` mode itself is timed by the sign-off from release 1.1 on.
 - The SRAM outputs are known only because the bench fills the models. A tester cannot, and must
   mask the registers at the SRAM outputs (Integration notes, Capture).
 - 3,818 top and 138 engine registers were never clocked, and 120 top and 20 engine registers
@@ -376,3 +376,15 @@ Not checked
 - Only one pulse follows each load. No launch-and-capture pair at the ``clk`` period was run.
 - The classification of registers whose D follows the chain reads the cone's sources, not its
   function. A register listed there was also seen with D equal to SCD in every pattern.
+
+Release 1.1
+-----------
+
+The release 1.1 run at ``f3791f9`` ran the check on its own final netlists, after the shift
+check::
+
+    SCAN CAPTURE PASS: me_engine, 80 patterns and a reset pattern, 3049 registers (7 s)
+    SCAN CAPTURE PASS: cepheus_me, 80 patterns and a reset pattern, 19581 registers (42 s)
+
+On a build whose final DEFs equal the release's, ``make scan-shift-fault`` found a scan enable
+tied high at both levels (``sce_high`` and ``top_sce_high``), where the shift check passes.

@@ -12,7 +12,7 @@ gave SIGNOFF PASS at both levels in four modes (`func`, `shift`, `capture` and `
 one of the project's own scripts passed, so the design is signed off. `signoff/pending` is empty.
 Release 1.1 adds the timed scan capture mode, hand-off constraints and Liberty for each mode, a
 top LEF whose pins can be reached from outside, and spare cells for metal-only fixes. Release 1.0
-(commit `051188f`) stays buildable from its commit, and `runs/release.rst` keeps both records.
+is still commit `051188f`, and `runs/release.rst` keeps both records.
 
 ![cepheus_me routed: the four engines along the north, the top's band and SRAM pairs along the south](runs/cepheus_me_routed.png)
 
