@@ -72,6 +72,9 @@ Open, and listed in the run records rather than in `signoff/pending`, since no t
 - The engine's clock insertion is 1.50 ns at slow against the planned 1.0 ns. The SRAM clock
   leads, measured on release 1.0 at 0.14 to 0.37 ns, fall short of the planned 0.4 ns. The plan's
   clock section gives the cause.
+- Each north tap carries 33.8% to 38.2% of its rail at 1.25 times peak (`runs/grid.rst`), against
+  the 30% share each tap's straps were sized for. The worst density there is 26.6% of the DC
+  limit.
 - The workload run is not the bench's highest-power run (the `edges` run draws 13.6% more). The
   1.25 times margin of the drop and density limits covers it, but sign-off takes the workload.
 - The surviving mutants of the release run (top 5, 8, 25 and 97, engine 14, 90, 95, 96 and 109)
