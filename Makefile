@@ -10,6 +10,7 @@ STAGES := synth floorplan place
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
