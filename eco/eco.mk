@@ -37,3 +37,4 @@ $(ECO_DIR)/me_engine/synth.v: $(ECO_DIR)/me_engine/synth.hash
 
 .PHONY: eco-synth
 eco-synth: $(ECO_DIR)/me_engine/synth.v
+include eco/bench.mk
