@@ -26,3 +26,17 @@ eco-cases-fault: eco-cases
 	mkdir -p $(FAULT_DIR) && cp -r $(ECO_CASES_COMMITTED) $(FAULT_DIR)/eco_cases
 	sed -i '2s/^01000000$$/01fff000/' $(FAULT_DIR)/eco_cases/flat/rvec.hex
 	$(call expect_failure,eco_cases,$(call eco_cases_compare,$(FAULT_DIR)/eco_cases),flat/rvec.hex differ)
+
+# VECTOR CHANGES
+# The record of what the new rule changed in each case, from the committed cases of both releases.
+.PHONY: eco-vectors eco-vectors-fault
+eco-vectors:
+	$(PYTHON) scripts/eco/vector_changes.py --out runs/eco_vectors.rst
+
+# A copy of the center-first cases whose flat rvec.hex has lost its last entry.
+eco-vectors-fault:
+	rm -rf $(FAULT_DIR)/eco_vectors
+	mkdir -p $(FAULT_DIR) && cp -r $(ECO_CASES_COMMITTED) $(FAULT_DIR)/eco_vectors
+	sed -i '$$d' $(FAULT_DIR)/eco_vectors/flat/rvec.hex
+	$(call expect_failure,eco_vectors,$(PYTHON) scripts/eco/vector_changes.py \
+	  --center-first $(FAULT_DIR)/eco_vectors --out $(FAULT_DIR)/eco_vectors.rst,flat/rvec.hex gives an entry count of 48 and holds 47)
