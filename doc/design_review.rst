@@ -9,10 +9,13 @@ its budgets and reported only faults that they could show with a failing case. T
 findings are DR-1 to DR-10. A later reading of the plan and the requirements gave SR-1 to
 SR-4, which changed the port rules, the BIST start, bypass and the edge candidates. The plan and
 the interface specification were changed for every finding, and where a later finding
-replaced an earlier fix, the earlier row states the fix as it now stands.
+replaced an earlier fix, the earlier row states the fix as it now stands. SR-5 was found by
+reasoning on the tie rule after release 1.1 had been signed off, and release 1.2 fixes it as a
+metal-only ECO of the engine.
 
-The last column names the run that must show each fix holds. None of these runs has been
-made yet, and their results go in ``runs/``.
+The last column names the run that must show each fix holds. None of these runs had been
+made when the table was written, and their results go in ``runs/``. The SR-5 row says which of
+its runs have been made.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +178,24 @@ made yet, and their results go in ``runs/``.
        first block of the next row has read it, and engine ``e - 1``'s next such result
        waits while the copy is unread.
      - ``+test=edges``, ``+test=stalls``
+   * - SR-5 Ties went to the corner position, so vectors crept across flat areas
+     - Where every position of a candidate has the same SAD (a flat area, a clipped highlight,
+       a black border), the first position in row order, (-1, -1) from the center, won the
+       tie. With zero penalties every such block got (-1, -1) from the zero candidate. In the
+       reference model, a flat picture (every pixel 100) of four blocks a stripe and three
+       block rows, with zero coarse and temporal vectors and penalties
+       [4, 0, 8, 2, 2, 2, 4, 4], gives (-1, -1) to (-4, -4) of type 1 along every stripe of
+       row 0. Each block takes its left value minus (1, 1), up to the clamp, and the error
+       reaches later rows through the above and above-left values (down to (-12, -12) in the
+       last block) and the next field through the temporal candidates.
+     - medium
+     - Within a candidate the center is taken first and the other eight positions follow in
+       row order, each replacing the best only with a strictly lower cost. Across candidates
+       the type order and the strict rule stay. Every block of the flat picture is then
+       (0, 0). Releases up to 1.1 keep the old rule. Release 1.2 changes the decision unit by
+       a metal-only ECO of the engine.
+     - the model's flat and textured tie tests (``make eco-model-test``), the bench runs
+       ``+test=integer +then=flat`` and ``+test=edges +then=ties`` of the ECO's design files,
+       which pass on the patched RTL, and the flat run on both releases in the record Flat
+       case on both releases. The ECO's sign-off runs go in the record Release runs and have
+       not been run yet.

@@ -155,10 +155,16 @@ controller pads off-picture lines and columns. The block's SAD is the sum of
 ``|s_previous - s_next|`` over the 64 samples (0 to 16,320), and its cost is
 ``SAD + penalty[type]``, with ten-bit penalties from engine registers 0 to 7.
 
-The minimum is taken over candidates in type order and, within a candidate, over
-positions in the order ``dy`` = -1, 0, 1 and, within that, ``dx`` = -1, 0, 1. A later
-position replaces the best only with a strictly lower cost, so the first minimum in this
-order wins.
+The minimum is taken over candidates in type order. Within a candidate the center
+(``dx`` = ``dy`` = 0) is taken first, and the other eight positions follow in the order
+``dy`` = -1, 0, 1 and, within that, ``dx`` = -1, 0, 1. A later position replaces the best
+only with a strictly lower cost, so the first minimum in this order wins. Where the center
+ties for the lowest cost of its candidate, the center is kept, as on a flat area.
+
+Releases up to 1.1 take the positions of a candidate in the row order alone, with the center
+fifth. Where all nine positions tie, the corner at (-1, -1) from the center wins there, so on
+a flat area each block takes its left value minus (1, 1) when the left candidate is the
+cheapest.
 
 Top ports
 ---------
