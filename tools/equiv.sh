@@ -43,13 +43,15 @@ for sram in "${srams[@]}"; do
 done
 
 # The checker refuses paths through a link and inputs in its working folder.
-build=$(realpath build)
+build=$(realpath "${BUILD_DIR:-build}")
 work=$build/$level/equiv${fault:+_fault}
 rm -rf "$work"
 mkdir -p "$work/in"
 
 # REFERENCE
-rtl=$(ls "$root"/rtl/*_pkg.sv; ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$')
+# RTL_DIR names a patched copy of the RTL.
+rtl_dir=$(realpath "${RTL_DIR:-$root/rtl}")
+rtl=$(ls "$rtl_dir"/*_pkg.sv; ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
 # The chains are stitched in the layout while the RTL ties the scan outputs low, so scan_out is
 # compared at neither side. The chain order is checked by the scan shift simulation.
 gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" --remove-port scan_out -o "$work/in/ref.v" \

@@ -12,6 +12,9 @@ test_name=$1
 out=$2
 segment=${3:-whole}
 build=${BUILD_DIR:-build}
+# RTL_DIR and BENCH_FILE name a patched copy of the design and its testbench.
+rtl_dir=${RTL_DIR:-rtl}
+bench=${BENCH_FILE:-tb/cepheus_me_tb.sv}
 threads=${NUM_THREADS:-3}
 time_limit=${ACTIVITY_TIMEOUT_S:-5400}
 
@@ -34,16 +37,16 @@ kit_files=(
   "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
 )
 netlists=("$build/me_engine/final.v" "$build/cepheus_me/final.v")
-for file in "${kit_files[@]}" "${netlists[@]}" tb/cepheus_me_tb.sv scripts/power/activity_window.sv; do
+for file in "${kit_files[@]}" "${netlists[@]}" "$bench" scripts/power/activity_window.sv; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 
 rtl_files=()
-for file in rtl/*.sv; do
+for file in "$rtl_dir"/*.sv; do
   if grep -qE '^\s*package\s' "$file"; then rtl_files=("$file" "${rtl_files[@]}"); else rtl_files+=("$file"); fi
 done
-printf '%s\n' "${rtl_files[@]}" "${kit_files[@]}" tb/cepheus_me_tb.sv scripts/power/activity_window.sv > "$out/rtl.f"
-printf '%s\n' "${kit_files[@]}" "${netlists[@]}" tb/cepheus_me_tb.sv scripts/power/activity_window.sv > "$out/gate.f"
+printf '%s\n' "${rtl_files[@]}" "${kit_files[@]}" "$bench" scripts/power/activity_window.sv > "$out/rtl.f"
+printf '%s\n' "${kit_files[@]}" "${netlists[@]}" "$bench" scripts/power/activity_window.sv > "$out/gate.f"
 
 tops=(--top cepheus_me_tb --top activity_window)
 
