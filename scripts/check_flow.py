@@ -80,6 +80,15 @@ def main():
     pins, tied = spare_pins(design)
     spares = [name for name, item in design["components"].items()
               if SPARE.match(name) and not item["master"].startswith("sg13g2_tie")]
+
+    # An ECO's final stage lists the spares that its edit took, and each of them must drive a load.
+    used_list = folder / "final_spares_used.txt"
+    used = set(used_list.read_text().split()) if used_list.exists() else set()
+    idle = [name for name in sorted(used) if name not in spares
+            or not any(pin in OUTPUT_PINS and len(design["nets"][net]) > 1 for pin, net in pins[name].items())]
+    if idle:
+        misses.append(("spares_used", f"{len(idle)} listed as used drive no load: {idle[:3]}"))
+    spares = [name for name in spares if name not in used]
     untied = [f"{name}/{pin}" for name in spares for pin, net in pins[name].items()
               if pin not in OUTPUT_PINS and net not in tied]
     loaded = [name for name in spares for pin, net in pins[name].items()
@@ -98,8 +107,8 @@ def main():
             status = 1
     for name in ZERO + SLACK:
         print(f"{args.level} {name} {figures[name]}")
-    print(f"{args.level} spares {count['spares_found']} of {count['spares_planned']}, {len(untied)} inputs untied, "
-          f"{len(loaded)} driving a load")
+    print(f"{args.level} spares {count['spares_found']} of {count['spares_planned']}, {len(used)} used by an ECO, "
+          f"{len(untied)} inputs of the others untied, {len(loaded)} of them driving a load")
     if not misses:
         print(f"FLOW PASS {args.level}")
     return status

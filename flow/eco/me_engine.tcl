@@ -1,7 +1,8 @@
 source flow/me_engine/setup.tcl
 source flow/eco/spare_eco.tcl
 
-read_db $build/final.odb
+# The base is the level's own final database unless BASE_DB names another.
+read_db [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "$build/final.odb"}]
 set block [ord::get_db_block]
 set name  [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "spare_eco"}]
 set cells [base_layers $block]
@@ -15,7 +16,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # EDIT
-set nets [apply_spare_edit $block $::env(EDIT)]
+set nets [apply_spare_edit $block $::env(EDIT) [expr {[info exists ::env(ECO_KEEP_GAINED)] && $::env(ECO_KEEP_GAINED)}]]
 puts "nets routed again: [join [lmap net $nets { $net getName }] {, }]"
 set out [open $build/${name}_nets.txt w]
 foreach net $nets { puts $out [$net getName] }

@@ -26,7 +26,7 @@ proc pin_nets {block} {
 # routes them globally again. The spares and their tie nets are freed of dont_touch for the edit,
 # which the database would otherwise refuse, and held again after it. Fails if a cell was added,
 # removed, resized or moved. Returns the nets to route.
-proc apply_spare_edit {block edit} {
+proc apply_spare_edit {block edit {keep_gained 0}} {
     if {![file readable $edit]} { error "no edit file $edit" }
     set cells [base_layers $block]
     set pins [pin_nets $block]
@@ -48,19 +48,25 @@ proc apply_spare_edit {block edit} {
     check_base_layers $block $cells
 
     set nets {}
+    set losing {}
     dict for {pin net} [pin_nets $block] {
         set before [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
         if {$before eq $net} continue
         foreach name [list $before $net] {
             if {$name ne "" && $name ni $nets} { lappend nets $name }
         }
+        if {$before ne "" && $before ni $losing} { lappend losing $before }
     }
     if {![llength $nets]} { error "the edit in $edit changed no connection" }
+
+    # A net that only gains pins keeps its wires where keep_gained is set, and the router adds the
+    # branches to the new pins. Every other net of the edit is routed anew.
     set routed {}
     foreach name $nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && (!$keep_gained || $name in $losing)} { odb::dbWire_destroy $wire }
         lappend routed $net
     }
     global_route -end_incremental
