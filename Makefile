@@ -17,6 +17,7 @@ include eco/eco.mk
 
 .PHONY: model model-test xcheck random-start
 .PHONY: all ci FORCE build-root pictures check-floorplan check-floorplan-fault check-flow tool-versions views signoff \
+        level-views views-1.1 signoff-1.1 \
         $(foreach s,$(STAGES) clock route final,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
 
 all: $(BUILD_DIR)/cepheus_me/final.gds pictures
@@ -619,8 +620,18 @@ $(foreach level,$(LEVELS),\
       $(eval $(call add_view,$(level),$(level)_$(mode)_$(corner).sdc,$(HANDOFF_SDC)/$(level)/$(level)_$(mode)_$(corner).sdc))\
       $(eval $(call add_view,$(level),$(level)_$(mode)_$(corner).lib,$(call abstract_dir,$(level))/$(level)_$(mode)_$(corner).lib)))))
 
-# A view that is no longer handed off is taken out of the folder.
-views: $(VIEW_FILES)
+# A view that is no longer handed off is taken out of the folder. views builds release 1.2's views
+# (the edited design, in the ECO's build) and views-1.1 release 1.1's.
+ifdef ECO_BASE
+views: level-views
+else
+views: eco-sources
+	$(ECO_MAKE) level-views
+
+views-1.1: level-views
+endif
+
+level-views: $(VIEW_FILES)
 	@for file in $(filter-out $(VIEW_FILES),$(wildcard $(VIEWS)/*/*)); do rm -f $$file; echo "removed $$file"; done
 
 # VIEW READ-BACK
@@ -792,7 +803,7 @@ prerequisites-fault:
 	$(call expect_failure,prerequisites,PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh \
 	  $(PREREQUISITE_ARGS) --module $(PYTHON):absent_package,Python package absent_package)
 
-PREREQUISITE_GOALS ?= signoff
+PREREQUISITE_GOALS ?= signoff signoff-1.1
 ifneq ($(filter $(PREREQUISITE_GOALS),$(MAKECMDGOALS)),)
 PREREQUISITES_STATUS := $(shell PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh $(PREREQUISITE_ARGS) >&2; echo $$?)
 ifneq ($(PREREQUISITES_STATUS),0)
@@ -813,20 +824,38 @@ views-ports:
 	@echo "VIEWS PORTS PASS: $(LEVELS), every mode and corner against the sign-off's reports"
 
 # WHOLE SIGN-OFF
-# Every level from its sources to GDS, the sign-off command at each level (the engine first, since
-# the top's run asks for the engine's), and the project's own scripts. Every step runs even when one
-# before it fails, a step that runs nothing fails, and the target fails at the end with the list of
-# failed steps. Outside CI.
-SIGNOFF_STEPS := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power views-ports
+# Both levels of release 1.1 from their sources to GDS, the sign-off command at each level (the engine
+# first, since the top's run asks for the engine's) and the project's own scripts; then the ECO of
+# release 1.2 on those databases, its sign-off at both levels and the own scripts again on the edited
+# design. Every step runs even when one before it fails, a step that runs nothing fails, and the
+# target fails at the end with the list of failed steps. signoff-1.1 is the first half alone.
+# Outside CI.
+SIGNOFF_STEPS  := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power views-ports
+SIGNOFF_CHECKS := level-views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
+ECO_CHECKS     := level-views views-check eco-views-arcs check-flow xcheck random-start scan-shift bist-netlist \
+                  eco-model-test eco-cases eco-flat eco-flat-release11
 
-signoff: prerequisites views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
-	@failed=""; \
+define signoff_base
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
-	$(MAKE) --no-print-directory signoff-steps || failed="$$failed own-steps"; \
+	$(MAKE) --no-print-directory signoff-steps || failed="$$failed own-steps"
+endef
+
+signoff-1.1: prerequisites $(SIGNOFF_CHECKS)
+	@failed=""; $(signoff_base); \
 	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	echo "WHOLE SIGN-OFF PASSED: both levels and $(words $(SIGNOFF_STEPS)) own steps"
+	echo "WHOLE SIGN-OFF PASSED: release 1.1, both levels and $(words $(SIGNOFF_STEPS)) own steps"
+
+signoff: prerequisites $(SIGNOFF_CHECKS) eco-sources
+	@failed=""; $(signoff_base); \
+	$(ECO_MAKE) -k $(ECO_CHECKS) || failed="$$failed eco-checks"; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$${level}_eco.toml --out $(ECO_DIR)/signoff/$$level || failed="$$failed signoff-$${level}_eco"; \
+	done; \
+	$(ECO_MAKE) signoff-steps || failed="$$failed eco-own-steps"; \
+	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed"; exit 1; fi; \
+	echo "WHOLE SIGN-OFF PASSED: releases 1.1 and 1.2, four configurations and $(words $(SIGNOFF_STEPS)) own steps on each design"
 
 # The own steps after the sign-off runs. Each must print its own PASS line, so that a step that
 # runs nothing fails: SIGNOFF_STEPS=pictures shows it.

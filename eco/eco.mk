@@ -3,10 +3,19 @@
 # of them under ECO_DIR/src, and the ECO's own results lie beside it: the synthesis of the patched
 # RTL, the edited engine and the top that takes it. The base databases are release 1.1's, built in
 # BUILD_DIR by the rules of the main Makefile.
-ECO_DIR     := $(BUILD_DIR)/eco
+#
+# Every rule on the ECO's databases runs in a second make with ECO_BASE set to the base's build
+# folder and BUILD_DIR to ECO_DIR, so that the main Makefile's own rules (views, scan, timing, power)
+# take the edited design. The final databases there come from the rules below, not from the flow.
+ifdef ECO_BASE
+ECO_DIR := $(BUILD_DIR)
+else
+ECO_DIR := $(BUILD_DIR)/eco
+endif
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+ECO_MAKE     = $(MAKE) --no-print-directory ECO_BASE=$(BUILD_DIR) BUILD_DIR=$(ECO_DIR) NUM_THREADS=$(NUM_THREADS)
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied
@@ -24,17 +33,82 @@ $(ECO_SRC)/applied: $(ECO_SRC)/sources.hash
 
 $(ECO_RTL): $(ECO_SRC)/applied ;
 
-# SYNTHESIS OF THE PATCHED RTL
-# The same script and settings as the base's synthesis, on the patched copy. It is the reference of
-# the equivalence proofs of the edited engine.
-$(ECO_DIR)/me_engine/synth.hash: $(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/me_engine/func.sdc FORCE | build-root
-	$(call write_hash,$(SYNTH_EFFORT) $(CLOCK_GATING) $(CLOCK_GATE_MIN_BITS))
+ifdef ECO_BASE
+# ECO BUILD
+# The patched RTL is the design here: its synthesis is the equivalence proofs' reference, and the
+# RTL runs and the gate-level activity take it with the patched testbench.
+RTL_FILES := $(ECO_RTL)
+export BUILD_DIR
+export RTL_DIR              := $(ECO_SRC)/rtl
+export BENCH_FILE           := $(ECO_SRC)/tb/cepheus_me_tb.sv
+export XCHECK_RTL_DIR       := $(abspath $(ECO_SRC)/rtl)
+export XCHECK_WORK          := $(abspath $(BUILD_DIR)/xcheck)
+export RANDOM_START_RTL_DIR := $(abspath $(ECO_SRC)/rtl)
+export RANDOM_START_WORK    := $(abspath $(BUILD_DIR)/random_start)
+export RANDOM_START_DESIGN  := designs/cepheus_me_eco.json
 
-$(ECO_DIR)/me_engine/synth.v: BUILD_DIR := $(ECO_DIR)
-$(ECO_DIR)/me_engine/synth.v: RTL_FILES := $(ECO_RTL)
-$(ECO_DIR)/me_engine/synth.v: $(ECO_DIR)/me_engine/synth.hash
-	$(call run_synthesis,me_engine,,$(SRAM_MASTERS_me_engine))
+# EDITED ENGINE
+# The edit rewires spares of release 1.1's final engine and routes only the nets whose pins changed.
+# A net that only gains pins keeps its wires. The wiring comparison lists the layers that changed.
+ECO_EDIT    := eco/me_engine.tcl
+ENGINE_BASE := $(ECO_BASE)/me_engine
+ENGINE_ECO  := $(BUILD_DIR)/me_engine
+ECO_COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl))
 
-.PHONY: eco-synth
-eco-synth: $(ECO_DIR)/me_engine/synth.v
+$(ENGINE_ECO)/spare_eco.hash: $(ENGINE_BASE)/final.odb $(ENGINE_BASE)/final.def $(ENGINE_BASE)/spares.tsv $(ECO_EDIT) \
+                              flow/eco/me_engine.tcl flow/eco/spare_eco.tcl flow/me_engine/setup.tcl $(ECO_COMMON_FLOW) FORCE | build-root
+	$(call write_hash,spare_eco keep_gained)
+
+$(ENGINE_ECO)/spare_eco.odb: $(ENGINE_ECO)/spare_eco.hash scripts/eco_wires.py
+	cp $(ENGINE_BASE)/spares.tsv $(ENGINE_ECO)/spares.tsv
+	$(call run_layout,me_engine,flow/eco/me_engine.tcl,spare_eco,BASE_DB=$(ENGINE_BASE)/final.odb EDIT=$(ECO_EDIT) ECO_KEEP_GAINED=1)
+	@cat $(ENGINE_ECO)/spare_eco_summary.rpt
+	@$(PYTHON) scripts/eco_wires.py --before $(ENGINE_BASE)/final.def --after $(ENGINE_ECO)/spare_eco.def \
+	  --routed $(ENGINE_ECO)/spare_eco_nets.txt me_engine > $(ENGINE_ECO)/spare_eco_wires.rpt; \
+	status=$$?; cat $(ENGINE_ECO)/spare_eco_wires.rpt; exit $$status
+
+$(ENGINE_ECO)/final.hash: $(ENGINE_ECO)/spare_eco.odb flow/eco/final.tcl flow/me_engine/setup.tcl $(ECO_COMMON_FLOW) \
+                          constraints/me_engine/flow.sdc FORCE
+	$(call write_hash,eco final)
+
+$(ENGINE_ECO)/final.odb: $(ENGINE_ECO)/final.hash
+	$(call run_layout,me_engine,flow/eco/final.tcl,final)
+
+# TOP
+# Nothing of the top's own changes: its final database, netlist, parasitics and reports are the
+# base's. Its GDS, its views and everything that reads the engine are made again here.
+ECO_TOP_FILES := final.odb final.def final.v final.sdc final.spef final_slow.spef final_typ.spef final_fast.spef \
+                 final.log final_checks.rpt final_spares.rpt spares.tsv
+
+$(addprefix $(BUILD_DIR)/cepheus_me/,$(ECO_TOP_FILES)): $(BUILD_DIR)/cepheus_me/%: $(ECO_BASE)/cepheus_me/% | build-root
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# The synthesis hints that the top's equivalence proof reads.
+$(BUILD_DIR)/cepheus_me/hints/hints.lec: $(ECO_BASE)/cepheus_me/hints/hints.lec
+	rm -rf $(@D) && mkdir -p $(dir $(@D)) && cp -r $(<D) $(@D)
+
+equiv-final-cepheus_me: $(BUILD_DIR)/cepheus_me/hints/hints.lec
+
+# ARCS AGAINST RELEASE 1.1
+# The edited engine's timing view of each mode and corner against release 1.1's, arc by arc. The edit
+# lies behind the port registers, so every arc must agree within the views check's tolerance.
+.PHONY: eco-views-arcs eco-views-arcs-fault
+eco_arcs = $(PYTHON) scripts/views/lib_compare.py --views $(1) --against $(ECO_BASE)/views/me_engine --level me_engine \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --tolerance-ps $(ARC_TOLERANCE_PS)
+
+eco-views-arcs: level-views scripts/views/lib_compare.py
+	@rm -rf $(VIEWS_CHECK)/arcs_release11 && mkdir -p $(VIEWS_CHECK)/arcs_release11
+	@$(call eco_arcs,$(VIEWS)/me_engine) > $(VIEWS_CHECK)/arcs_release11/summary.rpt 2>&1; \
+	status=$$?; cat $(VIEWS_CHECK)/arcs_release11/summary.rpt; exit $$status
+
+# The comparison has to fail on the edited views with one capture setup value 2 ps larger.
+eco-views-arcs-fault: level-views scripts/views/lib_compare.py scripts/views/lib_fault.py
+	@rm -rf $(FAULT_DIR)/eco_arcs && mkdir -p $(FAULT_DIR)/eco_arcs
+	cp $(VIEWS)/me_engine/me_engine_*_*.lib $(FAULT_DIR)/eco_arcs/
+	$(PYTHON) scripts/views/lib_fault.py --in $(VIEWS)/me_engine/me_engine_capture_fast.lib \
+	  --out $(FAULT_DIR)/eco_arcs/me_engine_capture_fast.lib --pin 'fill_data[0]' --type setup_rising --add-ps 2
+	$(call expect_failure,eco_views_arcs,$(call eco_arcs,$(FAULT_DIR)/eco_arcs),changed clk -> fill_data\[0\] setup_rising.*: 2\.00 ps)
+endif
+
 include eco/bench.mk

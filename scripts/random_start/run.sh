@@ -8,6 +8,7 @@ seeds=${RANDOM_START_SEEDS:-1 2 3 4 5 6 7 8}
 runs=${RANDOM_START_RUNS:-+test=resets}
 jobs=${NUM_THREADS:-4}
 time_limit=${RANDOM_START_TIMEOUT_S:-300}
+design=${RANDOM_START_DESIGN:-designs/cepheus_me.json}
 
 fail() {
   echo "RANDOM START FAIL: $*"
@@ -35,7 +36,7 @@ design = json.load(open(sys.argv[1]))
 names = design["bench"]["files"] if sys.argv[2] == "bench" else design["files"]
 for name in names:
     print(os.path.join(sys.argv[3], os.path.basename(name)) if sys.argv[2] == "rtl" else name)
-' "$root/designs/cepheus_me.json" "$@"
+' "$root/$design" "$@"
 }
 
 mkdir -p "$work" || fail "cannot make $work"

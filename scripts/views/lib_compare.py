@@ -179,6 +179,8 @@ def main():
     parser.add_argument("--require-same", nargs="*", default=[], help="modes whose views must agree with func")
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--list", type=int, default=6, help="added, removed and changed arcs listed")
+    parser.add_argument("--against", help="another release's views: each mode is compared with its own view there, "
+                                           "and every one must agree")
     args = parser.parse_args()
 
     faults = []
@@ -187,6 +189,9 @@ def main():
         for mode in args.modes:
             other = os.path.join(args.views, f"{args.level}_{mode}_{corner}.lib")
             name = f"{mode} against func at {corner}"
+            if args.against:
+                base = os.path.join(args.against, f"{args.level}_{mode}_{corner}.lib")
+                name = f"{mode} at {corner} against {args.against}"
             try:
                 lines, same = compare(base, other, name, args.tolerance_ps, args.list)
             except (OSError, ValueError) as error:
@@ -195,7 +200,7 @@ def main():
                 continue
             print("\n".join(lines))
             verdict = "same" if same else "different"
-            if mode in args.require_same:
+            if mode in args.require_same or args.against:
                 print(f"{name}: {verdict}, must be the same")
                 if not same:
                     faults.append(f"{name} differs")
