@@ -522,7 +522,7 @@ eco-metal-fault: $(BUILD_DIR)/me_engine/final.odb
 # CI
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \
     early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck random-start scan-shift \
-    bist-netlist
+    bist-netlist ci-eco
 
 clean-%:
 	rm -rf $(BUILD_DIR)/$*

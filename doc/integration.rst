@@ -13,6 +13,65 @@ What is seen at the ports and registers, including the field sequence and every 
 by the Cepheus-ME interface specification. These notes cover what the chip integrator needs beyond
 it.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with one metal-only fix in the engine, the center-first tie
+rule of the interface specification (Cost). Up to release 1.1 the corner position (``dx`` =
+``dy`` = -1) won every tie inside a candidate, so a flat area, a clipped highlight or a letterbox
+gave each block its left neighbour's vector minus a quarter pel in both axes, and the field crept
+along every block row up to the clamp. From release 1.2 the center position wins such ties, and a
+flat area keeps its candidates' vectors (design review, SR-5).
+
+The fix sits in the decision unit's two comparisons inside a candidate (plan, Tie order in the
+decision). It is made of eight spare gates of the engine's ``decision`` region and new wires
+between them. No cell was added, removed, resized or moved, the top's own netlist and wiring are
+release 1.1's, and all four engine instances take the same edited engine. The chip takes the new
+``cepheus_me.gds`` and the views of ``make views`` in place of release 1.1's. The top's outline,
+pins, pin order, abstract, supply taps and timing budgets are unchanged. The top's Liberty and SDC
+views are written again from the edited engine and agree with release 1.1's (see Read-back).
+
+.. list-table:: Masks of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - layers
+     - state
+   * - every front-end layer, ``Cont``
+     - unchanged (the same cells in the same places)
+   * - ``Metal1`` to ``Metal5``, ``Via1`` to ``Via4``
+     - changed inside the engine's outline
+   * - ``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``
+     - unchanged
+
+The detailed router routes the fix's new nets and the nets that gained or lost a pin on any layer
+up to Metal5. A lower top layer for those nets alone was tried and the router then routed every
+net with wires above that layer anew, so nine masks change. Nets that only gain a pin keep their
+wires and get a branch to the new pin.
+
+.. list-table:: Spares that the fix took, all from the ``decision`` region's first bundle
+   :header-rows: 1
+
+   * - spare
+     - use
+   * - ``spare_decision_nand3_1_0``
+     - pass 1 and lane 0's bit 0, inverted (two inputs on one net)
+   * - ``spare_decision_nand2_1_1``
+     - not lane 1 or (pass 1 and lane 0), to ``_20054_/A1``
+   * - ``spare_decision_nor2_1_1``, ``spare_decision_inv_1_0``
+     - lane 0 or pass 1, to ``_20054_/A2``
+   * - ``spare_decision_nand2_1_0``
+     - ``rows_pass[0]`` and ``row_step_q[0][0]`` (the center), inverted
+   * - ``spare_decision_a21oi_1_0``
+     - not ``row_sad_q`` or the center, to ``_19931_/B1`` (``B1`` of the a21oi on its tie)
+   * - ``spare_decision_inv_1_1``, ``spare_decision_o21ai_1_0``
+     - ``run_sad`` or (the center and not ``row_sad_q``), to ``_19931_/B2``
+
+The engine had 112 spares in ``decision``, 96 in ``cand`` and 80 in ``fetch``. The fix took 8 of
+the 112, so 104, 96 and 80 are left, and every spare outside the fix is still tied and open.
+Bit 1 of the running minimum's compare moved from ``_19931_``'s B pins to its A pins, since its B
+pair is the faster one. The longest new net runs 133 um (``eco_row_lt_a``), and the decision
+unit's pass and lane nets grew by up to 177 um to reach the bundle.
+
 Hand-off views
 --------------
 

@@ -183,6 +183,31 @@ Block n + 1's zero candidate needs no decision, so it is read in cycles 1 to 10 
 Edges 11 and 12 are the bubble. The left candidate's first read is never delayed by a fill
 write.
 
+Tie order in the decision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 a candidate's center position is taken first and its other eight follow in
+raster order (interface specification, Cost). Within a candidate the decision makes two
+comparisons, and each takes the later operand on a tie only where that operand is the center:
+
+- The row minimum of a pass compares lane step 1 (``dx`` = 0) with step 0 by "less or equal" in
+  the neighborhood's middle row, and keeps "less than" for step 2 and every other row.
+- The running minimum over a candidate's passes takes a row on a tie only where that row is the
+  middle one and its minimum is step 1.
+
+Where the middle row lies depends on the lane count. At 3 lanes each pass holds one row and pass 1
+is the middle one. The passes count 0 to 2, so the RTL tests its odd bit (``pass_index[0]``, then
+``rows_pass[0]``), and step 1 is the odd bit of ``row_step_q``. At 6 lanes pass 0 holds rows
+``dy`` = -1 and 0, so the middle row is row 1 of pass 0, and pass 1 holds ``dy`` = 1 alone. At 9
+lanes the one pass holds all three rows and row 1 is the middle one. The type order across
+candidates and its strict compare stay as they are.
+
+In gates the change enters each comparison's bit 0. A comparison a < b counts bit 0 only through
+the AND of (not a0) and b0, and while the center condition holds the two inputs of that AND are
+replaced so that it reads (not a0) or b0, which makes the comparison a <= b. At 3 lanes that is
+eight spare gates of the decision unit (run record Release 1.2 ECO), and it adds two gates to the
+start of the running minimum's compare chain, the engine's new worst path.
+
 Window store
 ------------
 

@@ -33,6 +33,29 @@ $(ECO_SRC)/applied: $(ECO_SRC)/sources.hash
 
 $(ECO_RTL): $(ECO_SRC)/applied ;
 
+# The ECO's layout at both levels, from release 1.1's final databases in BUILD_DIR.
+.PHONY: eco-synth eco-layout
+ifndef ECO_BASE
+eco-synth: eco-sources
+	$(ECO_MAKE) $(ECO_DIR)/me_engine/synth.v
+
+# The kit's extra DRC rules on release 1.2's top GDS, which the release configurations leave out.
+# Outside make signoff: it takes hours, and needs the ECO engine's sign-off run.
+.PHONY: drc-extra
+drc-extra:
+	signoff run signoff/cepheus_me_drc.toml --only drc --out $(ECO_DIR)/signoff/drc_extra
+
+eco-layout: $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.gds eco-sources
+	$(ECO_MAKE) $(ECO_DIR)/me_engine/final.gds $(ECO_DIR)/cepheus_me/final.gds
+
+# CI takes the ECO stage on the routed base, the ECO's own model, case and flat checks, and the
+# sign-off's lock, design and bench checks of both ECO configurations.
+.PHONY: ci-eco
+ci-eco: eco-layout eco-model-test eco-cases eco-flat eco-flat-release11
+	signoff run signoff/me_engine_eco.toml --only lock,design,bench --out $(ECO_DIR)/signoff/me_engine.function
+	signoff run signoff/cepheus_me_eco.toml --only lock,design,bench --out $(ECO_DIR)/signoff/cepheus_me.function
+endif
+
 ifdef ECO_BASE
 # ECO BUILD
 # The patched RTL is the design here: its synthesis is the equivalence proofs' reference, and the
