@@ -115,10 +115,12 @@ equiv-final-cepheus_me: $(BUILD_DIR)/cepheus_me/hints/hints.lec
 
 # ARCS AGAINST RELEASE 1.1
 # The edited engine's timing view of each mode and corner against release 1.1's, arc by arc. The edit
-# lies behind the port registers, so every arc must agree within the views check's tolerance.
+# lies behind the port registers, so every port arc must agree within the views check's tolerance.
+# The clock's minimum period follows the worst path inside the engine, which the edit moves, so it
+# is printed and not held.
 .PHONY: eco-views-arcs eco-views-arcs-fault
 eco_arcs = $(PYTHON) scripts/views/lib_compare.py --views $(1) --against $(ECO_BASE)/views/me_engine --level me_engine \
-	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --tolerance-ps $(ARC_TOLERANCE_PS)
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --tolerance-ps $(ARC_TOLERANCE_PS) --exempt minimum_period
 
 eco-views-arcs: level-views scripts/views/lib_compare.py
 	@rm -rf $(VIEWS_CHECK)/arcs_release11 && mkdir -p $(VIEWS_CHECK)/arcs_release11

@@ -68,10 +68,11 @@ Checks on the working build
 
    * - check
      - result
-   * - ``signoff run signoff/me_engine_eco.toml``
-     - 30 checks passed (equiv against the patched synthesis, rtl, frozen, goals with no cell added,
-       removed, resized or moved, bench with the flat and ties runs, mutants as release 1.1),
-       record failed until the configuration's row was recorded
+   * - ``signoff run signoff/me_engine_eco.toml --record``
+     - SIGNOFF PASS, 31 checks (equiv against the patched synthesis, rtl, frozen, goals with no cell
+       added, removed, resized or moved, bench with the flat and ties runs, mutants with the
+       survivors of release 1.1, the old tie rule as a bench fault); its figures are recorded in
+       ``runs/signoff.csv``
    * - ``make eco-flat``, ``make eco-flat-release11``
      - the flat case passes on the patched RTL and fails on release 1.1's at the first refined
        vector (``runs/eco_flat.rst``)
@@ -81,3 +82,11 @@ Checks on the working build
      - pass
    * - flow check of the edited engine
      - fails on setup as above, listed
+   * - view read-back timing of the edited engine at slow (``make views-check``)
+     - fails on the same path, -0.058 ns in ``func`` and ``mbist``, since it times the hand-off SPEF,
+       which is the layout tool's extraction; not listed, so ``make signoff`` fails on it
+   * - engine views of every mode and corner against release 1.1's (``make eco-views-arcs``)
+     - 716 arcs each, none added or removed, largest port arc change 0.25 ps at slow, 0.16 ps at
+       typ and 0.09 ps at fast (``clk -> cand_data[4]`` hold); the clock's minimum period grows by
+       325, 293 and 158 ps, because it follows the engine's worst inside path, and is printed but
+       not held

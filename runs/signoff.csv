@@ -26,3 +26,16 @@ me_engine,setup_slack_ns,0.519746
 me_engine,synth_cells,21075
 me_engine,timed_endpoints,29936
 me_engine,wire_length_um,1.4765e+06
+me_engine_eco,bench_block_cycles,243
+me_engine_eco,cell_area_um2,409298
+me_engine_eco,core_area_um2,1.00065e+06
+me_engine_eco,die_area_um2,1.01619e+06
+me_engine_eco,excepted_endpoints,0
+me_engine_eco,exceptions,4
+me_engine_eco,hold_slack_ns,0.089889
+me_engine_eco,period_ns,6.45
+me_engine_eco,power_mw,50.3039
+me_engine_eco,setup_slack_ns,0.307947
+me_engine_eco,synth_cells,21117
+me_engine_eco,timed_endpoints,29936
+me_engine_eco,wire_length_um,1.50268e+06

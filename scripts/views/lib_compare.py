@@ -124,7 +124,7 @@ def label(key):
     return text
 
 
-def compare(base_path, other_path, name, tolerance, listed):
+def compare(base_path, other_path, name, tolerance, listed, exempt=()):
     """Lines on the other view's arcs against the base view's, and whether the two agree."""
     base_attributes, base_arcs = contents(parse(base_path))
     other_attributes, other_arcs = contents(parse(other_path))
@@ -133,6 +133,7 @@ def compare(base_path, other_path, name, tolerance, listed):
 
     worst = (0.0, None)
     changed = []
+    noted = []
     for key in sorted(set(base_arcs) & set(other_arcs)):
         base, other = base_arcs[key], other_arcs[key]
         if set(base) != set(other):
@@ -144,9 +145,11 @@ def compare(base_path, other_path, name, tolerance, listed):
                 largest = float("inf")
                 break
             largest = max([largest] + [abs(a - b) * 1000 for a, b in zip(base[table][1], other[table][1])])
-        if largest > worst[0]:
+        if largest > worst[0] and key[2] not in exempt:
             worst = (largest, key)
-        if largest > tolerance:
+        if largest > tolerance and key[2] in exempt:
+            noted.append(f"  exempt {label(key)}: {largest:.2f} ps")
+        elif largest > tolerance:
             changed.append((largest, key, f"{largest:.2f} ps"))
 
     attribute_changes = []
@@ -167,6 +170,7 @@ def compare(base_path, other_path, name, tolerance, listed):
             lines.append(f"  {title} ... {len(items) - listed} more")
     lines.extend(f"  changed {label(key)}: {text}" for _, key, text in sorted(changed, reverse=True)[:listed])
     lines.extend(f"  pin attribute {text}" for text in attribute_changes[:listed])
+    lines.extend(noted)
     return lines, not added and not removed and not changed and not attribute_changes
 
 
@@ -179,6 +183,8 @@ def main():
     parser.add_argument("--require-same", nargs="*", default=[], help="modes whose views must agree with func")
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--list", type=int, default=6, help="added, removed and changed arcs listed")
+    parser.add_argument("--exempt", nargs="*", default=[],
+                        help="timing types reported but not held to the tolerance, such as minimum_period")
     parser.add_argument("--against", help="another release's views: each mode is compared with its own view there, "
                                            "and every one must agree")
     args = parser.parse_args()
@@ -193,7 +199,7 @@ def main():
                 base = os.path.join(args.against, f"{args.level}_{mode}_{corner}.lib")
                 name = f"{mode} at {corner} against {args.against}"
             try:
-                lines, same = compare(base, other, name, args.tolerance_ps, args.list)
+                lines, same = compare(base, other, name, args.tolerance_ps, args.list, args.exempt)
             except (OSError, ValueError) as error:
                 print(f"{name}: cannot compare: {error}")
                 faults.append(f"{name} not compared")
