@@ -832,7 +832,7 @@ views-ports:
 # Outside CI.
 SIGNOFF_STEPS  := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power views-ports
 SIGNOFF_CHECKS := level-views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
-ECO_CHECKS     := level-views views-check eco-views-arcs check-flow xcheck random-start scan-shift bist-netlist \
+ECO_CHECKS     := level-views views-check eco-views-arcs eco-top-frozen check-flow xcheck random-start scan-shift bist-netlist \
                   eco-model-test eco-cases eco-flat eco-flat-release11
 
 define signoff_base

@@ -113,6 +113,22 @@ $(BUILD_DIR)/cepheus_me/hints/hints.lec: $(ECO_BASE)/cepheus_me/hints/hints.lec
 
 equiv-final-cepheus_me: $(BUILD_DIR)/cepheus_me/hints/hints.lec
 
+# The top's own layout and netlist must be release 1.1's, byte for byte. This stands in for the
+# sign-off's frozen check, which stops on a final DEF equal to its start.
+.PHONY: eco-top-frozen eco-top-frozen-fault
+eco_top_compare = for file in final.def final.v; do cmp $(ECO_BASE)/cepheus_me/$$file $(1)/$$file || exit 1; done
+
+eco-top-frozen: $(BUILD_DIR)/cepheus_me/final.def $(BUILD_DIR)/cepheus_me/final.v
+	@$(call eco_top_compare,$(BUILD_DIR)/cepheus_me)
+	@echo "ECO TOP FROZEN PASS: the top's final DEF and netlist are release 1.1's"
+
+# A copy of the top's DEF with one placement moved by one database unit.
+eco-top-frozen-fault: $(BUILD_DIR)/cepheus_me/final.def $(BUILD_DIR)/cepheus_me/final.v
+	@rm -rf $(FAULT_DIR)/eco_top && mkdir -p $(FAULT_DIR)/eco_top
+	cp $(BUILD_DIR)/cepheus_me/final.v $(FAULT_DIR)/eco_top/
+	sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(BUILD_DIR)/cepheus_me/final.def > $(FAULT_DIR)/eco_top/final.def
+	$(call expect_failure,eco_top_frozen,sh -c '$(call eco_top_compare,$(FAULT_DIR)/eco_top)',final.def differ)
+
 # ARCS AGAINST RELEASE 1.1
 # The edited engine's timing view of each mode and corner against release 1.1's, arc by arc. The edit
 # lies behind the port registers, so every port arc must agree within the views check's tolerance.
