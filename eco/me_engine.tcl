@@ -5,7 +5,8 @@
 # bit 0 as the pair (not a0, b0), whose AND is the only way bit 0 counts. While c is high, the pairs
 # (not a0 or c and b0, b0 or c) and (not a0 or c, b0 or c and not a0) AND to (not a0 or b0), which
 # makes it a <= b, and they are the old pair while c is low. Every gate comes from the spare bundle
-# of the decision unit between the two comparisons.
+# of the decision unit between the two comparisons, and the inverters that fed the two gates before
+# serve again.
 
 # Instance names hold brackets and dollar signs, so pins are found by exact name in the database.
 proc iterm {pin} {
@@ -39,23 +40,20 @@ set pass_odd  [net_of {line_tag[9][3]$_DFF_P_/Q}]
 set lane0_sad [net_of {g_lane[0].u_lane.sad[0]$_DFFE_PP_/Q}]
 set lane1_sad [net_of {g_lane[1].u_lane.sad[0]$_DFFE_PP_/Q}]
 
-# a NAND3 with two inputs on one net is a NAND2
-rewire spare_decision_nand3_1_0/A $pass_odd
-rewire spare_decision_nand3_1_0/B $pass_odd
-rewire spare_decision_nand3_1_0/C $lane0_sad
-rewire spare_decision_nand3_1_0/Y eco_row_tie_n
+# not lane 1, or pass 1 and lane 0: the inverse of an a21oi on the inverter that fed the gate before
+set lane1_inv [net_of _20052_/Y]
+rewire spare_decision_a21oi_1_0/A1 $pass_odd
+rewire spare_decision_a21oi_1_0/A2 $lane0_sad
+rewire spare_decision_a21oi_1_0/B1 $lane1_inv
+rewire spare_decision_a21oi_1_0/Y eco_row_lt_a_n
+rewire spare_decision_inv_1_1/A eco_row_lt_a_n
+rewire spare_decision_inv_1_1/Y eco_row_lt_a
 
-# not lane 1, or pass 1 and lane 0
-rewire spare_decision_nand2_1_1/A $lane1_sad
-rewire spare_decision_nand2_1_1/B eco_row_tie_n
-rewire spare_decision_nand2_1_1/Y eco_row_lt_a
-
-# lane 0, or pass 1
-rewire spare_decision_nor2_1_1/A $lane0_sad
-rewire spare_decision_nor2_1_1/B $pass_odd
-rewire spare_decision_nor2_1_1/Y eco_row_or_n
-rewire spare_decision_inv_1_0/A eco_row_or_n
-rewire spare_decision_inv_1_0/Y eco_row_lt_b
+# lane 0, or pass 1: a mux selected by its input 1 is an OR
+rewire spare_decision_mux2_1_0/A0 $lane0_sad
+rewire spare_decision_mux2_1_0/A1 $pass_odd
+rewire spare_decision_mux2_1_0/S $pass_odd
+rewire spare_decision_mux2_1_0/X eco_row_lt_b
 
 rewire _20054_/A1 eco_row_lt_a
 rewire _20054_/A2 eco_row_lt_b
@@ -68,22 +66,26 @@ set step0      [net_of {u_decision.row_step_q[0][0]$_DFFE_PP_/Q}]
 set row_sad    [net_of {u_decision.row_sad_q[0][0]$_DFFE_PP_/Q}]
 set run_sad    [net_of {u_decision.run_sad[0]$_DFFE_PP_/Q}]
 
+# not row_sad_q, or the center: an o21ai with A1 and A2 on one net is a NAND2
+set row_sad_inv [net_of _19929_/Y]
 rewire spare_decision_nand2_1_0/A $rows_pass0
 rewire spare_decision_nand2_1_0/B $step0
 rewire spare_decision_nand2_1_0/Y eco_pick_center_n
-
-# not row_sad_q, or the center: an a21oi with B1 left on its tie is a NAND2
-rewire spare_decision_a21oi_1_0/A1 $row_sad
-rewire spare_decision_a21oi_1_0/A2 eco_pick_center_n
-rewire spare_decision_a21oi_1_0/Y eco_pick_lt_a
+rewire spare_decision_o21ai_1_0/A1 $row_sad
+rewire spare_decision_o21ai_1_0/A2 $row_sad
+rewire spare_decision_o21ai_1_0/B1 eco_pick_center_n
+rewire spare_decision_o21ai_1_0/Y eco_pick_lt_a
 
 # run_sad, or the center and not row_sad_q
-rewire spare_decision_inv_1_1/A $run_sad
-rewire spare_decision_inv_1_1/Y eco_run_sad_n
-rewire spare_decision_o21ai_1_0/A1 eco_pick_center_n
-rewire spare_decision_o21ai_1_0/A2 $row_sad
-rewire spare_decision_o21ai_1_0/B1 eco_run_sad_n
-rewire spare_decision_o21ai_1_0/Y eco_pick_lt_b
+rewire spare_decision_nand3_1_0/A $rows_pass0
+rewire spare_decision_nand3_1_0/B $step0
+rewire spare_decision_nand3_1_0/C $row_sad_inv
+rewire spare_decision_nand3_1_0/Y eco_pick_tie_n
+rewire spare_decision_inv_1_0/A $run_sad
+rewire spare_decision_inv_1_0/Y eco_run_sad_n
+rewire spare_decision_nand2_1_1/A eco_pick_tie_n
+rewire spare_decision_nand2_1_1/B eco_run_sad_n
+rewire spare_decision_nand2_1_1/Y eco_pick_lt_b
 
 # The gate's B pair is its faster one, so the late pair of bit 0 takes it and bit 1 moves to A.
 set bit1_a [net_of _19931_/B2]
