@@ -55,24 +55,23 @@ wires and get a branch to the new pin.
 
    * - spare
      - use
-   * - ``spare_decision_nand3_1_0``
-     - pass 1 and lane 0's bit 0, inverted (two inputs on one net)
-   * - ``spare_decision_nand2_1_1``
-     - not lane 1 or (pass 1 and lane 0), to ``_20054_/A1``
-   * - ``spare_decision_nor2_1_1``, ``spare_decision_inv_1_0``
-     - lane 0 or pass 1, to ``_20054_/A2``
-   * - ``spare_decision_nand2_1_0``
-     - ``rows_pass[0]`` and ``row_step_q[0][0]`` (the center), inverted
-   * - ``spare_decision_a21oi_1_0``
-     - not ``row_sad_q`` or the center, to ``_19931_/B1`` (``B1`` of the a21oi on its tie)
-   * - ``spare_decision_inv_1_1``, ``spare_decision_o21ai_1_0``
-     - ``run_sad`` or (the center and not ``row_sad_q``), to ``_19931_/B2``
+   * - ``spare_decision_a21oi_1_0``, ``spare_decision_inv_1_1``
+     - not lane 1 or (pass 1 and lane 0), to ``_20054_/A1``, from the inverter ``_20052_`` that
+       fed that pin before
+   * - ``spare_decision_mux2_1_0``
+     - lane 0 or pass 1 (selected by pass 1), to ``_20054_/A2``
+   * - ``spare_decision_nand2_1_0``, ``spare_decision_o21ai_1_0``
+     - not ``row_sad_q`` or the center (``rows_pass[0]`` and ``row_step_q[0][0]``), to
+       ``_19931_/B1``, the o21ai with both A inputs on one net
+   * - ``spare_decision_nand3_1_0``, ``spare_decision_inv_1_0``, ``spare_decision_nand2_1_1``
+     - ``run_sad`` or (the center and not ``row_sad_q``), to ``_19931_/B2``, from the inverter
+       ``_19929_`` that fed ``_19931_`` before
 
 The engine had 112 spares in ``decision``, 96 in ``cand`` and 80 in ``fetch``. The fix took 8 of
 the 112, so 104, 96 and 80 are left, and every spare outside the fix is still tied and open.
 Bit 1 of the running minimum's compare moved from ``_19931_``'s B pins to its A pins, since its B
-pair is the faster one. The longest new net runs 133 um (``eco_row_lt_a``), and the decision
-unit's pass and lane nets grew by up to 177 um to reach the bundle.
+pair is the faster one. The longest new net runs 117 um (``eco_row_lt_b``), and the decision
+unit's pass and lane nets grew by up to 183 um (``rows_pass[0]``) to reach the bundle.
 
 Hand-off views
 --------------

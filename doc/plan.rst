@@ -206,7 +206,8 @@ In gates the change enters each comparison's bit 0. A comparison a < b counts bi
 the AND of (not a0) and b0, and while the center condition holds the two inputs of that AND are
 replaced so that it reads (not a0) or b0, which makes the comparison a <= b. At 3 lanes that is
 eight spare gates of the decision unit (run record Release 1.2 ECO), and it adds two gates to the
-start of the running minimum's compare chain, the engine's new worst path.
+start of the running minimum's compare chain, the engine's new worst path. Release 1.1's inverters
+of ``not a0`` feed the new gates.
 
 Window store
 ------------

@@ -112,6 +112,16 @@ $(BUILD_DIR)/cepheus_me/hints/hints.lec: $(ECO_BASE)/cepheus_me/hints/hints.lec
 	rm -rf $(@D) && mkdir -p $(dir $(@D)) && cp -r $(<D) $(@D)
 
 equiv-final-cepheus_me: $(BUILD_DIR)/cepheus_me/hints/hints.lec
+check-flow: $(addprefix $(BUILD_DIR)/cepheus_me/,final.def final.log final_checks.rpt final_spares.rpt)
+
+# The flow check has to fail where the used list names a spare that drives nothing.
+.PHONY: eco-spares-used-fault
+eco-spares-used-fault: $(ENGINE_ECO)/final.odb
+	@rm -rf $(FAULT_DIR)/spares_used && mkdir -p $(FAULT_DIR)/spares_used/me_engine
+	cp $(addprefix $(ENGINE_ECO)/,final.def final.log final_checks.rpt final_spares.rpt final_spares_used.txt) \
+	  $(FAULT_DIR)/spares_used/me_engine/
+	echo spare_decision_xor2_1_0 >> $(FAULT_DIR)/spares_used/me_engine/final_spares_used.txt
+	$(call expect_failure,spares_used,$(PYTHON) scripts/check_flow.py --build $(FAULT_DIR)/spares_used me_engine,^FAIL flow_me_engine:spares_used 1 listed as used drive no load)
 
 # The top's own layout and netlist must be release 1.1's, byte for byte. This stands in for the
 # sign-off's frozen check, which stops on a final DEF equal to its start.
