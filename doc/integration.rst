@@ -30,7 +30,7 @@ release 1.1's, and all four engine instances take the same edited engine. The ch
 ``cepheus_me.gds`` and the views of ``make views`` in place of release 1.1's. The top's outline,
 pins, pin order, abstract, supply taps and timing budgets are unchanged. The engine's Liberty views
 of every mode and corner have release 1.1's 716 arcs, and no port arc moved by more than 0.25 ps
-(``make eco-views-arcs``). Only the clock's minimum period changed, by up to 325 ps at slow, since
+(``make eco-views-arcs``). Only the clock's minimum period changed, by up to 248 ps at slow, since
 it follows the engine's worst inside path, which the fix lengthened.
 
 .. list-table:: Masks of release 1.2 against release 1.1

@@ -3,7 +3,7 @@ Release 1.2 ECO
 
 Release 1.2 changes the tie order inside a candidate to center first (interface specification,
 Cost) by a metal-only edit of release 1.1's final engine. The figures below come from the working
-build of commit ``f0a2137``, whose release 1.1 databases equal those of the release 1.1 run at
+build of the commit that adds this record, whose release 1.1 databases equal those of the release 1.1 run at
 ``f3791f9``. The release run of 1.2 from a fresh clone has not been made yet.
 
 Edit
@@ -11,18 +11,33 @@ Edit
 
 The edit (``eco/me_engine.tcl``) rewires eight spares of the decision unit's first bundle, which
 lies between the two comparisons it changes, and two inputs each of the comparisons' bit-0 gates
-``_20054_`` (row minimum) and ``_19931_`` (running minimum). The stage (``flow/eco/me_engine.tcl``)
-found no cell added, removed, resized or moved, and the router left no violation. It routed 22
-nets again, 8 of them new, and took up 3 neighbouring nets (``_02122_``, ``_02148_``,
-``net2351``). The supply wiring is unchanged. The longest new net is 133 um, and the pass and lane
-nets that reach the bundle grew by up to 177 um.
+``_20054_`` (row minimum) and ``_19931_`` (running minimum). The inverters that fed those inputs in
+release 1.1 feed the new gates. The stage (``flow/eco/me_engine.tcl``) found no cell added,
+removed, resized or moved, and the router left no violation. It routed 22 nets again, 8 of them
+new, and took up 2 neighbouring nets (``_02148_``, ``net2351``). The supply wiring is unchanged.
+The longest new net is 117 um, and ``rows_pass[0]`` grew by 183 um to reach the bundle.
 
-The first edit took pass 1 and the center step by their full compare, and took three gates from
-the decision unit's second bundle, 300 um east. The engine's worst setup slack in the flow's
-final report fell to -1.521 ns, from a NAND3 and a NAND2 driving 62 fF each on the running
-minimum's bit 0. Passes and steps count 0 to 2 at three lanes, so the RTL patch now tests their odd
-bit, and every gate of the edit comes from the first bundle. Moving the late pair to the faster B
-inputs of ``_19931_`` gained another 40 ps.
+Three mappings were laid out before this one, each judged by the flow's final report at slow.
+
+.. list-table:: Mappings of the edit and the engine's worst setup slack in the flow's final report
+   :header-rows: 1
+
+   * - mapping
+     - setup (ns)
+     - cause
+   * - full compare of pass 1 and step 1, three gates from the second bundle 300 um east
+     - -1.521
+     - a NAND3 and a NAND2 driving 62 fF each on the running minimum's bit 0
+   * - odd-bit tests (the RTL patch now tests ``pass_index[0]``, ``rows_pass[0]`` and
+       ``row_step_q[0][0]``, since passes and steps count 0 to 2), first bundle only
+     - -0.098
+     - ``rows_pass[0]`` now drives 0.085 pF (slew 0.54 ns), then a NAND2 with fanout 2 and an o21ai
+   * - the same with the late pair on ``_19931_``'s faster B inputs
+     - -0.058
+     - as above
+   * - each late input through its own two gates, NAND3 then NAND2, release 1.1's inverters reused
+     - +0.019
+     - 
 
 .. list-table:: Engine timing, release 1.1 against release 1.2 (slow corner, func)
    :header-rows: 1
@@ -32,22 +47,19 @@ inputs of ``_19931_`` gained another 40 ps.
      - release 1.2
    * - setup, layout tool's final report (ns)
      - +0.267
-     - -0.058
+     - +0.019
    * - hold, layout tool's final report (ns)
      - +0.081
      - +0.081
    * - setup, sign-off (ns)
      - +0.520
-     - +0.308
+     - +0.371
    * - hold, sign-off (ns)
      - +0.090
      - +0.090
 
 The sign-off figures of release 1.1 are from its release run, those of release 1.2 from
-``signoff run signoff/me_engine_eco.toml`` on the working build. The layout tool's own extraction
-puts the new worst path (``rows_pass[0]`` through the edit to ``cand_y[11]``) 58 ps short, so the
-flow check of the edited engine fails, and ``signoff/pending`` lists it. Sign-off's own extraction
-gives the path +0.308 ns.
+``signoff run signoff/me_engine_eco.toml --record`` on the working build.
 
 Masks
 -----
@@ -78,15 +90,50 @@ Checks on the working build
        vector (``runs/eco_flat.rst``)
    * - ``make eco-cases``, ``make eco-model-test``
      - pass
-   * - four-state reset, random starts, scan shift and capture, BIST on the edited netlists
+   * - four-state reset, random starts, scan shift and capture, BIST, flow check (8 spares used by
+       the ECO, the others tied and open), the top's DEF and netlist against release 1.1's, every
+       view read-back of ``make views-check`` on the ECO's views
      - pass
-   * - flow check of the edited engine
-     - fails on setup as above, listed
-   * - view read-back timing of the edited engine at slow (``make views-check``)
-     - fails on the same path, -0.058 ns in ``func`` and ``mbist``, since it times the hand-off SPEF,
-       which is the layout tool's extraction; not listed, so ``make signoff`` fails on it
+
+The own steps after the sign-off (equivalence of both final netlists, flat timing, grid report,
+idle power, port slacks against the sign-off's reports) were not run on the ECO's databases in
+this build. They run in ``make signoff``.
    * - engine views of every mode and corner against release 1.1's (``make eco-views-arcs``)
-     - 716 arcs each, none added or removed, largest port arc change 0.25 ps at slow, 0.16 ps at
-       typ and 0.09 ps at fast (``clk -> cand_data[4]`` hold); the clock's minimum period grows by
-       325, 293 and 158 ps, because it follows the engine's worst inside path, and is printed but
-       not held
+     - 716 arcs each, none added or removed, largest port arc change 0.25 ps at slow, 0.14 ps at
+       typ and 0.08 ps at fast (``cand_data`` hold); the clock's minimum period, which follows the
+       engine's worst inside path, grows by 248, 235 and 122 ps, and is printed but not held
+   * - ``signoff run signoff/cepheus_me_eco.toml --record``
+     - SIGNOFF OPEN, 30 checks passed (setup +0.180 ns, hold +0.045 ns, as release 1.1, with the
+       edited engine's GDS, views and netlist in gatesim); frozen stops with "frozen.start is the
+       final layout itself", since the top's own layout is release 1.1's, and is a tool row of
+       ``signoff/pending`` with ``make eco-top-frozen`` in its place
+
+Sign-off excerpts
+-----------------
+
+The last lines of both runs on the working build::
+
+    PASS  equiv        6 of 6 items passed, 68 s
+    PASS  bench        15 of 15 items passed, 76 s
+    PASS  slack        84 of 84 items passed, 109 s
+    PASS  frozen       11 of 11 items passed, 111 s
+    PASS  rtl          6 of 6 items passed, 272 s
+    PASS  gatesim      24 of 24 items passed, 273 s
+    PASS  lvs          10 of 10 items passed, 336 s
+    PASS  mutants      2 of 2 items passed, 341 s
+    PASS  drc          3 of 3 items passed, 666 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 84 s
+    SIGNOFF PASS me_engine_eco: 31 passed; not applicable: rebuilt, levels, record
+
+    OPEN  frozen       0 of 1 items passed, 6 s
+    PASS  slack        96 of 96 items passed, 128 s
+    PASS  bench        16 of 16 items passed, 135 s
+    PASS  equiv        6 of 6 items passed, 138 s
+    PASS  macros       11 of 11 items passed, 167 s
+    PASS  rtl          6 of 6 items passed, 215 s
+    PASS  gatesim      24 of 24 items passed, 421 s
+    PASS  lvs          11 of 11 items passed, 599 s
+    PASS  drc          3 of 3 items passed, 628 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN cepheus_me_eco (not signed off): 30 passed; open: frozen; not applicable: rebuilt, faults, record

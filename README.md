@@ -16,12 +16,12 @@ is still commit `051188f`, and `runs/release.rst` keeps both records.
 
 Release 1.2, in progress, is release 1.1's layout with one metal-only fix in the engine: the
 center-first tie rule of the interface specification, made of eight spare gates of the decision
-unit (`runs/eco_release12.rst`). On the working build of `f0a2137` the engine's ECO configuration
-gave SIGNOFF PASS (setup +0.308 ns, hold +0.090 ns), and its port arcs agree with release 1.1's
-within 0.25 ps. On the layout tool's own extraction the new worst path is 58 ps short, so the
-engine's flow check (listed in `signoff/pending`) and the view read-back timing fail. The release
-run from a fresh clone has not been made yet, so release 1.2 is not signed off and the table below
-is release 1.1's. `make signoff` now builds and signs off both
+unit (`runs/eco_release12.rst`). On the working build the engine's ECO configuration gave SIGNOFF
+PASS (setup +0.371 ns, hold +0.090 ns), its port arcs agree with release 1.1's within 0.25 ps, and
+the top's gave SIGNOFF OPEN with one tool row (its frozen check cannot compare a layout equal to
+its start, and `make eco-top-frozen` stands in). The release run from a fresh clone has not been
+made yet, so release 1.2 is not signed off and the table below is release 1.1's.
+`make signoff` now builds and signs off both
 releases, `make signoff-1.1` and `make views-1.1` release 1.1 alone.
 
 ![cepheus_me routed: the four engines along the north, the top's band and SRAM pairs along the south](runs/cepheus_me_routed.png)
