@@ -95,9 +95,12 @@ Checks on the working build
        view read-back of ``make views-check`` on the ECO's views
      - pass
 
-The own steps after the sign-off (equivalence of both final netlists, flat timing, grid report,
-idle power, port slacks against the sign-off's reports) were not run on the ECO's databases in
-this build. They run in ``make signoff``.
+Of the own steps after the sign-off, the equivalence proofs of both final netlists against the
+patched RTL passed, and flat timing of the top with the four edited engine netlists passed (setup
++0.019 ns in ``func`` and ``mbist`` at slow, the engine's path through the edit on the layout
+tool's extraction; hold +0.018 ns at fast). The grid report, idle power and the port slacks against
+the sign-off's reports were not run on the ECO's databases in this build. They run in
+``make signoff``.
    * - engine views of every mode and corner against release 1.1's (``make eco-views-arcs``)
      - 716 arcs each, none added or removed, largest port arc change 0.25 ps at slow, 0.14 ps at
        typ and 0.08 ps at fast (``cand_data`` hold); the clock's minimum period, which follows the
