@@ -171,9 +171,20 @@ def read_signoff(folder, build, level):
 
     # A run on another layout than the one reported on is stale.
     layout = build / level / "final.def"
-    digests = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(f"{level}/final.def")]
-    if len(digests) != 1:
-        result["state"] = f"the run names no {level}/final.def among its inputs"
+    # The run's own configuration names the layout it signed off; an ECO's run also reads its
+    # frozen start, which is another final.def.
+    config = Path("signoff") / f"{report.get('name')}.toml"
+    if not config.is_file():
+        result["state"] = f"the run's configuration {config} is missing"
+        return result
+    with config.open("rb") as source:
+        signed = tomllib.load(source).get("files", {}).get("def")
+    if not signed or Path(signed).resolve() != layout.resolve():
+        result["state"] = f"the run signed off {signed}, not {layout}"
+        return result
+    digests = [report.get("inputs", {}).get(signed)]
+    if digests[0] is None:
+        result["state"] = f"the run names no {signed} among its inputs"
         return result
     if not layout.is_file() or hashlib.sha256(layout.read_bytes()).hexdigest() != digests[0]:
         result["state"] = f"stale, the run was made on another {layout}"
