@@ -835,27 +835,41 @@ SIGNOFF_CHECKS := level-views views-check check-floorplan check-flow xcheck rand
 ECO_CHECKS     := level-views views-check eco-views-arcs eco-top-frozen check-flow xcheck random-start scan-shift bist-netlist \
                   eco-model-test eco-cases eco-flat eco-flat-release11
 
+# $(call signoff_level,CONFIGURATION,OUT): one sign-off run; its verdict is read back from its
+# report, since an open run (every failure on the pending list) exits 0 and is not signed off.
+define signoff_level
+	signoff run signoff/$(1).toml --out $(2) || failed="$$failed signoff-$(1)"; \
+	verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(2)/report.json 2>/dev/null); \
+	[ "$$verdict" = PASS ] || not_passed="$$not_passed $(1):$${verdict:-none}"
+endef
+
 define signoff_base
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
+	  $(call signoff_level,$$level,$(SIGNOFF_OUT)/$$level); \
 	done; \
 	$(MAKE) --no-print-directory signoff-steps || failed="$$failed own-steps"
 endef
 
+# The closing line: failed steps fail the target; a configuration that is open and not failed
+# leaves it passing, with the configurations that are not signed off named.
+define signoff_verdict
+	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed (not signed off:$$not_passed)"; exit 1; fi; \
+	if [ -n "$$not_passed" ]; then echo "WHOLE SIGN-OFF OPEN: $(1); not signed off:$$not_passed"; exit 0; fi; \
+	echo "WHOLE SIGN-OFF PASSED: $(1)"
+endef
+
 signoff-1.1: prerequisites $(SIGNOFF_CHECKS)
-	@failed=""; $(signoff_base); \
-	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	echo "WHOLE SIGN-OFF PASSED: release 1.1, both levels and $(words $(SIGNOFF_STEPS)) own steps"
+	@failed=""; not_passed=""; $(signoff_base); \
+	$(call signoff_verdict,release 1.1; both levels and $(words $(SIGNOFF_STEPS)) own steps)
 
 signoff: prerequisites $(SIGNOFF_CHECKS) eco-sources
-	@failed=""; $(signoff_base); \
+	@failed=""; not_passed=""; $(signoff_base); \
 	$(ECO_MAKE) -k $(ECO_CHECKS) || failed="$$failed eco-checks"; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_eco.toml --out $(ECO_DIR)/signoff/$$level || failed="$$failed signoff-$${level}_eco"; \
+	  $(call signoff_level,$${level}_eco,$(ECO_DIR)/signoff/$$level); \
 	done; \
 	$(ECO_MAKE) signoff-steps || failed="$$failed eco-own-steps"; \
-	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	echo "WHOLE SIGN-OFF PASSED: releases 1.1 and 1.2, four configurations and $(words $(SIGNOFF_STEPS)) own steps on each design"
+	$(call signoff_verdict,releases 1.1 and 1.2; four configurations and $(words $(SIGNOFF_STEPS)) own steps on each design)
 
 # The own steps after the sign-off runs. Each must print its own PASS line, so that a step that
 # runs nothing fails: SIGNOFF_STEPS=pictures shows it.
