@@ -832,7 +832,9 @@ views-ports:
 # Outside CI.
 SIGNOFF_STEPS  := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power views-ports
 SIGNOFF_CHECKS := level-views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
-ECO_CHECKS     := level-views views-check eco-views-arcs eco-top-frozen check-flow xcheck random-start scan-shift bist-netlist \
+# The ECO checks start with the patched RTL's synthesis, which the engine's ECO sign-off proves the edited
+# netlist against.
+ECO_CHECKS     := $(ECO_DIR)/me_engine/synth.v level-views views-check eco-views-arcs eco-top-frozen check-flow xcheck random-start scan-shift bist-netlist \
                   eco-model-test eco-cases eco-flat eco-flat-release11
 
 # $(call signoff_level,CONFIGURATION,OUT): one sign-off run; its verdict is read back from its

@@ -94,13 +94,6 @@ Checks on the working build
        the ECO, the others tied and open), the top's DEF and netlist against release 1.1's, every
        view read-back of ``make views-check`` on the ECO's views
      - pass
-
-Of the own steps after the sign-off, the equivalence proofs of both final netlists against the
-patched RTL passed, and flat timing of the top with the four edited engine netlists passed (setup
-+0.019 ns in ``func`` and ``mbist`` at slow, the engine's path through the edit on the layout
-tool's extraction; hold +0.018 ns at fast). The grid report, idle power and the port slacks against
-the sign-off's reports were not run on the ECO's databases in this build. They run in
-``make signoff``.
    * - engine views of every mode and corner against release 1.1's (``make eco-views-arcs``)
      - 716 arcs each, none added or removed, largest port arc change 0.25 ps at slow, 0.14 ps at
        typ and 0.08 ps at fast (``cand_data`` hold); the clock's minimum period, which follows the
@@ -110,6 +103,13 @@ the sign-off's reports were not run on the ECO's databases in this build. They r
        edited engine's GDS, views and netlist in gatesim); frozen stops with "frozen.start is the
        final layout itself", since the top's own layout is release 1.1's, and is a tool row of
        ``signoff/pending`` with ``make eco-top-frozen`` in its place
+
+Of the own steps after the sign-off, the equivalence proofs of both final netlists against the
+patched RTL passed, and flat timing of the top with the four edited engine netlists passed (setup
++0.019 ns in ``func`` and ``mbist`` at slow, the engine's path through the edit on the layout
+tool's extraction; hold +0.018 ns at fast). The grid report, idle power and the port slacks against
+the sign-off's reports were not run on the ECO's databases in this build. They run in
+``make signoff``.
 
 Sign-off excerpts
 -----------------
