@@ -343,7 +343,11 @@ def make_command(fallback):
         except OSError:
             break
         if arguments and Path(arguments[0].decode()).name == "make":
-            return " ".join(["make"] + [argument.decode() for argument in arguments[1:]])
+            words = ["make"] + [argument.decode() for argument in arguments[1:]]
+            # A make started by another make takes its variables from the environment: the
+            # fallback's assignments name them.
+            words += [word for word in fallback.split() if "=" in word and word not in words]
+            return " ".join(words)
         found = [line for line in status.splitlines() if line.startswith("PPid:")]
         if not found:
             break
