@@ -2,9 +2,10 @@ Release 1.2 ECO
 ===============
 
 Release 1.2 changes the tie order inside a candidate to center first (interface specification,
-Cost) by a metal-only edit of release 1.1's final engine. The figures below come from the working
-build of the commit that adds this record, whose release 1.1 databases equal those of the release 1.1 run at
-``f3791f9``. The release run of 1.2 from a fresh clone has not been made yet.
+Cost) by a metal-only edit of release 1.1's final engine. The figures below first came from the
+working build of ``a57e58a``, whose release 1.1 databases equal those of the release 1.1 run at
+``f3791f9``. The release run of 1.2 at ``560e540`` (record Release 1.2 in ``release.rst``) gave
+the same final DEFs byte for byte and the same sign-off figures; the checks below are its own.
 
 Edit
 ----
@@ -59,7 +60,8 @@ Three mappings were laid out before this one, each judged by the flow's final re
      - +0.090
 
 The sign-off figures of release 1.1 are from its release run, those of release 1.2 from
-``signoff run signoff/me_engine_eco.toml --record`` on the working build.
+``signoff run signoff/me_engine_eco.toml --record`` on the working build, which the release run of
+1.2 repeated.
 
 Masks
 -----
@@ -72,19 +74,19 @@ with Metal3 as its top layer routed all 5,704 nets with wires above it anew (68,
 that was dropped. Keeping Metal4 and Metal5 would need the edit's nets routed in a session of their
 own with every other net held, which was not tried.
 
-Checks on the working build
----------------------------
+Checks in the release run
+-------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - ``signoff run signoff/me_engine_eco.toml --record``
-     - SIGNOFF PASS, 31 checks (equiv against the patched synthesis, rtl, frozen, goals with no cell
+   * - ``signoff run signoff/me_engine_eco.toml``
+     - SIGNOFF PASS, 32 checks (equiv against the patched synthesis, rtl, frozen, goals with no cell
        added, removed, resized or moved, bench with the flat and ties runs, mutants with the
-       survivors of release 1.1, the old tie rule as a bench fault); its figures are recorded in
-       ``runs/signoff.csv``
+       survivors of release 1.1, the old tie rule as a bench fault, the record of
+       ``runs/signoff.csv``)
    * - ``make eco-flat``, ``make eco-flat-release11``
      - the flat case passes on the patched RTL and fails on release 1.1's at the first refined
        vector (``runs/eco_flat.rst``)
@@ -98,23 +100,24 @@ Checks on the working build
      - 716 arcs each, none added or removed, largest port arc change 0.25 ps at slow, 0.14 ps at
        typ and 0.08 ps at fast (``cand_data`` hold); the clock's minimum period, which follows the
        engine's worst inside path, grows by 248, 235 and 122 ps, and is printed but not held
-   * - ``signoff run signoff/cepheus_me_eco.toml --record``
-     - SIGNOFF OPEN, 30 checks passed (setup +0.180 ns, hold +0.045 ns, as release 1.1, with the
+   * - ``signoff run signoff/cepheus_me_eco.toml``
+     - SIGNOFF OPEN, 31 checks passed (setup +0.180 ns, hold +0.045 ns, as release 1.1, with the
        edited engine's GDS, views and netlist in gatesim); frozen stops with "frozen.start is the
        final layout itself", since the top's own layout is release 1.1's, and is a tool row of
        ``signoff/pending`` with ``make eco-top-frozen`` in its place
 
-Of the own steps after the sign-off, the equivalence proofs of both final netlists against the
-patched RTL passed, and flat timing of the top with the four edited engine netlists passed (setup
-+0.019 ns in ``func`` and ``mbist`` at slow, the engine's path through the edit on the layout
-tool's extraction; hold +0.018 ns at fast). The grid report, idle power and the port slacks against
-the sign-off's reports were not run on the ECO's databases in this build. They run in
-``make signoff``.
+The own steps after the sign-off passed on the edited design: the equivalence proofs of both
+final netlists against the patched RTL, flat timing of the top with the four edited engine
+netlists (setup +0.019 ns in ``func`` and ``mbist`` at slow, the engine's path through the fix on
+the layout tool's extraction; hold +0.018 ns at fast), the grid report (1.213% VDD and 0.982% VSS
+summed at 1.25 times peak, ``grid.rst``), idle power (11.7%, ``idle_power.rst``) and the port
+slacks of the hand-off SDCs against the sign-off's reports (worst 33.6 ps and 92.6 ps).
 
 Sign-off excerpts
 -----------------
 
-The last lines of both runs on the working build::
+The last lines of both runs on the working build of ``a57e58a`` (the release run's are in
+``release.rst``)::
 
     PASS  equiv        6 of 6 items passed, 68 s
     PASS  bench        15 of 15 items passed, 76 s

@@ -1,6 +1,136 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``560e540``. It was cloned into an empty folder beside the project, and
+``make -j4 signoff NUM_THREADS=4`` ran there once with an empty ``build/``. The prerequisite check passed
+before the first step. The run rebuilt release 1.1 from the RTL to GDS with its checks, sign-off
+runs and own steps, then applied the patches to a copy of the RTL, bench and model, synthesized
+the patched RTL, rewired the routed engine's spares (``eco/me_engine.tcl``), extracted and merged
+the edited engine, copied the top's own layout, built and read back release 1.2's views, ran the
+ECO's checks, signed off both ECO configurations and ran the own steps on the edited design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - whole run
+     - 90 minutes 9 seconds, ``WHOLE SIGN-OFF OPEN: releases 1.1 and 1.2; four configurations and
+       6 own steps on each design; not signed off: cepheus_me_eco:OPEN``, exit 0
+   * - ``me_engine`` (release 1.1)
+     - SIGNOFF PASS, 30 checks passed, setup +0.520 ns, hold +0.090 ns, four modes
+   * - ``cepheus_me`` (release 1.1)
+     - SIGNOFF PASS, 31 checks passed, setup +0.180 ns, hold +0.045 ns
+   * - ``me_engine_eco``
+     - SIGNOFF PASS, 32 checks passed, setup +0.371 ns, hold +0.090 ns, four modes; equiv
+       against the patched RTL's synthesis, frozen (placement, base layers, pins, pin order,
+       outline, ports, clock tree, the top metals), goals of 0 cells added, removed, resized and
+       moved, and the old tie rule as a bench fault
+   * - ``cepheus_me_eco``
+     - SIGNOFF OPEN, 31 checks passed, setup +0.180 ns, hold +0.045 ns; frozen open on its tool
+       row (the final DEF equals its start); ``levels`` read the engine's ECO run
+   * - ECO checks
+     - the top's DEF and netlist equal release 1.1's (``make eco-top-frozen``); supply nets
+       unchanged and nine layers changed by the edit; the flat case passes on the patched RTL and
+       fails on release 1.1's at the first refined vector; the cases equal what the patched model
+       writes (48 of 48 flat and 62 of 96 ties blocks differ from the old rule); the model's 34
+       tests pass; 8 of 288 engine spares used by the ECO, the others tied and open
+   * - engine views against release 1.1's (``make eco-views-arcs``)
+     - 716 arcs in every mode and corner, none added or removed, largest port arc change 0.250 ps
+       at slow, 0.140 ps at typ and 0.080 ps at fast (``cand_data`` hold); the minimum period,
+       exempt, grows by 248.0, 234.9 and 121.7 ps
+   * - views, four-state reset, random start, scan shift and capture, BIST, on the edited design
+     - every read-back passed; 8 of 8 random starts; 4 engine and 24 top chains shifted, 80
+       capture patterns and a reset pattern with no mismatch at either level; 6 and 12 BIST
+       checks passed
+   * - final netlists against the patched RTL
+     - both proved
+   * - flat timing with the four edited engines
+     - setup +0.019 ns in ``func`` and ``mbist`` at slow (the engine's path through the fix, on
+       the layout tool's extraction), hold +0.018 ns; ``capture`` +1.478 / +0.018 ns; across an
+       engine edge +0.163 / +0.209 ns
+   * - grid report at 1.25 times peak
+     - 1.213% VDD, 0.982% VSS summed, worst density 26.6% of the DC limit (a north tap, VSS)
+   * - idle power
+     - 11.7% of the workload's standard-cell power
+   * - hand-off SDCs against the sign-off's port slacks
+     - worst 33.6 ps (engine) and 92.6 ps (top), within 0.1 ns
+
+The release 1.1 half gave the figures of release 1.1's own run, and its final DEFs and the edited
+engine's DEF equal byte for byte those of the working build and of a first attempt. The top's
+final DEF of release 1.2 is release 1.1's. The record check passed in all four runs. The mutants
+were drawn by these runs: the engine's ECO run kept release 1.1's survivors (14; control 90, 95,
+96 and 109), and the top's ECO run caught 28 of 30 (survivors 5 and 8) and 19 of 20 (97).
+
+Sign-off excerpts of the ECO configurations::
+
+    signoff 1.6d: me_engine_eco (block, ihp-sg13g2)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 95 s
+    PASS  bench        15 of 15 items passed, 95 s
+    PASS  slack        84 of 84 items passed, 120 s
+    PASS  frozen       11 of 11 items passed, 127 s
+    PASS  gatesim      24 of 24 items passed, 244 s
+    PASS  rtl          6 of 6 items passed, 272 s
+    PASS  lvs          10 of 10 items passed, 343 s
+    PASS  drc          3 of 3 items passed, 682 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 93 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: ... synth_cells=21117 power_mw=50.304 period_ns=6.45 setup_slack_ns=0.37063
+             hold_slack_ns=0.089889 timed_endpoints=29936 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS me_engine_eco: 32 passed; not applicable: rebuilt, levels
+
+    signoff 1.6d: cepheus_me_eco (block, ihp-sg13g2)
+    PASS  lock         2 of 2 items passed, 4 s
+    OPEN  frozen       0 of 1 items passed, 6 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    PASS  bench        16 of 16 items passed, 136 s
+    PASS  slack        96 of 96 items passed, 141 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  macros       11 of 11 items passed, 184 s
+    PASS  gatesim      24 of 24 items passed, 503 s
+    PASS  lvs          11 of 11 items passed, 738 s
+    PASS  drc          3 of 3 items passed, 776 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=229.97 period_ns=6.45 setup_slack_ns=0.18014 hold_slack_ns=0.045404
+             timed_endpoints=96006 exceptions=24 excepted_endpoints=584 max_delays_ns=6.45
+    SIGNOFF OPEN cepheus_me_eco (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+
+First attempt
+~~~~~~~~~~~~~
+
+The first release run, at ``70e773b`` in a folder with no locked files beside it, ran 91 minutes.
+Its sign-off runs found no locked files to compare (``lock`` not applicable) and its build had no
+synthesis of the patched RTL, since ``make eco-synth`` had made it by hand on the working build:
+``me_engine_eco`` stopped on ``files.synth`` in size, equiv and gatesim, and ``cepheus_me_eco``
+failed ``levels`` on that run. Every other check and own step passed. Commit ``560e540`` makes that
+synthesis the first ECO check, and the release run was repeated beside the locked files.
+
+After the run
+~~~~~~~~~~~~~
+
+The kit's extra DRC rules ran on the release build's top GDS (``make drc-extra``), outside the
+release run: see ``drc_extra.rst``. The routed pictures were drawn from the release build's final
+DEFs (``make pictures`` with the ECO's build folder).
+
+Not run or not passed
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``cepheus_me_eco`` is SIGNOFF OPEN: the sign-off's frozen check cannot compare a layout equal to
+  its start, and reads no layout tool database as a start (schema 0.139 against 0.129). ``make
+  eco-top-frozen`` stands in. Release 1.2's top is therefore not signed off by the sign-off
+  command.
+- The fault targets were not run on the release build; those of the ECO (the old tie rule in the
+  engine's sign-off, ``eco-flat-release11`` in the release run itself) ran.
+- The grid report's record names the command of the inner make (``make --no-print-directory
+  grid-report``) rather than the ECO build's; the figures are the ECO build's, read from
+  ``build/eco``. The report's command line is mended after the release.
+
 Release 1.1
 -----------
 

@@ -200,6 +200,26 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
      - 0 (router and deck)
      - 3513.8 x 1654.1
      - 771,574 (placed, macros aside)
+   * - 10, release 1.2: run 9 with the engine's metal-only fix (``560e540``)
+     - me_engine
+     - sign-off, all checks
+     - +0.371
+     - 0
+     - +0.090
+     - 0
+     - 0 (router and deck)
+     - 853.4 x 1190.7
+     - 409,298 (placed, SRAMs aside)
+   * - 10, release 1.2: run 9 with the engine's metal-only fix (``560e540``)
+     - cepheus_me
+     - sign-off, all checks but frozen (a tool row)
+     - +0.180
+     - 0
+     - +0.045
+     - 0
+     - 0 (router and deck)
+     - 3513.8 x 1654.1
+     - 771,574 (placed, macros aside)
 
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
@@ -207,5 +227,6 @@ Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.
 ``netlist_checks.rst``, ``level_checks.rst`` and ``scan_capture.rst`` (the own scripts),
 ``bench_resets.rst`` (the resets run and the BIST assertions), ``corner_parasitics.rst``,
 ``constraints.rst``, ``grid_idle.rst`` and ``closure.rst`` (runs 6 and 7), ``release.rst`` (the
-release runs), ``spares.rst`` (the spare cells and the metal-only ECO). Sign-off lines are in
+release runs), ``spares.rst`` (the spare cells and the metal-only ECO), ``eco_release12.rst``, ``eco_flat.rst``,
+``eco_vectors.rst`` and ``drc_extra.rst`` (run 10). Sign-off lines are in
 ``signoff_excerpts.rst``.

@@ -7,36 +7,40 @@ candidates and their 3x3 quarter-pel neighborhoods. The top (`cepheus_me`, with 
 SRAMs) splits the pixel stream, builds the candidates, merges the results into raster order and
 decodes in-band configuration.
 
-Release 1.1 is commit `f3791f9`. From a fresh clone with an empty `build/`, one `make signoff`
-gave SIGNOFF PASS at both levels in four modes (`func`, `shift`, `capture` and `mbist`), and every
-one of the project's own scripts passed, so the design is signed off. `signoff/pending` is empty.
-Release 1.1 adds the timed scan capture mode, hand-off constraints and Liberty for each mode, a
-top LEF whose pins can be reached from outside, and spare cells for metal-only fixes. Release 1.0
-is still commit `051188f`, and `runs/release.rst` keeps both records.
+Release 1.2 is commit `560e540`: release 1.1's layout with one metal-only fix in the engine, the
+center-first tie rule of the interface specification (section Cost). Eight spare gates of the
+engine's decision unit were rewired on Metal1 to Metal5 and Via1 to Via4. No cell was added,
+removed, resized or moved, the top's own layout is release 1.1's, and all four engine instances
+take the edited engine (`runs/eco_release12.rst`, integration notes, Release 1.2). From a fresh
+clone with an empty `build/`, one `make signoff` rebuilt release 1.1, applied the fix and gave
+SIGNOFF PASS for `me_engine`, `cepheus_me` and `me_engine_eco` in four modes (`func`, `shift`,
+`capture` and `mbist`), and every one of the project's own scripts passed on both releases. The
+top's ECO configuration `cepheus_me_eco` passed 30 checks and is SIGNOFF OPEN on one tool row of
+`signoff/pending`: its frozen check stops because the top's final layout equals its start byte for
+byte, and `make eco-top-frozen` stands in. So release 1.2's engine is signed off, and its top is
+not signed off by the sign-off command.
 
-Release 1.2, in progress, is release 1.1's layout with one metal-only fix in the engine: the
-center-first tie rule of the interface specification, made of eight spare gates of the decision
-unit (`runs/eco_release12.rst`). On the working build the engine's ECO configuration gave SIGNOFF
-PASS (setup +0.371 ns, hold +0.090 ns), its port arcs agree with release 1.1's within 0.25 ps, and
-the top's gave SIGNOFF OPEN with one tool row (its frozen check cannot compare a layout equal to
-its start, and `make eco-top-frozen` stands in). The release run from a fresh clone has not been
-made yet, so release 1.2 is not signed off and the table below is release 1.1's.
-`make signoff` now builds and signs off both
-releases, `make signoff-1.1` and `make views-1.1` release 1.1 alone.
+`make signoff` at `560e540` rebuilds both releases and signs off all four configurations;
+`make signoff-1.1` and `make views-1.1` there rebuild release 1.1 alone, which commit `f3791f9`
+also rebuilds. Release 1.0 is commit `051188f`. `runs/release.rst` keeps every release's record.
 
 ![cepheus_me routed: the four engines along the north, the top's band and SRAM pairs along the south](runs/cepheus_me_routed.png)
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run (`make -j4 signoff NUM_THREADS=4` at
-`f3791f9`, fresh clone, empty build folder), as recorded in `runs/release.rst`,
-`runs/signoff.csv` and the generated summaries under `runs/`.
+Every figure below comes from the release 1.2 run (`make -j4 signoff NUM_THREADS=4` at `560e540`,
+fresh clone, empty build folder), as recorded in `runs/release.rst`, `runs/signoff.csv` and the
+generated summaries under `runs/`. The same run rebuilt release 1.1; where its figure differs, it
+follows in brackets.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup and hold, every mode, slow and fast (sign-off) | 0 | engine +0.520 / +0.090 ns; top +0.180 / +0.045 ns | met |
+| setup and hold, every mode, slow and fast (sign-off) | 0 | engine +0.371 / +0.090 ns (1.1: +0.520 / +0.090); top +0.180 / +0.045 ns | met |
 | scan capture timed, slow and fast (sign-off, mode `capture`) | 0 | engine +24.302 / +0.090 ns; top +1.249 / +0.045 ns | met |
-| flat timing, top with the four engine netlists, slow at maximum and fast at minimum RC | 0 | setup +0.163 ns, hold +0.018 ns over every mode and corner, `capture` +1.478 / +0.018 ns; across an engine edge +0.163 / +0.209 ns (`make flat-timing`) | met |
+| flat timing, top with the four engine netlists, slow at maximum and fast at minimum RC | 0 | setup +0.019 ns (1.1: +0.163), the engine's path through the fix on the layout tool's extraction; hold +0.018 ns over every mode and corner; `capture` +1.478 / +0.018 ns; across an engine edge +0.163 / +0.209 ns (`make flat-timing`) | met |
+| metal-only fix of release 1.2 | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0 and 0; placement, base layers, pins, pin order, outline, ports, clock tree and the top metals unchanged (engine's frozen check); the top's DEF and netlist equal release 1.1's byte for byte (`make eco-top-frozen`, in place of the top's frozen check, a tool row) | met at the engine, own check at the top |
+| engine views against release 1.1's, every mode and corner | 1 ps an arc | 716 arcs each, largest port arc change 0.25 ps; the clock's minimum period grows by up to 248 ps, printed and not held (`make eco-views-arcs`) | met |
+| flat picture with zero penalties and the left candidate cheapest | every block (0, 0) | release 1.2's RTL, synthesis and both final netlists pass; release 1.1's RTL fails at the first refined vector with (-1, -1) (`make eco-flat`, `make eco-flat-release11`, sign-off bench and gatesim) | met |
 | block time at the built size (three lanes) | 260 cycles | 243 cycles (`+test=workload`) | met |
 | partition starting utilization | 62% | 62% at the floorplan (61.4% of the free rows, `make check-floorplan`) | met |
 | top channels between engines | 25 um | 20.16, 19.68, 19.68 um | met |
@@ -44,22 +48,22 @@ Every figure below comes from the release 1.1 run (`make -j4 signoff NUM_THREADS
 | outline aspect ratio | about 2.3:1 | 2.12:1. The engines' 1:1.4 set the width and their height, and the band is sized for the top's cells at 50% density. 2.3:1 would need a 287 um band at 79% (plan, Outline and band height) | near |
 | die area at RTL freeze | engine 1,020,000 um2, top 5,830,000 um2 | engine 1,016,191 um2, top 5,811,970 um2 | met |
 | static IR drop at peak, sign-off | engine 0.6%, top 1.0% | engine 0.058% VDD, 0.053% VSS; top 0.568% VDD, 0.773% VSS | met |
-| static IR drop at 1.25 times peak, own grid model, both levels summed | 2% per rail | 1.212% VDD, 0.982% VSS at `u_engine3` (`make grid-report`, `runs/grid.rst`) | met |
+| static IR drop at 1.25 times peak, own grid model, both levels summed | 2% per rail | 1.213% VDD (1.1: 1.212%), 0.982% VSS at `u_engine3` (`make grid-report`, `runs/grid.rst`) | met |
 | supply current density at 1.25 times peak | 70% of the DC limit | worst 4.26 mA/um, on a north tap's TopMetal2 strap (VSS): 26.6% of the limit (`runs/grid.rst`) | met |
 | standard-cell idle power | 15% of full load | 11.7% (`make idle-power`, `runs/idle_power.rst`) | met |
-| bench on RTL and netlists | every run passes | 12 of 12 runs on RTL, synthesized and final netlists, both levels | met |
+| bench on RTL and netlists | every run passes | every run on RTL, synthesized and final netlists, both levels, with the flat and ties cases and the expected results of the patched model | met |
 | coverage | 90% of lines and branches | engine 99.7% and 99.4%, top 99.5% and 98.6% | met |
-| mutants | 85% of all, 70% of control | engine 29 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | met |
-| final netlist equal to RTL | proof | both levels proved by the sign-off and by the own proof (`make equiv-final-LEVEL`) | met |
-| DRC and LVS | no marker, no mismatch | both levels clean (the top with the kit's main rules, as at a release) | met |
+| mutants | 85% of all, 70% of control | engine 29 of 30 and 16 of 20, top 28 of 30 and 19 of 20 (1.1: 27 of 30) | met |
+| final netlist equal to RTL | proof | both levels proved against the patched RTL by the sign-off and by the own proof (`make equiv-final-LEVEL`) | met |
+| DRC and LVS | no marker, no mismatch | both levels clean with the kit's main rules; the top's GDS also with the kit's extra rules, outside `make signoff` (`make drc-extra`, 41 minutes, `runs/drc_extra.rst`) | met |
 | scan shift through every chain, final netlists | all chains | 4 engine chains and all 24 top chains (`make scan-shift`) | met |
 | scan capture, final netlists | every register takes its D, or keeps its load behind a closed gate | 80 patterns and a reset pattern, no mismatch at either level; a scan enable tied high is found (`make scan-shift`, `make scan-shift-fault`) | met |
 | memory BIST through the TAP, final netlists | no failure | all 20 SRAMs pass (`make bist-netlist`) | met |
 | four-state reset check | no unknown control output | pass (`make xcheck`) | met |
 | resets run from random start states | every run passes, no RTL assertion fails | 8 of 8 (`make random-start`) | met |
-| hand-off views read back | every view | every read-back passes, the plain-number SDCs of four modes within 0.05 ps of the helper's budgets (`make views-check`) and within 0.1 ns of the sign-off's own port slacks (worst 92.6 ps, `make views-ports` on the release build) | met |
+| hand-off views read back | every view | every read-back passes, the plain-number SDCs of four modes within 0.05 ps of the helper's budgets and within 0.1 ns of the sign-off's own port slacks (worst 92.6 ps) (`make views-check`, `make views-ports`) | met |
 | top pins reachable from outside its LEF | every pin | 421 of 421 routed from a wrapper, no violation, every pin clear of the obstruction by its layer's widest spacing | met |
-| spare cells for metal-only fixes | about 1 to 2% of each level's cells | 288 in each engine, 384 at the top (about 1%), placed at the units named in the plan | met |
+| spare cells for metal-only fixes | about 1 to 2% of each level's cells | 288 in each engine, 8 of them used by release 1.2 (104, 96 and 80 left in its three regions), 384 at the top (about 1%) | met |
 | placed cells, four engines and the top | about 133,000 | 137,820 without fill, spares and their ties included, 3.6% over | near |
 
 ## What is closed and what is open
@@ -68,29 +72,53 @@ Closed: the specification (`doc/interface.rst`), the plan and its review table, 
 model and its cases, the RTL of both levels, the testbench, constraints for the `func`, `shift`,
 `capture` and `mbist` modes, the flow from synthesis to GDS at both levels (scan chains stitched
 by location, spare bundles, clock trees, hold repaired in all four modes at once, routing with
-antenna repair and fill, the top's timing ECO, extraction at each corner, GDS), the metal-only
-ECO stage (`make eco-metal-LEVEL`, not run on the release), and the hand-off views of both levels
-(`make views`, listed in the integration notes with the pin orders, the views of each mode and
-the spares). CI routes both levels.
+antenna repair and fill, the top's timing ECO, extraction at each corner, GDS), and the hand-off
+views of both levels (`make views`, listed in the integration notes with the pin orders, the
+views of each mode and the spares). Release 1.2's fix: the specification's tie rule, the model
+patch and its tests, the RTL and bench patches (`eco/`), the regenerated cases
+(`tests/cases/center_first`), the metal-only edit of the engine (`eco/me_engine.tcl`, `make
+eco-layout`), the engine's ECO sign-off, and the hand-off notes (integration notes, Release 1.2).
+CI routes both levels, applies the fix to the routed engine, and runs the fix's model, case and
+flat checks and the sign-off's lock, design and bench checks of both ECO configurations.
 
 RTL freeze: the RTL was frozen at commit `87267c6`. Two changes followed in release 1.0, each from
 a finding: the TAP's instruction and `run` now update on the falling edge of `tck`, as IEEE 1149.1
 asks, and the BIST assertions no longer check while `rst_n` is low. Release 1.1 changes no RTL.
+Release 1.2 changes the decision unit's tie order by a patch applied to a copy of release 1.1's
+RTL (`eco/rtl.patch`), which stays as it was.
 
-Open, and listed in the run records rather than in `signoff/pending`, since no target fails:
+Open in `signoff/pending`:
 
+- `cepheus_me_eco:frozen`, a tool row: the sign-off's frozen check stops with "frozen.start is
+  the final layout itself", since the top's final DEF equals release 1.1's byte for byte, and it
+  cannot read the layout tool's database as a start (schema 0.139 against 0.129). `make
+  eco-top-frozen` compares the top's DEF and netlist with release 1.1's in its place, and fails on
+  a changed copy. So `cepheus_me_eco` is SIGNOFF OPEN, and release 1.2's top is not signed off by
+  the sign-off command.
+
+Open, and listed in the run records rather than in `signoff/pending`, since no check fails:
+
+- The engine's ECO configuration names the unchanged top metals (TopVia1 to TopMetal2) under
+  `[frozen] layers`, since the sign-off holds the layers listed there unchanged; the nine masks
+  that change are named in its comment and in the integration notes.
+- Nine masks change (Metal1 to Metal5, Via1 to Via4). Fewer were tried and dropped (record
+  `runs/eco_release12.rst`, Masks); routing the fix's nets alone with every other net held was not
+  tried.
+- The engine's worst path now runs through the fix: +0.371 ns at sign-off, +0.019 ns on the layout
+  tool's extraction, which flat timing uses.
 - The engine's clock insertion is 1.50 ns at slow against the planned 1.0 ns. The SRAM clock
   leads, measured on release 1.0 at 0.14 to 0.37 ns, fall short of the planned 0.4 ns. The plan's
   clock section gives the cause.
-- Each north tap carries 33.8% to 38.2% of its rail at 1.25 times peak (`runs/grid.rst`), against
+- Each north tap carries 33.8% to 38.1% of its rail at 1.25 times peak (`runs/grid.rst`), against
   the 30% share each tap's straps were sized for. The worst density there is 26.6% of the DC
   limit.
 - The workload run is not the bench's highest-power run (the `edges` run draws 13.6% more). The
   1.25 times margin of the drop and density limits covers it, but sign-off takes the workload.
-- The surviving mutants of the release run (top 5, 8, 25 and 97, engine 14, 90, 95, 96 and 109)
-  change nothing at a port or TAP register, by the reasoning in the record Mutant survivors.
-- The top's DRC runs the kit's main rules. The extra rules' first part had not ended after 21
-  minutes and is not run.
+- The surviving mutants of the release run (release 1.2: top 5, 8 and 97, engine 14, 90, 95, 96
+  and 109; release 1.1 also top 25) change nothing at a port or TAP register, by the reasoning in
+  the record Mutant survivors.
+- The release configurations run the kit's main DRC rules at the top; the extra rules run outside
+  `make signoff` (`make drc-extra`), with the engines as black boxes there.
 - The hand-off SDCs match the helper's budgets within 0.05 ps on our extraction, and the
   sign-off's own port slacks within 0.1 ns only, because the sign-off extracts the layout itself.
   The top's views carry none of its path exceptions.
@@ -116,8 +144,11 @@ first step, and stops with the list of what is missing (`make prerequisites` run
     make all          # both levels from synthesis to GDS, and the routed pictures
     make model        # regenerate tests/cases from the reference model
     make ci           # the test command: everything CI runs
-    make views        # the hand-off views under build/views (make views-check reads them back)
-    make signoff      # the release run: both levels rebuilt, the sign-off command and the own scripts
+    make views        # release 1.2's hand-off views under build/views (make views-check reads them back)
+    make signoff      # the release run: release 1.1 rebuilt, release 1.2's fix applied, four sign-offs, own scripts
+    make signoff-1.1  # release 1.1 alone (make views-1.1 for its views)
+    make eco-layout   # release 1.2's edited engine and the top that takes it, under build/eco
+    make drc-extra    # the kit's extra DRC rules on release 1.2's top GDS, outside make signoff
     make eco-metal-me_engine EDIT=FILE   # a metal-only fix that rewires spares, outside the build
 
 `build/` may be a link to a cache folder. Each stage reruns only when the content of its inputs
@@ -130,7 +161,9 @@ independent steps side by side, such as the views' single-threaded timing sessio
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | the top-level testbench and its run list |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | generated bench cases, and example edits for the metal-only ECO stage |
+| `tests/cases/` | generated bench cases (release 1.2's in `center_first/`), and example edits for the metal-only ECO stage |
+| `eco/` | release 1.2: the RTL, bench and model patches, the engine's edit, its make rules |
+| `designs/` | the design descriptions that the sign-off configurations read |
 | `constraints/` | SDC for each level and mode, and the layout SDC |
 | `flow/` | the Tcl flow, per level and stage |
 | `signoff/` | sign-off configurations, locked limits, pending items |
