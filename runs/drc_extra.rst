@@ -3,34 +3,45 @@ Kit's extra DRC rules at the top
 
 The release configurations run the kit's main DRC rules at the top alone, since it has over
 10,000 cells. ``make drc-extra`` runs the sign-off's ``drc`` check with the extra rules as well
-(``signoff/cepheus_me_drc.toml``) on release 1.2's top GDS, outside ``make signoff``. It ran once
-on the working build of ``1a36bae``, in the background beside other runs, and passed::
+(``signoff/cepheus_me_drc.toml``) on release 1.2's top GDS, outside ``make signoff``.
 
-    PASS  drc          3 of 3 items passed, 2457 s
+On the release build
+--------------------
+
+It ran once on the build of the release 1.2 run at ``560e540``, after that run had ended and beside
+a CI run, and passed with no marker in any part::
+
+    signoff 1.6d: cepheus_me_drc (block, ihp-sg13g2)
+    PASS  drc          3 of 3 items passed, 2236 s
             note: black boxes, not checked inside: me_engine (passed in build/eco/signoff/me_engine/report.json)
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
             note: density was not checked
 
-.. list-table:: Parts of the run (one KLayout session each, single-threaded)
+.. list-table:: Parts of the run (one KLayout session each, single-threaded, side by side)
    :header-rows: 1
 
    * - part
      - time (s)
      - markers
-   * - main rules (front end, back end, wells)
-     - about 1,200
+   * - main rules: front end, wells, back end
+     - 212, 125, 237
      - 0
    * - extra part 0
-     - 2,163
+     - 1,981
      - 0
    * - extra parts 1 to 5
-     - 346, 659, 539, 950, 351
+     - 182, 482, 515, 748, 299
      - 0
 
-Part 0, which had not ended after 21 minutes in release 1.0's first whole run, took 36 minutes.
 The engines are black boxes in this run, as in every top run. Their inside is checked by the
 engine's own sign-off, whose ``drc`` runs the extra rules too (the engine has no ``extra_rules``
-setting). The top GDS that this run read held the edited engine of the mapping before the last
-one (``runs/eco_release12.rst``). The last mapping changes wires inside the engine's outline
-alone, and the engine's own sign-off on it passed its ``drc``, so the top's own layout that this
-run checked is the same. Density was not checked, as in the release runs.
+setting), and the edited engine's run in the same build passed it. Density was not checked, as
+in the release runs.
+
+First run
+---------
+
+It had run once before on the working build of ``1a36bae``, in the background beside other runs,
+with the edited engine of the mapping before the last one (``eco_release12.rst``), and passed in
+2457 s with no marker; part 0 took 2,163 s there. Part 0 had not ended after 21 minutes in release
+1.0's first whole run.
