@@ -123,8 +123,10 @@ Not run or not passed
 
 - ``cepheus_me_eco`` is SIGNOFF OPEN: the sign-off's frozen check cannot compare a layout equal to
   its start, and reads no layout tool database as a start (schema 0.139 against 0.129). ``make
-  eco-top-frozen`` stands in. Release 1.2's top is therefore not signed off by the sign-off
-  command.
+  eco-top-frozen`` stands in. A probe run of the frozen check alone with release 1.1's top netlist
+  as start, which serves only the netlist kinds, passed netlist, ports and clock_tree; the layout
+  kinds (placement, base layers, pins, pin order, outline) need a layout start. Release 1.2's top
+  is therefore not signed off by the sign-off command.
 - The fault targets were not run on the release build; those of the ECO (the old tie rule in the
   engine's sign-off, ``eco-flat-release11`` in the release run itself) ran.
 - The grid report's record names the command of the inner make (``make --no-print-directory
