@@ -93,7 +93,8 @@ Open in `signoff/pending`:
   the final layout itself", since the top's final DEF equals release 1.1's byte for byte, and it
   cannot read the layout tool's database as a start (schema 0.139 against 0.129). `make
   eco-top-frozen` compares the top's DEF and netlist with release 1.1's in its place, and fails on
-  a changed copy. So `cepheus_me_eco` is SIGNOFF OPEN, and release 1.2's top is not signed off by
+  a changed copy. With release 1.1's top netlist as start, a probe of the frozen check alone passed
+  netlist, ports and clock tree; the layout items need a layout start. So `cepheus_me_eco` is SIGNOFF OPEN, and release 1.2's top is not signed off by
   the sign-off command.
 
 Open, and listed in the run records rather than in `signoff/pending`, since no check fails:
