@@ -112,6 +112,8 @@ $(BUILD_DIR)/%/final_slow.spef $(BUILD_DIR)/%/final_typ.spef $(BUILD_DIR)/%/fina
 KIT_LIBS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+# The metal-only ECO stage runs a KLayout script from the layout session.
+export KLAYOUT_PY
 GDS_LEFS       = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
                  $(firstword $(wildcard $(PLATFORM)/lef/$(SRAM_MASTERS_$(1)).lef) \
                              $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_MASTERS_$(1)).lef)

@@ -71,15 +71,19 @@ export RANDOM_START_WORK    := $(abspath $(BUILD_DIR)/random_start)
 export RANDOM_START_DESIGN  := designs/cepheus_me_eco.json
 
 # EDITED ENGINE
-# The edit rewires spares of release 1.1's final engine and routes only the nets whose pins changed.
-# A net that only gains pins keeps its wires. The wiring comparison lists the layers that changed.
+# The edit rewires spares of release 1.1's final engine and routes only the nets whose pins changed,
+# on Metal1 to Metal4. A net that only gains pins keeps its wires, and one that loses pins keeps those
+# that still serve its other pins. The wiring comparison lists the layers that changed, and fails if
+# any lies beyond ECO_MASKS.
+ECO_MASKS   := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 ECO_EDIT    := eco/me_engine.tcl
 ENGINE_BASE := $(ECO_BASE)/me_engine
 ENGINE_ECO  := $(BUILD_DIR)/me_engine
 ECO_COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl))
 
 $(ENGINE_ECO)/spare_eco.hash: $(ENGINE_BASE)/final.odb $(ENGINE_BASE)/final.def $(ENGINE_BASE)/spares.tsv $(ECO_EDIT) \
-                              flow/eco/me_engine.tcl flow/eco/spare_eco.tcl flow/me_engine/setup.tcl $(ECO_COMMON_FLOW) FORCE | build-root
+                              flow/eco/me_engine.tcl flow/eco/spare_eco.tcl flow/me_engine/setup.tcl $(ECO_COMMON_FLOW) \
+                              scripts/eco_hold.py FORCE | build-root
 	$(call write_hash,spare_eco keep_gained)
 
 $(ENGINE_ECO)/spare_eco.odb: $(ENGINE_ECO)/spare_eco.hash scripts/eco_wires.py
@@ -87,8 +91,16 @@ $(ENGINE_ECO)/spare_eco.odb: $(ENGINE_ECO)/spare_eco.hash scripts/eco_wires.py
 	$(call run_layout,me_engine,flow/eco/me_engine.tcl,spare_eco,BASE_DB=$(ENGINE_BASE)/final.odb EDIT=$(ECO_EDIT) ECO_KEEP_GAINED=1)
 	@cat $(ENGINE_ECO)/spare_eco_summary.rpt
 	@$(PYTHON) scripts/eco_wires.py --before $(ENGINE_BASE)/final.def --after $(ENGINE_ECO)/spare_eco.def \
-	  --routed $(ENGINE_ECO)/spare_eco_nets.txt me_engine > $(ENGINE_ECO)/spare_eco_wires.rpt; \
+	  --routed $(ENGINE_ECO)/spare_eco_nets.txt me_engine --masks $(ECO_MASKS) > $(ENGINE_ECO)/spare_eco_wires.rpt; \
 	status=$$?; cat $(ENGINE_ECO)/spare_eco_wires.rpt; exit $$status
+
+# The wiring comparison has to fail on the edited engine where the masks allowed leave out two
+# that the edit changes, Via3 and Metal4.
+.PHONY: eco-masks-fault
+eco-masks-fault: $(ENGINE_ECO)/spare_eco.odb
+	$(call expect_failure,eco_masks_beyond,$(PYTHON) scripts/eco_wires.py --before $(ENGINE_BASE)/final.def \
+	  --after $(ENGINE_ECO)/spare_eco.def --routed $(ENGINE_ECO)/spare_eco_nets.txt me_engine \
+	  --masks Metal1 Via1 Metal2 Via2 Metal3,^ECO WIRES FAIL me_engine: wiring changed on Metal4 Via3. beyond the masks Metal1 Via1 Metal2 Via2 Metal3)
 
 $(ENGINE_ECO)/final.hash: $(ENGINE_ECO)/spare_eco.odb flow/eco/final.tcl flow/me_engine/setup.tcl $(ECO_COMMON_FLOW) \
                           constraints/me_engine/flow.sdc FORCE

@@ -2,7 +2,8 @@
 """Compares the wiring of a level's final DEF with the metal-only ECO's DEF.
 
 Lists the nets whose wiring changed: those of the edit, which the stage routed again, and any
-other that the router took up. Fails if a supply net's wiring changed or a net is gone.
+other that the router took up. Fails if a supply net's wiring changed or a net is gone, and with
+--masks, if wiring changed on a layer that is not listed there.
 """
 
 import argparse
@@ -89,6 +90,7 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--routed", required=True, help="the stage's list of nets routed again")
+    parser.add_argument("--masks", nargs="+", help="the only layers whose wiring may change")
     parser.add_argument("level")
     args = parser.parse_args()
 
@@ -107,6 +109,10 @@ def main():
     vias = defined_vias(args.before) | defined_vias(args.after)
     masks = changed_masks(before, after, sorted(set(changed) | set(new)), vias, faults)
     print(f"{args.level}: layers whose wiring changed: {' '.join(masks) or 'none'}")
+    if args.masks:
+        beyond = [layer for layer in masks if layer not in args.masks]
+        if beyond:
+            faults.append(f"wiring changed on {' '.join(beyond)}, beyond the masks {' '.join(args.masks)}")
     if supply_before != supply_after:
         faults.append("supply nets changed")
     if gone:
