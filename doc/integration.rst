@@ -29,8 +29,8 @@ between them. No cell was added, removed, resized or moved, the top's own netlis
 release 1.1's, and all four engine instances take the same edited engine. The chip takes the new
 ``cepheus_me.gds`` and the views of ``make views`` in place of release 1.1's. The top's outline,
 pins, pin order, abstract, supply taps and timing budgets are unchanged. The engine's Liberty views
-of every mode and corner have release 1.1's 716 arcs, and no port arc moved by more than 0.25 ps
-(``make eco-views-arcs``). Only the clock's minimum period changed, by up to 248 ps at slow, since
+of every mode and corner have release 1.1's 716 arcs, and no port arc moved by more than 0.17 ps
+(``make eco-views-arcs``). Only the clock's minimum period changed, by up to 242 ps at slow, since
 it follows the engine's worst inside path, which the fix lengthened.
 
 .. list-table:: Masks of release 1.2 against release 1.1
@@ -40,15 +40,22 @@ it follows the engine's worst inside path, which the fix lengthened.
      - state
    * - every front-end layer, ``Cont``
      - unchanged (the same cells in the same places)
-   * - ``Metal1`` to ``Metal5``, ``Via1`` to ``Via4``
+   * - ``Metal1`` to ``Metal4``, ``Via1`` to ``Via3``
      - changed inside the engine's outline
-   * - ``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``
+   * - ``Via4``, ``Metal5``, ``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``
      - unchanged
 
-The detailed router routes the fix's new nets and the nets that gained or lost a pin on any layer
-up to Metal5. A lower top layer for those nets alone was tried and the router then routed every
-net with wires above that layer anew, so nine masks change. Nets that only gain a pin keep their
-wires and get a branch to the new pin.
+Seven masks change. The ECO stage routes the fix's new nets and the nets that gained or lost a pin
+on Metal1 to Metal4: the global route keeps their guides below Metal5, and while the detailed router
+runs, the free space of Via4 and Metal5 around the edit is covered by obstructions that keep clear
+of every shape already there, so that no new wire or via fits on those layers
+(``scripts/eco_hold.py``). A net that only gains a pin keeps its wires and gets a branch to the new
+pin. A net that loses a pin keeps the wires that still serve its other pins, and the router's guides
+of both kinds are widened over the wiring they keep, so that none of it is routed again. The wiring
+comparison of the stage fails if any other layer changed, and the sign-off's ``frozen`` check of the
+engine holds ``Via4`` to ``TopMetal2`` to release 1.1's. On Metal1 to Metal3 alone (five masks) the
+engine's worst path, which runs through the fix, missed by 17 ps on the layout tool's extraction, so
+Metal4 and Via3 are taken too (record of the ECO, Masks).
 
 .. list-table:: Spares that the fix took, all from the ``decision`` region's first bundle
    :header-rows: 1
@@ -70,8 +77,8 @@ wires and get a branch to the new pin.
 The engine had 112 spares in ``decision``, 96 in ``cand`` and 80 in ``fetch``. The fix took 8 of
 the 112, so 104, 96 and 80 are left, and every spare outside the fix is still tied and open.
 Bit 1 of the running minimum's compare moved from ``_19931_``'s B pins to its A pins, since its B
-pair is the faster one. The longest new net runs 117 um (``eco_row_lt_b``), and the decision
-unit's pass and lane nets grew by up to 183 um (``rows_pass[0]``) to reach the bundle.
+pair is the faster one. The longest new net runs 121 um (``eco_row_lt_b``), and the decision
+unit's pass and lane nets grew by up to 177 um (``rows_pass[0]``) to reach the bundle.
 
 Hand-off views
 --------------
@@ -136,7 +143,7 @@ arrival at that corner, and at the top the modes time the core on different cloc
 mode).
 
 Release 1.1 was built with ``make -j4 signoff NUM_THREADS=4`` at commit ``f3791f9``, in a fresh
-clone with an empty build folder. We call this the release 1.1 run. The sign-off of both levels
+clone with an empty build folder: the release 1.1 run. The sign-off of both levels
 passed in it, and so did its own steps after the sign-off (equivalence of both final netlists, flat
 timing, grid report and idle power). Its ``make views-check`` step read every view back (see
 Read-back), and the measured figures below come from its files. A few figures have no counterpart
@@ -933,9 +940,11 @@ the spares are best taken from the bundle nearest the logic that they join. The 
 ``tests/cases/eco/me_engine_example.tcl`` shows the form.
 
 ``make eco-metal-LEVEL`` (``EDIT=FILE`` for another file) then reads the level's final database and
-applies the edit. It fails if the edit added, removed, resized or moved a cell. It takes the wires
-off every net whose pins changed and routes those nets again (global routing, then detailed
-routing). It then checks the placement and the cells once more and writes ``spare_eco.odb``,
+applies the edit. It fails if the edit added, removed, resized or moved a cell. At the top it
+takes the wires off every net whose pins changed and routes those nets again (global routing, then
+detailed routing). In the engine a net that lost a pin keeps the wires that still serve its other
+pins, the router adds only what is missing, and the new wiring stays on Metal1 to Metal4, with Via4
+and Metal5 held around the edit (Release 1.2). It then checks the placement and the cells once more and writes ``spare_eco.odb``,
 ``spare_eco.def`` and ``spare_eco.v`` beside ``final.odb``, with the router's violations in
 ``spare_eco_summary.rpt``. The final database stays as it was. The detailed router may also take
 up a few neighbouring nets, so the target compares the wiring of both DEFs, lists every net that

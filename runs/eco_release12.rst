@@ -2,10 +2,11 @@ Release 1.2 ECO
 ===============
 
 Release 1.2 changes the tie order inside a candidate to center first (interface specification,
-Cost) by a metal-only edit of release 1.1's final engine. The figures below first came from the
-working build of ``a57e58a``, whose release 1.1 databases equal those of the release 1.1 run at
-``f3791f9``. The release run of 1.2 at ``560e540`` (record Release 1.2 in ``release.rst``) gave
-the same final DEFs byte for byte and the same sign-off figures; the checks below are its own.
+Cost) by a metal-only edit of release 1.1's final engine. It was first cut at ``560e540`` with the
+edit's nets routed on Metal1 to Metal5 (nine masks), and cut again at ``aaadb37`` with the same
+edit on Metal1 to Metal4 (seven masks, section Masks). The figures below are those of the second
+cut, from its working build, whose release 1.1 databases equal those of the release 1.1 run at
+``f3791f9``; the record Release 1.2 in ``release.rst`` gives its release run.
 
 Edit
 ----
@@ -15,10 +16,13 @@ lies between the two comparisons it changes, and two inputs each of the comparis
 ``_20054_`` (row minimum) and ``_19931_`` (running minimum). The inverters that fed those inputs in
 release 1.1 feed the new gates. The stage (``flow/eco/me_engine.tcl``) found no cell added,
 removed, resized or moved, and the router left no violation. It routed 22 nets again, 8 of them
-new, and took up 2 neighbouring nets (``_02148_``, ``net2351``). The supply wiring is unchanged.
-The longest new net is 117 um, and ``rows_pass[0]`` grew by 183 um to reach the bundle.
+new, and took up 3 neighbouring nets (``_02148_``, ``net2351``, ``u_decision.row_sad_q[0][13]``).
+Each of the 10 nets that lost a pin kept its wiring but the items that served the lost pins (2 to
+14 items), and the 4 that only gained a pin kept all of theirs. The supply wiring is unchanged. The longest new net is 121 um
+(``eco_row_lt_b``), and ``rows_pass[0]`` grew by 177 um to reach the bundle.
 
-Three mappings were laid out before this one, each judged by the flow's final report at slow.
+Three mappings were laid out before this one, each judged by the flow's final report at slow, all
+on Metal1 to Metal5.
 
 .. list-table:: Mappings of the edit and the engine's worst setup slack in the flow's final report
    :header-rows: 1
@@ -37,7 +41,7 @@ Three mappings were laid out before this one, each judged by the flow's final re
      - -0.058
      - as above
    * - each late input through its own two gates, NAND3 then NAND2, release 1.1's inverters reused
-     - +0.019
+     - +0.019 (first cut); +0.026 on Metal1 to Metal4 (second cut)
      - 
 
 .. list-table:: Engine timing, release 1.1 against release 1.2 (slow corner, func)
@@ -45,34 +49,80 @@ Three mappings were laid out before this one, each judged by the flow's final re
 
    * - figure
      - release 1.1
-     - release 1.2
+     - release 1.2, first cut (nine masks)
+     - release 1.2 (seven masks)
    * - setup, layout tool's final report (ns)
      - +0.267
      - +0.019
+     - +0.026
    * - hold, layout tool's final report (ns)
+     - +0.081
      - +0.081
      - +0.081
    * - setup, sign-off (ns)
      - +0.520
      - +0.371
+     - +0.382
    * - hold, sign-off (ns)
      - +0.090
      - +0.090
+     - +0.090
 
-The sign-off figures of release 1.1 are from its release run, those of release 1.2 from
-``signoff run signoff/me_engine_eco.toml --record`` on the working build, which the release run of
-1.2 repeated.
+The sign-off figures of release 1.1 are from its release run, those of both cuts of release 1.2
+from their release runs.
 
 Masks
 -----
 
-The wiring comparison (``scripts/eco_wires.py``) finds changed wires and vias on Metal1 to Metal5
-and Via1 to Via4. Every front-end layer, Cont and the top metals are unchanged, which the
-sign-off's ``frozen`` check holds (base_layers, and the layers TopVia1 to TopMetal2). A run with the
-global router kept below Metal4 around the edit still used Metal4 and Metal5, and a detailed route
-with Metal3 as its top layer routed all 5,704 nets with wires above it anew (68,548 violations), so
-that was dropped. Keeping Metal4 and Metal5 would need the edit's nets routed in a session of their
-own with every other net held, which was not tried.
+The wiring comparison (``scripts/eco_wires.py``) finds changed wires and vias on Metal1 to Metal4
+and Via1 to Via3, and fails on any layer beyond these seven (``make eco-masks-fault`` shows it
+failing where Via3 and Metal4 are left out). Every front-end layer, Cont, Via4, Metal5 and the top
+metals are unchanged, which the sign-off's ``frozen`` check holds (base_layers, and the layers Via4
+to TopMetal2). A geometric comparison of both DEFs in KLayout, layer by layer, found the same seven
+layers changed and no difference on Via4, Metal5 or TopMetal1, and 14 nets with changed Metal4
+wiring, all of them the edit's own.
+
+The stage holds the upper masks in three ways (``flow/eco/spare_eco.tcl``, ``scripts/eco_hold.py``):
+
+- The global route of the edit's nets runs on Metal2 to Metal4, so their guides stay below Metal5.
+- The detailed router may leave its guides' layers, so while it runs, the free space of Via4 and
+  Metal5 in a box 40 um round every pin of the edit's nets is covered by obstructions that keep
+  0.65 um (Metal5) and 0.5 um (Via4) clear of every shape already there. No new wire or via fits in
+  that clearance, and the existing wiring is left as it is. The obstructions are taken off before
+  the layout is saved. Its top layer stays Metal5, since a lower one took up every net wired above
+  it (68,548 violations, in an earlier trial).
+- An incremental global route takes the wires of every changed net off and lets the detailed router
+  go on only from the parts that the net's new guides cover, so wiring kept on a held layer would be
+  routed again. A net that loses a pin now keeps the wires that still serve its other pins (the
+  items that touch a lost pin go, then every dangling item, until none is left), and the guides of
+  every net that keeps wiring are widened over each GCell that the wiring touches. Without this,
+  the tie net of the first spare group lost a Metal4 jog and two Via3 cuts.
+
+.. list-table:: Layer ranges tried for the edit's nets, each judged by the stage's wiring comparison
+   and the final stage's report at slow
+   :header-rows: 1
+
+   * - new wiring on
+     - masks changed
+     - setup (ns)
+     - state
+   * - Metal1 to Metal5 (release 1.2 at ``560e540``)
+     - 9: Metal1 to Metal5, Via1 to Via4
+     - +0.019
+     - replaced
+   * - Metal1 to Metal3, with Metal4 to Via4 held
+     - 5: Metal1 to Metal3, Via1, Via2
+     - -0.017 (``rows_pass[0]`` through ``spare_decision_nand2_1_0`` and ``spare_decision_o21ai_1_0``)
+     - dropped: the worst path runs through the fix, and 36 ps more on it in wire and slew
+   * - Metal1 to Metal4, with Via4 and Metal5 held
+     - 7: Metal1 to Metal4, Via1 to Via3
+     - +0.026
+     - taken
+
+The first trials of the hold, before the nets that lose pins kept their wiring, took up 106 to 139
+neighbouring nets: the obstructions at first reached to within the spacing of shapes outside the box,
+and the edit's own wiring on the held layers, taken off by the global route, was placed again beside
+them.
 
 Checks in the release run
 -------------------------
@@ -83,7 +133,8 @@ Checks in the release run
    * - check
      - result
    * - ``signoff run signoff/me_engine_eco.toml``
-     - SIGNOFF PASS, 32 checks (equiv against the patched synthesis, rtl, frozen, goals with no cell
+     - SIGNOFF PASS, 32 checks (equiv against the patched synthesis, rtl, frozen with Via4 to
+       TopMetal2 held, goals with no cell
        added, removed, resized or moved, bench with the flat and ties runs, mutants with the
        survivors of release 1.1, the old tie rule as a bench fault, the record of
        ``runs/signoff.csv``)
@@ -92,14 +143,16 @@ Checks in the release run
        vector (``runs/eco_flat.rst``)
    * - ``make eco-cases``, ``make eco-model-test``
      - pass
+   * - the ECO stage's wiring comparison
+     - supply nets unchanged, wiring changed on Metal1 to Metal4 and Via1 to Via3 only
    * - four-state reset, random starts, scan shift and capture, BIST, flow check (8 spares used by
        the ECO, the others tied and open), the top's DEF and netlist against release 1.1's, every
        view read-back of ``make views-check`` on the ECO's views
      - pass
    * - engine views of every mode and corner against release 1.1's (``make eco-views-arcs``)
-     - 716 arcs each, none added or removed, largest port arc change 0.25 ps at slow, 0.14 ps at
-       typ and 0.08 ps at fast (``cand_data`` hold); the clock's minimum period, which follows the
-       engine's worst inside path, grows by 248, 235 and 122 ps, and is printed but not held
+     - 716 arcs each, none added or removed, largest port arc change 0.17 ps at slow, 0.10 ps at
+       typ and 0.06 ps at fast (``scan_out[2]``); the clock's minimum period, which follows the
+       engine's worst inside path, grows by up to 242, 231 and 119 ps, and is printed but not held
    * - ``signoff run signoff/cepheus_me_eco.toml``
      - SIGNOFF OPEN, 31 checks passed (setup +0.180 ns, hold +0.045 ns, as release 1.1, with the
        edited engine's GDS, views and netlist in gatesim); frozen stops with "frozen.start is the
@@ -108,38 +161,14 @@ Checks in the release run
 
 The own steps after the sign-off passed on the edited design: the equivalence proofs of both
 final netlists against the patched RTL, flat timing of the top with the four edited engine
-netlists (setup +0.019 ns in ``func`` and ``mbist`` at slow, the engine's path through the fix on
+netlists (setup +0.026 ns in ``func`` and ``mbist`` at slow, the engine's path through the fix on
 the layout tool's extraction; hold +0.018 ns at fast), the grid report (1.213% VDD and 0.982% VSS
 summed at 1.25 times peak, ``grid.rst``), idle power (11.7%, ``idle_power.rst``) and the port
-slacks of the hand-off SDCs against the sign-off's reports (worst 33.6 ps and 92.6 ps).
+slacks of the hand-off SDCs against the sign-off's reports (worst 33.4 ps and 92.6 ps).
 
 Sign-off excerpts
 -----------------
 
-The last lines of both runs on the working build of ``a57e58a`` (the release run's are in
-``release.rst``)::
-
-    PASS  equiv        6 of 6 items passed, 68 s
-    PASS  bench        15 of 15 items passed, 76 s
-    PASS  slack        84 of 84 items passed, 109 s
-    PASS  frozen       11 of 11 items passed, 111 s
-    PASS  rtl          6 of 6 items passed, 272 s
-    PASS  gatesim      24 of 24 items passed, 273 s
-    PASS  lvs          10 of 10 items passed, 336 s
-    PASS  mutants      2 of 2 items passed, 341 s
-    PASS  drc          3 of 3 items passed, 666 s
-    PASS  goals        5 of 5 items passed, 0 s
-    PASS  faults       1 of 1 items passed, 84 s
-    SIGNOFF PASS me_engine_eco: 31 passed; not applicable: rebuilt, levels, record
-
-    OPEN  frozen       0 of 1 items passed, 6 s
-    PASS  slack        96 of 96 items passed, 128 s
-    PASS  bench        16 of 16 items passed, 135 s
-    PASS  equiv        6 of 6 items passed, 138 s
-    PASS  macros       11 of 11 items passed, 167 s
-    PASS  rtl          6 of 6 items passed, 215 s
-    PASS  gatesim      24 of 24 items passed, 421 s
-    PASS  lvs          11 of 11 items passed, 599 s
-    PASS  drc          3 of 3 items passed, 628 s
-    PASS  levels       1 of 1 items passed, 0 s
-    SIGNOFF OPEN cepheus_me_eco (not signed off): 30 passed; open: frozen; not applicable: rebuilt, faults, record
+The release run's lines of both ECO configurations are in ``release.rst`` (Release 1.2). A run of
+``signoff run signoff/me_engine_eco.toml`` on the working build of ``aaadb37`` before it gave the
+same 32 checks and figures (setup 0.38189 ns, hold 0.089889 ns).
