@@ -8,35 +8,44 @@ The release configurations run the kit's main DRC rules at the top alone, since 
 On the release build
 --------------------
 
-It ran once on the build of the release 1.2 run at ``560e540``, after that run had ended and beside
-a CI run, and passed with no marker in any part::
+It ran once on the build of the release 1.2 run at ``aaadb37`` (seven masks), after that run had
+ended and beside the fault targets, a sign-off record run and a CI run, and passed with no marker
+in any part::
 
     signoff 1.6d: cepheus_me_drc (block, ihp-sg13g2)
-    PASS  drc          3 of 3 items passed, 2236 s
+    PASS  drc          3 of 3 items passed, 2366 s
             note: black boxes, not checked inside: me_engine (passed in build/eco/signoff/me_engine/report.json)
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
             note: density was not checked
 
-.. list-table:: Parts of the run (one KLayout session each, single-threaded, side by side)
+.. list-table:: Parts of the run (one KLayout session each, single-threaded, side by side), from
+   each part's command file to its marker database
    :header-rows: 1
 
    * - part
      - time (s)
      - markers
    * - main rules: front end, wells, back end
-     - 212, 125, 237
+     - 244, 153, 252
      - 0
    * - extra part 0
-     - 1,981
+     - 2,072
      - 0
    * - extra parts 1 to 5
-     - 182, 482, 515, 748, 299
+     - 249, 569, 537, 829, 345
      - 0
 
 The engines are black boxes in this run, as in every top run. Their inside is checked by the
 engine's own sign-off, whose ``drc`` runs the extra rules too (the engine has no ``extra_rules``
 setting), and the edited engine's run in the same build passed it. Density was not checked, as
 in the release runs.
+
+First cut
+---------
+
+It ran once on the build of the first cut's release run at ``560e540`` (nine masks), beside a CI
+run, and passed with no marker in any part in 2236 s (main rules 212, 125 and 237 s, extra part 0
+1,981 s, parts 1 to 5 182, 482, 515, 748 and 299 s).
 
 First run
 ---------

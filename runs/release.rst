@@ -131,9 +131,25 @@ synthesis the first ECO check, and the release run was repeated beside the locke
 After the run
 ~~~~~~~~~~~~~
 
+Every fault target then ran on the release build itself, after the run had ended, and each found
+its fault: the pin order, a spare flop's clock on a clock net (placed and final), a stuck root clock
+gate, the scan faults (a reconnected scan input, scan enables tied low and high at each level), a
+stuck SRAM bit at each level, the sizing fault, a moved spare, the covered and narrowed LEF
+openings, a changed arc, a changed budget, a helper-sourcing SDC and a missing sign-off report in
+the views, a missing prerequisite, an ECO edit that adds a cell, a swapped gate at each level
+(proofs NOT-EQUIVALENT), and of the ECO: the cases, the vectors, a used spare that drives nothing,
+a changed top DEF, a changed arc of the edited engine's views, the supply wiring moved, and masks
+allowed that leave out Via3 and Metal4. The metal-only ECO stage also ran once with the engine's
+example edit there (``make eco-metal-me_engine``): no router violation, no unrouted net, three nets
+of the edit routed again and one neighbour taken up, supply wiring unchanged.
+
 The kit's extra DRC rules ran on the release build's top GDS (``make drc-extra``), outside the
-release run, and passed with no marker in 37 minutes (``drc_extra.rst``). The routed pictures were drawn from the release build's final
-DEFs (``make pictures`` with the ECO's build folder).
+release run, and passed with no marker in 39 minutes (``drc_extra.rst``). The routed pictures were drawn from the working build's final DEFs,
+which equal the release's (``make pictures`` with the ECO's build folder). ``signoff run
+signoff/me_engine_eco.toml --record`` on the working build wrote the engine ECO's figures to
+``signoff.csv``.
+The CI script (``.ci/run``) passed on a clean clone of ``fd2f39e`` with an empty home folder in 25
+minutes, beside these runs.
 
 Not run or not passed
 ~~~~~~~~~~~~~~~~~~~~~
@@ -144,11 +160,8 @@ Not run or not passed
   as start, which serves only the netlist kinds, passed netlist, ports and clock_tree; the layout
   kinds (placement, base layers, pins, pin order, outline) need a layout start. Release 1.2's top
   is therefore not signed off by the sign-off command.
-- The fault targets were not run on the release build; those of the ECO (the old tie rule in the
-  engine's sign-off, ``eco-flat-release11`` in the release run itself) ran.
-- The grid report's record names the command of the inner make (``make --no-print-directory
-  grid-report``) rather than the ECO build's; the figures are the ECO build's, read from
-  ``build/eco``. The report's command line is mended after the release.
+- The grid report's record says the work tree had uncommitted changes in ``runs/idle_power.rst``:
+  the idle report, which ran just before it in the same run, had written that file.
 
 Release 1.1
 -----------
