@@ -48,7 +48,7 @@ it follows the engine's worst inside path, which the fix lengthened.
 Seven masks change. The ECO stage routes the fix's new nets and the nets that gained or lost a pin
 on Metal1 to Metal4: the global route keeps their guides below Metal5, and while the detailed router
 runs, the free space of Via4 and Metal5 around the edit is covered by obstructions that keep clear
-of every shape already there, so that no new wire or via fits on those layers
+of every shape already there, which keeps the router off those layers in the open
 (``scripts/eco_hold.py``). A net that only gains a pin keeps its wires and gets a branch to the new
 pin. A net that loses a pin keeps the wires that still serve its other pins, and the router's guides
 of both kinds are widened over the wiring they keep, so that none of it is routed again. The wiring

@@ -87,8 +87,9 @@ The stage holds the upper masks in three ways (``flow/eco/spare_eco.tcl``, ``scr
 - The global route of the edit's nets runs on Metal2 to Metal4, so their guides stay below Metal5.
 - The detailed router may leave its guides' layers, so while it runs, the free space of Via4 and
   Metal5 in a box 40 um round every pin of the edit's nets is covered by obstructions that keep
-  0.65 um (Metal5) and 0.5 um (Via4) clear of every shape already there. No new wire or via fits in
-  that clearance, and the existing wiring is left as it is. The obstructions are taken off before
+  0.65 um (Metal5) and 0.5 um (Via4) clear of every shape already there, and the existing wiring
+  is left as it is. A new wire could still fit in that ring beside its own net's wiring, so the
+  hold steers the router, and the wiring comparison and the frozen check judge the result. The obstructions are taken off before
   the layout is saved. Its top layer stays Metal5, since a lower one took up every net wired above
   it (68,548 violations, in an earlier trial).
 - An incremental global route takes the wires of every changed net off and lets the detailed router

@@ -4,9 +4,12 @@
 The ECO stage routes its nets below the layers given here, so that those masks stay as they are.
 The detailed router may leave the global route's layers, so the free space of each held layer,
 inside a box around the edit, is covered by obstructions that stay the given distance clear of
-every shape on that layer (signal and supply wiring, vias, cell and macro shapes). No new wire or
-via fits between an obstruction and an existing shape, so the router must stay off the layer; the
-existing wiring is left as it is. The stage removes the obstructions before it saves the layout.
+every shape on that layer (signal and supply wiring, vias, cell and macro shapes), and the
+existing wiring is left as it is. The clearance leaves only a narrow ring round each shape: it
+keeps the router off the layer in the open, but a new wire could still fit in a ring, beside the
+same net's wiring or where the router spaces an obstruction as a narrow shape. So this steers the
+router and proves nothing: the stage's wiring comparison and the sign-off's frozen check judge the
+layers. The stage removes the obstructions before it saves the layout.
 
 Reads the DEF that the stage writes after the edit has taken the old wires off, and writes one
 line per rectangle, "LAYER XL YL XH YH" in database units. Fails if a held layer has no shape
