@@ -150,6 +150,9 @@ signoff/me_engine_eco.toml --record`` on the working build wrote the engine ECO'
 ``signoff.csv``.
 The CI script (``.ci/run``) passed on a clean clone of ``fd2f39e`` with an empty home folder in 25
 minutes, beside these runs.
+Later commits change documents, ``tools/README.rst`` and the docstring of ``scripts/eco_hold.py``;
+``make eco-layout`` at ``84f3b13`` ran the ECO stage again and wrote the edited engine's final DEF
+byte for byte as the release's.
 
 Not run or not passed
 ~~~~~~~~~~~~~~~~~~~~~
