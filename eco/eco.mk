@@ -72,10 +72,10 @@ export RANDOM_START_DESIGN  := designs/cepheus_me_eco.json
 
 # EDITED ENGINE
 # The edit rewires spares of release 1.1's final engine and routes only the nets whose pins changed,
-# on Metal1 to Metal4. A net that only gains pins keeps its wires, and one that loses pins keeps those
+# on Metal1 to Metal3. A net that only gains pins keeps its wires, and one that loses pins keeps those
 # that still serve its other pins. The wiring comparison lists the layers that changed, and fails if
 # any lies beyond ECO_MASKS.
-ECO_MASKS   := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+ECO_MASKS   := Metal1 Via1 Metal2 Via2 Metal3
 ECO_EDIT    := eco/me_engine.tcl
 ENGINE_BASE := $(ECO_BASE)/me_engine
 ENGINE_ECO  := $(BUILD_DIR)/me_engine
@@ -95,12 +95,12 @@ $(ENGINE_ECO)/spare_eco.odb: $(ENGINE_ECO)/spare_eco.hash scripts/eco_wires.py
 	status=$$?; cat $(ENGINE_ECO)/spare_eco_wires.rpt; exit $$status
 
 # The wiring comparison has to fail on the edited engine where the masks allowed leave out two
-# that the edit changes, Via3 and Metal4.
+# that the edit changes, Via2 and Metal3.
 .PHONY: eco-masks-fault
 eco-masks-fault: $(ENGINE_ECO)/spare_eco.odb
 	$(call expect_failure,eco_masks_beyond,$(PYTHON) scripts/eco_wires.py --before $(ENGINE_BASE)/final.def \
 	  --after $(ENGINE_ECO)/spare_eco.def --routed $(ENGINE_ECO)/spare_eco_nets.txt me_engine \
-	  --masks Metal1 Via1 Metal2 Via2 Metal3,^ECO WIRES FAIL me_engine: wiring changed on Metal4 Via3. beyond the masks Metal1 Via1 Metal2 Via2 Metal3)
+	  --masks Metal1 Via1 Metal2,^ECO WIRES FAIL me_engine: wiring changed on Metal3 Via2. beyond the masks Metal1 Via1 Metal2)
 
 $(ENGINE_ECO)/final.hash: $(ENGINE_ECO)/spare_eco.odb flow/eco/final.tcl flow/me_engine/setup.tcl $(ECO_COMMON_FLOW) \
                           constraints/me_engine/flow.sdc FORCE

@@ -3,10 +3,10 @@
 # candidate's center position: the center lane against step 0 in pass 1, and the picked row against
 # the running minimum when that row is pass 1 with step 1. A comparison a < b enters its a22oi at
 # bit 0 as the pair (not a0, b0), whose AND is the only way bit 0 counts. While c is high, the pairs
-# (not a0 or c and b0, b0 or c) and (not a0 or c, b0 or c and not a0) AND to (not a0 or b0), which
-# makes it a <= b, and they are the old pair while c is low. Every gate comes from the spare bundle
-# of the decision unit between the two comparisons, and the inverters that fed the two gates before
-# serve again.
+# (not a0 or c and b0, b0 or c) of the row minimum and (not a0 or b0, c or not a0 and b0) of the
+# running minimum AND to (not a0 or b0), which makes it a <= b, and they AND to (not a0 and b0)
+# while c is low. Every gate comes from the spare bundle of the decision unit between the two
+# comparisons, and the inverters that fed the two gates before serve again.
 
 # Instance names hold brackets and dollar signs, so pins are found by exact name in the database.
 proc iterm {pin} {
@@ -60,31 +60,33 @@ rewire _20054_/A2 eco_row_lt_b
 
 # RUNNING MINIMUM
 # lt(row_sad_q, run_sad) takes bit 0 at _19931_: A1 = not row_sad_q, A2 = run_sad. The center
-# position is rows_pass[0] with row_step_q[0][0].
+# position is rows_pass[0] with row_step_q[0][0]. The pair (not row_sad_q or run_sad, center or
+# not row_sad_q and run_sad) ANDs to the same terms as above, and takes rows_pass[0], whose register
+# lies 160 um from the bundle, through two NAND2 gates, at the faster B input of the first.
 set rows_pass0 [net_of {u_decision.rows_pass[0]$_DFFE_PP_/Q}]
 set step0      [net_of {u_decision.row_step_q[0][0]$_DFFE_PP_/Q}]
 set row_sad    [net_of {u_decision.row_sad_q[0][0]$_DFFE_PP_/Q}]
 set run_sad    [net_of {u_decision.run_sad[0]$_DFFE_PP_/Q}]
-
-# not row_sad_q, or the center: an o21ai with A1 and A2 on one net is a NAND2
 set row_sad_inv [net_of _19929_/Y]
-rewire spare_decision_nand2_1_0/A $rows_pass0
-rewire spare_decision_nand2_1_0/B $step0
-rewire spare_decision_nand2_1_0/Y eco_pick_center_n
-rewire spare_decision_o21ai_1_0/A1 $row_sad
-rewire spare_decision_o21ai_1_0/A2 $row_sad
-rewire spare_decision_o21ai_1_0/B1 eco_pick_center_n
-rewire spare_decision_o21ai_1_0/Y eco_pick_lt_a
 
-# run_sad, or the center and not row_sad_q
-rewire spare_decision_nand3_1_0/A $rows_pass0
-rewire spare_decision_nand3_1_0/B $step0
-rewire spare_decision_nand3_1_0/C $row_sad_inv
-rewire spare_decision_nand3_1_0/Y eco_pick_tie_n
+# not row_sad_q, or run_sad: a NAND3 with two inputs on one net is a NAND2
 rewire spare_decision_inv_1_0/A $run_sad
 rewire spare_decision_inv_1_0/Y eco_run_sad_n
-rewire spare_decision_nand2_1_1/A eco_pick_tie_n
-rewire spare_decision_nand2_1_1/B eco_run_sad_n
+rewire spare_decision_nand3_1_0/A $row_sad
+rewire spare_decision_nand3_1_0/B $row_sad
+rewire spare_decision_nand3_1_0/C eco_run_sad_n
+rewire spare_decision_nand3_1_0/Y eco_pick_lt_a
+
+# the center, or not row_sad_q and run_sad: an o21ai with A1 and A2 on one net is a NAND2
+rewire spare_decision_nand2_1_0/B $rows_pass0
+rewire spare_decision_nand2_1_0/A $step0
+rewire spare_decision_nand2_1_0/Y eco_pick_center_n
+rewire spare_decision_o21ai_1_0/A1 $row_sad_inv
+rewire spare_decision_o21ai_1_0/A2 $row_sad_inv
+rewire spare_decision_o21ai_1_0/B1 $run_sad
+rewire spare_decision_o21ai_1_0/Y eco_pick_lt_n
+rewire spare_decision_nand2_1_1/A eco_pick_center_n
+rewire spare_decision_nand2_1_1/B eco_pick_lt_n
 rewire spare_decision_nand2_1_1/Y eco_pick_lt_b
 
 # The gate's B pair is its faster one, so the late pair of bit 0 takes it and bit 1 moves to A.

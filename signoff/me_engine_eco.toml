@@ -10,13 +10,13 @@ synth = "build/eco/me_engine/synth.v"
 def = "build/eco/me_engine/final.def"
 gds = "build/eco/me_engine/final.gds"
 
-# The sign-off holds the layers named here to release 1.1's, so they are the masks that stay: Via4,
-# Metal5 and the top metals. The edit changes Metal1 to Metal4 and Via1 to Via3, as the ECO stage's
+# The sign-off holds the layers named here to release 1.1's, so they are the masks that stay: Via3
+# and every layer above it. The edit changes Metal1 to Metal3, Via1 and Via2, as the ECO stage's
 # wiring comparison lists them.
 [frozen]
 start = "build/me_engine/final.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"

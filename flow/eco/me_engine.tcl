@@ -8,15 +8,12 @@ set name  [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "spare_eco"}
 set cells [base_layers $block]
 
 # GLOBAL ROUTE
-# The edit's nets are routed on Metal1 to Metal4 only, so that Via4, Metal5 and the top metals stay as
-# they are: the global route keeps their guides below Metal5, with the route stage's adjustments. On
-# Metal1 to Metal3 alone the engine's worst path, which runs through the fix, missed by 17 ps on this
-# tool's extraction (+26 ps with Metal4).
+# The edit's nets are routed on Metal1 to Metal3 only, so that Via3 and every layer above stay as
+# they are: the global route keeps their guides below Metal4, with the route stage's adjustments.
 set route_layers Metal2-Metal5
-set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+set_routing_layers -signal Metal2-Metal3 -clock Metal2-Metal3
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
 
 # EDIT
 set nets [apply_spare_edit $block $::env(EDIT) [expr {[info exists ::env(ECO_KEEP_GAINED)] && $::env(ECO_KEEP_GAINED)}] $build/${name}_edit.def 1]
@@ -30,7 +27,7 @@ close $out
 # obstructed while it runs, a clearance off every shape there. Its layer range stays the route stage's,
 # since a lower top layer would take up every net wired above it.
 set before [llength [$block getObstructions]]
-set held [hold_layers $block $build $name $nets $build/${name}_edit.def {Metal5 0.65 Via4 0.5} 40]
+set held [hold_layers $block $build $name $nets $build/${name}_edit.def {Via3 0.5 Metal4 0.65 Via4 0.5 Metal5 0.65} 40]
 detailed_route -output_drc $build/${name}_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 puts "router violations left: [reroute_violations $block $build/${name}_drc.rpt {Metal1 Metal5} 2]"
 release_layers $block $held $before
