@@ -197,7 +197,7 @@ its runs have been made.
      - the model's flat and textured tie tests (``make eco-model-test``), the bench runs
        ``+test=integer +then=flat`` and ``+test=edges +then=ties`` of the ECO's design files,
        which pass on the patched RTL, and the flat run on both releases in the record Flat
-       case on both releases. The release run of 1.2 at ``aaadb37`` (record Release runs,
+       case on both releases. The release run of 1.2 at ``e32434a`` (record Release runs,
        Release 1.2): the engine's ECO sign-off passed with the old rule as a bench fault, and
        the flat case failed on release 1.1's RTL and passed on 1.2's RTL, synthesis and final
        netlists of both levels.

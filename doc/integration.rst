@@ -40,22 +40,21 @@ it follows the engine's worst inside path, which the fix lengthened.
      - state
    * - every front-end layer, ``Cont``
      - unchanged (the same cells in the same places)
-   * - ``Metal1`` to ``Metal4``, ``Via1`` to ``Via3``
+   * - ``Metal1`` to ``Metal3``, ``Via1``, ``Via2``
      - changed inside the engine's outline
-   * - ``Via4``, ``Metal5``, ``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``
+   * - ``Via3`` to ``Metal5``, ``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``
      - unchanged
 
-Seven masks change. The ECO stage routes the fix's new nets and the nets that gained or lost a pin
-on Metal1 to Metal4: the global route keeps their guides below Metal5, and while the detailed router
-runs, the free space of Via4 and Metal5 around the edit is covered by obstructions that keep clear
+Five masks change. The ECO stage routes the fix's new nets and the nets that gained or lost a pin
+on Metal1 to Metal3: the global route keeps their guides below Metal4, and while the detailed router
+runs, the free space of Via3 to Metal5 around the edit is covered by obstructions that keep clear
 of every shape already there, which keeps the router off those layers in the open
 (``scripts/eco_hold.py``). A net that only gains a pin keeps its wires and gets a branch to the new
 pin. A net that loses a pin keeps the wires that still serve its other pins, and the router's guides
 of both kinds are widened over the wiring they keep, so that none of it is routed again. The wiring
 comparison of the stage fails if any other layer changed, and the sign-off's ``frozen`` check of the
-engine holds ``Via4`` to ``TopMetal2`` to release 1.1's. On Metal1 to Metal3 alone (five masks) the
-engine's worst path, which runs through the fix, missed by 17 ps on the layout tool's extraction, so
-Metal4 and Via3 are taken too (record of the ECO, Masks).
+engine holds ``Via3`` to ``TopMetal2`` to release 1.1's. On Metal1 and Metal2 alone the router took
+up 99 more nets and changed the upper layers as well (record of the ECO, Masks).
 
 .. list-table:: Spares that the fix took, all from the ``decision`` region's first bundle
    :header-rows: 1
@@ -67,18 +66,18 @@ Metal4 and Via3 are taken too (record of the ECO, Masks).
        fed that pin before
    * - ``spare_decision_mux2_1_0``
      - lane 0 or pass 1 (selected by pass 1), to ``_20054_/A2``
-   * - ``spare_decision_nand2_1_0``, ``spare_decision_o21ai_1_0``
-     - not ``row_sad_q`` or the center (``rows_pass[0]`` and ``row_step_q[0][0]``), to
-       ``_19931_/B1``, the o21ai with both A inputs on one net
-   * - ``spare_decision_nand3_1_0``, ``spare_decision_inv_1_0``, ``spare_decision_nand2_1_1``
-     - ``run_sad`` or (the center and not ``row_sad_q``), to ``_19931_/B2``, from the inverter
+   * - ``spare_decision_inv_1_0``, ``spare_decision_nand3_1_0``
+     - not ``row_sad_q`` or ``run_sad``, to ``_19931_/B1``, the NAND3 with two inputs on one net
+   * - ``spare_decision_nand2_1_0``, ``spare_decision_o21ai_1_0``, ``spare_decision_nand2_1_1``
+     - the center (``rows_pass[0]`` and ``row_step_q[0][0]``) or (not ``row_sad_q`` and
+       ``run_sad``), to ``_19931_/B2``, the o21ai with both A inputs on one net, from the inverter
        ``_19929_`` that fed ``_19931_`` before
 
 The engine had 112 spares in ``decision``, 96 in ``cand`` and 80 in ``fetch``. The fix took 8 of
 the 112, so 104, 96 and 80 are left, and every spare outside the fix is still tied and open.
 Bit 1 of the running minimum's compare moved from ``_19931_``'s B pins to its A pins, since its B
-pair is the faster one. The longest new net runs 121 um (``eco_row_lt_b``), and the decision
-unit's pass and lane nets grew by up to 177 um (``rows_pass[0]``) to reach the bundle.
+pair is the faster one. The longest new net runs 119 um (``eco_row_lt_b``), and the decision
+unit's pass nets grew by up to 174 um (``rows_pass[0]``) to reach the bundle.
 
 Hand-off views
 --------------
@@ -943,8 +942,9 @@ the spares are best taken from the bundle nearest the logic that they join. The 
 applies the edit. It fails if the edit added, removed, resized or moved a cell. At the top it
 takes the wires off every net whose pins changed and routes those nets again (global routing, then
 detailed routing). In the engine a net that lost a pin keeps the wires that still serve its other
-pins, the router adds only what is missing, and the new wiring stays on Metal1 to Metal4, with Via4
-and Metal5 held around the edit (Release 1.2). It then checks the placement and the cells once more and writes ``spare_eco.odb``,
+pins, the router adds only what is missing, and the new wiring stays on Metal1 to Metal3, with Via3
+to Metal5 held around the edit (Release 1.2). It then checks the placement and the cells once more
+and writes ``spare_eco.odb``,
 ``spare_eco.def`` and ``spare_eco.v`` beside ``final.odb``, with the router's violations in
 ``spare_eco_summary.rpt``. The final database stays as it was. The detailed router may also take
 up a few neighbouring nets, so the target compares the wiring of both DEFs, lists every net that

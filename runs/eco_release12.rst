@@ -3,10 +3,12 @@ Release 1.2 ECO
 
 Release 1.2 changes the tie order inside a candidate to center first (interface specification,
 Cost) by a metal-only edit of release 1.1's final engine. It was first cut at ``560e540`` with the
-edit's nets routed on Metal1 to Metal5 (nine masks), and cut again at ``aaadb37`` with the same
-edit on Metal1 to Metal4 (seven masks, section Masks). The figures below are those of the second
-cut, from its working build, whose release 1.1 databases equal those of the release 1.1 run at
-``f3791f9``; the record Release 1.2 in ``release.rst`` gives its release run.
+edit's nets routed on Metal1 to Metal5 (nine masks), cut again at ``aaadb37`` with the same edit on
+Metal1 to Metal4 (seven masks), and cut a third time at ``e32434a``, with the running minimum's gates
+mapped anew and the edit's nets on Metal1 to Metal3 (five masks, sections Edit and Masks). The
+figures below are those of the third cut, from its working build, whose release 1.1 databases equal
+those of the release 1.1 run at ``f3791f9``; the record Release 1.2 in ``release.rst`` gives its
+release run.
 
 Edit
 ----
@@ -18,44 +20,66 @@ release 1.1 feed the new gates. The stage (``flow/eco/me_engine.tcl``) found no 
 removed, resized or moved, and the router left no violation. It routed 22 nets again, 8 of them
 new, and took up 3 neighbouring nets (``_02148_``, ``net2351``, ``u_decision.row_sad_q[0][13]``).
 Each of the 10 nets that lost a pin kept its wiring but the items that served the lost pins (2 to
-14 items), and the 4 that only gained a pin kept all of theirs. The supply wiring is unchanged. The longest new net is 121 um
-(``eco_row_lt_b``), and ``rows_pass[0]`` grew by 177 um to reach the bundle.
+14 items), and the 4 that only gained a pin kept all of theirs. The supply wiring is unchanged. The
+longest new net is 119 um (``eco_row_lt_b``). ``rows_pass[0]`` and ``line_tag[9][3]``, whose
+registers lie about 160 um east of the bundle, grew by 174 and 172 um to reach it.
 
-Three mappings were laid out before this one, each judged by the flow's final report at slow, all
-on Metal1 to Metal5.
+The running minimum's pair was first (not ``row_sad_q`` or the center, ``run_sad`` or the center
+and not ``row_sad_q``), which took ``rows_pass[0]`` into a NAND2 and a NAND3. Its register then
+drove 96 fF at a slew of 0.61 ns, and the NAND3 on the late side added 0.26 ns. The pair is now
+(not ``row_sad_q`` or ``run_sad``, the center or not ``row_sad_q`` and ``run_sad``), which ANDs to
+the same terms: ``rows_pass[0]`` drives one NAND2, whose output goes through a second NAND2 to
+``_19931_/B2``, and the first pair member needs no center at all. The same eight spares serve.
 
 .. list-table:: Mappings of the edit and the engine's worst setup slack in the flow's final report
+   at slow
    :header-rows: 1
 
    * - mapping
+     - layers of the edit's nets
      - setup (ns)
      - cause
    * - full compare of pass 1 and step 1, three gates from the second bundle 300 um east
+     - Metal1 to Metal5
      - -1.521
      - a NAND3 and a NAND2 driving 62 fF each on the running minimum's bit 0
    * - odd-bit tests (the RTL patch now tests ``pass_index[0]``, ``rows_pass[0]`` and
        ``row_step_q[0][0]``, since passes and steps count 0 to 2), first bundle only
+     - Metal1 to Metal5
      - -0.098
      - ``rows_pass[0]`` now drives 0.085 pF (slew 0.54 ns), then a NAND2 with fanout 2 and an o21ai
    * - the same with the late pair on ``_19931_``'s faster B inputs
+     - Metal1 to Metal5
      - -0.058
      - as above
    * - each late input through its own two gates, NAND3 then NAND2, release 1.1's inverters reused
-     - +0.019 (first cut); +0.026 on Metal1 to Metal4 (second cut)
-     - 
+     - Metal1 to Metal5; Metal1 to Metal4; Metal1 to Metal3
+     - +0.019 (first cut); +0.026 (second cut); -0.017
+     - ``rows_pass[0]`` drives 96 fF at a slew of 0.61 ns into the NAND3
+   * - the running minimum's pair anew, ``rows_pass[0]`` into one NAND2 (input A)
+     - Metal1 to Metal3
+     - +0.087
+     -
+   * - the same with ``rows_pass[0]`` on the NAND2's input B (third cut)
+     - Metal1 to Metal3
+     - +0.117
+     - ``rows_pass[0]`` drives 89 fF (0.71 ns), then 0.21 and 0.13 ns in the two NAND2 gates
 
 .. list-table:: Engine timing, release 1.1 against release 1.2 (slow corner, func)
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - release 1.2, first cut (nine masks)
-     - release 1.2 (seven masks)
+     - first cut (nine masks)
+     - second cut (seven masks)
+     - release 1.2 (five masks)
    * - setup, layout tool's final report (ns)
      - +0.267
      - +0.019
      - +0.026
+     - +0.117
    * - hold, layout tool's final report (ns)
+     - +0.081
      - +0.081
      - +0.081
      - +0.081
@@ -63,35 +87,36 @@ on Metal1 to Metal5.
      - +0.520
      - +0.371
      - +0.382
+     - +0.473
    * - hold, sign-off (ns)
      - +0.090
      - +0.090
      - +0.090
+     - +0.090
 
-The sign-off figures of release 1.1 are from its release run, those of both cuts of release 1.2
-from their release runs.
+The sign-off figures of release 1.1 are from its release run, those of the three cuts of release
+1.2 from their release runs.
 
 Masks
 -----
 
-The wiring comparison (``scripts/eco_wires.py``) finds changed wires and vias on Metal1 to Metal4
-and Via1 to Via3, and fails on any layer beyond these seven (``make eco-masks-fault`` shows it
-failing where Via3 and Metal4 are left out). Every front-end layer, Cont, Via4, Metal5 and the top
-metals are unchanged, which the sign-off's ``frozen`` check holds (base_layers, and the layers Via4
-to TopMetal2). A geometric comparison of both DEFs in KLayout, layer by layer, found the same seven
-layers changed and no difference on Via4, Metal5 or TopMetal1, and 14 nets with changed Metal4
-wiring, all of them the edit's own.
+The wiring comparison (``scripts/eco_wires.py``) finds changed wires and vias on Metal1 to Metal3,
+Via1 and Via2, and fails on any layer beyond these five (``make eco-masks-fault`` shows it failing
+where Via2 and Metal3 are left out). Every front-end layer, Cont, Via3 and every layer above it are
+unchanged, which the sign-off's ``frozen`` check holds (base_layers, and the layers Via3 to
+TopMetal2).
 
 The stage holds the upper masks in three ways (``flow/eco/spare_eco.tcl``, ``scripts/eco_hold.py``):
 
-- The global route of the edit's nets runs on Metal2 to Metal4, so their guides stay below Metal5.
-- The detailed router may leave its guides' layers, so while it runs, the free space of Via4 and
-  Metal5 in a box 40 um round every pin of the edit's nets is covered by obstructions that keep
-  0.65 um (Metal5) and 0.5 um (Via4) clear of every shape already there, and the existing wiring
-  is left as it is. A new wire could still fit in that ring beside its own net's wiring, so the
-  hold steers the router, and the wiring comparison and the frozen check judge the result. The obstructions are taken off before
-  the layout is saved. Its top layer stays Metal5, since a lower one took up every net wired above
-  it (68,548 violations, in an earlier trial).
+- The global route of the edit's nets runs on Metal2 and Metal3, so their guides stay below Metal4.
+- The detailed router may leave its guides' layers, so while it runs, the free space of Via3,
+  Metal4, Via4 and Metal5 in a box 40 um round every pin of the edit's nets is covered by
+  obstructions that keep 0.65 um (Metal4, Metal5) and 0.5 um (Via3, Via4) clear of every shape
+  already there, and the existing wiring is left as it is. A new wire could still fit in that ring
+  beside its own net's wiring, so the hold steers the router, and the wiring comparison and the
+  frozen check judge the result. The obstructions are taken off before the layout is saved. Its top
+  layer stays Metal5, since a lower one took up every net wired above it (68,548 violations, in an
+  earlier trial).
 - An incremental global route takes the wires of every changed net off and lets the detailed router
   go on only from the parts that the net's new guides cover, so wiring kept on a held layer would be
   routed again. A net that loses a pin now keeps the wires that still serve its other pins (the
@@ -111,14 +136,22 @@ The stage holds the upper masks in three ways (``flow/eco/spare_eco.tcl``, ``scr
      - 9: Metal1 to Metal5, Via1 to Via4
      - +0.019
      - replaced
-   * - Metal1 to Metal3, with Metal4 to Via4 held
-     - 5: Metal1 to Metal3, Via1, Via2
-     - -0.017 (``rows_pass[0]`` through ``spare_decision_nand2_1_0`` and ``spare_decision_o21ai_1_0``)
-     - dropped: the worst path runs through the fix, and 36 ps more on it in wire and slew
-   * - Metal1 to Metal4, with Via4 and Metal5 held
+   * - Metal1 to Metal4, with Via4 and Metal5 held (release 1.2 at ``aaadb37``)
      - 7: Metal1 to Metal4, Via1 to Via3
      - +0.026
+     - replaced
+   * - Metal1 to Metal3, with Via3 to Metal5 held, the earlier mapping
+     - 5: Metal1 to Metal3, Via1, Via2
+     - -0.017 (``rows_pass[0]`` through the NAND2 and the o21ai)
+     - dropped: 36 ps more in wire and slew on the path through the fix
+   * - Metal1 to Metal3, with Via3 to Metal5 held, the new mapping (``e32434a``)
+     - 5: Metal1 to Metal3, Via1, Via2
+     - +0.117
      - taken
+   * - Metal1 and Metal2, with Via2 to Metal5 held, the new mapping
+     - 9: the router took up 99 more nets and changed Metal3 to Metal5 and Via2 to Via4 as well
+     - -0.027
+     - dropped: the wiring comparison fails and setup misses
 
 The first trials of the hold, before the nets that lose pins kept their wiring, took up 106 to 139
 neighbouring nets: the obstructions at first reached to within the spacing of shapes outside the box,
@@ -134,26 +167,25 @@ Checks in the release run
    * - check
      - result
    * - ``signoff run signoff/me_engine_eco.toml``
-     - SIGNOFF PASS, 32 checks (equiv against the patched synthesis, rtl, frozen with Via4 to
-       TopMetal2 held, goals with no cell
-       added, removed, resized or moved, bench with the flat and ties runs, mutants with the
-       survivors of release 1.1, the old tie rule as a bench fault, the record of
-       ``runs/signoff.csv``)
+     - SIGNOFF PASS, 32 checks (equiv against the patched synthesis, rtl, frozen with Via3 to
+       TopMetal2 held, goals with no cell added, removed, resized or moved, bench with the flat and
+       ties runs, mutants with the survivors of release 1.1, the old tie rule as a bench fault, the
+       record of ``runs/signoff.csv``)
    * - ``make eco-flat``, ``make eco-flat-release11``
      - the flat case passes on the patched RTL and fails on release 1.1's at the first refined
        vector (``runs/eco_flat.rst``)
    * - ``make eco-cases``, ``make eco-model-test``
      - pass
    * - the ECO stage's wiring comparison
-     - supply nets unchanged, wiring changed on Metal1 to Metal4 and Via1 to Via3 only
+     - supply nets unchanged, wiring changed on Metal1 to Metal3, Via1 and Via2 only
    * - four-state reset, random starts, scan shift and capture, BIST, flow check (8 spares used by
        the ECO, the others tied and open), the top's DEF and netlist against release 1.1's, every
        view read-back of ``make views-check`` on the ECO's views
      - pass
    * - engine views of every mode and corner against release 1.1's (``make eco-views-arcs``)
-     - 716 arcs each, none added or removed, largest port arc change 0.17 ps at slow, 0.10 ps at
-       typ and 0.06 ps at fast (``scan_out[2]``); the clock's minimum period, which follows the
-       engine's worst inside path, grows by up to 242, 231 and 119 ps, and is printed but not held
+     - 716 arcs each, none added or removed, largest port arc change 0.14 ps at slow, 0.08 ps at
+       typ and 0.05 ps at fast (``scan_out[2]``); the clock's minimum period, which follows the
+       engine's worst inside path, grows by up to 173, 150 and 78 ps, and is printed but not held
    * - ``signoff run signoff/cepheus_me_eco.toml``
      - SIGNOFF OPEN, 31 checks passed (setup +0.180 ns, hold +0.045 ns, as release 1.1, with the
        edited engine's GDS, views and netlist in gatesim); frozen stops with "frozen.start is the
@@ -162,14 +194,12 @@ Checks in the release run
 
 The own steps after the sign-off passed on the edited design: the equivalence proofs of both
 final netlists against the patched RTL, flat timing of the top with the four edited engine
-netlists (setup +0.026 ns in ``func`` and ``mbist`` at slow, the engine's path through the fix on
+netlists (setup +0.117 ns in ``func`` and ``mbist`` at slow, the engine's path through the fix on
 the layout tool's extraction; hold +0.018 ns at fast), the grid report (1.213% VDD and 0.982% VSS
 summed at 1.25 times peak, ``grid.rst``), idle power (11.7%, ``idle_power.rst``) and the port
-slacks of the hand-off SDCs against the sign-off's reports (worst 33.4 ps and 92.6 ps).
+slacks of the hand-off SDCs against the sign-off's reports (worst 33.5 ps and 92.6 ps).
 
 Sign-off excerpts
 -----------------
 
-The release run's lines of both ECO configurations are in ``release.rst`` (Release 1.2). A run of
-``signoff run signoff/me_engine_eco.toml`` on the working build of ``aaadb37`` before it gave the
-same 32 checks and figures (setup 0.38189 ns, hold 0.089889 ns).
+The release run's lines of both ECO configurations are in ``release.rst`` (Release 1.2).

@@ -4,15 +4,17 @@ Release runs
 Release 1.2
 -----------
 
-Release 1.2 is commit ``aaadb37``, its second cut: the same edit as the first cut at ``560e540``
-(section First cut), with the edit's nets on Metal1 to Metal4, so that seven masks change instead
-of nine (``eco_release12.rst``, Masks). It was cloned into an empty folder beside the project, and
-``make -j4 signoff NUM_THREADS=4`` ran there once with an empty ``build/``. The prerequisite check
-passed before the first step. The run rebuilt release 1.1 from the RTL to GDS with its checks,
-sign-off runs and own steps, then applied the patches to a copy of the RTL, bench and model,
-synthesized the patched RTL, rewired the routed engine's spares (``eco/me_engine.tcl``), extracted
-and merged the edited engine, copied the top's own layout, built and read back release 1.2's views,
-ran the ECO's checks, signed off both ECO configurations and ran the own steps on the edited design.
+Release 1.2 is commit ``e32434a``, its third cut: the running minimum's gates of the edit are
+mapped anew and the edit's nets run on Metal1 to Metal3, so that five masks change
+(``eco_release12.rst``, Edit and Masks). The second cut at ``aaadb37`` changed seven masks and the
+first at ``560e540`` nine (sections Second cut and First cut). It was cloned into an empty folder
+beside the project, and ``make -j4 signoff NUM_THREADS=4`` ran there once with an empty
+``build/``. The prerequisite check passed before the first step. The run rebuilt release 1.1 from
+the RTL to GDS with its checks, sign-off runs and own steps, then applied the patches to a copy of
+the RTL, bench and model, synthesized the patched RTL, rewired the routed engine's spares
+(``eco/me_engine.tcl``), extracted and merged the edited engine, copied the top's own layout, built
+and read back release 1.2's views, ran the ECO's checks, signed off both ECO configurations and ran
+the own steps on the edited design.
 
 .. list-table::
    :header-rows: 1
@@ -20,40 +22,39 @@ ran the ECO's checks, signed off both ECO configurations and ran the own steps o
    * - item
      - result
    * - whole run
-     - 90 minutes 1 second, ``WHOLE SIGN-OFF OPEN: releases 1.1 and 1.2; four configurations and
+     - 77 minutes 9 seconds, ``WHOLE SIGN-OFF OPEN: releases 1.1 and 1.2; four configurations and
        6 own steps on each design; not signed off: cepheus_me_eco:OPEN``, exit 0
    * - ``me_engine`` (release 1.1)
      - SIGNOFF PASS, 30 checks passed, setup +0.520 ns, hold +0.090 ns, four modes
    * - ``cepheus_me`` (release 1.1)
      - SIGNOFF PASS, 31 checks passed, setup +0.180 ns, hold +0.045 ns
    * - ``me_engine_eco``
-     - SIGNOFF PASS, 32 checks passed, setup +0.382 ns, hold +0.090 ns, four modes; equiv
-       against the patched RTL's synthesis, frozen (13 items: placement, base layers, pins, pin
-       order, outline, ports, clock tree, and the layers Via4, Metal5, TopVia1, TopMetal1, TopVia2
-       and TopMetal2), goals of 0 cells added, removed, resized and moved, and the old tie rule as a
-       bench fault
+     - SIGNOFF PASS, 32 checks passed, setup +0.473 ns, hold +0.090 ns, four modes; equiv
+       against the patched RTL's synthesis, frozen (15 items: placement, base layers, pins, pin
+       order, outline, ports, clock tree, and the layers Via3, Metal4, Via4, Metal5, TopVia1,
+       TopMetal1, TopVia2 and TopMetal2), goals of 0 cells added, removed, resized and moved, and
+       the old tie rule as a bench fault
    * - ``cepheus_me_eco``
      - SIGNOFF OPEN, 31 checks passed, setup +0.180 ns, hold +0.045 ns; frozen open on its tool
        row (the final DEF equals its start); ``levels`` read the engine's ECO run
    * - ECO checks
      - the top's DEF and netlist equal release 1.1's (``make eco-top-frozen``); supply nets
-       unchanged and seven layers changed by the edit (Metal1 to Metal4, Via1 to Via3), none
-       beyond them; 22 nets of the edit routed again and 3 neighbours taken up; the flat case
-       passes on the patched RTL and fails on release 1.1's at the first refined vector; the
-       cases equal what the patched model writes; the model's 34 tests pass; 8 of 288 engine
-       spares used by the ECO, the others tied and open
+       unchanged and five layers changed by the edit (Metal1 to Metal3, Via1, Via2), none beyond
+       them; 22 nets of the edit routed again and 3 neighbours taken up; the flat case passes on
+       the patched RTL and fails on release 1.1's at the first refined vector; the cases equal
+       what the patched model writes; the model's tests pass; 8 of 288 engine spares used by the
+       ECO, the others tied and open
    * - engine views against release 1.1's (``make eco-views-arcs``)
-     - 716 arcs in every mode and corner, none added or removed, largest port arc change 0.17 ps
-       at slow, 0.10 ps at typ and 0.06 ps at fast (``scan_out[2]``); the minimum period,
-       exempt, grows by up to 241.6, 230.7 and 119.0 ps
+     - 716 arcs in every mode and corner, none added or removed, largest port arc change 0.14 ps
+       at slow, 0.08 ps at typ and 0.05 ps at fast (``scan_out[2]``); the minimum period,
+       exempt, grows by up to 173.0, 150.2 and 77.9 ps
    * - views, four-state reset, random start, scan shift and capture, BIST, on the edited design
-     - every read-back passed; 8 of 8 random starts; 4 engine and 24 top chains shifted, 80
-       capture patterns and a reset pattern with no mismatch at either level; 6 and 12 BIST
-       checks passed
+     - every read-back passed; 8 of 8 random starts; 4 engine and 24 top chains shifted, capture
+       patterns with no mismatch at either level; 6 and 12 BIST checks passed
    * - final netlists against the patched RTL
      - both proved
    * - flat timing with the four edited engines
-     - setup +0.026 ns in ``func`` and ``mbist`` at slow (the engine's path through the fix, on
+     - setup +0.117 ns in ``func`` and ``mbist`` at slow (the engine's path through the fix, on
        the layout tool's extraction), hold +0.018 ns; ``capture`` +1.478 / +0.018 ns; across an
        engine edge +0.163 / +0.209 ns
    * - grid report at 1.25 times peak
@@ -61,11 +62,11 @@ ran the ECO's checks, signed off both ECO configurations and ran the own steps o
    * - idle power
      - 11.7% of the workload's standard-cell power
    * - hand-off SDCs against the sign-off's port slacks
-     - worst 33.4 ps (engine) and 92.6 ps (top), within 0.1 ns
+     - worst 33.5 ps (engine) and 92.6 ps (top), within 0.1 ns
 
 The release 1.1 half gave the figures of release 1.1's own run. All four final DEFs (both levels of
 release 1.1, the edited engine and the top of release 1.2) equal byte for byte those of the working
-build of ``aaadb37``, and release 1.1's equal those of the first cut. The top's final DEF of
+build of ``e32434a``, and release 1.1's equal those of the earlier cuts. The top's final DEF of
 release 1.2 is release 1.1's. The record check passed in all four runs. The mutants were drawn by
 these runs: the engine's ECO run kept release 1.1's survivors (14; control 90, 95, 96 and 109), and
 the top's ECO run caught 28 of 30 (survivors 5 and 8) and 19 of 20 (97).
@@ -74,37 +75,49 @@ Sign-off excerpts of the ECO configurations::
 
     signoff 1.6d: me_engine_eco (block, ihp-sg13g2)
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  bench        15 of 15 items passed, 57 s
-    PASS  equiv        6 of 6 items passed, 58 s
-    PASS  slack        84 of 84 items passed, 92 s
-    PASS  frozen       13 of 13 items passed, 109 s
-    PASS  gatesim      24 of 24 items passed, 192 s
-    PASS  rtl          6 of 6 items passed, 216 s
-    PASS  lvs          10 of 10 items passed, 273 s
-    PASS  drc          3 of 3 items passed, 581 s
+    PASS  equiv        6 of 6 items passed, 47 s
+    PASS  bench        15 of 15 items passed, 47 s
+    PASS  slack        84 of 84 items passed, 78 s
+    PASS  frozen       15 of 15 items passed, 96 s
+    PASS  gatesim      24 of 24 items passed, 197 s
+    PASS  rtl          6 of 6 items passed, 201 s
+    PASS  lvs          10 of 10 items passed, 280 s
+    PASS  drc          3 of 3 items passed, 588 s
     PASS  goals        5 of 5 items passed, 0 s
-    PASS  faults       1 of 1 items passed, 85 s
+    PASS  faults       1 of 1 items passed, 79 s
     PASS  record       15 of 15 items passed, 0 s
-    figures: ... synth_cells=21117 power_mw=50.304 period_ns=6.45 setup_slack_ns=0.38189
+    figures: ... synth_cells=21117 power_mw=50.305 period_ns=6.45 setup_slack_ns=0.47286
              hold_slack_ns=0.089889 timed_endpoints=29936 exceptions=4 excepted_endpoints=0
     SIGNOFF PASS me_engine_eco: 32 passed; not applicable: rebuilt, levels
 
     signoff 1.6d: cepheus_me_eco (block, ihp-sg13g2)
-    PASS  lock         2 of 2 items passed, 5 s
-    OPEN  frozen       0 of 1 items passed, 8 s
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  frozen       0 of 1 items passed, 6 s
             error run: frozen.start is the final layout itself [open: tool: ...]
-    PASS  bench        16 of 16 items passed, 117 s
-    PASS  slack        96 of 96 items passed, 128 s
-    PASS  equiv        6 of 6 items passed, 132 s
-    PASS  macros       11 of 11 items passed, 165 s
-    PASS  gatesim      24 of 24 items passed, 463 s
-    PASS  lvs          11 of 11 items passed, 628 s
-    PASS  drc          3 of 3 items passed, 659 s
+    PASS  slack        96 of 96 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 98 s
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  macros       11 of 11 items passed, 137 s
+    PASS  gatesim      24 of 24 items passed, 379 s
+    PASS  lvs          11 of 11 items passed, 523 s
+    PASS  drc          3 of 3 items passed, 540 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
-    figures: ... power_mw=229.97 period_ns=6.45 setup_slack_ns=0.18015 hold_slack_ns=0.045404
+    figures: ... power_mw=229.97 period_ns=6.45 setup_slack_ns=0.18008 hold_slack_ns=0.045404
              timed_endpoints=96006 exceptions=24 excepted_endpoints=584 max_delays_ns=6.45
     SIGNOFF OPEN cepheus_me_eco (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+
+Second cut
+~~~~~~~~~~
+
+The second cut, commit ``aaadb37``, routed the first mapping of the edit on Metal1 to Metal4, so
+seven masks changed (Metal1 to Metal4, Via1 to Via3). Its release run, made the same way, ran 90
+minutes 1 second and ended with the same verdict: ``me_engine_eco`` SIGNOFF PASS with setup +0.382
+ns and hold +0.090 ns (frozen held Via4 to TopMetal2, 13 items), ``cepheus_me_eco`` SIGNOFF OPEN on
+its tool row, flat timing setup +0.026 ns through the fix, the largest port arc change against
+release 1.1 0.17 ps, and every own step passing (port slacks within 33.4 and 92.6 ps of the
+sign-off's). Every fault target found its fault on its build, and the kit's extra DRC rules passed
+there with no marker in 39 minutes. The third cut replaces it; its release 1.1 half is the same.
 
 First cut
 ~~~~~~~~~
@@ -115,8 +128,8 @@ minutes 9 seconds and ended with the same verdict: ``me_engine_eco`` SIGNOFF PAS
 +0.371 ns and hold +0.090 ns (frozen held the top metals only), ``cepheus_me_eco`` SIGNOFF OPEN on
 its tool row, flat timing setup +0.019 ns through the fix, the largest port arc change against
 release 1.1 0.250 ps, and every own step passing with the grid, idle and port figures above
-(engine port slack within 33.6 ps of the sign-off's). The second cut replaces it; its release 1.1
-half is the same.
+(engine port slack within 33.6 ps of the sign-off's). The second and third cuts replace it; their
+release 1.1 half is the same.
 
 First attempt of the first cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -240,6 +240,26 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
      - 0 (router and deck)
      - 3513.8 x 1654.1
      - 771,574 (placed, macros aside)
+   * - 12, release 1.2 a third time: the running minimum's gates mapped anew, Metal1 to Metal3, five masks (``e32434a``)
+     - me_engine
+     - sign-off, all checks
+     - +0.473
+     - 0
+     - +0.090
+     - 0
+     - 0 (router and deck)
+     - 853.4 x 1190.7
+     - 409,298 (placed, SRAMs aside)
+   * - 12, release 1.2 a third time: the running minimum's gates mapped anew, Metal1 to Metal3, five masks (``e32434a``)
+     - cepheus_me
+     - sign-off, all checks but frozen (a tool row)
+     - +0.180
+     - 0
+     - +0.045
+     - 0
+     - 0 (router and deck)
+     - 3513.8 x 1654.1
+     - 771,574 (placed, macros aside)
 
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
@@ -248,5 +268,5 @@ Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.
 ``bench_resets.rst`` (the resets run and the BIST assertions), ``corner_parasitics.rst``,
 ``constraints.rst``, ``grid_idle.rst`` and ``closure.rst`` (runs 6 and 7), ``release.rst`` (the
 release runs), ``spares.rst`` (the spare cells and the metal-only ECO), ``eco_release12.rst``, ``eco_flat.rst``,
-``eco_vectors.rst`` and ``drc_extra.rst`` (runs 10 and 11). Sign-off lines are in
+``eco_vectors.rst`` and ``drc_extra.rst`` (runs 10 to 12). Sign-off lines are in
 ``signoff_excerpts.rst``.

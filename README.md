@@ -7,11 +7,10 @@ candidates and their 3x3 quarter-pel neighborhoods. The top (`cepheus_me`, with 
 SRAMs) splits the pixel stream, builds the candidates, merges the results into raster order and
 decodes in-band configuration.
 
-Release 1.2 is commit `aaadb37`: release 1.1's layout with one metal-only fix in the engine, the
+Release 1.2 is commit `e32434a`: release 1.1's layout with one metal-only fix in the engine, the
 center-first tie rule of the interface specification (section Cost). Eight spare gates of the
-engine's decision unit were rewired on Metal1 to Metal4 and Via1 to Via3, so seven masks change and
-Via4, Metal5 and the top metals stay as they are. No cell was added,
-removed, resized or moved, the top's own layout is release 1.1's, and all four engine instances
+engine's decision unit were rewired on Metal1 to Metal3, Via1 and Via2, so five masks change and
+Via3 and every layer above it stay as they are. No cell was added, removed, resized or moved, the top's own layout is release 1.1's, and all four engine instances
 take the edited engine (`runs/eco_release12.rst`, integration notes, Release 1.2). From a fresh
 clone with an empty `build/`, one `make signoff` rebuilt release 1.1, applied the fix and gave
 SIGNOFF PASS for `me_engine`, `cepheus_me` and `me_engine_eco` in four modes (`func`, `shift`,
@@ -21,27 +20,27 @@ top's ECO configuration `cepheus_me_eco` passed 31 checks and is SIGNOFF OPEN on
 byte, and `make eco-top-frozen` stands in. So release 1.2's engine is signed off, and its top is
 not signed off by the sign-off command.
 
-`make signoff` at `aaadb37` rebuilds both releases and signs off all four configurations;
+`make signoff` at `e32434a` rebuilds both releases and signs off all four configurations;
 `make signoff-1.1` and `make views-1.1` there rebuild release 1.1 alone, which commit `f3791f9`
-also rebuilds. A first cut of release 1.2, commit `560e540`, changed nine masks with the same edit
-and is replaced. Release 1.0 is commit `051188f`. `runs/release.rst` keeps every release's record.
+also rebuilds. Two earlier cuts of release 1.2, commits `560e540` (nine masks) and `aaadb37` (seven
+masks), are replaced. Release 1.0 is commit `051188f`. `runs/release.rst` keeps every release's record.
 
 ![cepheus_me routed: the four engines along the north, the top's band and SRAM pairs along the south](runs/cepheus_me_routed.png)
 
 ## Targets and results
 
-Every figure below comes from the release 1.2 run (`make -j4 signoff NUM_THREADS=4` at `aaadb37`,
+Every figure below comes from the release 1.2 run (`make -j4 signoff NUM_THREADS=4` at `e32434a`,
 fresh clone, empty build folder), as recorded in `runs/release.rst`, `runs/signoff.csv` and the
 generated summaries under `runs/`. The same run rebuilt release 1.1; where its figure differs, it
 follows in brackets.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup and hold, every mode, slow and fast (sign-off) | 0 | engine +0.382 / +0.090 ns (1.1: +0.520 / +0.090); top +0.180 / +0.045 ns | met |
+| setup and hold, every mode, slow and fast (sign-off) | 0 | engine +0.473 / +0.090 ns (1.1: +0.520 / +0.090); top +0.180 / +0.045 ns | met |
 | scan capture timed, slow and fast (sign-off, mode `capture`) | 0 | engine +24.302 / +0.090 ns; top +1.249 / +0.045 ns | met |
-| flat timing, top with the four engine netlists, slow at maximum and fast at minimum RC | 0 | setup +0.026 ns (1.1: +0.163), the engine's path through the fix on the layout tool's extraction; hold +0.018 ns over every mode and corner; `capture` +1.478 / +0.018 ns; across an engine edge +0.163 / +0.209 ns (`make flat-timing`) | met |
-| metal-only fix of release 1.2 | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0 and 0; placement, base layers, pins, pin order, outline, ports, clock tree, Via4, Metal5 and the top metals unchanged (engine's frozen check), seven masks changed (Metal1 to Metal4, Via1 to Via3, `make eco-layout`); the top's DEF and netlist equal release 1.1's byte for byte (`make eco-top-frozen`, in place of the top's frozen check, a tool row) | met at the engine, own check at the top |
-| engine views against release 1.1's, every mode and corner | 1 ps an arc | 716 arcs each, largest port arc change 0.17 ps; the clock's minimum period grows by up to 242 ps, printed and not held (`make eco-views-arcs`) | met |
+| flat timing, top with the four engine netlists, slow at maximum and fast at minimum RC | 0 | setup +0.117 ns (1.1: +0.163), the engine's path through the fix on the layout tool's extraction; hold +0.018 ns over every mode and corner; `capture` +1.478 / +0.018 ns; across an engine edge +0.163 / +0.209 ns (`make flat-timing`) | met |
+| metal-only fix of release 1.2 | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0 and 0; placement, base layers, pins, pin order, outline, ports, clock tree, Via3 and every layer above unchanged (engine's frozen check), five masks changed (Metal1 to Metal3, Via1, Via2, `make eco-layout`); the top's DEF and netlist equal release 1.1's byte for byte (`make eco-top-frozen`, in place of the top's frozen check, a tool row) | met at the engine, own check at the top |
+| engine views against release 1.1's, every mode and corner | 1 ps an arc | 716 arcs each, largest port arc change 0.14 ps; the clock's minimum period grows by up to 173 ps, printed and not held (`make eco-views-arcs`) | met |
 | flat picture with zero penalties and the left candidate cheapest | every block (0, 0) | release 1.2's RTL, synthesis and both final netlists pass; release 1.1's RTL fails at the first refined vector with (-1, -1) (`make eco-flat`, `make eco-flat-release11`, sign-off bench and gatesim) | met |
 | block time at the built size (three lanes) | 260 cycles | 243 cycles (`+test=workload`) | met |
 | partition starting utilization | 62% | 62% at the floorplan (61.4% of the free rows, `make check-floorplan`) | met |
@@ -101,13 +100,13 @@ Open in `signoff/pending`:
 
 Open, and listed in the run records rather than in `signoff/pending`, since no check fails:
 
-- The engine's ECO configuration names the unchanged layers (Via4 to TopMetal2) under `[frozen]
-  layers`, since the sign-off holds the layers listed there unchanged; the seven masks that change
+- The engine's ECO configuration names the unchanged layers (Via3 to TopMetal2) under `[frozen]
+  layers`, since the sign-off holds the layers listed there unchanged; the five masks that change
   are named in its comment and in the integration notes.
-- Seven masks change (Metal1 to Metal4, Via1 to Via3). With the fix's nets on Metal1 to Metal3
-  (five masks) the engine's worst path, which runs through the fix, missed by 17 ps on the layout
-  tool's extraction, so that was dropped (record `runs/eco_release12.rst`, Masks).
-- The engine's worst path now runs through the fix: +0.382 ns at sign-off, +0.026 ns on the layout
+- Five masks change (Metal1 to Metal3, Via1, Via2). With the fix's nets on Metal1 and Metal2 alone
+  the router took up 99 more nets and changed the upper layers too, and setup missed by 27 ps on
+  the layout tool's extraction (record `runs/eco_release12.rst`, Masks).
+- The engine's worst path now runs through the fix: +0.473 ns at sign-off, +0.117 ns on the layout
   tool's extraction, which flat timing uses.
 - The engine's clock insertion is 1.50 ns at slow against the planned 1.0 ns. The SRAM clock
   leads, measured on release 1.0 at 0.14 to 0.37 ns, fall short of the planned 0.4 ns. The plan's
