@@ -48,8 +48,8 @@ me_engine_eco,excepted_endpoints,0
 me_engine_eco,exceptions,4
 me_engine_eco,hold_slack_ns,0.089889
 me_engine_eco,period_ns,6.45
-me_engine_eco,power_mw,50.3045
-me_engine_eco,setup_slack_ns,0.381894
+me_engine_eco,power_mw,50.3048
+me_engine_eco,setup_slack_ns,0.472859
 me_engine_eco,synth_cells,21117
 me_engine_eco,timed_endpoints,29936
-me_engine_eco,wire_length_um,1.50272e+06
+me_engine_eco,wire_length_um,1.50274e+06
