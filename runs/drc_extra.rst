@@ -8,12 +8,12 @@ The release configurations run the kit's main DRC rules at the top alone, since 
 On the release build
 --------------------
 
-It ran once on the build of the release 1.2 run at ``aaadb37`` (seven masks), after that run had
+It ran once on the build of the release 1.2 run at ``e32434a`` (five masks), after that run had
 ended and beside the fault targets, a sign-off record run and a CI run, and passed with no marker
 in any part::
 
     signoff 1.6d: cepheus_me_drc (block, ihp-sg13g2)
-    PASS  drc          3 of 3 items passed, 2366 s
+    PASS  drc          3 of 3 items passed, 2033 s
             note: black boxes, not checked inside: me_engine (passed in build/eco/signoff/me_engine/report.json)
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
             note: density was not checked
@@ -26,19 +26,26 @@ in any part::
      - time (s)
      - markers
    * - main rules: front end, wells, back end
-     - 244, 153, 252
+     - 198, 118, 223
      - 0
    * - extra part 0
-     - 2,072
+     - 1,813
      - 0
    * - extra parts 1 to 5
-     - 249, 569, 537, 829, 345
+     - 164, 400, 443, 635, 290
      - 0
 
 The engines are black boxes in this run, as in every top run. Their inside is checked by the
 engine's own sign-off, whose ``drc`` runs the extra rules too (the engine has no ``extra_rules``
 setting), and the edited engine's run in the same build passed it. Density was not checked, as
 in the release runs.
+
+Second cut
+----------
+
+It ran once on the build of the second cut's release run at ``aaadb37`` (seven masks), beside the
+fault targets, a sign-off record run and a CI run, and passed with no marker in any part in 2366 s
+(main rules 244, 153 and 252 s, extra part 0 2,072 s, parts 1 to 5 249, 569, 537, 829 and 345 s).
 
 First cut
 ---------

@@ -152,20 +152,16 @@ openings, a changed arc, a changed budget, a helper-sourcing SDC and a missing s
 the views, a missing prerequisite, an ECO edit that adds a cell, a swapped gate at each level
 (proofs NOT-EQUIVALENT), and of the ECO: the cases, the vectors, a used spare that drives nothing,
 a changed top DEF, a changed arc of the edited engine's views, the supply wiring moved, and masks
-allowed that leave out Via3 and Metal4. The metal-only ECO stage also ran once with the engine's
+allowed that leave out Via2 and Metal3. The metal-only ECO stage also ran once with the engine's
 example edit there (``make eco-metal-me_engine``): no router violation, no unrouted net, three nets
 of the edit routed again and one neighbour taken up, supply wiring unchanged.
 
 The kit's extra DRC rules ran on the release build's top GDS (``make drc-extra``), outside the
-release run, and passed with no marker in 39 minutes (``drc_extra.rst``). The routed pictures were drawn from the working build's final DEFs,
-which equal the release's (``make pictures`` with the ECO's build folder). ``signoff run
-signoff/me_engine_eco.toml --record`` on the working build wrote the engine ECO's figures to
-``signoff.csv``.
-The CI script (``.ci/run``) passed on a clean clone of ``fd2f39e`` with an empty home folder in 25
-minutes, beside these runs.
-Later commits change documents, ``tools/README.rst`` and the docstring of ``scripts/eco_hold.py``;
-``make eco-layout`` at ``84f3b13`` ran the ECO stage again and wrote the edited engine's final DEF
-byte for byte as the release's.
+release run, and passed with no marker in 34 minutes (``drc_extra.rst``). The routed pictures were
+drawn from the working build's final DEFs, which equal the release's (``make pictures`` with the
+ECO's build folder). ``signoff run signoff/me_engine_eco.toml --record`` on the working build wrote
+the engine ECO's figures to ``signoff.csv``. The CI script (``.ci/run``) passed on a clean clone of
+``e07bdbc`` with an empty home folder in 20 minutes, beside these runs.
 
 Not run or not passed
 ~~~~~~~~~~~~~~~~~~~~~
@@ -174,8 +170,9 @@ Not run or not passed
   its start, and reads no layout tool database as a start (schema 0.139 against 0.129). ``make
   eco-top-frozen`` stands in. A probe run of the frozen check alone with release 1.1's top netlist
   as start, which serves only the netlist kinds, passed netlist, ports and clock_tree; the layout
-  kinds (placement, base layers, pins, pin order, outline) need a layout start. Release 1.2's top
-  is therefore not signed off by the sign-off command.
+  kinds (placement, base layers, pins, pin order, outline) need a layout start. The frozen check
+  alone was run once more on the working build of ``e32434a``, with the same stop. Release 1.2's
+  top is therefore not signed off by the sign-off command.
 - The grid report's record says the work tree had uncommitted changes in ``runs/idle_power.rst``:
   the idle report, which ran just before it in the same run, had written that file.
 

@@ -56,7 +56,7 @@ follows in brackets.
 | coverage | 90% of lines and branches | engine 99.7% and 99.4%, top 99.5% and 98.6% | met |
 | mutants | 85% of all, 70% of control | engine 29 of 30 and 16 of 20, top 28 of 30 and 19 of 20 (1.1: 27 of 30) | met |
 | final netlist equal to RTL | proof | both levels proved against the patched RTL by the sign-off and by the own proof (`make equiv-final-LEVEL`) | met |
-| DRC and LVS | no marker, no mismatch | both levels clean with the kit's main rules; the top's GDS also with the kit's extra rules on the release build, outside `make signoff` (`make drc-extra`, 39 minutes, engines as black boxes, `runs/drc_extra.rst`) | met |
+| DRC and LVS | no marker, no mismatch | both levels clean with the kit's main rules; the top's GDS also with the kit's extra rules on the release build, outside `make signoff` (`make drc-extra`, 34 minutes, engines as black boxes, `runs/drc_extra.rst`) | met |
 | scan shift through every chain, final netlists | all chains | 4 engine chains and all 24 top chains (`make scan-shift`) | met |
 | scan capture, final netlists | every register takes its D, or keeps its load behind a closed gate | 80 patterns and a reset pattern, no mismatch at either level; a scan enable tied high is found (`make scan-shift`, `make scan-shift-fault`) | met |
 | memory BIST through the TAP, final netlists | no failure | all 20 SRAMs pass (`make bist-netlist`) | met |
