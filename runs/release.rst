@@ -170,8 +170,8 @@ Not run or not passed
   its start, and reads no layout tool database as a start (schema 0.139 against 0.129). ``make
   eco-top-frozen`` stands in. A probe run of the frozen check alone with release 1.1's top netlist
   as start, which serves only the netlist kinds, passed netlist, ports and clock_tree; the layout
-  kinds (placement, base layers, pins, pin order, outline) need a layout start. The frozen check
-  alone was run once more on the working build of ``e32434a``, with the same stop. Release 1.2's
+  kinds (placement, base layers, pins, pin order, outline) need a layout start. The check stopped
+  the same way in the release run at ``e32434a``. Release 1.2's
   top is therefore not signed off by the sign-off command.
 - The grid report's record says the work tree had uncommitted changes in ``runs/idle_power.rst``:
   the idle report, which ran just before it in the same run, had written that file.
