@@ -29,8 +29,8 @@ between them. No cell was added, removed, resized or moved, the top's own netlis
 release 1.1's, and all four engine instances take the same edited engine. The chip takes the new
 ``cepheus_me.gds`` and the views of ``make views`` in place of release 1.1's. The top's outline,
 pins, pin order, abstract, supply taps and timing budgets are unchanged. The engine's Liberty views
-of every mode and corner have release 1.1's 716 arcs, and no port arc moved by more than 0.17 ps
-(``make eco-views-arcs``). Only the clock's minimum period changed, by up to 242 ps at slow, since
+of every mode and corner have release 1.1's 716 arcs, and no port arc moved by more than 0.14 ps
+(``make eco-views-arcs``). Only the clock's minimum period changed, by up to 173 ps at slow, since
 it follows the engine's worst inside path, which the fix lengthened.
 
 .. list-table:: Masks of release 1.2 against release 1.1
