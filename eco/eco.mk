@@ -48,6 +48,13 @@ drc-extra:
 eco-layout: $(BUILD_DIR)/me_engine/final.odb $(BUILD_DIR)/cepheus_me/final.gds eco-sources
 	$(ECO_MAKE) $(ECO_DIR)/me_engine/final.gds $(ECO_DIR)/cepheus_me/final.gds
 
+# The edit routed again with every other net held as special wiring, for each of HOLD_TRIALS
+# (flow/eco/hold_trial.tcl). A trial, outside make signoff: it saves nothing and prints the router
+# violations left.
+.PHONY: eco-hold-trials
+eco-hold-trials: $(BUILD_DIR)/me_engine/final.odb eco-sources
+	$(ECO_MAKE) eco-hold-trials
+
 # CI takes the ECO stage on the routed base, the ECO's own model, case and flat checks, and the
 # sign-off's lock, design and bench checks of both ECO configurations.
 .PHONY: ci-eco
@@ -134,6 +141,19 @@ eco-spares-used-fault: $(ENGINE_ECO)/final.odb
 	  $(FAULT_DIR)/spares_used/me_engine/
 	echo spare_decision_xor2_1_0 >> $(FAULT_DIR)/spares_used/me_engine/final_spares_used.txt
 	$(call expect_failure,spares_used,$(PYTHON) scripts/check_flow.py --build $(FAULT_DIR)/spares_used me_engine,^FAIL flow_me_engine:spares_used 1 listed as used drive no load)
+
+# TRIALS OF THE HOLD
+HOLD_TRIALS := m12 m12free m123
+
+HOLD_TRIAL_REPORTS := $(foreach trial,$(HOLD_TRIALS),$(ENGINE_ECO)/hold_trial/$(trial)/summary.rpt)
+
+.PHONY: eco-hold-trials
+eco-hold-trials: $(HOLD_TRIAL_REPORTS)
+	@cat $^
+
+$(HOLD_TRIAL_REPORTS): $(ENGINE_ECO)/hold_trial/%/summary.rpt: $(ENGINE_ECO)/spare_eco.odb flow/eco/hold_trial.tcl flow/eco/spare_eco.tcl
+	rm -rf $(@D)
+	$(call run_layout,me_engine,flow/eco/hold_trial.tcl,hold_trial_$*,HOLD_TRIAL=$*)
 
 # The top's own layout and netlist must be release 1.1's, byte for byte. This stands in for the
 # sign-off's frozen check, which stops on a final DEF equal to its start.

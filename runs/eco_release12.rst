@@ -158,6 +158,55 @@ neighbouring nets: the obstructions at first reached to within the spacing of sh
 and the edit's own wiring on the held layers, taken off by the global route, was placed again beside
 them.
 
+Every other net held as special wiring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO notes of the sign-off's closing help give a further way to hold wires: in a scratch session
+from the DEF, make each held net special, with its shapes as special wires, and route only the
+changed nets. ``make eco-hold-trials`` runs this as a trial outside ``make signoff``
+(``flow/eco/hold_trial.tcl``): it reads the DEF that the stage writes after the edit, turns the
+wiring of every other net into special wiring shape for shape, routes the edit's nets with the
+stage's guides and obstructions, calls the detailed router up to four times while violations are
+left, and saves nothing. Its figures below are from ``make signoff`` and ``make eco-hold-trials
+NUM_THREADS=4`` on an empty build of the commit that adds this section, whose ECO stage routed the
+same 22 nets and took up the same three neighbours on the same five masks as the release run at
+``e32434a``, with the same sign-off slacks (engine +0.473 / +0.090 ns, top +0.180 / +0.045 ns) and
+verdicts.
+
+.. list-table:: The edit routed with every other net held as special wiring (router violations
+   left after each of four calls)
+   :header-rows: 1
+
+   * - trial
+     - global route of the edit's nets; held
+     - nets held
+     - violations left
+   * - ``m12``: three masks (Metal1, Via1, Metal2)
+     - Metal1 and Metal2; Via2 to Metal5
+     - 25,390
+     - 61, 61, 61, 61
+   * - ``m12free``: the same, nets wired on Metal1 and Metal2 alone left free
+     - Metal1 and Metal2; Via2 to Metal5
+     - 22,860 (2,530 free)
+     - 33, 32, 31, 28
+   * - ``m123``: five masks, as the release
+     - Metal2 and Metal3; Via3 to Metal5
+     - 25,390
+     - 2, 2, 2, 2
+
+All violations lie at the first spare bundle (x 148 to 172 um, y 84 to 109 um). In ``m12``, 32 are
+shorts on Metal2, 13 shorts on Metal3, 9 cut shorts on Via2 and 7 spacing faults; 57 of the 61 lie
+between the edit's own nets (the spare group's tie nets among them), which meet in the bundle's few
+Metal2 tracks, and the router makes no progress after its first call. The 22 violations on Metal3
+and Via2 all lie between the edit's own nets, where the obstructions leave room beside shapes already
+there (the hold above). Freeing the nets wired on Metal1 and Metal2 alone halves them, and they fall
+slowly (28 after four calls, 20 of them between the edit's own nets). With Metal3 open, two are
+left: a Metal1 spacing fault between ``eco_pick_lt_n`` and ``u_decision.row_step_q[0][0]``, and a Metal2
+short between the held ``net2351`` and ``u_decision.run_sad[0]``. The release's route cleared them
+by taking up ``net2351`` and two other neighbours on the same five masks. So three masks are out of
+reach of this edit even with every neighbour held, and five masks need the three neighbours that
+the release route took up; release 1.2 stands as cut.
+
 Checks in the release run
 -------------------------
 

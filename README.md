@@ -105,7 +105,10 @@ Open, and listed in the run records rather than in `signoff/pending`, since no c
   are named in its comment and in the integration notes.
 - Five masks change (Metal1 to Metal3, Via1, Via2). With the fix's nets on Metal1 and Metal2 alone
   the router took up 99 more nets and changed the upper layers too, and setup missed by 27 ps on
-  the layout tool's extraction (record `runs/eco_release12.rst`, Masks).
+  the layout tool's extraction. With every other net held as special wiring (`make
+  eco-hold-trials`), 61 router violations stay at the spare bundle on three masks and 2 on five,
+  which the release's route cleared by taking up three neighbouring nets (record
+  `runs/eco_release12.rst`, Masks).
 - The engine's worst path now runs through the fix: +0.473 ns at sign-off, +0.117 ns on the layout
   tool's extraction, which flat timing uses.
 - The engine's clock insertion is 1.50 ns at slow against the planned 1.0 ns. The SRAM clock
@@ -151,6 +154,7 @@ first step, and stops with the list of what is missing (`make prerequisites` run
     make signoff-1.1  # release 1.1 alone (make views-1.1 for its views)
     make eco-layout   # release 1.2's edited engine and the top that takes it, under build/eco
     make drc-extra    # the kit's extra DRC rules on release 1.2's top GDS, outside make signoff
+    make eco-hold-trials  # the engine's edit routed with every other net held, on three and five masks (a trial)
     make eco-metal-me_engine EDIT=FILE   # a metal-only fix that rewires spares, outside the build
 
 `build/` may be a link to a cache folder. Each stage reruns only when the content of its inputs
