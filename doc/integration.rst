@@ -163,7 +163,7 @@ The block has one supply (``VDD`` and ``VSS``) at the kit's core voltage. Each r
 TopMetal2 taps from the core ring, three on the south edge near its quarter points and two on the
 north edge near its thirds. At each point the two rails' taps stand side by side, 15 um apart. Each
 tap is 20 um wide, and its pin reaches 2 um into the outline. ``flow/cepheus_me/taps.tcl``, called
-from ``flow/cepheus_me/pdn.tcl``, places them. We read the positions below from the ``VDD`` and
+from ``flow/cepheus_me/pdn.tcl``, places them. The positions below are read from the ``VDD`` and
 ``VSS`` pins of the final DEF of the release 1.1 run at ``f3791f9``, whose outline is 3513.76 by
 1654.06 um.
 
@@ -443,7 +443,7 @@ the clock's arrival and so every budget.
 
 In the release 1.1 run ``make views-check`` ran before the sign-off, so the comparison found no
 sign-off report. Its summary gives "not run" for every mode and corner, and the check passed
-without it. We then ran ``scripts/views/port_compare.py`` of ``f3791f9`` by hand on the same run's
+without it. ``scripts/views/port_compare.py`` of ``f3791f9`` was then run by hand on the same run's
 files after both sign-off runs had passed, with the same tolerances. Every mode and corner passed,
 and its figures are the sign-off column below. From commit ``260e0d0`` ``make signoff`` makes this
 comparison as an own step after the sign-off, and a missing report fails it.
@@ -516,8 +516,8 @@ is in ``flow/cepheus_me/pins.cfg`` and the engine's in ``flow/me_engine/pins.cfg
 from west to east, and each level's floorplan places its pins from its own file.
 
 Every signal pin of both levels is on Metal2, 0.2 um wide and 0.8 um tall. Its center stands 0.4 um
-above the south edge, so the pin lies inside the outline. The positions below are pin centers, which
-we read from the final DEF of each level in the release 1.1 run at ``f3791f9``.
+above the south edge, so the pin lies inside the outline. The positions below are pin centers, read
+from the final DEF of each level in the release 1.1 run at ``f3791f9``.
 
 The top's 421 signal pins are spread at a pitch of 3.84 um between the two SRAM pairs, from
 x = 883.20 um to 2600.16 um, with a gap of 18.72 um between groups.
@@ -596,7 +596,7 @@ other wire fits into an opening, which would take twice the minimum spacing plus
 (0.62 um on Metal2, 6 um on TopMetal2). The only metal a chip router can add inside the outline
 lies on the pin itself.
 
-We showed the access by routing (see Read-back). The engine's abstract is not opened in the same
+The access was shown by routing (see Read-back). The engine's abstract is not opened in the same
 way. Its pins lie under its whole-outline obstruction as the top's did, and the top's router
 reaches them because it lets a wire into a pin that an obstruction covers. The engine's views are
 for reference only, and opening its abstract would change the top's layout inputs.
@@ -757,8 +757,8 @@ bits as the table gives, and no bit was wrong.
      - ``u_mbist.read_word[126]$_DFF_P_``
      - ``u_mbist.read_word[26]$_DFF_P_``
 
-The script writes one row a chain. We joined the rows of the four engines, which are identical but
-for the instance, and ``u_engineE`` stands for ``u_engine0`` to ``u_engine3``. The chain pins lie
+The script writes one row a chain. The rows of the four engines, which are identical but
+for the instance, are joined, and ``u_engineE`` stands for ``u_engine0`` to ``u_engine3``. The chain pins lie
 between the top's ``scan_in`` and ``scan_out`` pins and the engine's, with no register of the top
 on an engine's chain. The top's scan order file lists an engine chain as one line, and the engine's
 file gives its registers.
@@ -1012,9 +1012,9 @@ pin. The router's own spacing to an obstruction is short of the 0.60 um rule, to
 
 The first row below is the release 1.1 run's. That run does not run the fault target
 (``make views-pin-access-fault``) or the engine's read-back, so the other rows come from a run on
-the release 1.0 layout. There we ran the slow abstract session alone on the final database at
+the release 1.0 layout. There the slow abstract session ran alone on the final database at
 commit ``59ebe62``, then the read-back, its fault target and ``make views-pin-access-me_engine``
-with ``NUM_THREADS=3``. A copy with 0.3 um openings, which we routed once by hand in that run,
+with ``NUM_THREADS=3``. A copy with 0.3 um openings, routed once by hand in that run,
 gave no violation.
 
 .. list-table:: Pin access read-back
@@ -1121,7 +1121,7 @@ The engine's hand-off SDCs count its budgets from a register whose ``clk`` arriv
 1.44 to 1.59 ns at slow, 0.92 to 1.02 ns at typ and 0.62 to 0.69 ns at fast, early to late, in the
 same run.
 
-We compared these figures with the final stage's timing report of the same run, which times slow
+These figures were compared with the final stage's timing report of the same run, which times slow
 and fast only.
 
 .. list-table:: Setup slack, read-back against the final stage (release 1.1 run, ns)
@@ -1165,10 +1165,10 @@ top the read-back finds 11 ps more setup than the final stage in ``func`` at slo
 ``capture`` differently, by 0.62 ns at slow, while the read-back gives both the same slack. The
 read-back thus finds 0.62 ns less setup in ``shift`` at slow and 0.30 ns less at fast, and in
 ``capture`` 3 ps less at slow and 27 ps more at fast. Hold agrees at both levels, corners and modes.
-We did not trace these differences.
+These differences were not traced.
 
 The fault cases below were run with the earlier read-back at commit ``38b91cd``, on copies
-of the views in the build folder. We did not repeat them in the release 1.1 run.
+of the views in the build folder. They were not repeated in the release 1.1 run.
 
 - The engine's LEF cut to its first 100,000 bytes stopped the three timing sessions of the top, the
   engine's LEF session and both GDS checks (``LEFPARS-1: the file ends too early``).

@@ -111,7 +111,7 @@ Load at 1080p60
 
 A field time of 1/60 s is 2,583,333 cycles of ``clk``. Each engine refines 60 x 135 = 8,100
 blocks per pass. A block row start reloads the window. Block 0 needs its nine live columns,
-180 beats an engine and 720 stream cycles when the four engines reload together. We count
+180 beats an engine and 720 stream cycles when the four engines reload together. The plan counts
 the whole window of ten columns, about 800 cycles, which is 108,000 cycles per pass over
 135 rows.
 
@@ -317,8 +317,8 @@ Floorplan
 
 The engines stand in a row along the north, and the top's logic and SRAMs fill a band along
 the south. All interfaces are on the south edge, toward the memory controller and the
-interpolator. The figures below are a first cut from the cell estimates. We recompute them
-from the first synthesis and fill in the measured column from the runs.
+interpolator. The figures below are a first cut from the cell estimates. They are recomputed
+from the first synthesis, and the measured column comes from the runs.
 
 .. list-table:: Area, first cut
    :header-rows: 1
@@ -404,7 +404,7 @@ The band's rows are 51.0% full at the floorplan, 57.7% after placement and 64.8%
 fill aside. The engine's rows are 61.4%, 64.7% and 67.4% full at the same stages, from its
 62% starting utilization.
 
-We tried a shorter band once, sized at 60% of its free area (d = 0.6): 357.0 um instead of
+A shorter band was tried once, sized at 60% of its free area (d = 0.6): 357.0 um instead of
 415.4 um, and a 5.61 mm2 die. It looked routable at global route (10,426 gcell edges over the
 adjusted capacity against 2,864, all with free tracks, and the same slack) and routed with no
 violation. Sign-off then missed setup by 0.08 ns on the band's input paths (pix_valid into the
@@ -414,7 +414,7 @@ stream splitter's port registers), and still by 0.007 ns after the timing ECO, w
 Placed cells
 ~~~~~~~~~~~~
 
-The specification gives about 133,000 cells as placed. We count the standard cells in the
+The specification gives about 133,000 cells as placed. The count below takes the standard cells in the
 routed layouts of the release run (``make sizing NUM_THREADS=4`` on the build of ``make signoff``
 at ``051188f``), four times the engine's plus the top's own. Fill is the kit's fill cells. The
 kit has no tap cells, so none are placed. The 20 SRAMs are not counted.
@@ -574,7 +574,7 @@ of row, 277.6 um2.
      - 4
      - 64
 
-We budget about 1% of each level's cells. The engine's 288 spares are 1.2% of the 24,845 routed
+The budget is about 1% of each level's cells. The engine's 288 spares are 1.2% of the 24,845 routed
 cells without fill that the release run gave it, and the top's 384 are 1.0% of its 37,414. With
 their ties they take 4,997 um2 of the engine's rows (0.83%) and 6,662 um2 of the band's (0.56%) in
 the placed layouts of the run at ``12055a4`` (run record Spare cells). The decision unit and the
@@ -610,7 +610,7 @@ Clocks and modes
      - south edge, test group
 
 ``clk`` passes the test clock mux and a root buffer, then runs as a trunk along the band to
-the four engine clock pins and the top's leaf clusters. We planned an engine insertion delay
+the four engine clock pins and the top's leaf clusters. The plan gave an engine insertion delay
 of 1.0 ns from pin to leaf. The routed engine has 1.48 ns at slow by sign-off (the mean arrival
 at its port registers, maximum RC, the port driven by a ``sg13g2_buf_8``), 0.94 ns at typical
 and 0.64 ns at fast, with 0.25 ns of skew over all registers.
@@ -650,7 +650,7 @@ at sign-off, because two SRAM clock buffers hung on the root gate's output and s
 edge of the whole tree by 0.58 ns (run record Corner parasitics). SRAM clock buffers now join
 the tree below its root net.
 
-We therefore keep 1.5 ns as the engine's insertion. The engine's timing views are written
+The engine's insertion is therefore kept at 1.5 ns. The engine's timing views are written
 from the final extraction at each corner's RC, so they carry the sign-off's insertion, and
 the top's tree balances its registers that talk to an engine against it. The top's register
 latencies run from about 1.3 ns to 3.0 ns at slow for that reason: the registers that face an
@@ -765,7 +765,7 @@ edge) and at the north edge's thirds (about 1.28 and 2.56 mm).
 
 The static drop limit is 2% per rail at 1.25 times peak power, where peak is the sustained
 workload on noise-textured, high-motion video. Static drop is linear in current, so this is
-1.6% at peak. The drops of the two levels add, and we share them out as below. The top
+1.6% at peak. The drops of the two levels add, and are shared out as below. The top
 takes the larger part because it carries every engine's current from the taps.
 
 Peak power is measured on the testbench's ``+test=workload`` run, whose case the reference
@@ -842,7 +842,7 @@ south over the whole engine and are its supply pins. One engine's straps carry i
 the north current (about 37 mA) and its own load (about 53 mA) from its north edge, and both
 are drawn off along its height into the cells and the TopMetal2 straps below.
 
-We size the engine's TopMetal1 straps for that current. For a current I that enters one end
+The engine's TopMetal1 straps are sized for that current. For a current I that enters one end
 of a strap set of total width W and length L and is drawn off evenly, the drop at the far end
 is the sheet resistance times L I / 2W. With 0.021 ohm a square, L = 1,190 um and I = 90 mA,
 that is 1.12 V um / W:
@@ -876,7 +876,7 @@ Engine boundary budgets
 Both sides of the engine boundary register at the pins, and the top's registers that face
 an engine are balanced to the engine's insertion delay. A path across the boundary
 therefore has the full period, less the launching register's clock-to-output, the wire
-across the channel and band, the capture setup and the uncertainty. We split it at the
+across the channel and band, the capture setup and the uncertainty. It is split at the
 engine pin. An engine input gets an input delay of the top's clock-to-output plus the wire,
 and the engine's own path from pin to register takes the rest. Outputs are split the same
 way. The top takes 3.0 ns from its register to an engine pin, and the engine keeps
@@ -904,7 +904,7 @@ Sizing
 ------
 
 ``LANES`` is the engine's sizing parameter, with 9 planned and 3 to 9 accepted. It is set
-in the RTL default and never overridden. We set it from the first synthesis's cell count, to
+in the RTL default and never overridden. It is set from the first synthesis's cell count, to
 the value that comes nearest 27,000 cells an engine. Only 3, 6 and 9 divide the neighborhood
 into whole rows. At 9 lanes the engine had 46,072 logic cells, at 6 it had 43,298 and at 3 it
 had 36,227, so ``LANES`` is 3 and a block takes at most 260 cycles.
@@ -921,7 +921,7 @@ had 36,227, so ``LANES`` is 3 and a block takes at most 260 cycles.
    * - top logic cells, first synthesis
      - 35,878
 
-After the area work we size the engine at each accepted lane count by the two floorplans'
+After the area work the engine is sized at each accepted lane count by the two floorplans'
 rules, from its synthesized cell area with every flop taken as its scan flop. The run is
 commit ``6a99795`` with ``make sizing NUM_THREADS=2``, repeated on the release build at
 ``051188f`` with the same table, and it synthesizes six and nine lanes

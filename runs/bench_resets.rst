@@ -25,7 +25,7 @@ so in simulation it has no falling edge and the registers take their reset only 
 clock edge. The assertions sampled the random values from before that edge. ``bist_enable`` has no
 reset and clears one edge later. In silicon the reset level clears the registers at once, and the
 RTL meets the specification: reset holds every access enable low and ``bist_enable`` clears at the
-first edge in reset. The assertions were wrong, so we gave each ``disable iff (!rst_n)``, as the
+first edge in reset. The assertions were wrong, so each now has ``disable iff (!rst_n)``, as the
 window store's check already had. The SRAM wrapper takes the synchronized reset for that alone. No
 logic changed. The window store's check did not fire in any run.
 

@@ -59,7 +59,7 @@ The engine's pins were placed by the pin placer, which sees only the engine. The
 ``flow/me_engine/pins.cfg``, with the clock group in the middle of the south edge, the candidate,
 configuration and test groups in the west half and the fill and result groups in the east half.
 The tree builder's insertion went from 1.43 to 1.55 ns down to 1.33 to 1.46 ns with the centered
-clock pin. We then tried two shallower trees at the tree stage, from the same placement:
+clock pin. Two shallower trees were then tried at the tree stage, from the same placement:
 
 .. list-table:: Engine tree at slow, tree builder's figures
    :header-rows: 1
@@ -103,7 +103,7 @@ only 10% in hand. Both levels now repair with a capacitance margin of 20%.
 Shorter band
 ------------
 
-The band sits at about 54% against the partitions' 62%, so we tried it once at 60% of its free
+The band sits at about 54% against the partitions' 62%, so it was tried once at 60% of its free
 area: 357.0 um tall instead of 415.4 um, and a 5.61 mm2 die.
 
 .. list-table:: Top, band at 50% and 60%

@@ -19,7 +19,7 @@ tables in the fetch sequencer, and a candidate queue deeper than the pins ever f
 Changes
 -------
 
-- The bilinear sum has no rounding before its final shift, so we interpolate vertically first,
+- The bilinear sum has no rounding before its final shift, so the engine interpolates vertically first,
   once per neighborhood row, on all ten columns, and each lane filters its own horizontal phase
   with the rounding. The early frame's line delay moves into the shared vertical stage. Pipeline
   depth and line tags are unchanged, so the decision loop keeps its 13 stages.

@@ -1,11 +1,11 @@
 Grid report and idle parts
 ==========================
 
-We added ``make grid-report``, which puts the own grid model, the sign-off's drop per level, the
-tap currents, the densities and a drop map per rail into one summary, and split the idle run into
+``make grid-report`` was added, which puts the own grid model, the sign-off's drop per level, the
+tap currents, the densities and a drop map per rail into one summary, and the idle run was split into
 its blanking, bypass and open-field parts. The summaries are generated: ``runs/grid_before.rst``
 (layout of ``ad4dd31``), ``runs/grid.rst`` and ``runs/idle_power.rst``. This record gives what they
-leave out: the sign-off runs behind them, the fault runs and what we found on the way.
+leave out: the sign-off runs behind them, the fault runs and what was found on the way.
 
 Grid, before and now
 --------------------
@@ -60,7 +60,7 @@ The own model and the sign-off disagree at the same node. The own solve puts the
 the center of ``u_engine3`` at 0.831% at peak (1.039% at 1.25 times), where the sign-off gives
 1.472%. For VDD the two give 0.723% and 0.898%. The kit's and the platform's technology LEF give
 the same sheet resistances. The sign-off's power is 231.6 mW against the own workload's 215.9 mW, which
-explains 7% of the gap and not the rest. We did not find the cause. The own model's 2% sum passes
+explains 7% of the gap and not the rest. The cause was not found. The own model's 2% sum passes
 while the sign-off's share fails, so the sign-off figure governs.
 
 A partial engine run does not serve the top's ir check. After

@@ -2,7 +2,7 @@ Checks across the levels
 ========================
 
 The routed top ``cepheus_me`` holds four ``me_engine`` copies as abstracts, so three targets are
-measured by checks of our own on the final databases of both levels: flat timing across the
+measured by the project's own checks on the final databases of both levels: flat timing across the
 hierarchy, the power grid with the engines in it, and the standard-cell idle power. Every figure
 below comes from the final databases that ``make build/cepheus_me/final.gds NUM_THREADS=3`` built
 from commit ``fa5fc28`` (about 10 minutes). The check scripts came later and change no design input.
@@ -171,7 +171,7 @@ draws each engine's whole current at one node near its center, which then flows 
 TopMetal1 pins from the landing vias to that node. That stretch is counted again in the engine's
 own drop, so the top's share is an upper bound. A rough estimate of the detour (up to 20 mA on one
 4 um strap over some 60 um) is 0.5% of the supply, which could bring VDD under its budget but not
-clearly VSS. We leave the check failing until the engine load is spread over its landing points or
+clearly VSS. The check is left failing until the engine load is spread over its landing points or
 the north taps take less of the current.
 
 The taps were sized from an estimated peak of 0.45 W in ``flow/cepheus_me/pdn.tcl``. The measured

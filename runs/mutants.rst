@@ -1,7 +1,7 @@
 Mutant survivors
 ================
 
-We took every survivor of the mutant check at both levels and looked for a behavior that it
+Every survivor of the mutant check at both levels was searched for a behavior that it
 changes at a top port or in a TAP register. Where one exists, the bench now has a test for it.
 Where none exists, the reasoning is below. The RTL and the draw were not changed.
 
@@ -124,9 +124,9 @@ Survivors that no port shows
   earlier in SETTLE, while the functional enables are already low, so the SRAMs still see a quiet
   cycle on each side and the run's result is unchanged.
 
-For 5, 8 and 90 to 109 we also ran each change applied to all four engines, or watched the
-signals in a copy of the bench that is not committed (``cand_valid`` with ``active`` low, and
-``grant_any`` at each line-buffer edge in reset). Over all twelve runs no vector, status or block
+For 5, 8 and 90 to 109 each change was also run applied to all four engines, or
+signals were watched in a copy of the bench that is not committed (``cand_valid`` with ``active`` low,
+and ``grant_any`` at each line-buffer edge in reset). Over all twelve runs no vector, status or block
 time changed, and neither watched case occurred.
 
 Open
@@ -176,8 +176,8 @@ left pixel of its lines changed and finds the choice at (32k, -1). Both new mode
 with a previous vector of (68, 0) at block 8 and with boxes one pixel narrower. The straddle run
 grows from 8,096 to 14,364 clk cycles (0.3 s at the top).
 
-We ran the bench with the simulator (``tools/bench_sim.sh``, start seed 0) on copies of the RTL
-in our build folder, where ``u_engine0`` alone instantiates renamed copies of ``me_engine`` and
+The bench ran in the simulator (``tools/bench_sim.sh``, start seed 0) on copies of the RTL
+in a build folder, where ``u_engine0`` alone instantiates renamed copies of ``me_engine`` and
 ``me_fetch_seq`` with the change.
 
 .. list-table:: The straddle run on changed copies at ``c2c279e``
@@ -193,8 +193,8 @@ in our build folder, where ``u_engine0`` alone instantiates renamed copies of ``
      - BENCH PASS, 176 refined vectors
 
 A first version of the case at eight blocks a stripe (``412631d``) failed on the copy with every
-column changed, but mutant 10 survived it in the check, which is how we found the drawn
-column.
+column changed, but mutant 10 survived it in the check, which is how the drawn
+column was found.
 
 .. list-table:: Engine mutant scores at ``c2c279e``
    :header-rows: 1

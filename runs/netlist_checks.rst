@@ -6,7 +6,7 @@ Both checks ran on the final netlists of commit fa5fc28, built with
 flops and four SRAMs, and the top netlist 10,898 scan flops, four SRAMs and the four engines as
 instances of ``me_engine``, which the checks fill with the engine netlist. The simulator runs the
 kit's cell models without specify blocks, from X, with the kit's SRAM models under ``FUNCTIONAL``
-(``tools/netlist_sim.sh``). We chose it over Icarus because in a small probe with a 25-buffer
+(``tools/netlist_sim.sh``). It was chosen over Icarus because in a small probe with a 25-buffer
 clock tree Icarus 13 let the far flop take the new value of its neighbour in the same edge, and the
 simulator did not.
 

@@ -179,8 +179,8 @@ Not run or not passed
 Release 1.1
 -----------
 
-Release 1.1 is commit ``f3791f9``. We cloned it into an empty folder, linked ``build/`` to an
-empty cache folder, and ran ``make -j4 signoff NUM_THREADS=4`` once. The prerequisite check passed
+Release 1.1 is commit ``f3791f9``. It was cloned into an empty folder with ``build/`` linked to an
+empty cache folder, and ``make -j4 signoff NUM_THREADS=4`` ran once. The prerequisite check passed
 before the first step. The run rebuilt both levels from the RTL to GDS with the capture mode among
 the layout's modes and the spare bundles in place, built and read back the hand-off views of all
 four modes, ran the floorplan, flow, four-state reset, random-start, scan shift and capture and BIST
@@ -286,8 +286,8 @@ Not run or not passed
 Release 1.0
 -----------
 
-Release 1.0 is commit ``051188f``. We cloned it into an empty folder, linked ``build/`` to an
-empty cache folder, and ran ``make signoff NUM_THREADS=4`` once. The run rebuilt both levels from
+Release 1.0 is commit ``051188f``. It was cloned into an empty folder with ``build/`` linked to an
+empty cache folder, and ``make signoff NUM_THREADS=4`` ran once. The run rebuilt both levels from
 the RTL to GDS, built and read back the hand-off views, ran the floorplan, flow, four-state reset,
 random-start, scan shift and BIST checks, then the sign-off command at each level and the
 project's own steps (the final netlists' proofs, flat timing, the grid report and idle power).

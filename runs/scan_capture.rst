@@ -1,8 +1,8 @@
 Scan capture on the release netlists
 ====================================
 
-We ran ``make -o build/me_engine/final.odb -o build/cepheus_me/final.odb scan-shift
-NUM_THREADS=3`` at commit ``33ff310`` on the release 1.0 layout in the build folder. The ``-o``
+``make -o build/me_engine/final.odb -o build/cepheus_me/final.odb scan-shift
+NUM_THREADS=3`` ran at commit ``33ff310`` on the release 1.0 layout in the build folder. The ``-o``
 options keep make from rebuilding the final databases, so both checks read the release 1.0 final
 netlists. The shift check passed at both levels, and the capture check that follows it passed at
 both levels with 80 patterns. The earlier run at ``f9f82db``, with 16 patterns and the inputs
@@ -197,7 +197,7 @@ because the engine registers its inputs (``u_regs.cfg_valid_q``, ``cfg_addr_q``)
 gate uses them. With one capture pulse only the loaded state decides which engine gates open. At
 the top the drawn inputs opened the stream split's gates, whose enables come from the input skid
 buffer (``u_pins``) and the engines' ``fill_ready``: 1,542 stream split registers were never
-clocked before, and none after. We chose 80 patterns, because 96 took 87 s at the top and gained
+clocked before, and none after. 80 patterns were chosen, because 96 took 87 s at the top and gained
 63 registers.
 
 What remains uncovered
@@ -292,7 +292,7 @@ synchronizer. It takes the same value in capture as in shift, so no pattern can 
 SCE there. At the engine there are 20 such registers, and 120 at the top.
 
 The remedy for the decoded gates is a load aimed at them, for example ``write_col`` set to each
-column in turn, or ``cfg_valid_q`` with each ``cfg_addr_q``. We did not add one, because the
+column in turn, or ``cfg_valid_q`` with each ``cfg_addr_q``. None was added, because the
 loads stay random and seeded.
 
 Bad inputs

@@ -3,7 +3,7 @@ Engine sizing from the first synthesis
 
 The first synthesis of ``me_engine`` at its planned nine lanes gave 46,072 logic cells
 (buffers, ties and macros aside), against the plan's 27,000. The sizing parameter ``LANES``
-is chosen from the count, so we synthesized the engine at each allowed value with the same
+is chosen from the count, so the engine was synthesized at each allowed value with the same
 script and constraints.
 
 .. list-table::
@@ -54,7 +54,7 @@ Lane count after the area work
 ------------------------------
 
 The engine's RTL was reduced afterwards without any change of function (see the engine area
-record). We synthesized it again at each lane count, with the same script and constraints, at
+record). It was synthesized again at each lane count, with the same script and constraints, at
 commit ``275a8cd`` (``make synth-me_engine``, with ``LANES`` set in a scratch copy of the RTL for
 six and nine).
 
@@ -78,8 +78,8 @@ six and nine).
      - 42,966
      - 5,059
 
-By logic cells, six lanes now come nearer to 27,000 (5,616 over) than three (6,653 under). We
-kept three lanes on an estimate that six lanes would make each engine about 0.97 by 1.36 mm and
+By logic cells, six lanes now come nearer to 27,000 (5,616 over) than three (6,653 under). Three
+lanes were kept on an estimate that six lanes would make each engine about 0.97 by 1.36 mm and
 put the die at about 7.6 mm2, over the 7 mm2 outline. The plan's bound for the engine (about
 0.98 by 1.37 mm) disagreed with that estimate. The next section replaces both. The sizing rule
 of the first synthesis stands as recorded above.

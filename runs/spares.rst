@@ -94,8 +94,8 @@ the two SRAM pairs. Flat timing read the same path at +0.002 ns in ``u_engine1``
                                       0.2081   slack (MET)
 
 The nearest spare lay 153 um from the path's data cells (``u_mbist.fail``), so the loss did not
-come from a bundle on the path. Every layout stage repeats exactly at a fixed thread count, so we
-built the engine twice more to its final reports, each time in a folder of its own under
+come from a bundle on the path. Every layout stage repeats exactly at a fixed thread count, so the
+engine was built twice more to its final reports, each time in a folder of its own under
 ``build/``. One trial emptied the region list and the other moved the spare step after the
 placement stage's repair. Both edits were made for the trials alone and are not committed. The
 no-spare trial's final stage then stopped at the spare count, as it should, after its reports
@@ -123,7 +123,7 @@ were written. Its negative flow figure would also have failed the flow check.
 Added ahead of repair, the bundles change what repair and the tree builder do next, and this
 long path happened to lose by it. Added after repair, they only move the cells that the
 legalizer needs to shift around them. The second build gave the same final report as the trial.
-We cannot say that the later step will always cost less, only that it did here.
+This does not show that the later step will always cost less, only that it did here.
 
 Sign-off
 --------
@@ -159,7 +159,7 @@ mode's figures alone:
    fail timed_endpoints: 29936, recorded as 22452 (within 449)
 
 The top's record fails on the same three figures as in the first build, and its ``levels`` check
-fails because it reads the engine's FAIL. We did not renew the record, which is left to the
+fails because it reads the engine's FAIL. The record was not renewed; that is left to the
 release run.
 
 In the second build the engine's worst setup is an SRAM read into ``u_store.read_data[132]``

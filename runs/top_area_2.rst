@@ -130,7 +130,7 @@ has 16 coarse columns. The listed miss in ``signoff/pending`` still names the su
 earlier run.
 
 The committed cases have at most four block rows and eight blocks per stripe, so they never
-replace a coarse row and never use a coarse column past 15. We therefore also ran the bench on
+replace a coarse row and never use a coarse column past 15. The bench therefore also ran on
 three scratch cases built with the builders of ``model/cases.py`` (B = 8 and R = 13, fields of
 5 by 11 and 3 by 9, fields of 1 by 9, 2 by 10 and 7 by 8), each in the integer run and two stall
 runs, and in the stall runs of a bench copy whose coarse stream waits 100 to 180 cycles before

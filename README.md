@@ -124,7 +124,7 @@ Open, and listed in the run records rather than in `signoff/pending`, since no c
   the record Mutant survivors.
 - The release configurations run the kit's main DRC rules at the top; the extra rules run outside
   `make signoff` (`make drc-extra`), with the engines as black boxes there.
-- The hand-off SDCs match the helper's budgets within 0.05 ps on our extraction, and the
+- The hand-off SDCs match the helper's budgets within 0.05 ps on the project's own extraction, and the
   sign-off's own port slacks within 0.1 ns only, because the sign-off extracts the layout itself.
   The top's views carry none of its path exceptions.
 - The scan capture check compares every register, but 3,818 of the top's and 138 of the engine's
