@@ -107,6 +107,21 @@ Sign-off excerpts of the ECO configurations::
              timed_endpoints=96006 exceptions=24 excepted_endpoints=584 max_delays_ns=6.45
     SIGNOFF OPEN cepheus_me_eco (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
 
+Rebuild on a replaced machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build machine was replaced after the release run. On the new machine, with an empty
+``build/`` at ``c287804`` (records only after ``e32434a``; the design, flow and scripts are
+release 1.2's), ``make -j4 signoff NUM_THREADS=4`` first stopped at the prerequisite check, which
+named python3-numpy and python3-matplotlib with their apt line. After that line the run took 81
+minutes and ended with the same verdict line and figures as the release run: ``me_engine`` and
+``me_engine_eco`` SIGNOFF PASS (setup +0.520 and +0.473 ns, hold +0.090 ns), ``cepheus_me``
+SIGNOFF PASS and ``cepheus_me_eco`` SIGNOFF OPEN on its tool row (setup +0.180 ns, hold +0.045
+ns, 229.97 mW), the same 22 nets routed again with the same 3 neighbours taken up and five
+layers changed, flat timing +0.117 / +0.018 ns, grid 1.213% VDD and 0.982% VSS, idle 11.7%, and
+every own step passing. The frozen check alone, run again on this build with sign-off 1.6d, gave
+the same stop.
+
 Second cut
 ~~~~~~~~~~
 
