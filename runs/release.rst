@@ -120,7 +120,8 @@ SIGNOFF PASS and ``cepheus_me_eco`` SIGNOFF OPEN on its tool row (setup +0.180 n
 ns, 229.97 mW), the same 22 nets routed again with the same 3 neighbours taken up and five
 layers changed, flat timing +0.117 / +0.018 ns, grid 1.213% VDD and 0.982% VSS, idle 11.7%, and
 every own step passing. The frozen check alone, run again on this build with sign-off 1.6d, gave
-the same stop.
+the same stop. The CI script then passed on a clean clone of ``11380b1`` with an empty home folder
+in 18 minutes, on the same machine.
 
 Second cut
 ~~~~~~~~~~
