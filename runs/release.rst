@@ -121,7 +121,9 @@ ns, 229.97 mW), the same 22 nets routed again with the same 3 neighbours taken u
 layers changed, flat timing +0.117 / +0.018 ns, grid 1.213% VDD and 0.982% VSS, idle 11.7%, and
 every own step passing. The frozen check alone, run again on this build with sign-off 1.6d, gave
 the same stop. The CI script then passed on a clean clone of ``11380b1`` with an empty home folder
-in 18 minutes, on the same machine.
+in 18 minutes, on the same machine. On 2026-12-25 the frozen check alone was run once more on
+the same build (``signoff run signoff/cepheus_me_eco.toml --only frozen`` with its own output
+folder, sign-off 1.6d) and stopped the same way in 4 seconds.
 
 Second cut
 ~~~~~~~~~~
