@@ -10,14 +10,13 @@ STAGES := synth floorplan place
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
-include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 .PHONY: model model-test xcheck random-start
 .PHONY: all ci FORCE build-root pictures check-floorplan check-floorplan-fault check-flow tool-versions views signoff \
-        level-views views-1.1 signoff-1.1 \
+        level-views \
         $(foreach s,$(STAGES) clock route final,$(addprefix $(s)-,$(LEVELS))) abstract-me_engine
 
 all: $(BUILD_DIR)/cepheus_me/final.gds pictures
@@ -267,7 +266,7 @@ sizing-fault: $(SIZING_INPUTS)
 
 # MODEL
 model:
-	$(PYTHON) model/cases.py --out tests/cases
+	$(PYTHON) model/cases.py --out tests/cases/center_first
 
 model-test:
 	$(PYTHON) -m pytest model -q -p no:cacheprovider
@@ -293,7 +292,7 @@ equiv-%: $(BUILD_DIR)/%/final.odb
 # The proof has to find a difference (exit 1) in the placed netlist with one gate swapped: the gate
 # at the D input of the engine's res_valid register, and one in the cone of the top's pix_ready.
 # The instances are named by synthesis, so a new netlist can need new ones.
-EQUIV_FAULT_me_engine  := _33920_=sg13g2_and2_1
+EQUIV_FAULT_me_engine  := _34135_=sg13g2_and2_1
 EQUIV_FAULT_cepheus_me := _28493_=sg13g2_o21ai_1
 
 equiv-fault-%: $(BUILD_DIR)/%/place.odb
@@ -492,14 +491,15 @@ grid-report: grid-solve scripts/grid_report.py
 	  --command "$(strip make grid-report $(MAKEOVERRIDES))"
 
 # METAL-ONLY ECO
-# Rewires spares in a level's final database by the edit in EDIT (eco/LEVEL.tcl unless given),
+# Rewires spares in a level's final database by the edit in EDIT,
 # routes the nets whose pins changed again and writes spare_eco.odb, .def and .v beside final.odb,
 # which stays as it was. The stage fails if the edit adds, removes, resizes or moves a cell. The
 # router can take up a few neighbouring nets too, which the wiring comparison lists. Outside all
 # and signoff.
 .PHONY: eco-metal-fault
 eco-metal-%: $(BUILD_DIR)/%/final.odb flow/eco/spare_eco.tcl flow/eco/%.tcl scripts/eco_wires.py
-	$(call run_layout,$*,flow/eco/$*.tcl,spare_eco,EDIT=$(or $(EDIT),eco/$*.tcl))
+	@test -f "$(EDIT)" || { echo "EDIT=FILE names no edit: '$(EDIT)'"; exit 1; }
+	$(call run_layout,$*,flow/eco/$*.tcl,spare_eco,EDIT=$(EDIT))
 	@cat $(BUILD_DIR)/$*/spare_eco_summary.rpt
 	$(PYTHON) scripts/eco_wires.py --before $(BUILD_DIR)/$*/final.def --after $(BUILD_DIR)/$*/spare_eco.def \
 	  --routed $(BUILD_DIR)/$*/spare_eco_nets.txt $*
@@ -525,6 +525,12 @@ eco-metal-fault: $(BUILD_DIR)/me_engine/final.odb
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \
     early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck random-start scan-shift \
     bist-netlist ci-eco
+
+# The metal-only ECO stage with the example edit on the routed engine, and the edit it must refuse.
+.PHONY: ci-eco
+ci-eco: $(BUILD_DIR)/me_engine/final.odb
+	$(MAKE) --no-print-directory eco-metal-me_engine EDIT=tests/cases/eco/me_engine_example.tcl
+	$(MAKE) --no-print-directory eco-metal-fault
 
 clean-%:
 	rm -rf $(BUILD_DIR)/$*
@@ -622,16 +628,8 @@ $(foreach level,$(LEVELS),\
       $(eval $(call add_view,$(level),$(level)_$(mode)_$(corner).sdc,$(HANDOFF_SDC)/$(level)/$(level)_$(mode)_$(corner).sdc))\
       $(eval $(call add_view,$(level),$(level)_$(mode)_$(corner).lib,$(call abstract_dir,$(level))/$(level)_$(mode)_$(corner).lib)))))
 
-# A view that is no longer handed off is taken out of the folder. views builds release 1.2's views
-# (the edited design, in the ECO's build) and views-1.1 release 1.1's.
-ifdef ECO_BASE
+# A view that is no longer handed off is taken out of the folder.
 views: level-views
-else
-views: eco-sources
-	$(ECO_MAKE) level-views
-
-views-1.1: level-views
-endif
 
 level-views: $(VIEW_FILES)
 	@for file in $(filter-out $(VIEW_FILES),$(wildcard $(VIEWS)/*/*)); do rm -f $$file; echo "removed $$file"; done
@@ -805,7 +803,7 @@ prerequisites-fault:
 	$(call expect_failure,prerequisites,PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh \
 	  $(PREREQUISITE_ARGS) --module $(PYTHON):absent_package,Python package absent_package)
 
-PREREQUISITE_GOALS ?= signoff signoff-1.1
+PREREQUISITE_GOALS ?= signoff
 ifneq ($(filter $(PREREQUISITE_GOALS),$(MAKECMDGOALS)),)
 PREREQUISITES_STATUS := $(shell PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh $(PREREQUISITE_ARGS) >&2; echo $$?)
 ifneq ($(PREREQUISITES_STATUS),0)
@@ -826,18 +824,12 @@ views-ports:
 	@echo "VIEWS PORTS PASS: $(LEVELS), every mode and corner against the sign-off's reports"
 
 # WHOLE SIGN-OFF
-# Both levels of release 1.1 from their sources to GDS, the sign-off command at each level (the engine
-# first, since the top's run asks for the engine's) and the project's own scripts; then the ECO of
-# release 1.2 on those databases, its sign-off at both levels and the own scripts again on the edited
-# design. Every step runs even when one before it fails, a step that runs nothing fails, and the
-# target fails at the end with the list of failed steps. signoff-1.1 is the first half alone.
-# Outside CI.
+# Both levels from their sources to GDS, the sign-off command at each level (the engine first, since
+# the top's run asks for the engine's) and the project's own scripts. Every step runs even when one
+# before it fails, a step that runs nothing fails, and the target fails at the end with the list of
+# failed steps. Outside CI.
 SIGNOFF_STEPS  := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power views-ports
 SIGNOFF_CHECKS := level-views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
-# The ECO checks start with the patched RTL's synthesis, which the engine's ECO sign-off proves the edited
-# netlist against.
-ECO_CHECKS     := $(ECO_DIR)/me_engine/synth.v level-views views-check eco-views-arcs eco-top-frozen check-flow xcheck random-start scan-shift bist-netlist \
-                  eco-model-test eco-cases eco-flat eco-flat-release11
 
 # $(call signoff_level,CONFIGURATION,OUT): one sign-off run; its verdict is read back from its
 # report, since an open run (every failure on the pending list) exits 0 and is not signed off.
@@ -847,33 +839,25 @@ define signoff_level
 	[ "$$verdict" = PASS ] || not_passed="$$not_passed $(1):$${verdict:-none}"
 endef
 
-define signoff_base
+# The closing line: failed steps fail the target; a configuration that is open and not failed
+# leaves it passing, with the configurations that are not signed off named.
+signoff: prerequisites $(SIGNOFF_CHECKS)
+	@failed=""; not_passed=""; \
 	for level in $(LEVELS); do \
 	  $(call signoff_level,$$level,$(SIGNOFF_OUT)/$$level); \
 	done; \
-	$(MAKE) --no-print-directory signoff-steps || failed="$$failed own-steps"
-endef
-
-# The closing line: failed steps fail the target; a configuration that is open and not failed
-# leaves it passing, with the configurations that are not signed off named.
-define signoff_verdict
+	$(MAKE) --no-print-directory signoff-steps || failed="$$failed own-steps"; \
 	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed (not signed off:$$not_passed)"; exit 1; fi; \
-	if [ -n "$$not_passed" ]; then echo "WHOLE SIGN-OFF OPEN: $(1); not signed off:$$not_passed"; exit 0; fi; \
-	echo "WHOLE SIGN-OFF PASSED: $(1)"
-endef
+	if [ -n "$$not_passed" ]; then echo "WHOLE SIGN-OFF OPEN: both levels; not signed off:$$not_passed"; exit 0; fi; \
+	echo "WHOLE SIGN-OFF PASSED: both levels and $(words $(SIGNOFF_STEPS)) own steps"
 
-signoff-1.1: prerequisites $(SIGNOFF_CHECKS)
-	@failed=""; not_passed=""; $(signoff_base); \
-	$(call signoff_verdict,release 1.1; both levels and $(words $(SIGNOFF_STEPS)) own steps)
-
-signoff: prerequisites $(SIGNOFF_CHECKS) eco-sources
-	@failed=""; not_passed=""; $(signoff_base); \
-	$(ECO_MAKE) -k $(ECO_CHECKS) || failed="$$failed eco-checks"; \
-	for level in $(LEVELS); do \
-	  $(call signoff_level,$${level}_eco,$(ECO_DIR)/signoff/$$level); \
-	done; \
-	$(ECO_MAKE) signoff-steps || failed="$$failed eco-own-steps"; \
-	$(call signoff_verdict,releases 1.1 and 1.2; four configurations and $(words $(SIGNOFF_STEPS)) own steps on each design)
+# KIT'S EXTRA DRC RULES
+# The release configurations run the kit's main rules at the top. This runs the extra rules on the
+# top's GDS with the sign-off's drc check alone. Outside make signoff: it takes about half an hour
+# and reads the engine's sign-off report.
+.PHONY: drc-extra
+drc-extra:
+	signoff run signoff/cepheus_me_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
 
 # The own steps after the sign-off runs. Each must print its own PASS line, so that a step that
 # runs nothing fails: SIGNOFF_STEPS=pictures shows it.

@@ -49,16 +49,16 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases/center_first"
   ],
   "seconds": 40,
   "instance": "dut.u_engine0",
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=integer",
+   "+test=integer +then=flat",
    "+test=straddle +then=wrap",
-   "+test=edges",
+   "+test=edges +then=ties",
    "+test=config",
    "+test=small +then=coarse",
    "+test=stalls +seed=1",

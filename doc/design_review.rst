@@ -10,8 +10,8 @@ findings are DR-1 to DR-10. A later reading of the plan and the requirements gav
 SR-4, which changed the port rules, the BIST start, bypass and the edge candidates. The plan and
 the interface specification were changed for every finding, and where a later finding
 replaced an earlier fix, the earlier row states the fix as it now stands. SR-5 was found by
-reasoning on the tie rule after release 1.1 had been signed off, and release 1.2 fixes it as a
-metal-only ECO of the engine.
+reasoning on the tie rule after release 1.1 had been signed off. Release 1.2 fixed it as a
+metal-only ECO of the engine, and from release 1.3 the RTL carries the fix.
 
 The last column names the run that must show each fix holds. None of these runs had been
 made when the table was written, and their results go in ``runs/``. The SR-5 row says which of
@@ -192,11 +192,11 @@ its runs have been made.
      - Within a candidate the center is taken first and the other eight positions follow in
        row order, each replacing the best only with a strictly lower cost. Across candidates
        the type order and the strict rule stay. Every block of the flat picture is then
-       (0, 0). Releases up to 1.1 keep the old rule. Release 1.2 changes the decision unit by
-       a metal-only ECO of the engine.
-     - the model's flat and textured tie tests (``make eco-model-test``), the bench runs
-       ``+test=integer +then=flat`` and ``+test=edges +then=ties`` of the ECO's design files,
-       which pass on the patched RTL, and the flat run on both releases in the record Flat
+       (0, 0). Releases up to 1.1 keep the old rule. Release 1.2 changed the decision unit by
+       a metal-only ECO of the engine, and the RTL carries the rule from release 1.3.
+     - the model's flat and textured tie tests (``make model-test``), the bench runs
+       ``+test=integer +then=flat`` and ``+test=edges +then=ties`` of both design files,
+       which passed on release 1.2's patched RTL, and the flat run on both releases in the record Flat
        case on both releases. The release run of 1.2 at ``e32434a`` (record Release runs,
        Release 1.2): the engine's ECO sign-off passed with the old rule as a bench fault, and
        the flat case failed on release 1.1's RTL and passed on 1.2's RTL, synthesis and final

@@ -13,71 +13,39 @@ What is seen at the ports and registers, including the field sequence and every 
 by the Cepheus-ME interface specification. These notes cover what the chip integrator needs beyond
 it.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 is release 1.1's layout with one metal-only fix in the engine, the center-first tie
-rule of the interface specification (Cost). Up to release 1.1 the corner position (``dx`` =
-``dy`` = -1) won every tie inside a candidate, so a flat area, a clipped highlight or a letterbox
-gave each block its left neighbour's vector minus a quarter pel in both axes, and the field crept
-along every block row up to the clamp. From release 1.2 the center position wins such ties, and a
-flat area keeps its candidates' vectors (design review, SR-5).
+Every release so far has the same outline, pins, pin order, supply taps and timing budgets.
 
-The fix sits in the decision unit's two comparisons inside a candidate (plan, Tie order in the
-decision). It is made of eight spare gates of the engine's ``decision`` region and new wires
-between them. No cell was added, removed, resized or moved, the top's own netlist and wiring are
-release 1.1's, and all four engine instances take the same edited engine. The chip takes the new
-``cepheus_me.gds`` and the views of ``make views`` in place of release 1.1's. The top's outline,
-pins, pin order, abstract, supply taps and timing budgets are unchanged. The engine's Liberty views
-of every mode and corner have release 1.1's 716 arcs, and no port arc moved by more than 0.14 ps
-(``make eco-views-arcs``). Only the clock's minimum period changed, by up to 173 ps at slow, since
-it follows the engine's worst inside path, which the fix lengthened.
-
-.. list-table:: Masks of release 1.2 against release 1.1
+.. list-table::
    :header-rows: 1
 
-   * - layers
-     - state
-   * - every front-end layer, ``Cont``
-     - unchanged (the same cells in the same places)
-   * - ``Metal1`` to ``Metal3``, ``Via1``, ``Via2``
-     - changed inside the engine's outline
-   * - ``Via3`` to ``Metal5``, ``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``
-     - unchanged
+   * - release
+     - commit
+     - tie rule inside a candidate (interface specification, Cost)
+   * - 1.0
+     - ``051188f``
+     - row order, the corner position (``dx`` = ``dy`` = -1) wins a full tie
+   * - 1.1
+     - ``f3791f9``
+     - row order, the corner position wins a full tie
+   * - 1.2
+     - ``e32434a``
+     - center first, as a metal-only fix of release 1.1's engine
+   * - 1.3 (this line)
+     - 
+     - center first, from the RTL
 
-Five masks change. The ECO stage routes the fix's new nets and the nets that gained or lost a pin
-on Metal1 to Metal3: the global route keeps their guides below Metal4, and while the detailed router
-runs, the free space of Via3 to Metal5 around the edit is covered by obstructions that keep clear
-of every shape already there, which keeps the router off those layers in the open
-(``scripts/eco_hold.py``). A net that only gains a pin keeps its wires and gets a branch to the new
-pin. A net that loses a pin keeps the wires that still serve its other pins, and the router's guides
-of both kinds are widened over the wiring they keep, so that none of it is routed again. The wiring
-comparison of the stage fails if any other layer changed, and the sign-off's ``frozen`` check of the
-engine holds ``Via3`` to ``TopMetal2`` to release 1.1's. On Metal1 and Metal2 alone the router took
-up 99 more nets and changed the upper layers as well (record of the ECO, Masks).
+Up to release 1.1 the corner position won every tie inside a candidate, so a flat area, a clipped
+highlight or a letterbox gave each block its left neighbour's vector minus a quarter pel in both
+axes, and the field crept along every block row up to the clamp. From release 1.2 the center
+position wins such ties, and a flat area keeps its candidates' vectors (design review, SR-5).
 
-.. list-table:: Spares that the fix took, all from the ``decision`` region's first bundle
-   :header-rows: 1
-
-   * - spare
-     - use
-   * - ``spare_decision_a21oi_1_0``, ``spare_decision_inv_1_1``
-     - not lane 1 or (pass 1 and lane 0), to ``_20054_/A1``, from the inverter ``_20052_`` that
-       fed that pin before
-   * - ``spare_decision_mux2_1_0``
-     - lane 0 or pass 1 (selected by pass 1), to ``_20054_/A2``
-   * - ``spare_decision_inv_1_0``, ``spare_decision_nand3_1_0``
-     - not ``row_sad_q`` or ``run_sad``, to ``_19931_/B1``, the NAND3 with two inputs on one net
-   * - ``spare_decision_nand2_1_0``, ``spare_decision_o21ai_1_0``, ``spare_decision_nand2_1_1``
-     - the center (``rows_pass[0]`` and ``row_step_q[0][0]``) or (not ``row_sad_q`` and
-       ``run_sad``), to ``_19931_/B2``, the o21ai with both A inputs on one net, from the inverter
-       ``_19929_`` that fed ``_19931_`` before
-
-The engine had 112 spares in ``decision``, 96 in ``cand`` and 80 in ``fetch``. The fix took 8 of
-the 112, so 104, 96 and 80 are left, and every spare outside the fix is still tied and open.
-Bit 1 of the running minimum's compare moved from ``_19931_``'s B pins to its A pins, since its B
-pair is the faster one. The longest new net runs 119 um (``eco_row_lt_b``), and the decision
-unit's pass nets grew by up to 174 um (``rows_pass[0]``) to reach the bundle.
+Release 1.2 took eight spare gates of the engine's ``decision`` region and changed five masks
+(``Metal1`` to ``Metal3``, ``Via1``, ``Via2``) inside the engine's outline. Its record and its own
+views stay with its commit. From release 1.3 the decision unit is synthesized from RTL that holds
+the rule, so both levels are laid out anew and every view of this line replaces release 1.2's.
 
 Hand-off views
 --------------
@@ -932,18 +900,18 @@ writes every spare's name, cell and place to ``build/LEVEL/spares.tsv``.
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A fix is written as a netlist edit in ``eco/LEVEL.tcl``, with ``connect_pin``, ``disconnect_pin``
+A fix is written as a netlist edit in a Tcl file, with ``connect_pin``, ``disconnect_pin``
 and ``make_net`` commands, and nets may be looked up by a register's pin. A spare's input is taken off its tie net before it is
 connected, for example ``disconnect_pin spare_decision_tielo_0_net spare_decision_inv_1_0/A``, and
 the spares are best taken from the bundle nearest the logic that they join. The edit in
 ``tests/cases/eco/me_engine_example.tcl`` shows the form.
 
-``make eco-metal-LEVEL`` (``EDIT=FILE`` for another file) then reads the level's final database and
+``make eco-metal-LEVEL EDIT=FILE`` then reads the level's final database and
 applies the edit. It fails if the edit added, removed, resized or moved a cell. At the top it
 takes the wires off every net whose pins changed and routes those nets again (global routing, then
 detailed routing). In the engine a net that lost a pin keeps the wires that still serve its other
 pins, the router adds only what is missing, and the new wiring stays on Metal1 to Metal3, with Via3
-to Metal5 held around the edit (Release 1.2). It then checks the placement and the cells once more
+to Metal5 held around the edit, as release 1.2's fix was routed. It then checks the placement and the cells once more
 and writes ``spare_eco.odb``,
 ``spare_eco.def`` and ``spare_eco.v`` beside ``final.odb``, with the router's violations in
 ``spare_eco_summary.rpt``. The final database stays as it was. The detailed router may also take

@@ -186,9 +186,10 @@ write.
 Tie order in the decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 a candidate's center position is taken first and its other eight follow in
-raster order (interface specification, Cost). Within a candidate the decision makes two
-comparisons, and each takes the later operand on a tie only where that operand is the center:
+A candidate's center position is taken first and its other eight follow in raster order
+(interface specification, Cost). Releases up to 1.1 took the nine positions in raster order
+alone. Within a candidate the decision makes two comparisons, and each takes the later operand on
+a tie only where that operand is the center:
 
 - The row minimum of a pass compares lane step 1 (``dx`` = 0) with step 0 by "less or equal" in
   the neighborhood's middle row, and keeps "less than" for step 2 and every other row.
@@ -202,12 +203,9 @@ is the middle one. The passes count 0 to 2, so the RTL tests its odd bit (``pass
 lanes the one pass holds all three rows and row 1 is the middle one. The type order across
 candidates and its strict compare stay as they are.
 
-In gates the change enters each comparison's bit 0. A comparison a < b counts bit 0 only through
-the AND of (not a0) and b0, and while the center condition holds the two inputs of that AND are
-replaced so that it reads (not a0) or b0, which makes the comparison a <= b. At 3 lanes that is
-eight spare gates of the decision unit (run record Release 1.2 ECO), and it adds two gates to the
-start of the running minimum's compare chain, the engine's new worst path. Release 1.1's inverters
-of ``not a0`` feed the new gates.
+Release 1.2 made the change as a metal-only fix of release 1.1's engine, with eight spare gates at
+bit 0 of both comparisons (run record Release 1.2 ECO). From release 1.3 the rule is in the RTL and
+synthesis builds it.
 
 Window store
 ------------

@@ -77,6 +77,19 @@ class Ramp:
         return (qx + qy) >> 2
 
 
+class Stripes:
+    """Rows of random levels, the same along x, so positions that differ in x alone tie."""
+
+    def __init__(self, rng, height):
+        self.levels = [rng.randrange(256) for _ in range(height)]
+
+    def at(self, qx, qy):
+        y, fy = qy >> 2, qy & 3
+        top = self.levels[y % len(self.levels)]
+        bottom = self.levels[(y + 1) % len(self.levels)]
+        return ((4 - fy) * top + fy * bottom + 2) >> 2
+
+
 # SCENES
 
 @dataclass
@@ -234,6 +247,7 @@ class Case:
     gap_limit: int = 0
     flags: int = 0
     field_sizes: bool = False
+    note: str = ""
 
 
 def field_from_scene(scene, number, blocks, rows, coarse, temporal, packet, **markers):
@@ -475,7 +489,7 @@ def small_case():
             packet += penalty_writes(BROADCAST, [12, 2, 6, 4, 4, 6, 6, 8])
         elif number == 2:
             # Flat picture, so every cost is its penalty alone. Engines 0 and 2 pick the
-            # previous vector, clamped to (-124, -60), and engines 1 and 3 start their
+            # previous vector, clamped to (-123, -59), and engines 1 and 3 start their
             # second row from it through the random candidate (offset (0, 5) with this seed).
             scene = Scene(width, height, Flat(97))
             temporal[1] = temporal[5] = (-2048, -2048)
@@ -543,12 +557,16 @@ def wrap_case():
 
     The window of a block in slot s keeps column bx + k in slot (s + k) mod 10, and the slot
     counts blocks from 0 in each row. At ten blocks a stripe, blocks 7, 8 and 9 of row 1 take
-    the previous vectors (96, 0), (64, 0) and (32, 0). Position (32k - 1, -1) of each reads lines
-    whose leftmost pixel lies at offset 7 of column bx + k - 1, so their middle and edge words
-    lie in slot s + k, past the wrap, for k = 3, 2 and 1. Flat boxes cover every pixel that
-    the three positions of row -1 read in both frames, and the previous vector has the lowest
-    penalty. So (32k - 1, -1) wins at its penalty alone, and any other pixel in place of the
-    left one of a line moves the choice to (32k, -1).
+    the previous vectors (95, -1), (63, -1) and (31, -1), which are (32k - 1, -1). That
+    position reads lines whose leftmost pixel lies at offset 7 of column bx + k - 1, so their
+    middle and edge words lie in slot s + k, past the wrap, for k = 3, 2 and 1. Flat boxes cover
+    every pixel that the center and (32k, -2) read in both frames, and the previous vector has
+    the lowest penalty. So the center wins at its penalty alone, and any other pixel in place
+    of the left one of a line moves the choice to (32k, -2).
+
+    Release 1.1's case gave the previous vectors (32k, 0), and (32k - 1, -1) won as the first
+    position in row order. The center comes first from release 1.2 on, so the straddling
+    position is now the center itself.
     """
     rng = random.Random(1009)
     blocks, rows = 10, 2
@@ -562,7 +580,7 @@ def wrap_case():
         # next frame pixels 8 bx + 8k - 1 to 8 bx + 8k + 7, rows 7 to 16
         left = 8 * bx + 8 * k - 1 - 2 * motion / 4
         scene.objects.insert(0, MovingObject(Flat(140), (left, 7, 9, 10), (motion, 0)))
-        temporal[4 * blocks + bx] = (32 * k, 0)
+        temporal[4 * blocks + bx] = (32 * k - 1, -1)
     penalties = [12, 6, 8, 6, 0, 4, 4, 6]
     fields = [field_from_scene(
         scene, 0, blocks, rows, vector_words(plausible_coarse(rng, scene, 0, blocks, rows)),
@@ -573,8 +591,69 @@ def wrap_case():
 # Blocks of row 1 in the wrap case, with the column step k of their straddling middle word.
 WRAP_BLOCKS = ((7, 3), (8, 2), (9, 1))
 
+
+def tie_rule_changes(case, coarse, temporal, penalties):
+    """Blocks of a one-field case whose result differs under the tie rule of releases up to 1.1."""
+    item = case.fields[0]
+    engines = [model.EngineConfig(list(penalties)) for _ in range(4)]
+    row_order = model.refine_field(item.blocks, item.rows, item.previous, item.next, coarse,
+                                   temporal, engines, order=model.NEIGHBORHOOD)
+    return sum(old != new for old, new in zip(row_order, case.streams.results[0]))
+
+
+def with_tie_note(case, coarse, temporal, penalties):
+    changed = tie_rule_changes(case, coarse, temporal, penalties)
+    case.note = f"{changed} of {len(case.streams.rvec)} blocks differ from the rule of release 1.1"
+    return case
+
+
+def flat_case():
+    """Every pixel 100, with zero coarse and temporal vectors, so all nine positions of a
+    candidate tie.
+
+    The left candidate is the cheapest. Up to release 1.1 the corner position took every tie,
+    so each block took its left value minus (1, 1) and the field crept towards the clamp. From
+    release 1.2 every block is (0, 0).
+    """
+    blocks, rows = 4, 3
+    scene = Scene(32 * blocks, 8 * rows, Flat(100))
+    coarse = [(0, 0)] * (2 * blocks * ((rows + 1) // 2))
+    temporal = [(0, 0)] * (4 * blocks * rows)
+    penalties = [4, 0, 8, 2, 2, 2, 4, 4]
+    fields = [field_from_scene(
+        scene, 0, blocks, rows, vector_words(coarse), vector_words(temporal),
+        geometry_writes(blocks, rows) + penalty_writes(BROADCAST, penalties))]
+    case = Case("flat", fields, streams.build(fields))
+    return with_tie_note(case, coarse, temporal, penalties)
+
+
+def ties_case():
+    """Textured content in which positions of one candidate tie in most blocks.
+
+    The background is rows of random levels, the same along x, which move down. Once a
+    candidate has the right y, its three positions of that row tie, and the center now takes
+    the tie where the row order took dx = -1. Two flat patches tie all nine positions, and a
+    textured object in two dimensions gives blocks without ties.
+    """
+    rng = random.Random(1010)
+    blocks, rows = 8, 3
+    scene = Scene(32 * blocks, 8 * rows, Stripes(rng, 128), motion=(14, 6), objects=[
+        MovingObject(Flat(60), (24, 0, 48, 24), (-10, 4)),
+        MovingObject(Flat(200), (136, 4, 40, 16), (20, -2)),
+        MovingObject(Texture(rng, 128, 64), (196, 2, 40, 18), (-26, 9)),
+    ])
+    coarse = plausible_coarse(rng, scene, 0, blocks, rows)
+    temporal = plausible_temporal(rng, scene, 0, blocks, rows)
+    penalties = [10, 2, 6, 4, 4, 6, 6, 8]
+    fields = [field_from_scene(
+        scene, 0, blocks, rows, vector_words(coarse), vector_words(temporal),
+        geometry_writes(blocks, rows) + penalty_writes(BROADCAST, penalties))]
+    case = Case("ties", fields, streams.build(fields))
+    return with_tie_note(case, coarse, temporal, penalties)
+
+
 CASES = (workload_case, idle_case, integer_case, straddle_case, edges_case, config_case,
-         small_case, coarse_case, wrap_case)
+         small_case, coarse_case, wrap_case, flat_case, ties_case)
 
 
 # OUTPUT
@@ -634,6 +713,8 @@ def main():
         types = ",".join(str(count) for count in winners(case))
         print(f"{case.name}: B={case.fields[-1].blocks} R={case.fields[-1].rows} "
               f"fields={len(case.fields)} {sizes} winners={types}")
+        if case.note:
+            print(f"{case.name}: {case.note}")
 
 
 if __name__ == "__main__":

@@ -15,6 +15,9 @@ ZERO, LEFT, RANDOM, ABOVE, PREVIOUS, BELOW_RIGHT, COARSE, COARSE_DIAGONAL = rang
 # dy outer, dx inner
 NEIGHBORHOOD = tuple((dx, dy) for dy in (-1, 0, 1) for dx in (-1, 0, 1))
 
+# Position order of the decision from release 1.2 on. Releases up to 1.1 take NEIGHBORHOOD order.
+CENTER_FIRST = ((0, 0),) + tuple(step for step in NEIGHBORHOOD if step != (0, 0))
+
 # Padding around the picture in the interpolation planes. A clamped center moves
 # at most 31 pixels across and 15 down, plus one tap.
 MARGIN = 40
@@ -177,12 +180,12 @@ def block_candidates(bx, by, blocks, chosen, temporal, coarse, lfsr_state):
 
 # DECISION
 
-def choose(candidates, cost):
-    """First position of lowest cost, in candidate order and then NEIGHBORHOOD order."""
+def choose(candidates, cost, order=CENTER_FIRST):
+    """First position of lowest cost, in candidate order and then in the given position order."""
     best = None
     for kind, vector in candidates:
         cx, cy = clamp_center(vector)
-        for dx, dy in NEIGHBORHOOD:
+        for dx, dy in order:
             position = (cx + dx, cy + dy)
             value = cost(kind, position)
             if best is None or value < best[0]:
@@ -198,11 +201,13 @@ def grid(vectors, width, height):
     return [list(vectors[row * width:(row + 1) * width]) for row in range(height)]
 
 
-def refine_field(blocks, rows, previous, next_frame, coarse, temporal, engines):
+def refine_field(blocks, rows, previous, next_frame, coarse, temporal, engines,
+                 order=CENTER_FIRST):
     """Refined (x, y, type) of every block in raster order.
 
     Frames are lists of pixel rows. coarse and temporal are (x, y) lists in raster
-    order, and engines holds one EngineConfig a stripe.
+    order, and engines holds one EngineConfig a stripe. order=NEIGHBORHOOD gives the
+    tie rule of releases up to 1.1.
     """
     columns = 4 * blocks
     if len(previous) != 8 * rows or len(previous[0]) != 8 * columns:
@@ -231,7 +236,7 @@ def refine_field(blocks, rows, previous, next_frame, coarse, temporal, engines):
                     sads[position] = block_sad(back, ahead, 8 * bx, 8 * by, position)
                 return sads[position] + penalties[kind]
 
-            position, kind = choose(candidates, cost)
+            position, kind = choose(candidates, cost, order)
             chosen[by][bx] = position
             results.append((position[0], position[1], kind))
     return results

@@ -116,7 +116,7 @@ def test_random_candidate_steps_before_use():
     picture = flat(32, 8, 50)
     engines = [model.EngineConfig([3, 3, 0, 3, 3, 3, 3, 3]) for _ in range(4)]
     result = model.refine_field(1, 1, picture, picture, [(0, 0)] * 2, [(0, 0)] * 4, engines)
-    assert result[0] == (1, -1, model.RANDOM)
+    assert result[0] == (2, 0, model.RANDOM)
 
 
 # CANDIDATE EDGE RULES
@@ -164,7 +164,20 @@ def test_coarse_values():
 
 # DECISION ORDER
 
-def test_tie_goes_to_first_position_in_row_order():
+def test_center_comes_first():
+    assert model.CENTER_FIRST[0] == (0, 0)
+    assert model.CENTER_FIRST[1:] == tuple(step for step in model.NEIGHBORHOOD if step != (0, 0))
+
+
+def test_tie_with_the_center_goes_to_the_center():
+    def cost(kind, position):
+        return 5 if position in ((2, 3), (3, 4), (4, 5)) else 9
+
+    assert model.choose([(model.LEFT, (3, 4))], cost) == ((3, 4), model.LEFT)
+    assert model.choose([(model.LEFT, (3, 4))], cost, model.NEIGHBORHOOD) == ((2, 3), model.LEFT)
+
+
+def test_tie_without_the_center_goes_to_first_position_in_row_order():
     def cost(kind, position):
         return 5 if position in ((1, -1), (-1, 0)) else 9
 
@@ -187,24 +200,60 @@ def test_choose_clamps_before_neighborhood():
         (124, -58), model.COARSE)
 
 
-def test_ramp_ties_resolve_in_row_order():
-    # s depends on qx + qy alone on a ramp, so (0, -1) and (-1, 0) tie at SAD 0
+def test_ramp_ties_go_to_the_center():
+    # s depends on qx + qy alone on a ramp, so (0, -1), (1, -1), (-1, 0), the center,
+    # (1, 0) and (-1, 1) tie at SAD 0
     ramp = [[x + y for x in range(32)] for y in range(24)]
-    result = model.refine_field(1, 3, ramp, ramp, [(0, 0)] * 4, [(0, 0)] * 12,
-                                [model.EngineConfig() for _ in range(4)])
-    assert result[5] == (0, -1, model.ZERO)
+    arguments = (1, 3, ramp, ramp, [(0, 0)] * 4, [(0, 0)] * 12,
+                 [model.EngineConfig() for _ in range(4)])
+    assert model.refine_field(*arguments)[5] == (0, 0, model.ZERO)
+    assert model.refine_field(*arguments, order=model.NEIGHBORHOOD)[5] == (0, -1, model.ZERO)
 
 
 def test_flat_picture_follows_penalties():
     picture = flat(32, 8, 50)
     engines = [model.EngineConfig() for _ in range(4)]
     result = model.refine_field(1, 1, picture, picture, [(0, 0)] * 2, [(0, 0)] * 4, engines)
-    assert result == [(-1, -1, model.ZERO)] * 4
+    assert result == [(0, 0, model.ZERO)] * 4
 
     engines[2].penalties = [4, 4, 4, 4, 1, 1, 4, 4]
     temporal = [(0, 0), (0, 0), (300, -7), (0, 0)]
     result = model.refine_field(1, 1, picture, picture, [(0, 0)] * 2, temporal, engines)
-    assert result[2] == (122, -8, model.PREVIOUS)
+    assert result[2] == (123, -7, model.PREVIOUS)
+
+
+def test_flat_field_stays_at_zero():
+    # every position ties, and the left candidate is the cheapest
+    blocks, rows = 4, 3
+    picture = flat(32 * blocks, 8 * rows, 100)
+    arguments = (blocks, rows, picture, picture, [(0, 0)] * (2 * blocks * 2),
+                 [(0, 0)] * (4 * blocks * rows),
+                 [model.EngineConfig([4, 0, 8, 2, 2, 2, 4, 4]) for _ in range(4)])
+    assert model.refine_field(*arguments) == [(0, 0, model.LEFT)] * (4 * blocks * rows)
+
+    # the rule up to release 1.1 took the corner, so each block crept from its left value
+    row_order = model.refine_field(*arguments, order=model.NEIGHBORHOOD)
+    assert row_order[:4 * blocks] == [(-step, -step, model.LEFT) for step in (1, 2, 3, 4)] * 4
+    assert row_order[-1] == (-12, -12, model.LEFT)
+
+
+def test_textured_tie_goes_to_the_center():
+    # rows of random levels, the same along x, and the next frame one line lower, so the
+    # three positions with vy = 2 tie at SAD 0 whatever their vx
+    rng = random.Random(7)
+    levels = [rng.randrange(256) for _ in range(25)]
+    previous = [[levels[y + 1]] * 32 for y in range(24)]
+    next_frame = [[levels[y]] * 32 for y in range(24)]
+    back, ahead = model.Picture(previous), model.Picture(next_frame)
+    sads = {(dx, dy): model.block_sad(back, ahead, 8, 8, (5 + dx, 2 + dy))
+            for dx, dy in model.NEIGHBORHOOD}
+    assert sads[(-1, 0)] == sads[(0, 0)] == sads[(1, 0)] == 0
+    assert min(sads[step] for step in sads if step[1] != 0) > 0
+
+    engines = [model.EngineConfig([8, 8, 8, 8, 0, 8, 8, 8]) for _ in range(4)]
+    arguments = (1, 3, previous, next_frame, [(0, 0)] * 4, [(5, 2)] * 12, engines)
+    assert model.refine_field(*arguments)[5] == (5, 2, model.PREVIOUS)
+    assert model.refine_field(*arguments, order=model.NEIGHBORHOOD)[5] == (4, 2, model.PREVIOUS)
 
 
 # STREAMS
@@ -268,7 +317,7 @@ def test_bypassed_field_gives_no_vectors():
     result = streams.build(fields)
     assert result.results[1] is None
     assert len(result.rvec) == 8
-    assert result.rvec[4:] == [model.vector_word(-1, -1, model.LEFT)] * 4
+    assert result.rvec[4:] == [model.vector_word(0, 0, model.LEFT)] * 4
 
 
 def test_reserved_temporal_word_is_dropped():
@@ -282,8 +331,8 @@ def test_reserved_temporal_word_is_dropped():
     field = streams.Field(1, 1, picture, picture, coarse, vectors[:1] + [reserved] + vectors[1:],
                           packet)
     refined = streams.build([field]).results[0]
-    assert refined == [(-1, -1, model.PREVIOUS), (7, -1, model.PREVIOUS),
-                       (15, -1, model.PREVIOUS), (23, -1, model.PREVIOUS)]
+    assert refined == [(0, 0, model.PREVIOUS), (8, 0, model.PREVIOUS),
+                       (16, 0, model.PREVIOUS), (24, 0, model.PREVIOUS)]
 
 
 # CASES
@@ -426,7 +475,7 @@ def test_wrap_case_straddles_past_the_slot_wrap_in_stripe_0():
     columns = 4 * item.blocks
     by = 1
     for bx, k in cases.WRAP_BLOCKS:
-        assert temporal[by * columns + bx] == (32 * k, 0)
+        assert temporal[by * columns + bx] == (32 * k - 1, -1)
         x, y, kind = case.streams.results[0][by * columns + bx]
         assert (x, y, kind) == (32 * k - 1, -1, model.PREVIOUS)
         # next frame: the leftmost pixel of a line is at offset 7 of column bx + k - 1, so the
@@ -453,4 +502,19 @@ def test_wrap_case_needs_the_left_pixel_of_each_straddling_line():
             for row in range(8 * by - 1, 8 * by + 8):
                 changed[row][left] = (changed[row][left] + delta) % 256
             assert replay_block(item, coarse, temporal, engines, expected, (bx, by),
-                                changed) == (32 * k, -1, model.PREVIOUS)
+                                changed) == (32 * k, -2, model.PREVIOUS)
+
+
+# TIE CASES
+
+def test_flat_case_is_zero_in_every_block():
+    case = cases.flat_case()
+    assert case.streams.rvec == [model.vector_word(0, 0, model.LEFT)] * 48
+
+
+def test_ties_case_differs_from_release_11_in_many_blocks():
+    case = cases.ties_case()
+    item, coarse, temporal, engines = case_inputs(case, 0)
+    assert item.blocks * item.rows * 4 == len(case.streams.rvec)
+    changed = cases.tie_rule_changes(case, coarse, temporal, engines[0].penalties)
+    assert changed >= len(case.streams.rvec) // 2

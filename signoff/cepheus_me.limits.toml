@@ -92,7 +92,9 @@ load_ff = 15
 figure = "bench_block_cycles"
 max = 260
 
-# The outline at RTL freeze: engines at 62% starting utilization, 20 um channels, the band below.
+# The outline of about 2.3:1. Four engines at 62% starting utilization and 1:1.4, three channels
+# and the edges set a die width of about 3514 um; at 2.25:1 (2.3 less 2%) that width allows a height
+# of 1562 um.
 [[goal]]
 figure = "die_area_um2"
-max = 5830000
+max = 5490000

@@ -7,29 +7,25 @@ candidates and their 3x3 quarter-pel neighborhoods. The top (`cepheus_me`, with 
 SRAMs) splits the pixel stream, builds the candidates, merges the results into raster order and
 decodes in-band configuration.
 
-Release 1.2 is commit `e32434a`: release 1.1's layout with one metal-only fix in the engine, the
-center-first tie rule of the interface specification (section Cost). Eight spare gates of the
-engine's decision unit were rewired on Metal1 to Metal3, Via1 and Via2, so five masks change and
-Via3 and every layer above it stay as they are. No cell was added, removed, resized or moved, the top's own layout is release 1.1's, and all four engine instances
-take the edited engine (`runs/eco_release12.rst`, integration notes, Release 1.2). From a fresh
-clone with an empty `build/`, one `make signoff` rebuilt release 1.1, applied the fix and gave
-SIGNOFF PASS for `me_engine`, `cepheus_me` and `me_engine_eco` in four modes (`func`, `shift`,
-`capture` and `mbist`), and every one of the project's own scripts passed on both releases. The
-top's ECO configuration `cepheus_me_eco` passed 31 checks and is SIGNOFF OPEN on one tool row of
-`signoff/pending`: its frozen check stops because the top's final layout equals its start byte for
-byte, and `make eco-top-frozen` stands in. So release 1.2's engine is signed off, and its top is
-not signed off by the sign-off command.
+The main line builds release 1.2's function from its RTL: the decision unit holds the
+center-first tie rule of the interface specification (section Cost), which release 1.2 added to
+release 1.1's layout as a metal-only fix of the engine. Work toward release 1.3 is under way. It
+lays both levels out anew and shortens the top's band toward the outline of about 2.3:1 that the
+specification asks for. Its die-area goal (5,490,000 um2) is open in `signoff/pending`.
 
-`make signoff` at `e32434a` rebuilds both releases and signs off all four configurations;
-`make signoff-1.1` and `make views-1.1` there rebuild release 1.1 alone, which commit `f3791f9`
-also rebuilds. Two earlier cuts of release 1.2, commits `560e540` (nine masks) and `aaadb37` (seven
-masks), are replaced. Release 1.0 is commit `051188f`. `runs/release.rst` keeps every release's record.
+Every figure below is release 1.2's, from its release run at commit `e32434a`, which rebuilds
+releases 1.1 and 1.2 with `make signoff` (`make signoff-1.1` there rebuilds release 1.1 alone, as
+commit `f3791f9` does). Release 1.2 gave SIGNOFF PASS for `me_engine`, `cepheus_me` and the
+engine's ECO configuration in four modes (`func`, `shift`, `capture` and `mbist`). Its top's ECO
+configuration was SIGNOFF OPEN on one tool row, the frozen check, which stopped because the top's
+final layout equalled its start byte for byte. Release 1.0 is commit `051188f`. `runs/release.rst`
+keeps every release's record.
 
 ![cepheus_me routed: the four engines along the north, the top's band and SRAM pairs along the south](runs/cepheus_me_routed.png)
 
 ## Targets and results
 
-Every figure below comes from the release 1.2 run (`make -j4 signoff NUM_THREADS=4` at `e32434a`,
+The figures come from the release 1.2 run (`make -j4 signoff NUM_THREADS=4` at `e32434a`,
 fresh clone, empty build folder), as recorded in `runs/release.rst`, `runs/signoff.csv` and the
 generated summaries under `runs/`. The same run rebuilt release 1.1; where its figure differs, it
 follows in brackets.
@@ -39,15 +35,15 @@ follows in brackets.
 | setup and hold, every mode, slow and fast (sign-off) | 0 | engine +0.473 / +0.090 ns (1.1: +0.520 / +0.090); top +0.180 / +0.045 ns | met |
 | scan capture timed, slow and fast (sign-off, mode `capture`) | 0 | engine +24.302 / +0.090 ns; top +1.249 / +0.045 ns | met |
 | flat timing, top with the four engine netlists, slow at maximum and fast at minimum RC | 0 | setup +0.117 ns (1.1: +0.163), the engine's path through the fix on the layout tool's extraction; hold +0.018 ns over every mode and corner; `capture` +1.478 / +0.018 ns; across an engine edge +0.163 / +0.209 ns (`make flat-timing`) | met |
-| metal-only fix of release 1.2 | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0 and 0; placement, base layers, pins, pin order, outline, ports, clock tree, Via3 and every layer above unchanged (engine's frozen check), five masks changed (Metal1 to Metal3, Via1, Via2, `make eco-layout`); the top's DEF and netlist equal release 1.1's byte for byte (`make eco-top-frozen`, in place of the top's frozen check, a tool row) | met at the engine, own check at the top |
-| engine views against release 1.1's, every mode and corner | 1 ps an arc | 716 arcs each, largest port arc change 0.14 ps; the clock's minimum period grows by up to 173 ps, printed and not held (`make eco-views-arcs`) | met |
-| flat picture with zero penalties and the left candidate cheapest | every block (0, 0) | release 1.2's RTL, synthesis and both final netlists pass; release 1.1's RTL fails at the first refined vector with (-1, -1) (`make eco-flat`, `make eco-flat-release11`, sign-off bench and gatesim) | met |
+| metal-only fix of release 1.2 | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0 and 0; placement, base layers, pins, pin order, outline, ports, clock tree, Via3 and every layer above unchanged (engine's frozen check), five masks changed (Metal1 to Metal3, Via1, Via2, `make eco-layout` at `e32434a`); the top's DEF and netlist equal release 1.1's byte for byte (`make eco-top-frozen`, in place of the top's frozen check, a tool row) | met at the engine, own check at the top |
+| engine views against release 1.1's, every mode and corner | 1 ps an arc | 716 arcs each, largest port arc change 0.14 ps; the clock's minimum period grows by up to 173 ps, printed and not held (`make eco-views-arcs` at `e32434a`) | met |
+| flat picture with zero penalties and the left candidate cheapest | every block (0, 0) | release 1.2's RTL, synthesis and both final netlists pass; release 1.1's RTL fails at the first refined vector with (-1, -1) (`make eco-flat` and `make eco-flat-release11` at `e32434a`, sign-off bench and gatesim) | met |
 | block time at the built size (three lanes) | 260 cycles | 243 cycles (`+test=workload`) | met |
 | partition starting utilization | 62% | 62% at the floorplan (61.4% of the free rows, `make check-floorplan`) | met |
 | top channels between engines | 25 um | 20.16, 19.68, 19.68 um | met |
 | outline | 7 mm2 | 5.81 mm2 (3513.76 by 1654.06 um) | met |
 | outline aspect ratio | about 2.3:1 | 2.12:1. The engines' 1:1.4 set the width and their height, and the band is sized for the top's cells at 50% density. 2.3:1 would need a 287 um band at 79% (plan, Outline and band height) | near |
-| die area at RTL freeze | engine 1,020,000 um2, top 5,830,000 um2 | engine 1,016,191 um2, top 5,811,970 um2 | met |
+| die area | engine 1,020,000 um2, top 5,490,000 um2 (5,830,000 up to release 1.2) | engine 1,016,191 um2, top 5,811,970 um2 | engine met, top open |
 | static IR drop at peak, sign-off | engine 0.6%, top 1.0% | engine 0.058% VDD, 0.053% VSS; top 0.568% VDD, 0.773% VSS | met |
 | static IR drop at 1.25 times peak, own grid model, both levels summed | 2% per rail | 1.213% VDD (1.1: 1.212%), 0.982% VSS at `u_engine3` (`make grid-report`, `runs/grid.rst`) | met |
 | supply current density at 1.25 times peak | 70% of the DC limit | worst 4.26 mA/um, on a north tap's TopMetal2 strap (VSS): 26.6% of the limit (`runs/grid.rst`) | met |
@@ -70,47 +66,32 @@ follows in brackets.
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the plan and its review table, the reference
-model and its cases, the RTL of both levels, the testbench, constraints for the `func`, `shift`,
-`capture` and `mbist` modes, the flow from synthesis to GDS at both levels (scan chains stitched
-by location, spare bundles, clock trees, hold repaired in all four modes at once, routing with
-antenna repair and fill, the top's timing ECO, extraction at each corner, GDS), and the hand-off
-views of both levels (`make views`, listed in the integration notes with the pin orders, the
-views of each mode and the spares). Release 1.2's fix: the specification's tie rule, the model
-patch and its tests, the RTL and bench patches (`eco/`), the regenerated cases
-(`tests/cases/center_first`), the metal-only edit of the engine (`eco/me_engine.tcl`, `make
-eco-layout`), the engine's ECO sign-off, and the hand-off notes (integration notes, Release 1.2).
-CI routes both levels, applies the fix to the routed engine, and runs the fix's model, case and
-flat checks and the sign-off's lock, design and bench checks of both ECO configurations.
+model and its cases (`tests/cases/center_first`), the RTL of both levels with the center-first tie
+rule, the testbench, constraints for the `func`, `shift`, `capture` and `mbist` modes, the flow
+from synthesis to GDS at both levels (scan chains stitched by location, spare bundles, clock trees,
+hold repaired in all four modes at once, routing with antenna repair and fill, the top's timing
+ECO, extraction at each corner, GDS), the metal-only ECO stage (`make eco-metal-LEVEL EDIT=FILE`),
+and the hand-off views of both levels (`make views`, listed in the integration notes with the pin
+orders, the views of each mode and the spares). CI routes both levels and runs the ECO stage's
+example edit on the routed engine and the edit that it must refuse.
 
 RTL freeze: the RTL was frozen at commit `87267c6`. Two changes followed in release 1.0, each from
 a finding: the TAP's instruction and `run` now update on the falling edge of `tck`, as IEEE 1149.1
 asks, and the BIST assertions no longer check while `rst_n` is low. Release 1.1 changes no RTL.
-Release 1.2 changes the decision unit's tie order by a patch applied to a copy of release 1.1's
-RTL (`eco/rtl.patch`), which stays as it was.
+Release 1.2 changed the decision unit's tie order by a patch applied to a copy of release 1.1's
+RTL, and the main line now holds that change (design review, SR-5).
 
 Open in `signoff/pending`:
 
-- `cepheus_me_eco:frozen`, a tool row: the sign-off's frozen check stops with "frozen.start is
-  the final layout itself", since the top's final DEF equals release 1.1's byte for byte, and it
-  cannot read the layout tool's database as a start (schema 0.139 against 0.129). `make
-  eco-top-frozen` compares the top's DEF and netlist with release 1.1's in its place, and fails on
-  a changed copy. With release 1.1's top netlist as start, a probe of the frozen check alone passed
-  netlist, ports and clock tree; the layout items need a layout start. So `cepheus_me_eco` is SIGNOFF OPEN, and release 1.2's top is not signed off by
-  the sign-off command.
+- `cepheus_me:goals:die_area_um2`: the outline is 3513.76 by 1654.06 um (2.12:1, 5.81 mm2)
+  against 5,490,000 um2, which an outline of 2.25:1 at today's width gives. The band is sized for
+  the top's cells at 50% of its free rows.
 
-Open, and listed in the run records rather than in `signoff/pending`, since no check fails:
+Open, and listed in the run records rather than in `signoff/pending`, since no check fails (the
+figures are release 1.2's):
 
-- The engine's ECO configuration names the unchanged layers (Via3 to TopMetal2) under `[frozen]
-  layers`, since the sign-off holds the layers listed there unchanged; the five masks that change
-  are named in its comment and in the integration notes.
-- Five masks change (Metal1 to Metal3, Via1, Via2). With the fix's nets on Metal1 and Metal2 alone
-  the router took up 99 more nets and changed the upper layers too, and setup missed by 27 ps on
-  the layout tool's extraction. With every other net held as special wiring (`make
-  eco-hold-trials`), 61 router violations stay at the spare bundle on three masks and 2 on five,
-  which the release's route cleared by taking up three neighbouring nets (record
-  `runs/eco_release12.rst`, Masks).
-- The engine's worst path now runs through the fix: +0.473 ns at sign-off, +0.117 ns on the layout
-  tool's extraction, which flat timing uses.
+- The engine's worst path in release 1.2 ran through the fix: +0.473 ns at sign-off, +0.117 ns on
+  the layout tool's extraction, which flat timing uses.
 - The engine's clock insertion is 1.50 ns at slow against the planned 1.0 ns. The SRAM clock
   leads, measured on release 1.0 at 0.14 to 0.37 ns, fall short of the planned 0.4 ns. The plan's
   clock section gives the cause.
@@ -147,14 +128,11 @@ equivalence tools named in `tools/README.rst`. On Debian the Python packages com
 first step, and stops with the list of what is missing (`make prerequisites` runs the check alone).
 
     make all          # both levels from synthesis to GDS, and the routed pictures
-    make model        # regenerate tests/cases from the reference model
+    make model        # regenerate tests/cases/center_first from the reference model
     make ci           # the test command: everything CI runs
-    make views        # release 1.2's hand-off views under build/views (make views-check reads them back)
-    make signoff      # the release run: release 1.1 rebuilt, release 1.2's fix applied, four sign-offs, own scripts
-    make signoff-1.1  # release 1.1 alone (make views-1.1 for its views)
-    make eco-layout   # release 1.2's edited engine and the top that takes it, under build/eco
-    make drc-extra    # the kit's extra DRC rules on release 1.2's top GDS, outside make signoff
-    make eco-hold-trials  # the engine's edit routed with every other net held, on three and five masks (a trial)
+    make views        # the hand-off views under build/views (make views-check reads them back)
+    make signoff      # the release run: both levels, both sign-offs, the own scripts
+    make drc-extra    # the kit's extra DRC rules on the top's GDS, outside make signoff
     make eco-metal-me_engine EDIT=FILE   # a metal-only fix that rewires spares, outside the build
 
 `build/` may be a link to a cache folder. Each stage reruns only when the content of its inputs
@@ -167,8 +145,7 @@ independent steps side by side, such as the views' single-threaded timing sessio
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | the top-level testbench and its run list |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | generated bench cases (release 1.2's in `center_first/`), and example edits for the metal-only ECO stage |
-| `eco/` | release 1.2: the RTL, bench and model patches, the engine's edit, its make rules |
+| `tests/cases/` | generated bench cases (`center_first/`), and example edits for the metal-only ECO stage |
 | `designs/` | the design descriptions that the sign-off configurations read |
 | `constraints/` | SDC for each level and mode, and the layout SDC |
 | `flow/` | the Tcl flow, per level and stage |
