@@ -490,6 +490,32 @@ grid-report: grid-solve scripts/grid_report.py
 	  $(if $(filter 1,$(LAYOUT_ONLY)),--layout-only) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
 	  --command "$(strip make grid-report $(MAKEOVERRIDES))"
 
+# BAND MEASUREMENT
+# The top's cell area at each layout stage, by kind and by the unit that each cell drives, its
+# register clock latencies at slow, and every hold buffer with the mode and corner that asks most of
+# it and the two ends of its worst path. Outside make signoff.
+BAND_DIR    := $(BUILD_DIR)/cepheus_me/band
+BAND_STAGES := floorplan place clock route eco final
+BAND_LEFS    = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+
+$(BUILD_DIR)/cepheus_me/clock.def $(BUILD_DIR)/cepheus_me/route.def $(BUILD_DIR)/cepheus_me/eco.def: \
+  $(BUILD_DIR)/cepheus_me/%.def: $(BUILD_DIR)/cepheus_me/%.odb ;
+
+.PHONY: band-report band-report-fault
+band-report: $(foreach stage,$(BAND_STAGES),$(BUILD_DIR)/cepheus_me/$(stage).def) $(call CORNER_SPEFS,cepheus_me) \
+             scripts/band/area.py scripts/band/clock_hold.tcl
+	@mkdir -p $(BAND_DIR)
+	$(PYTHON) scripts/band/area.py --build $(BUILD_DIR)/cepheus_me $(addprefix --lef ,$(BAND_LEFS)) --out $(BAND_DIR)/area.rpt
+	$(call run_layout,cepheus_me,scripts/band/clock_hold.tcl,band_clock)
+	@cat $(BAND_DIR)/latency_final.rpt $(BAND_DIR)/hold_buffers_final.rpt
+
+# The area table has to fail on a build folder whose clock stage left no DEF.
+band-report-fault: $(foreach stage,$(BAND_STAGES),$(BUILD_DIR)/cepheus_me/$(stage).def)
+	@rm -rf $(FAULT_DIR)/band && mkdir -p $(FAULT_DIR)/band
+	for stage in $(filter-out clock,$(BAND_STAGES)); do ln -sf $(abspath $(BUILD_DIR))/cepheus_me/$$stage.def $(FAULT_DIR)/band/; done
+	$(call expect_failure,band_no_clock,$(PYTHON) scripts/band/area.py --build $(FAULT_DIR)/band $(addprefix --lef ,$(BAND_LEFS)) \
+	  --out $(FAULT_DIR)/band/area.rpt,^BAND AREA FAULT: .*clock.def)
+
 # METAL-ONLY ECO
 # Rewires spares in a level's final database by the edit in EDIT,
 # routes the nets whose pins changed again and writes spare_eco.odb, .def and .v beside final.odb,

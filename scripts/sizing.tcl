@@ -60,7 +60,7 @@ proc floorplan_settings {path names} {
 }
 
 set engine_plan [floorplan_settings flow/me_engine/floorplan.tcl {utilization aspect halo channel site_width row_height}]
-set top_plan    [floorplan_settings flow/cepheus_me/floorplan.tcl {channel edge halo band_density site_width row_height}]
+set top_plan    [floorplan_settings flow/cepheus_me/floorplan.tcl {channel edge halo aspect site_width row_height}]
 
 # LIBRARY
 # Class and size of every macro and site.
@@ -141,10 +141,10 @@ proc top_outline {engine_width engine_height cell_area} {
     set die_width [expr {4 * $engine_width + 3 * $channel + 2 * $edge}]
     set band_width [expr {$die_width - 2 * $edge}]
     set sram_area [expr {4 * ($::top_sram_width + 2 * $halo) * ($::top_sram_height + $halo)}]
-    set band_height [expr {($cell_area / $band_density + $sram_area) / $band_width}]
-    set band_height [expr {max($band_height, $::top_sram_height + $halo + 20 * $row_height)}]
-    set core_height [snap [expr {$band_height + $engine_height + $halo}] $row_height]
-    list $die_width [expr {$core_height + 2 * $edge}] $band_height $sram_area
+    set core_height [snap [expr {$die_width / $aspect - 2 * $edge}] $row_height]
+    set band_height [expr {$core_height - $engine_height - $halo}]
+    set density [expr {$cell_area / ($band_height * $band_width - $sram_area)}]
+    list $die_width [expr {$core_height + 2 * $edge}] $band_height $sram_area $density
 }
 
 proc die_area {engine_cell_area} {
@@ -312,11 +312,11 @@ line ""
 
 line "TOP BAND AT %d LANES" $routed_lanes
 lassign [lrange [lindex $checks 0] 3 4] engine_width engine_height
-lassign [top_outline $engine_width $engine_height $top_area] die_width die_height band_height sram_area
+lassign [top_outline $engine_width $engine_height $top_area] die_width die_height band_height sram_area density
 set band_width [expr {$die_width - 2 * [dict get $top_plan edge]}]
 line "  top cells: %d, %.0f um2 with scan flops" $top_cells $top_area
-line "  rows at density %s: %.0f um2" [dict get $top_plan band_density] [expr {$top_area / [dict get $top_plan band_density]}]
 line "  SRAMs with halos: %.0f um2" $sram_area
+line "  cells over the band's free area: %.3f" $density
 line "  band: %.0f um2 over %.2f um, %.1f um high" [expr {$band_height * $band_width}] $band_width $band_height
 line ""
 

@@ -8,9 +8,8 @@ set block [ord::get_db_block]
 
 # OUTLINE
 # The engines stand in a row along the north edge, with channels between them, over a band that holds
-# the top's logic and SRAMs. The band is sized for the top's own cells, scan flops counted, at half
-# the free area, with the SRAMs and their halos. A band sized at 60% routed clean, 57 um shorter,
-# but missed setup at sign-off on its port paths, so the band keeps its height.
+# the top's logic and SRAMs. The engines and channels set the die width, and the band's height is
+# what the outline's aspect ratio leaves below the engines.
 # u_engine0 takes the west stripe, so the engines stand in the order of their names.
 set engine_names [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "me_engine"} continue
@@ -25,7 +24,7 @@ lassign [macro_size [lindex $engines 0]] engine_width engine_height
 set channel      20.0
 set edge         20.0
 set halo         10.0
-set band_density 0.5
+set aspect       2.25
 set site_width   0.48
 set row_height   3.78
 
@@ -40,11 +39,15 @@ set die_width    [expr {4 * $engine_width + 3 * $channel + 2 * $edge}]
 set band_width   [expr {$die_width - 2 * $edge}]
 set cell_area    [scan_cell_area $block]
 set sram_area    [expr {4 * ($sram_width + 2 * $halo) * ($sram_height + $halo)}]
-set band_height  [expr {($cell_area / $band_density + $sram_area) / $band_width}]
-set band_height  [expr {max($band_height, $sram_height + $halo + 20 * $row_height)}]
-set core_height  [snap [expr {$band_height + $engine_height + $halo}] $row_height]
+set die_height   [expr {$die_width / $aspect}]
+set core_height  [snap [expr {$die_height - 2 * $edge}] $row_height]
 set die_height   [expr {$core_height + 2 * $edge}]
-puts "die [format %.2f $die_width] x [format %.2f $die_height] um, band [format %.1f $band_height] um, cells [format %.0f $cell_area] um2"
+set band_height  [expr {$core_height - $engine_height - $halo}]
+if {$band_height < $sram_height + $halo + 20 * $row_height} {
+    error "a band of [format %.1f $band_height] um leaves too few rows above the SRAMs"
+}
+set band_density [expr {$cell_area / ($band_height * $band_width - $sram_area)}]
+puts "die [format %.2f $die_width] x [format %.2f $die_height] um, band [format %.1f $band_height] um, cells [format %.0f $cell_area] um2 at [format %.3f $band_density] of the band's free area"
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \

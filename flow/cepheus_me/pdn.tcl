@@ -8,14 +8,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TAP SIZE
-# Each tap and the TopMetal2 straps that it feeds carry 30% of a rail's current at 1.25 times peak
-# power, within 70% of the technology LEF's DC limit on TopMetal2 (16 mA/um). The peak power is an
-# estimate until the workload's power run replaces it.
-set peak_power   0.45
-set supply       1.2
-set tap_current  [expr {0.3 * 1.25 * $peak_power / $supply}]
-set tap_width    [expr {ceil($tap_current / (0.7 * 0.016))}]
-set tap_spacing  6.0
+# Each tap carries its measured share of a rail's current at 1.25 times peak power, within 70% of the
+# technology LEF's DC limit on TopMetal2 (16 mA/um). On the 415 um band the two north taps carried
+# 33.8% to 38.1% of a rail each and the three south taps 7.7% to 10.1%, at a workload peak of 230 mW
+# by sign-off. The shares below keep a tenth of the rail in hand.
+set peak_power 0.23
+set supply     1.2
+set tap_shares {south 0.2 north 0.48}
+set tap_widths [dict create]
+foreach {edge share} $tap_shares {
+    set current [expr {$share * 1.25 * $peak_power / $supply}]
+    dict set tap_widths $edge [expr {ceil($current / (0.7 * 0.016))}]
+}
+set tap_spacing 6.0
 
 # CORE GRID
 # Metal1 rails, Metal5 and TopMetal1 straps in the band, and TopMetal2 straps over the whole die,
@@ -25,7 +30,8 @@ set tap_spacing  6.0
 # against the top's 1% share, so the sets stand at about half that pitch and each strap, with its
 # tap, is at least 20 um wide.
 set strap_sets  27
-set tap_width   [expr {max($tap_width, 20.0)}]
+dict for {edge width} $tap_widths { dict set tap_widths $edge [expr {max($width, 20.0)}] }
+set tap_width   [tcl::mathfunc::max {*}[dict values $tap_widths]]
 set set_height  [expr {2 * $tap_width + $tap_spacing}]
 set core_height [expr {$core_top - $core_low}]
 set tm2_pitch   [snap [expr {($core_height - 2.0 - $set_height) / ($strap_sets - 1)}] 0.01]

@@ -8,7 +8,6 @@ set via_layer [$tech findLayer TopVia2]
 set dbu       [$block getDbUnitsPerMicron]
 set die       [$block getDieArea]
 set clearance 5.0
-set tap_pitch [expr {$tap_width + 3 * $clearance}]
 
 # TopMetal2 wires of a net, and the one nearest an edge.
 proc top_straps {net layer} {
@@ -58,11 +57,12 @@ foreach net $nets {
 
 # Every edge lands on the kit's 5 nm manufacturing grid, in steps of 10 nm.
 set grid   10
-set half   [expr {$grid * round($tap_width * $dbu / 2 / $grid)}]
-set shift  [expr {$grid * round($tap_pitch * $dbu / 2 / $grid)}]
 set margin [expr {$grid * round($clearance * $dbu / $grid)}]
 set taps   0
 foreach {edge fractions} {south {0.25 0.5 0.75} north {0.3333 0.6667}} {
+    set width [dict get $tap_widths $edge]
+    set half  [expr {$grid * round($width * $dbu / 2 / $grid)}]
+    set shift [expr {$grid * round(($width + 3 * $clearance) * $dbu / 2 / $grid)}]
     set reach {}
     foreach net $nets { dict set reach [$net getName] [edge_strap_y $net $top_layer $edge] }
     lassign [lsort -stride 2 -index 1 -real [expr {$edge eq "south" ? "-increasing" : "-decreasing"}] $reach] outer outer_y inner inner_y
@@ -94,4 +94,4 @@ foreach {edge fractions} {south {0.25 0.5 0.75} north {0.3333 0.6667}} {
         }
     }
 }
-puts "supply taps: $taps, [format %.0f $tap_width] um wide"
+puts "supply taps: $taps, [join [lmap {edge width} $tap_widths { format "%s %.0f um" $edge $width }] {, }] wide"
