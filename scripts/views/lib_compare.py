@@ -116,6 +116,50 @@ def contents(library):
     return attributes, arcs
 
 
+def interpolate(axis, point):
+    """Neighbouring index positions of a point on an axis and the weight of the upper one."""
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    upper = next((i for i in range(1, len(axis)) if point <= axis[i]), len(axis) - 1)
+    lower = upper - 1
+    return lower, upper, (point - axis[lower]) / (axis[upper] - axis[lower])
+
+
+def table_at(indexes, values, first, second):
+    """A table's value at a point, linear between its index points along each axis."""
+    rows, columns = indexes[0] or [0.0], indexes[1] or [0.0]
+    if len(values) != len(rows) * len(columns):
+        raise ValueError(f"a table of {len(values)} values on a {len(rows)} by {len(columns)} index")
+    row_low, row_high, row_weight = interpolate(rows, first)
+    column_low, column_high, column_weight = interpolate(columns, second)
+
+    def at(row, column):
+        return values[row * len(columns) + column]
+
+    low = at(row_low, column_low) * (1 - column_weight) + at(row_low, column_high) * column_weight
+    high = at(row_high, column_low) * (1 - column_weight) + at(row_high, column_high) * column_weight
+    return low * (1 - row_weight) + high * row_weight
+
+
+def table_change(base, other):
+    """Largest difference in ps between two tables, taken at every index point of either where their
+    index points differ. Tables of other dimensions or ranges cannot be compared."""
+    (base_indexes, base_values), (other_indexes, other_values) = base, other
+    if base_indexes == other_indexes:
+        if len(base_values) != len(other_values):
+            return float("inf")
+        return max([0.0] + [abs(a - b) * 1000 for a, b in zip(base_values, other_values)])
+    axes = []
+    for base_axis, other_axis in zip(base_indexes[:2], other_indexes[:2]):
+        if bool(base_axis) != bool(other_axis) or (base_axis and (base_axis[0] != other_axis[0] or base_axis[-1] != other_axis[-1])):
+            return float("inf")
+        axes.append(sorted(set(base_axis) | set(other_axis)) or [0.0])
+    if base_indexes[2] or other_indexes[2]:
+        return float("inf")
+    return max(abs(table_at(base_indexes, base_values, first, second) - table_at(other_indexes, other_values, first, second)) * 1000
+               for first in axes[0] for second in axes[1])
+
+
 def label(key):
     pin, related, kind, sense, condition, when = key
     text = f"{related} -> {pin} {kind}"
@@ -139,12 +183,7 @@ def compare(base_path, other_path, name, tolerance, listed, exempt=()):
         if set(base) != set(other):
             changed.append((float("inf"), key, "tables " + ",".join(sorted(set(base) ^ set(other)))))
             continue
-        largest = 0.0
-        for table in base:
-            if base[table][0] != other[table][0] or len(base[table][1]) != len(other[table][1]):
-                largest = float("inf")
-                break
-            largest = max([largest] + [abs(a - b) * 1000 for a, b in zip(base[table][1], other[table][1])])
+        largest = max([0.0] + [table_change(base[table], other[table]) for table in base])
         if largest > worst[0] and key[2] not in exempt:
             worst = (largest, key)
         if largest > tolerance and key[2] in exempt:
