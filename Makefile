@@ -150,10 +150,12 @@ $(ENGINE_ABSTRACT)/me_engine.lef: $(ENGINE_ABSTRACT)/me_engine_slow.lib ;
 
 abstract-me_engine: $(ENGINE_VIEWS) ;
 
-# The top reads the engine's abstract from the floorplan on.
+# The top reads the engine's abstract from the floorplan on, and the timing ECO reads the gate areas
+# behind the engine's input pins from its final DEF.
 $(BUILD_DIR)/cepheus_me/floorplan.hash: $(ENGINE_VIEWS)
 $(BUILD_DIR)/cepheus_me/place.hash: $(ENGINE_VIEWS)
 $(BUILD_DIR)/cepheus_me/clock.hash: $(ENGINE_VIEWS)
+$(BUILD_DIR)/cepheus_me/eco.hash: $(BUILD_DIR)/me_engine/final.def
 
 # STAGE TARGETS
 $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place clock route final,\

@@ -6,6 +6,13 @@ read_modes cepheus_me $layout_modes
 propagate_clocks
 set block [ord::get_db_block]
 
+# ENGINE PIN GATE AREAS
+# The route stage's diode beside an engine input pin can be pushed far off by legalization in the
+# crowded band and then joins the pin only over the upper layers. With the pins' gate areas known,
+# the antenna repair below finds such nets.
+source flow/cepheus_me/diodes.tcl
+puts "engine input pins given gate areas: [engine_gate_areas $block me_engine $::env(BUILD_DIR)/me_engine/final.def]"
+
 # EXTRACTED TIMING
 # The route stage repairs on global-route estimates, which read the band's port paths about 0.2 ns
 # faster than the extraction at maximum RC. A hold buffer that went onto such a path there cost it
