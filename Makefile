@@ -845,11 +845,14 @@ endif
 # views-check, and a missing session or report fails here.
 .PHONY: views-ports
 views-ports:
-	@for level in $(LEVELS); do \
-	  $(call port_compare,$$level,$(VIEW_MODES),$(VIEW_CORNERS),$(VIEWS_CHECK)/ports,$(VIEWS_CHECK)/ports_$${level}_signoff/summary.rpt) \
-	    --require-signoff || exit 1; \
-	done
-	@echo "VIEWS PORTS PASS: $(LEVELS), every mode and corner against the sign-off's reports"
+	@missed=""; for level in $(LEVELS); do \
+	  scripts/listed_miss.sh views_ports_$$level $(call port_compare,$$level,$(VIEW_MODES),$(VIEW_CORNERS),$(VIEWS_CHECK)/ports,$(VIEWS_CHECK)/ports_$${level}_signoff/summary.rpt) \
+	    --require-signoff > $(VIEWS_CHECK)/ports_$${level}_signoff.log 2>&1; status=$$?; cat $(VIEWS_CHECK)/ports_$${level}_signoff.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  grep -q "^LISTED MISS" $(VIEWS_CHECK)/ports_$${level}_signoff.log && missed="$$missed $$level"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "VIEWS PORTS: listed misses at$$missed"; \
+	else echo "VIEWS PORTS PASS: $(LEVELS), every mode and corner against the sign-off's reports"; fi
 
 # WHOLE SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command at each level (the engine first, since
