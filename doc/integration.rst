@@ -3,7 +3,8 @@ Cepheus-ME integration notes
 
 Cepheus-ME is delivered as one hard block, ``cepheus_me``, with its four engines (``me_engine``,
 instances ``u_engine0`` to ``u_engine3``) placed and routed inside it. The routed outline is
-3513.76 by 1654.06 um. Every signal pin is on the south edge, toward the memory controller and the
+3513.76 by 1559.56 um (2.25:1) from release 1.3, and was 3513.76 by 1654.06 um up to release 1.2.
+Every signal pin is on the south edge, toward the memory controller and the
 interpolator. The block takes one supply from the chip's core ring at five TopMetal2 taps per rail.
 Its abstract blocks every layer from Metal1 to TopMetal2 over the whole outline, so no chip-level
 wiring may cross it. The only openings are around the pins, on each pin's own layer (see Pin
@@ -16,7 +17,7 @@ it.
 Releases
 --------
 
-Every release so far has the same outline, pins, pin order, supply taps and timing budgets.
+Releases 1.0 to 1.2 have the same outline, pins, pin order, supply taps and timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ Every release so far has the same outline, pins, pin order, supply taps and timi
      - center first, as a metal-only fix of release 1.1's engine
    * - 1.3 (this line)
      - 
-     - center first, from the RTL
+     - center first, from the RTL, at 2.25:1
 
 Up to release 1.1 the corner position won every tie inside a candidate, so a flat area, a clipped
 highlight or a letterbox gave each block its left neighbour's vector minus a quarter pel in both
@@ -46,6 +47,19 @@ Release 1.2 took eight spare gates of the engine's ``decision`` region and chang
 (``Metal1`` to ``Metal3``, ``Via1``, ``Via2``) inside the engine's outline. Its record and its own
 views stay with its commit. From release 1.3 the decision unit is synthesized from RTL that holds
 the rule, so both levels are laid out anew and every view of this line replaces release 1.2's.
+
+Release 1.3 also shortens the top's band from 415.4 to 318.9 um, so the outline is 94.5 um lower:
+3513.76 by 1559.56 um, 2.25:1 against 2.12:1. For the chip this changes:
+
+- the outline's height, and the abstract with it;
+- the engines, which stand 94.5 um lower inside the outline, flush with the new north edge of the
+  core;
+- the two north supply taps of each rail, which stay at the same x and move down with the north
+  edge.
+
+The signal pins keep the positions and order of release 1.2 on the south edge, and the south supply
+taps stay where they were. The clock pin, the port budgets and the engine's clock insertion do not
+change.
 
 Hand-off views
 --------------

@@ -347,75 +347,72 @@ from the first synthesis, and the measured column comes from the runs.
      - 
    * - top band height
      - 0.30 mm
-     - 0.42 mm
+     - 0.32 mm (0.42 mm up to release 1.2)
    * - die, with 25 um channels and 20 um edges
      - 3.835 by 1.665 mm, 6.39 mm2 against 7
-     - 3.514 by 1.654 mm, 5.81 mm2
+     - 3.514 by 1.560 mm, 5.48 mm2
 
 The engine floorplan computes its core in the same way from the synthesized cell area, so
 the outline follows the synthesis. The measured column is the first routed pass (see the run
 records). The first synthesis was over both planned cell counts and gave an 8.08 mm2 die. The
 engine's vertical-first interpolation and the top's two-row coarse store then brought both
-levels well under, and the routed die is 5.81 mm2. By the same rules the die stays within
+levels well under. The routed die was 5.81 mm2 up to release 1.2 and is 5.48 mm2 at 2.25:1. By the same rules the die stays within
 7 mm2 for an engine of up to 0.967 by 1.349 mm, which 547,800 um2 of engine cells give (see
 Sizing below, which also gives the run).
 
 Outline and band height
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification asks for an outline of about 2.3:1. The routed die is 3513.76 by
-1654.06 um, which is 2.12:1. The die width is four engines, three channels and two edges,
-and the die height is one engine, the band and the edges. The ratio therefore follows from
-the engines' 1:1.4 and from the band's height, and the band is sized for the top's own cells.
-With the engines at 853.44 um, 2.3:1 would need a die height of about 1528 um and so a band of
-about 287 um. Such a band would hold the top's cells at about 79% of its rows, against the
-50% that the top's floorplan sizes it for.
+The specification asks for an outline of about 2.3:1. The die width is four engines, three
+channels and two edges (3513.76 um), and the die height is one engine, the band and the edges. So
+the engines' 1:1.4 fix the width, and the ratio is set by the band alone. The floorplan sets the
+die height from the ratio and gives the band what is left below the engines:
 
-The top's floorplan sets the band height as
+    h_core = floor((W_die / r - 2 e) / h_row) h_row
+    h_band = h_core - h_engine - halo
 
-    h_band = (A_top / d + A_sram) / W_band
-
-and the die height as h_band plus the engine height and a 10 um halo, rounded down to whole
-rows, plus the two 20 um edges. The figures below come from the release build (``make sizing
-NUM_THREADS=4`` after ``make signoff`` at ``051188f``). That command prints each of them, so a
-change of the band's density is read off its next run.
-
-.. list-table:: Band height at three lanes
+.. list-table:: Band at 2.25:1
    :header-rows: 1
 
    * - figure
      - value
-   * - A_top, the top's 21,776 synthesized cells with every flop taken as its scan flop
-     - 609,092 um2
-   * - d, band density at the floorplan
-     - 0.5
-   * - A_sram, four 416.64 by 118.78 um SRAMs with 10 um halos
-     - 224,922 um2
-   * - W_band, four 853.44 um engines and three 20 um channels
-     - 3473.76 um
-   * - h_band
-     - 415.4 um
-   * - die height, with the 1190.70 um engine, the halo, 3.78 um rows and the edges
-     - 1654.06 um
+   * - W_die, four 853.44 um engines, three 20 um channels, two 20 um edges
+     - 3513.76 um
+   * - r, the ratio
+     - 2.25
+   * - h_core, whole 3.78 um rows
+     - 1519.56 um
+   * - h_band, under the 1190.70 um engine and its 10 um halo
+     - 318.9 um
+   * - die
+     - 3513.76 by 1559.56 um, 5,479,908 um2 (goal 5,490,000)
+   * - the top's cells with scan flops, over the band's free rows
+     - 609,092 um2, 70.4% at the floorplan
 
-The band's rows are 51.0% full at the floorplan, 57.7% after placement and 64.8% when routed,
-fill aside. The engine's rows are 61.4%, 64.7% and 67.4% full at the same stages, from its
-62% starting utilization.
+The floorplan takes 2.25:1 and not 2.3:1, since 2.25 is the goal's bound and 2.3 would need a
+287 um band with the cells at about 80% of its rows before any buffer.
 
-A shorter band was tried once, sized at 60% of its free area (d = 0.6): 357.0 um instead of
-415.4 um, and a 5.61 mm2 die. It looked routable at global route (10,426 gcell edges over the
-adjusted capacity against 2,864, all with free tracks, and the same slack) and routed with no
-violation. Sign-off then missed setup by 0.08 ns on the band's input paths (pix_valid into the
-stream splitter's port registers), and still by 0.007 ns after the timing ECO, where the
-50% band passes with +0.203 ns. The band therefore stays at d = 0.5 (run record Closure).
+Up to release 1.2 the band was sized for the cells at 50% of its free rows (415.4 um, 2.12:1). The
+flow then grew the top by 27%, and measurement (run record Band of the top) showed where: buffers
+for the kit's fanout limit of 8 (84,000 um2), the clock tree (53,000 um2), hold buffers (17,000
+um2), diodes, spares and ties. None of these grows as the band shrinks. The band's rows at 2.25:1
+are 70.4% full at the floorplan, 79.8% after placement and 88.4% when routed, fill aside, and the
+layout routes with no violation from 8,915 gcell edges over the adjusted capacity, all with free
+tracks.
+
+The port paths into the stream splitter's pin stage are the band's tightest. Their clock gate
+stands 1.1 ns ahead of the registers that the port budgets count from, and hold delay for the
+stage's later registers goes onto the shared ``pix_valid`` trunk. A band sized at 60% once missed
+setup there by 0.08 ns at sign-off, when delay cells landed on that trunk. At 2.25:1 the path keeps
++0.45 ns on the flow's extraction.
 
 Placed cells
 ~~~~~~~~~~~~
 
 The specification gives about 133,000 cells as placed. The count below takes the standard cells in the
-routed layouts of the release run (``make sizing NUM_THREADS=4`` on the build of ``make signoff``
-at ``051188f``), four times the engine's plus the top's own. Fill is the kit's fill cells. The
-kit has no tap cells, so none are placed. The 20 SRAMs are not counted.
+routed layouts at 2.25:1 (``make sizing NUM_THREADS=2`` on the build of ``999f8f0``), four times
+the engine's plus the top's own. Fill is the kit's fill cells. The kit has no tap cells, so none
+are placed. The 20 SRAMs are not counted.
 
 .. list-table:: Standard cells in the routed layouts
    :header-rows: 1
@@ -426,22 +423,22 @@ kit has no tap cells, so none are placed. The 20 SRAMs are not counted.
      - without fill
      - antenna diodes, counted in both
    * - ``me_engine``, each
-     - 49,371
-     - 24,526
-     - 24,845
+     - 49,496
+     - 23,953
+     - 25,543
      - 13
    * - ``cepheus_me``, own cells
-     - 85,354
-     - 47,940
-     - 37,414
-     - 1,379
+     - 50,910
+     - 14,356
+     - 36,554
+     - 1,377
    * - chip, four engines and the top
-     - 282,838
-     - 146,044
-     - 136,794
-     - 1,431
+     - 248,894
+     - 110,168
+     - 138,726
+     - 1,429
 
-Without fill the chip has 136,794 cells, 2.9% above the specification's figure.
+Without fill the chip has 138,726 cells, 4.3% above the specification's figure.
 
 Engine
 ~~~~~~
@@ -650,10 +647,13 @@ the tree below its root net.
 
 The engine's insertion is therefore kept at 1.5 ns. The engine's timing views are written
 from the final extraction at each corner's RC, so they carry the sign-off's insertion, and
-the top's tree balances its registers that talk to an engine against it. The top's register
-latencies run from about 1.3 ns to 3.0 ns at slow for that reason: the registers that face an
-engine sit near the engine pin's arrival plus the engine's insertion, while the top's other
-registers sit nearer the root.
+the top's tree balances its registers that talk to an engine against it. The tree builder
+balances the top's other registers to the same arrival. On the 2.25:1 band the top's 7,385
+registers arrive within 2.2 to 2.7 ns at slow (mean of early and late, ``func``), 5,268 of them
+between 2.3 and 2.4 ns. No hold buffer of the top sits between registers more than 0.5 ns apart, so
+a faster engine tree would save no hold buffers there, and the engine keeps its 1.5 ns (run record
+Band of the top).
+
 ``clk`` and ``tck`` are asynchronous clock groups, because every crossing between them goes
 through a two-stage synchronizer or is held static until read.
 
@@ -920,12 +920,12 @@ had 36,227, so ``LANES`` is 3 and a block takes at most 260 cycles.
      - 35,878
 
 After the area work the engine is sized at each accepted lane count by the two floorplans'
-rules, from its synthesized cell area with every flop taken as its scan flop. The run is
-commit ``6a99795`` with ``make sizing NUM_THREADS=2``, repeated on the release build at
-``051188f`` with the same table, and it synthesizes six and nine lanes
-from a copy of the RTL with the same script and constraints. At the built count of three the
-rules give exactly the routed outlines of both levels, and the command fails if they do not.
-The six- and nine-lane rows are estimates from the rules, not layouts.
+rules, from its synthesized cell area with every flop taken as its scan flop. The top's rule
+sets the die height from the 2.25:1 ratio, so the die grows with the engine's width alone. The
+run is ``make sizing NUM_THREADS=2`` on the build of commit ``999f8f0``, and it synthesizes six
+and nine lanes from a copy of the RTL with the same script and constraints. At the built count of
+three the rules give exactly the routed outlines of both levels, and the command fails if they do
+not. The six- and nine-lane rows are estimates from the rules, not layouts.
 
 .. list-table:: Outline by lane count
    :header-rows: 1
@@ -939,33 +939,35 @@ The six- and nine-lane rows are estimates from the rules, not layouts.
      - against 7 mm2
      - source
    * - 3
-     - 21,075
-     - 368,770
+     - 21,117
+     - 369,317
      - 853.44 x 1190.70
-     - 3513.76 x 1654.06
-     - 5.812
+     - 3513.76 x 1559.56
+     - 5.480
      - within
      - routed layout
    * - 6
-     - 33,644
-     - 544,178
+     - 33,648
+     - 543,917
      - 965.28 x 1345.68
-     - 3961.12 x 1763.68
-     - 6.986
+     - 3961.12 x 1759.90
+     - 6.971
      - within
      - estimate
    * - 9
-     - 45,109
-     - 715,104
-     - 1063.20 x 1481.76
-     - 4352.80 x 1865.74
-     - 8.121
+     - 45,632
+     - 717,338
+     - 1064.16 x 1485.54
+     - 4356.64 x 1933.78
+     - 8.425
      - over
      - estimate
 
-By the estimate six lanes fit the outline by 0.2%, with 3,600 um2 of engine cells to spare.
-Nine lanes, which the 112-cycle block time needs, do not fit. The locked die-area goals
-(1,020,000 um2 for the engine and 5,830,000 um2 for the die) hold at three lanes only.
+By the estimate six lanes fit the outline by 0.4%, with 3,900 um2 of engine cells to spare
+(the largest engine within 7 mm2 has 547,800 um2). Nine lanes, which the 112-cycle block time
+needs, do not fit. The locked die-area goals (1,020,000 um2 for the engine and 5,490,000 um2 for
+the die) hold at three lanes only. Up to release 1.2 the band was sized from the top's cells
+instead, which gave a 1654.06 um die height at three lanes.
 
 Verification
 ------------
