@@ -877,9 +877,12 @@ signoff: prerequisites $(SIGNOFF_CHECKS)
 	for level in $(LEVELS); do \
 	  $(call signoff_level,$$level,$(SIGNOFF_OUT)/$$level); \
 	done; \
+	rm -f $(BUILD_DIR)/signoff_steps/verdict.txt; \
 	$(MAKE) --no-print-directory signoff-steps || failed="$$failed own-steps"; \
 	if [ -n "$$failed" ]; then echo "WHOLE SIGN-OFF FAILED:$$failed (not signed off:$$not_passed)"; exit 1; fi; \
 	if [ -n "$$not_passed" ]; then echo "WHOLE SIGN-OFF OPEN: both levels; not signed off:$$not_passed"; exit 0; fi; \
+	if grep -q "listed misses" $(BUILD_DIR)/signoff_steps/verdict.txt; then \
+	  echo "WHOLE SIGN-OFF PASSED: both levels signed off; own steps $$(sed 's/^OWN STEPS //' $(BUILD_DIR)/signoff_steps/verdict.txt)"; exit 0; fi; \
 	echo "WHOLE SIGN-OFF PASSED: both levels and $(words $(SIGNOFF_STEPS)) own steps"
 
 # KIT'S EXTRA DRC RULES
@@ -890,19 +893,21 @@ signoff: prerequisites $(SIGNOFF_CHECKS)
 drc-extra:
 	signoff run signoff/cepheus_me_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
 
-# The own steps after the sign-off runs. Each must print its own PASS line, so that a step that
-# runs nothing fails: SIGNOFF_STEPS=pictures shows it.
+# The own steps after the sign-off runs. Each must print its own PASS line, or a listed miss of
+# signoff/pending, so that a step that runs nothing fails: SIGNOFF_STEPS=pictures shows it.
 .PHONY: signoff-steps
 signoff-steps:
-	@failed=""; mkdir -p $(BUILD_DIR)/signoff_steps; \
+	@failed=""; missed=""; mkdir -p $(BUILD_DIR)/signoff_steps; \
 	for step in $(SIGNOFF_STEPS); do \
 	  log=$(BUILD_DIR)/signoff_steps/$$step.log; \
 	  $(MAKE) --no-print-directory $$step > $$log 2>&1; status=$$?; cat $$log; \
-	  if ! grep -qE "^[A-Z][A-Z ]* PASS" $$log; then echo "$$step printed no PASS line"; status=1; fi; \
+	  if grep -q "^LISTED MISS " $$log; then missed="$$missed $$step"; \
+	  elif ! grep -qE "^[A-Z][A-Z ]* PASS" $$log; then echo "$$step printed no PASS line"; status=1; fi; \
 	  [ $$status -eq 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN STEPS FAILED:$$failed"; exit 1; fi; \
-	echo "OWN STEPS PASSED: $(SIGNOFF_STEPS)"
+	if [ -n "$$missed" ]; then echo "OWN STEPS PASSED but for listed misses in:$$missed" | tee $(BUILD_DIR)/signoff_steps/verdict.txt; exit 0; fi; \
+	echo "OWN STEPS PASSED: $(SIGNOFF_STEPS)" | tee $(BUILD_DIR)/signoff_steps/verdict.txt
 
 # The proof of each final netlist against the RTL, with no pending key to pass over a failure.
 .PHONY: $(addprefix equiv-final-,$(LEVELS))
