@@ -146,8 +146,9 @@ TopMetal2 taps from the core ring, three on the south edge near its quarter poin
 north edge near its thirds. At each point the two rails' taps stand side by side, 15 um apart. Each
 tap is 20 um wide, and its pin reaches 2 um into the outline. ``flow/cepheus_me/taps.tcl``, called
 from ``flow/cepheus_me/pdn.tcl``, places them. The positions below are read from the ``VDD`` and
-``VSS`` pins of the final DEF of the release 1.1 run at ``f3791f9``, whose outline is 3513.76 by
-1654.06 um.
+``VSS`` pins of the final DEF of the release 1.3 run at ``9a9128c``, whose outline is 3513.76 by
+1559.56 um. The south taps are where they were in releases 1.0 to 1.2. The north taps keep their x
+and stand at the new north edge (y 1558.56 um at the pin center, against 1653.06 um before).
 
 .. list-table:: Supply taps, TopMetal2, x from the west edge, and current at 1.25 times peak
    :header-rows: 1
@@ -159,40 +160,40 @@ from ``flow/cepheus_me/pdn.tcl``, places them. The positions below are read from
      - ``VSS`` (mA)
    * - south
      - 850.94 to 870.94
-     - 17.25
+     - 17.34
      - 885.94 to 905.94
-     - 18.95
+     - 18.96
    * - south
      - 1729.38 to 1749.38
-     - 19.70
+     - 20.32
      - 1764.38 to 1784.38
-     - 21.07
+     - 21.60
    * - south
      - 2607.82 to 2627.82
-     - 22.49
+     - 23.34
      - 2642.82 to 2662.82
-     - 22.61
+     - 22.97
    * - north
      - 1178.64 to 1198.64
-     - 81.70
+     - 81.76
      - 1143.64 to 1163.64
-     - 75.36
+     - 75.65
    * - north
      - 2350.12 to 2370.12
-     - 81.98
+     - 82.05
      - 2315.12 to 2335.12
-     - 85.12
+     - 85.61
 
-Every tap must be joined, because the straps at each tap are sized for 30% of the rail's current.
-At 70% of the technology LEF's TopMetal2 limit (11.2 mA/um) a 20 um tap carries up to 224 mA. The
-currents above come from the Power grid report of the release 1.1 run at ``f3791f9`` (``make
-grid-report``, Supply taps), at 1.25 times the workload's peak of 214.2 mW at the typical corner.
-The north taps carry 34 to 38% of their rail's current, more than the 30% share. The straps were
-sized for that share of an estimated 450 mW peak, however, and the largest tap current (85.12 mA,
-4.26 mA/um) is 27% of the technology LEF's TopMetal2 limit.
+Every tap must be joined. Each tap is sized for its measured share of its rail with a tenth of the
+rail in hand (north 48%, south 20%), at 1.25 times the 230 mW peak of the sign-off. That asks for 11
+and 5 um, and the 20 um floor that the engines' drop needs binds. At 70% of the technology LEF's
+TopMetal2 limit (11.2 mA/um) a 20 um tap carries up to 224 mA. The currents above come from the Power
+grid report of the release 1.3 run (``make grid-report``, Supply taps), at 1.25 times the workload's
+peak. The north taps carry 34 to 38% of their rail's current, and the largest tap current (85.61 mA,
+4.28 mA/um) is 27% of the limit.
 
 The same report gives the static drop inside the block at peak from both levels' sign-off runs
-(Static drop, sign-off). Summed over both levels it is 0.626% of the supply on ``VDD`` and 0.827%
+(Static drop, sign-off). Summed over both levels it is 0.665% of the supply on ``VDD`` and 0.767%
 on ``VSS``, against 1.6%. The drop in the ring and the package is the chip's.
 
 Clocks and resets

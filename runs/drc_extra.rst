@@ -3,10 +3,27 @@ Kit's extra DRC rules at the top
 
 The release configurations run the kit's main DRC rules at the top alone, since it has over
 10,000 cells. ``make drc-extra`` runs the sign-off's ``drc`` check with the extra rules as well
-(``signoff/cepheus_me_drc.toml``) on release 1.2's top GDS, outside ``make signoff``.
+(``signoff/cepheus_me_drc.toml``) on the top's GDS, outside ``make signoff``.
 
-On the release build
---------------------
+Release 1.3
+-----------
+
+It ran once on the top GDS of 2.25:1, built by a ``make signoff`` at ``ea125c0`` in a fresh clone,
+while the release run of ``9a9128c`` ran beside it. The two builds' final DEFs are equal byte for
+byte, and their GDS files differ only in the time stamps of the library and cell headers (every
+other GDS record equal, compared record by record). It passed with no marker::
+
+    signoff 1.6d: cepheus_me_drc (block, ihp-sg13g2)
+    PASS  drc          3 of 3 items passed, 2168 s
+            note: black boxes, not checked inside: me_engine (passed in build/signoff/me_engine/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The whole command took 36 minutes 11 seconds. As before, the engines and the SRAMs are black boxes
+in this run, and density is not checked.
+
+Release 1.2
+-----------
 
 It ran once on the build of the release 1.2 run at ``e32434a`` (five masks), after that run had
 ended and beside the fault targets, a sign-off record run and a CI run, and passed with no marker

@@ -1,6 +1,8 @@
 Flat case on both releases
 ==========================
 
+The make targets, patches and scripts named here are those of release 1.2's commit ``e32434a``.
+
 Up to release 1.1 the decision takes the first position of lowest cost in row order, so where
 all nine positions of a candidate cost the same, the corner position wins. On a flat picture with
 the left candidate the cheapest, each block takes its left value minus (1, 1). Release 1.2 takes

@@ -1,6 +1,8 @@
 Release 1.2 ECO
 ===============
 
+The make targets, patches and scripts named here are those of release 1.2's commit ``e32434a``.
+
 Release 1.2 changes the tie order inside a candidate to center first (interface specification,
 Cost) by a metal-only edit of release 1.1's final engine. It was first cut at ``560e540`` with the
 edit's nets routed on Metal1 to Metal5 (nine masks), cut again at ``aaadb37`` with the same edit on

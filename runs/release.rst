@@ -1,6 +1,100 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``9a9128c``: release 1.2's function built from its RTL, and the top's band
+from the 2.25:1 outline (``band.rst``). It was cloned into an empty folder beside the project, with
+``build/`` linked to an empty cache folder, and ``make -j4 signoff NUM_THREADS=4`` ran once. The
+prerequisite check passed before the first step. The run built both levels from the RTL to GDS,
+built and read back the hand-off views of all four modes, ran the floorplan, flow, four-state
+reset, random-start, scan shift and capture and BIST checks, then the sign-off command at each
+level and the project's own steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - whole run
+     - 49 minutes 39 seconds, ``WHOLE SIGN-OFF PASSED: both levels signed off; own steps PASSED
+       but for listed misses in: views-ports``, exit 0
+   * - ``me_engine``
+     - SIGNOFF PASS, 30 checks passed (lock among them), setup +0.594 ns, hold +0.091 ns, four modes
+   * - ``cepheus_me``
+     - SIGNOFF PASS, 31 checks passed, setup +0.217 ns, hold +0.074 ns, four modes, the engine's
+       run read by ``levels``, both die-area goals met (5,479,908 um2 against 5,490,000)
+   * - ``capture`` at sign-off
+     - engine setup +24.283 ns, hold +0.091 ns; top setup +1.876 ns, hold +0.074 ns
+   * - views read back (``make views-check``)
+     - every read-back passed: timing of both netlists at three corners, the top's views in its
+       wrapper in four modes at three corners, the plain-number SDCs within 0.05 ps of the session
+       that wrote them, the mode views' arcs, both LEFs and GDS, and 421 of 421 top pins routed
+       from outside
+   * - floorplan and flow checks
+     - both levels passed, with 288 engine and 384 top spares tied and counted
+   * - four-state reset, random start
+     - passed, 8 of 8 random starts
+   * - scan shift and capture, BIST on the final netlists
+     - 4 engine chains and 24 top chains shifted, 80 capture patterns and a reset pattern with no
+       mismatch at either level, 6 and 12 BIST checks passed
+   * - final netlists against the RTL
+     - both proved
+   * - flat timing, slow at maximum and fast at minimum RC
+     - setup +0.093 ns, hold +0.029 ns over four modes, ``capture`` +1.957 / +0.029 ns
+   * - grid report at 1.25 times peak
+     - 1.008% VDD, 1.224% VSS summed, worst density 26.8% of the DC limit (a north tap, VSS)
+   * - idle power
+     - 11.7% of the workload's standard-cell power
+   * - hand-off port slacks against the sign-off (``make views-ports``)
+     - engine within 47.7 ps; top up to 132.3 ps at slow, 82.9 ps at typ, 55.6 ps at fast against
+       100 ps, a listed miss of ``signoff/pending`` (``views_ports_cepheus_me``)
+
+The mutants were drawn by these runs. The engine's draw caught 29 of 30 (survivor 14) and 16 of 20
+control mutants (survivors 90, 95, 96 and 109), and the top's 28 of 30 (5 and 8) and 19 of 20 (97),
+the survivors that the record Mutant survivors explains. The sign-off record (``signoff.csv``) was
+renewed at 2.25:1 with ``--record`` on the build of ``6e0ff9f``, and both levels' record checks
+passed against it. The kit's extra DRC rules ran outside the run (``drc_extra.rst``) and passed.
+
+Sign-off excerpts::
+
+    signoff 1.6d: me_engine (block, ihp-sg13g2)
+    PASS  lock         3 of 3 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       15 of 15 items passed
+    figures: ... power_mw=50.779 period_ns=6.45 setup_slack_ns=0.59373 hold_slack_ns=0.090732
+             timed_endpoints=29936 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS me_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: cepheus_me (block, ihp-sg13g2)
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        96 of 96 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    figures: bench_block_cycles=243 synth_cells=21776 die_area_um2=5.4799e+06 ... power_mw=231.42
+             period_ns=6.45 setup_slack_ns=0.21671 hold_slack_ns=0.0743
+    SIGNOFF PASS cepheus_me: 31 passed; not applicable: frozen, rebuilt, faults
+
+Not run or not checked in this run:
+
+- The fault targets (``make equiv-fault-LEVEL``, ``scan-shift-fault``, ``views-ports-fault`` and
+  the others) are not part of the release run. The equivalence faults ran on the build of
+  ``5731da6`` and were found at both levels, ``band-report-fault`` on the build of ``999f8f0``, and
+  ``views-arcs-fault`` on the build of ``6e0ff9f``.
+- The top's DRC ran the kit's main rules (590); the extra rules ran outside the run.
+- ``make band-report`` and ``make sizing`` are not part of the release run. Their figures in the
+  plan and in ``band.rst`` come from the builds that they name.
+- An earlier release run at ``ea125c0``, in a clone without the locked files beside it (so ``lock``
+  was not applicable), passed both sign-offs and every step, but counted the listed miss as a
+  failed own step. ``9a9128c`` changes only how the own steps report a listed miss.
+
 Release 1.2
 -----------
 

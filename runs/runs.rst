@@ -260,6 +260,36 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
      - 0 (router and deck)
      - 3513.8 x 1654.1
      - 771,574 (placed, macros aside)
+   * - 13, release 1.2's function from RTL at the 415.4 um band (``5731da6``), flow only
+     - cepheus_me
+     - final, flow's extraction
+     - +0.255
+     - 0
+     - +0.033
+     - 0 (2,591 gcell edges over the adjusted capacity)
+     - 0 (router)
+     - 3513.8 x 1654.1
+     - 773,428 (placed, macros aside)
+   * - 14, attempt 1: the band from the 2.25:1 ratio, 318.9 um (``999f8f0``, antenna repair ``6e0ff9f``)
+     - cepheus_me
+     - sign-off, all checks
+     - +0.217
+     - 0
+     - +0.074
+     - 0 (8,915 gcell edges over the adjusted capacity)
+     - 0 (router and deck)
+     - 3513.8 x 1559.6
+     - 763,402 (placed, macros aside)
+   * - 14, attempt 1, the engine from the center-first RTL
+     - me_engine
+     - sign-off, all checks
+     - +0.594
+     - 0
+     - +0.091
+     - 0
+     - 0 (router and deck)
+     - 853.4 x 1190.7
+     - 410,360 (placed, SRAMs aside)
 
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
@@ -267,6 +297,6 @@ Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.
 ``netlist_checks.rst``, ``level_checks.rst`` and ``scan_capture.rst`` (the own scripts),
 ``bench_resets.rst`` (the resets run and the BIST assertions), ``corner_parasitics.rst``,
 ``constraints.rst``, ``grid_idle.rst`` and ``closure.rst`` (runs 6 and 7), ``release.rst`` (the
-release runs), ``spares.rst`` (the spare cells and the metal-only ECO), ``eco_release12.rst``, ``eco_flat.rst``,
-``eco_vectors.rst`` and ``drc_extra.rst`` (runs 10 to 12). Sign-off lines are in
-``signoff_excerpts.rst``.
+release runs), ``spares.rst`` (the spare cells and the metal-only ECO), ``eco_release12.rst``,
+``eco_flat.rst``, ``eco_vectors.rst`` and ``drc_extra.rst`` (runs 10 to 12), ``band.rst`` (runs 13
+and 14). Sign-off lines are in ``signoff_excerpts.rst``.
