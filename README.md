@@ -82,8 +82,10 @@ Open in `signoff/pending`:
   below the sign-off's own at slow (82.9 ps at typ, 55.6 ps at fast), against the comparison's
   100 ps tolerance, at `pix_data`, `tms`, `tdi`, `tdo`, `scan_out` and the reset pins. The 1 ps
   comparison with the session that wrote the SDCs passes at every port. Release 1.2's worst was
-  92.6 ps. The tolerance was kept, and the two extractions' disagreement on the crowded band has
-  not yet been shown path by path.
+  92.6 ps. The tolerance was kept. On `pix_data[244]` the data path agrees within 0.01 ns, so the
+  gap lies in the clock arrivals that the two extractions give the budget's reference register
+  (3.079 ns in the hand-off SDC against 2.978 ns at sign-off) and the pin-stage register. The other
+  ports were not read.
 
 Open, and listed in the run records rather than in `signoff/pending`, since no check fails:
 
