@@ -36,7 +36,7 @@ its runs have been made.
      - The splitter holds each engine's previous and next beat of a four-line group and
        sends 256-bit fill groups, one word for each window SRAM, written in one cycle at
        the cost of one read cycle. The zero candidate is read inside the loop latency, so
-       the bubble is 2 cycles. The worst case is 110 cycles at 9 lanes and 246 at 3.
+       the bubble is 2 cycles. The worst case is 111 cycles at 9 lanes and 246 at 3.
      - ``+test=workload`` (``block_cycles``), ``+test=integer`` (longest block)
    * - DR-2 Half of every edge word was never written
      - The zero candidate of any block needs the last pixel of column ``bx - 1`` and the

@@ -260,9 +260,8 @@ Both resets assert asynchronously. ``rst_n`` is released through a two-stage syn
 ``clk``, which ``test_mode`` bypasses. At power-up both resets must be applied, and ``trst_n`` must
 be asserted no later than ``rst_n`` ends. ``trst_n`` must be released with ``tms`` high. ``clk``
 must run while ``rst_n`` is low, because the core's copy of the TAP's run bit has no reset and
-settles in those cycles. The ready outputs are low from the assertion of ``rst_n`` until two cycles
-after its synchronized release. What each reset alone clears and leaves is given in the interface
-specification (Resets).
+settles in those cycles. What each reset alone clears and leaves, and when the ready outputs rise
+again, is given in the interface specification (Resets).
 
 Modes
 -----
@@ -605,42 +604,8 @@ specification (Top ports). The memory controller must keep these rules:
 Test access
 -----------
 
-The TAP follows IEEE 1149.1 with a four-bit instruction register. The instruction and ``run``
-update on the falling edge of ``tck`` in Update-IR and Update-DR, and ``tdo`` changes on the
-falling edge. Every register shifts least significant bit first.
-
-.. list-table::
-   :header-rows: 1
-
-   * - instruction
-     - code
-     - data register
-   * - IDCODE
-     - ``4'b0001``, loaded by ``trst_n`` and in Test-Logic-Reset
-     - 32 bits, ``32'h0CE9_0001``
-   * - MBIST_CTRL
-     - ``4'b1000``
-     - 1 bit, ``run``, cleared only by ``trst_n``
-   * - MBIST_STATUS
-     - ``4'b1001``
-     - 10 bits, captured
-   * - BYPASS
-     - ``4'b1111`` and every other code
-     - 1 bit, captures 0
-
-.. list-table:: MBIST_STATUS
-   :header-rows: 1
-
-   * - bit
-     - meaning
-   * - 0
-     - done, top's SRAMs
-   * - 1 to 4
-     - done, engines 0 to 3
-   * - 5
-     - fail, top's SRAMs
-   * - 6 to 9
-     - fail, engines 0 to 3
+The TAP's instructions, registers and edges are given in the interface specification (Test access
+port).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -654,8 +619,8 @@ One run tests all 20 SRAMs at once with March C-, and takes at most 2,600 cycles
 #. Select MBIST_STATUS and shift it out until the five done bits are set, then read the five fail
    bits.
 
-A falling edge of ``run`` does nothing, so a TAP reset never starts or stops a run. Done and fail
-stay until the next run or a core reset. SRAM contents after a run are undefined.
+What further edges of ``run`` do, and what done, fail and the SRAM contents hold after a run, is
+given in the interface specification (Memory BIST).
 
 Scan
 ~~~~

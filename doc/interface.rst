@@ -52,8 +52,9 @@ block lies at ``p - v`` and the next-frame patch at ``p + v``.
      - with 15:12, the register data (15:0)
      - ignored
 
-Type ``2'b11`` is reserved. On the temporal stream it is accepted and dropped; on the
-coarse stream it is treated as a vector.
+Type ``2'b11`` is reserved. On the temporal stream it is accepted and dropped wherever it
+stands, and is never counted as a vector. After a field's configuration writes it opens the
+field as a vector would. On the coarse stream it is treated as a vector.
 
 Refinement
 ----------
@@ -75,7 +76,7 @@ position of lowest cost, and its candidate type goes with it.
    * - 1
      - left
      - chosen vector of ``(bx - 1, by)``; at a stripe's first column the chosen vector
-       of ``(bx - 1, by - 1)``, and (0, 0) where ``bx = 0`` or ``by = 0``
+       of ``(bx - 1, by - 1)``, which is (0, 0) where ``bx = 0`` or ``by = 0``
    * - 2
      - random
      - the left value plus the update-table offset picked by the engine's LFSR
@@ -230,7 +231,7 @@ of ``clk``, from and into registers at the pins.
    * - ``tms``, ``tdi``, ``tdo``
      - in, in, out
      - 1, 1, 1
-     - IEEE 1149.1 test access port
+     - test access port
    * - ``test_mode``
      - in
      - 1
@@ -259,7 +260,8 @@ A field is sent as three streams, each opened by its own mark:
   ``4B R`` vectors of the previous field in raster order.
 
 The top holds each stream at its mark (the marked word is not accepted) until the field
-before it has drained, meaning its last refined vector has left on ``rvec``. It then takes
+before it has drained, meaning its last refined vector has left on ``rvec`` or, for a
+bypassed field, that the last word of each of its three streams has been taken. It then takes
 the temporal marker, applies the configuration writes that follow it in order, and opens
 the field at the first temporal word that is not a configuration write. At that point
 each engine gets its field start, and the pixel and coarse marks are accepted. Every
@@ -472,8 +474,10 @@ Ordering and conflicts
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a four-bit instruction register, which captures
-``4'b0001`` and is loaded with IDCODE by ``trst_n`` and in Test-Logic-Reset.
+The TAP keeps IEEE 1149.1's controller states, edges and register rules, with a four-bit
+instruction register, which captures ``4'b0001`` and is loaded with IDCODE by ``trst_n`` and
+in Test-Logic-Reset. It has no boundary-scan register and no EXTEST, SAMPLE or PRELOAD, and
+its IDCODE's manufacturer field (bits 11:1) is 0.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +502,8 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register, which captures
 
 The instruction and ``run`` update on the falling edge of ``tck`` in Update-IR and
 Update-DR, and the instruction returns to IDCODE on the falling edge in Test-Logic-Reset, as
-the standard asks. ``tdo`` changes on the falling edge of ``tck``, and is 0 outside Shift-DR
-and Shift-IR.
+the standard asks. Every register shifts least significant bit first. ``tdo`` changes on the
+falling edge of ``tck``, and is 0 outside Shift-DR and Shift-IR.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -507,8 +511,10 @@ Memory BIST
 A rising edge of ``run``, seen in the ``clk`` domain, requests a run of every SRAM at
 once: the top's four and each engine's four. The request waits for a field boundary with
 the previous field drained (or for the idle state after reset), and the streams stay
-held at their marks until the run ends. A falling edge of ``run`` does nothing, so a TAP
-reset never starts or stops a run.
+held at their marks until the run ends. Where the request and the next field's marker
+meet, the run takes that boundary or the next one. Rising edges of ``run`` during a run
+request one more run, which starts when it ends. A falling edge of ``run`` does nothing, so
+a TAP reset never starts or stops a run.
 
 Each controller runs March C- over all 256 words of its SRAMs in parallel, with all-zero
 and all-one words: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
@@ -557,7 +563,8 @@ Resets
    * - ``rst_n``
      - 4 cycles of ``clk``
      - every ``clk`` register of both levels, including the engines and an unfinished
-       BIST run; readies go low at once and rise two ``clk`` cycles after release
+       BIST run; readies go low at once and rise no earlier than the third rising edge
+       of ``clk`` after the release
      - the TAP and its ``run`` bit; the two synchronizer stages and the core's copy of
        ``run``, which have no reset; SRAM contents
    * - ``trst_n``
@@ -566,8 +573,7 @@ Resets
        BIST status in the ``tck`` domain
      - everything on ``clk``: traffic and a BIST run go on
 
-No port accepts a transfer while the logic behind it is in reset: every ready output is
-low from the assertion of ``rst_n`` until the synchronized release. The first field after
+No port accepts a transfer while the logic behind it is in reset. The first field after
 ``rst_n`` starts with the register reset values. A ``rst_n`` release with ``run`` high
 starts no run, because the core's copy of ``run`` follows it through reset without a
 reset of its own, so the four ``clk`` cycles let it settle. At power-up both resets must

@@ -50,7 +50,9 @@ Block schedule
 Each window SRAM does one access a cycle. A read cycle fetches one line of both frames and
 uses all four SRAMs, so fill writes and reads take turns. A fill group writes one word into
 each of the four SRAMs, so each group costs one read cycle. The only free cycles in a block
-are the two bubble cycles of the decision loop (below), and fill writes may use them.
+are the two bubble cycles of the decision loop (below). A fill write takes the first of them.
+The second stays empty, because the fill unit holds one group and raises ``fill_ready`` only in
+the cycle after that group is written.
 
 A candidate with an integer y needs 10 lines and one with a fractional y needs 9. The zero
 candidate is always integer.
@@ -66,14 +68,14 @@ candidate is always integer.
      - 2
    * - fill writes (20 data and 10 edge cycles)
      - 30
-   * - fill writes that land in the bubble
-     - -2
+   * - fill write that lands in the bubble
+     - -1
    * - total, against the specification's 112
-     - 110
+     - 111
 
 When the seven candidates after zero all have a fractional y, a block takes
-10 + 2 + 7 x 9 + 28 = 103 cycles. That is the shortest steady-state block at 9 lanes, so
-a typical block takes between 103 and 110 cycles, near the low end when most vectors are
+10 + 2 + 7 x 9 + 29 = 104 cycles. That is the shortest steady-state block at 9 lanes, so
+a typical block takes between 104 and 111 cycles, near the low end when most vectors are
 fractional in y.
 
 With fewer lanes the neighborhood takes ceil(9 / ``LANES``) passes of whole neighborhood
@@ -93,7 +95,7 @@ cycle.
    * - 9
      - 1
      - 10
-     - 110
+     - 111
      - 112
    * - 6
      - 2
@@ -124,12 +126,12 @@ the whole window of ten columns, about 800 cycles, which is 108,000 cycles per p
    * - two passes at 112 cycles a block
      - 1,814,400
      - 70.2%
-   * - two passes at 110 cycles a block
-     - 1,782,000
-     - 69.0%
-   * - two passes at 110 cycles with row-start reloads
-     - 1,998,000
-     - 77.3%
+   * - two passes at 111 cycles a block
+     - 1,798,200
+     - 69.6%
+   * - two passes at 111 cycles with row-start reloads
+     - 2,014,200
+     - 78.0%
    * - one pass at 246 cycles (3 lanes) with reloads
      - 2,100,600
      - 81.3%
@@ -138,7 +140,7 @@ the whole window of ten columns, about 800 cycles, which is 108,000 cycles per p
      - 58.7%
 
 Per block step each engine needs one new column of 40 lines of both frames, which is 20
-beats. Four engines take 80 beats in 110 cycles, so the pixel stream is loaded to 73%. The
+beats. Four engines take 80 beats in 111 cycles, so the pixel stream is loaded to 72%. The
 stream keeps up only with the beats in strict rotation (the specification's port rule), as
 the splitter holds just one beat per engine beside its fill register.
 
