@@ -305,6 +305,20 @@ equiv-fault-%: $(BUILD_DIR)/%/place.odb
 xcheck:
 	scripts/xcheck/run.sh
 
+# FIELD OPEN
+# The engine's own bench of a field start against the first fill groups and candidates after its
+# write. The fault copy of the RTL drops them again at the start, and the bench has to fail there.
+.PHONY: field-open field-open-fault
+field-open:
+	scripts/field_open/run.sh
+
+field-open-fault:
+	@rm -rf $(FAULT_DIR)/field_open && mkdir -p $(FAULT_DIR)/field_open
+	cp -r rtl $(FAULT_DIR)/field_open/
+	patch -s -p1 -d $(FAULT_DIR)/field_open < tests/cases/field_open/start_drops_words.patch
+	$(call expect_failure,field_open,FIELD_OPEN_RTL_DIR=$(abspath $(FAULT_DIR))/field_open/rtl \
+	  FIELD_OPEN_WORK=$(abspath $(FAULT_DIR))/field_open/work scripts/field_open/run.sh,^FIELD OPEN FAIL: 1 of 1 runs failed)
+
 # RANDOM START
 # The resets run from eight random start states of the design, with the RTL's assertions on.
 random-start:
@@ -551,7 +565,7 @@ eco-metal-fault: $(BUILD_DIR)/me_engine/final.odb
 
 # CI
 ci: model-test all check-floorplan check-flow function-me_engine function-cepheus_me \
-    early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck random-start scan-shift \
+    early-me_engine early-cepheus_me equiv-me_engine equiv-cepheus_me xcheck field-open random-start scan-shift \
     bist-netlist ci-eco
 
 # The metal-only ECO stage with the example edit on the routed engine, and the edit it must refuse.
@@ -860,7 +874,7 @@ views-ports:
 # before it fails, a step that runs nothing fails, and the target fails at the end with the list of
 # failed steps. Outside CI.
 SIGNOFF_STEPS  := $(addprefix equiv-final-,$(LEVELS)) flat-timing grid-report idle-power views-ports
-SIGNOFF_CHECKS := level-views views-check check-floorplan check-flow xcheck random-start scan-shift bist-netlist
+SIGNOFF_CHECKS := level-views views-check check-floorplan check-flow xcheck field-open random-start scan-shift bist-netlist
 
 # $(call signoff_level,CONFIGURATION,OUT): one sign-off run; its verdict is read back from its
 # report, since an open run (every failure on the pending list) exits 0 and is not signed off.

@@ -388,7 +388,9 @@ Every engine port is on its south edge and registered next to its pin on both si
    * - ``eng_active``
      - in
      - 1
-     - 1 from field open until the field has drained; 0 stops the engine at its root gate
+     - 1 from field open until the field has drained; 0 stops the engine at its root gate.
+       It may rise before or after the field-start write, and a field's fill groups and
+       candidates may follow that write from the next cycle on
    * - ``fill_valid``, ``fill_ready``
      - in, out
      - 1, 1

@@ -103,9 +103,10 @@ module me_cand_gen (
       queue_tail  <= '0;
       queue_count <= '0;
     end else if (field_start) begin
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
+      // a word in the port register was taken after the field-start write, so it stays
+      queue_head  <= queue_tail;
+      queue_count <= COUNT_W'(word_valid);
+      if (word_valid) queue_tail <= queue_tail + 1'b1;
     end else begin
       if (word_valid) queue_tail <= queue_tail + 1'b1;
       if (queue_pop)  queue_head <= queue_head + 1'b1;

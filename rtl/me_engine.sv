@@ -47,6 +47,7 @@ module me_engine #(
   // UNGATED BRANCH
   logic        active;
   logic        gate_enable;
+  logic        start_write;
   logic        field_start;
   logic [79:0] penalty;
   logic [5:0]  blocks;
@@ -81,6 +82,7 @@ module me_engine #(
     .bist_fail   (bist_fail),
     .active      (active),
     .gate_enable (gate_enable),
+    .start_write (start_write),
     .field_start (field_start),
     .penalty     (penalty),
     .blocks      (blocks),
@@ -141,6 +143,7 @@ module me_engine #(
     .clk            (gclk),
     .rst_n          (rst_n),
     .active         (active),
+    .start_write    (start_write),
     .field_start    (field_start),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),

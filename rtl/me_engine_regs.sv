@@ -21,6 +21,7 @@ module me_engine_regs (
   // TO THE GATED CORE
   output logic        active,
   output logic        gate_enable,
+  output logic        start_write,      // the field-start write, one cycle ahead of field_start
   output logic        field_start,
   output logic [79:0] penalty,
   output logic [5:0]  blocks,
@@ -88,10 +89,12 @@ module me_engine_regs (
   // FIELD START
   // The request is held until a gated clock edge has seen it, because the
   // write may arrive while the engine is stopped at its root gate.
+  assign start_write = cfg_valid_q && cfg_addr_q == 4'd15;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_start <= 1'b0;
-    end else if (cfg_valid_q && cfg_addr_q == 4'd15) begin
+    end else if (start_write) begin
       field_start <= 1'b1;
     end else if (gate_enable) begin
       field_start <= 1'b0;

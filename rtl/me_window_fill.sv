@@ -3,6 +3,7 @@ module me_window_fill (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         active,
+  input  logic         start_write,
   input  logic         field_start,
 
   // PINS
@@ -36,6 +37,7 @@ module me_window_fill (
 
   logic [255:0] group;
   logic         group_valid;
+  logic         group_after_start;              // taken in the cycle after a field-start write
   logic         group_row_start;
   logic [4:0]   group_index;                    // r / 2 within the column
   logic [3:0]   slot;
@@ -61,19 +63,25 @@ module me_window_fill (
   end
 
   // A group lands at the end of the cycle in which ready is high, so ready rises only when the
-  // register is empty by then.
+  // register is empty by then. Ready does not wait for a field start on its way from the
+  // configuration registers, so the start drops only a group taken before its write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_valid <= 1'b0;
       fill_ready  <= 1'b0;
     end else if (field_start) begin
-      group_valid <= 1'b0;
-      fill_ready  <= 1'b0;
+      group_valid <= (fill_ready && fill_valid) || (group_valid && group_after_start);
+      fill_ready  <= active && !fill_ready && !group_valid;
     end else begin
       if (data_grant)               group_valid <= 1'b0;
       if (fill_ready && fill_valid) group_valid <= 1'b1;
       fill_ready <= active && !fill_ready && (!group_valid || data_grant);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) group_after_start <= 1'b0;
+    else        group_after_start <= start_write && fill_ready && fill_valid;
   end
 
   // REQUESTS

@@ -14,6 +14,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# FIELD OPEN
+# The engine's own bench opens fields with eng_active already high and takes the first candidate
+# or fill group one and two cycles after the field-start write, which the top's bench never does.
+[[extra_bench]]
+top = "me_engine_open_tb"
+files = ["tb/me_engine_open_tb.sv"]
+plusargs = ["+case=all"]
+
 # PORT BUDGETS
 # Both sides of the boundary register at the pins. The top takes 3.0 ns from its register to an
 # engine pin, which leaves the engine 6.45 - 3.0 - 0.2 = 3.25 ns from pin to register. In shift and
