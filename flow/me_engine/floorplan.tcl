@@ -61,6 +61,33 @@ place_macro -macro_name [$next_even getName] -orientation R90 \
 place_macro -macro_name [$next_odd getName] -orientation R270 \
     -location [list [expr {$core_right - $sram_depth}] $sram_bottom]
 
+# PIN EDGE CLEARANCE
+# The SRAMs' Metal2 pins lie 0.25 um apart along the pin edge, so a Metal2 wire on the last track
+# before that edge must keep its spacing to every pin. At 0.26 um from the edge it cannot, and the
+# router left spacing faults between neighbouring pins' stubs there. Each macro moves away from the
+# core's edge until its pin edge lies 0.46 um from that track, as at the macros that routed clean.
+set track_xs [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]] getGridX]
+set track_pitch [expr {[lindex $track_xs 1] - [lindex $track_xs 0]}]
+set clearance [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+foreach {macro orientation toward} [list $prev_even R90 1 $prev_odd R270 -1 $next_even R90 1 $next_odd R270 -1] {
+    set bounds [$macro getBBox]
+    if {$toward > 0} {
+        set edge [$bounds xMax]
+        set track [lsearch -inline -integer -sorted -bisect $track_xs $edge]
+        if {$track < $edge} { set track [expr {$track + $track_pitch}] }
+        set gap [expr {$track - $edge}]
+    } else {
+        set edge [$bounds xMin]
+        set track [lsearch -inline -integer -sorted -bisect $track_xs [expr {$edge - 1}]]
+        set gap [expr {$edge - $track}]
+    }
+    set shift [expr {$toward * (($gap - $clearance) % $track_pitch)}]
+    $macro setPlacementStatus PLACED
+    place_macro -macro_name [$macro getName] -orientation $orientation \
+        -location [list [ord::dbu_to_microns [expr {[$bounds xMin] + $shift}]] [ord::dbu_to_microns [$bounds yMin]]]
+    puts "[$macro getName]: pin edge [ord::dbu_to_microns $gap] um from the last track, moved [ord::dbu_to_microns $shift] um"
+}
+
 # KEEP-OUTS
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
