@@ -83,8 +83,16 @@ $(BUILD_DIR)/%/route.hash: $(BUILD_DIR)/%/clock.odb flow/%/route.tcl flow/%/setu
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/route.hash
 	$(call run_layout,$*,flow/$*/route.tcl,route)
 
-# TIMING ECO
-# The top repairs setup and hold once more on its extracted wires, and routes the changed nets again.
+# EXTRACTED ECO
+# The engine repairs slew and load once more on its extracted wires, and the top setup and hold. Both
+# route the changed nets again.
+$(BUILD_DIR)/me_engine/eco.hash: $(BUILD_DIR)/me_engine/route.odb flow/me_engine/eco.tcl flow/me_engine/setup.tcl $(COMMON_FLOW) \
+                                 constraints/me_engine/func.sdc constraints/me_engine/flow.sdc FORCE
+	$(call write_hash,eco)
+
+$(BUILD_DIR)/me_engine/eco.odb: $(BUILD_DIR)/me_engine/eco.hash
+	$(call run_layout,me_engine,flow/me_engine/eco.tcl,eco)
+
 $(BUILD_DIR)/cepheus_me/eco.hash: $(BUILD_DIR)/cepheus_me/route.odb flow/cepheus_me/eco.tcl flow/cepheus_me/setup.tcl $(COMMON_FLOW) \
                                   constraints/cepheus_me/func.sdc constraints/cepheus_me/flow.sdc FORCE
 	$(call write_hash,eco)
@@ -92,7 +100,7 @@ $(BUILD_DIR)/cepheus_me/eco.hash: $(BUILD_DIR)/cepheus_me/route.odb flow/cepheus
 $(BUILD_DIR)/cepheus_me/eco.odb: $(BUILD_DIR)/cepheus_me/eco.hash
 	$(call run_layout,cepheus_me,flow/cepheus_me/eco.tcl,eco)
 
-ROUTED_me_engine  := route
+ROUTED_me_engine  := eco
 ROUTED_cepheus_me := eco
 
 # FINAL DATABASE, PARASITICS AND GDS

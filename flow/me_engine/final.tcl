@@ -1,6 +1,6 @@
 source flow/me_engine/setup.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_modes me_engine $layout_modes
 propagate_clocks
