@@ -302,7 +302,7 @@ equiv-%: $(BUILD_DIR)/%/final.odb
 # The proof has to find a difference (exit 1) in the placed netlist with one gate swapped: the gate
 # at the D input of the engine's res_valid register, and one in the cone of the top's pix_ready.
 # The instances are named by synthesis, so a new netlist can need new ones.
-EQUIV_FAULT_me_engine  := _34135_=sg13g2_and2_1
+EQUIV_FAULT_me_engine  := _34471_=sg13g2_and2_1
 EQUIV_FAULT_cepheus_me := _28493_=sg13g2_o21ai_1
 
 equiv-fault-%: $(BUILD_DIR)/%/place.odb

@@ -450,7 +450,9 @@ The window SRAMs stand upright in the north part (W and E orientations, 118.78 b
 against the east edge. The two macros of a pair face each other across a channel of about
 90 um, which holds that frame's capture registers, aligner, write registers and the hold
 delay of the SRAM inputs (about 35,900 um2 of cells in 70,600 um2). The channels open south,
-so fill data and read addresses reach them without crossing a macro.
+so fill data and read addresses reach them without crossing a macro. Each macro's pin edge lies
+0.46 um from the last Metal2 track outside it. The Metal2 pins are 0.25 um apart, and a wire on a
+track nearer the edge cannot keep its spacing to them.
 
 The lanes fill the central column between the pairs (about 275 um wide) and the band south
 of the macros, in three groups by horizontal phase. The aligned pixels reach the central
