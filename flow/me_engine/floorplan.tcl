@@ -18,10 +18,12 @@ set next_odd  [find_macro $block $sram_master *u_next_odd*]
 lassign [macro_size $prev_even] sram_length sram_depth
 
 # CORE SIZE
-# The core is sized for 62% of the cells, scan flops counted, outside the macros and their halos,
-# at a height of 1.4 times the width.
+# The core was sized for 62% of the cells, scan flops counted, outside the macros and their halos,
+# at a height of 1.4 times the width. The top's outline, pins and supply taps are built on the
+# engine's outline from that sizing, so the core is now held at its size, and the floorplan stops
+# only where the cells would take more than 64% of its free rows.
 set utilization 0.62
-set aspect      1.4
+set most_utilization 0.64
 set halo        5.0
 set channel     90.0
 set site_width  0.48
@@ -29,9 +31,12 @@ set row_height  3.78
 
 set cell_area    [scan_cell_area $block]
 set blocked_area [expr {4 * ($sram_depth + 2 * $halo) * ($sram_length + $halo)}]
-set core_area    [expr {$cell_area / $utilization + $blocked_area}]
-set core_width   [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height  [snap [expr {$aspect * $core_width}] $row_height]
+set core_width   845.76
+set core_height  1183.14
+set core_share   [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]
+if {$core_share > $most_utilization} {
+    error "the cells take [format %.1f [expr {100 * $core_share}]]% of the held core, over [expr {100 * $most_utilization}]%"
+}
 set margin_x     [expr {8 * $site_width}]
 set margin_y     $row_height
 set die_width    [expr {$core_width + 2 * $margin_x}]
@@ -41,7 +46,7 @@ set pair_width [expr {2 * $sram_depth + $channel}]
 if {$core_width < 2 * $pair_width + 100.0 || $core_height < $sram_length + 150.0} {
     error "core $core_width x $core_height um leaves no room for the window SRAMs"
 }
-puts "core [format %.2f $core_width] x [format %.2f $core_height] um, cells [format %.0f $cell_area] um2"
+puts "core [format %.2f $core_width] x [format %.2f $core_height] um, cells [format %.0f $cell_area] um2 at [format %.1f [expr {100 * $core_share}]]% of the free rows, [expr {100 * $utilization}]% planned"
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
