@@ -34,7 +34,10 @@ Releases 1.0 to 1.2 have the same outline, pins, pin order, supply taps and timi
    * - 1.2
      - ``e32434a``
      - center first, as a metal-only fix of release 1.1's engine
-   * - 1.3 (this line)
+   * - 1.3
+     - ``9a9128c``
+     - center first, from the RTL, at 2.25:1
+   * - 1.4 (this line)
      - 
      - center first, from the RTL, at 2.25:1
 
@@ -60,6 +63,13 @@ Release 1.3 also shortens the top's band from 415.4 to 318.9 um, so the outline 
 The signal pins keep the positions and order of release 1.2 on the south edge, and the south supply
 taps stay where they were. The clock pin, the port budgets and the engine's clock insertion do not
 change.
+
+Release 1.4 mends the engine's field start, which dropped a fill group or candidate taken in the
+two cycles after the field-start write. Inside the block the top never sends one that early, so no
+field of release 1.3 lost a word. The engine's contract is in the interface specification's engine
+port table. Both levels are laid out anew, so every view of this line replaces release 1.3's. The
+outline, the signal pins and their order, the supply taps, the clock pin and the port budgets are
+those of release 1.3.
 
 Hand-off views
 --------------
@@ -631,12 +641,12 @@ inverts. The first register after ``scan_in`` is position 1 in
 the scan order file, so after as many ``tck`` cycles as the chain is long, the first bit shifted in
 sits in the last register.
 
-The table below is that of the release 1.1 run at ``f3791f9``, written by
+The table below is that of the release 1.4 run at ``f79e6f0``, written by
 ``scripts/scan_chains.tcl`` (``make scan-chains``) from the final databases. In the same run's scan
 shift check (``make scan-shift``) the simulator loaded every chain of both netlists with as many
 bits as the table gives, and no bit was wrong.
 
-.. list-table:: Scan chains (release 1.1 run)
+.. list-table:: Scan chains (release 1.4 run)
    :header-rows: 1
 
    * - chains
@@ -647,63 +657,63 @@ bits as the table gives, and no bit was wrong.
    * - 0, 4, 8, 12
      - 762
      - engine chain 0
-     - ``u_engineE/u_cand.word_data[1]$_DFF_P_``
-     - ``u_engineE/u_cand.word_data[18]$_DFF_P_``
+     - ``u_engineE/u_cand.word_type[2]$_DFF_P_``
+     - ``u_engineE/u_cand.word_data[17]$_DFF_P_``
    * - 1, 5, 9, 13
-     - 762
+     - 763
      - engine chain 1
-     - ``u_engineE/u_regs.cfg_data_q[4]$_DFF_PN0_``
-     - ``u_engineE/u_cand.queue[0][18]$_DFFE_PP_``
+     - ``u_engineE/u_regs.cfg_data_q[5]$_DFF_PN0_``
+     - ``u_engineE/u_cand.queue[0][6]$_DFFE_PP_``
    * - 2, 6, 10, 14
      - 762
      - engine chain 2
-     - ``u_engineE/u_cand.queue[1][1]$_DFFE_PP_``
-     - ``u_engineE/u_fill.group[78]$_DFFE_PP_``
+     - ``u_engineE/u_cand.queue[0][17]$_DFFE_PP_``
+     - ``u_engineE/u_fill.group[68]$_DFFE_PP_``
    * - 3, 7, 11, 15
      - 763
      - engine chain 3
-     - ``u_engineE/u_fill.group[104]$_DFFE_PP_``
-     - ``u_engineE/u_fill.group[187]$_DFFE_PP_``
+     - ``u_engineE/u_cand.left_x[7]$_DFFE_PN0P_``
+     - ``u_engineE/u_fill.group[127]$_DFFE_PP_``
    * - 16
      - 923
      - top
      - ``u_mbist.read_word[49]$_DFF_P_``
-     - ``u_mbist.read_word[63]$_DFF_P_``
+     - ``u_mbist.read_word[68]$_DFF_P_``
    * - 17
      - 923
      - top
-     - ``u_mbist.read_word[83]$_DFF_P_``
-     - ``u_cfg_decoder.u_pins.entry0[23]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[90].entry[1]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[23].entry[8]$_DFF_PP0_``
    * - 18
      - 923
      - top
-     - ``u_upsampler.u_pins.entry1[21]$_DFF_PP0_``
-     - ``u_upsampler.g_slot[0].g_col[51].entry[7]$_DFF_PP0_``
+     - ``u_cfg_decoder.u_pins.entry0[16]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[51].entry[1]$_DFF_PP0_``
    * - 19
      - 923
      - top
-     - ``u_upsampler.g_slot[0].g_col[104].entry[1]$_DFF_PP0_``
-     - ``u_upsampler.g_slot[0].g_col[118].entry[8]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[98].entry[7]$_DFF_PP0_``
+     - ``u_upsampler.g_slot[0].g_col[112].entry[8]$_DFF_PP0_``
    * - 20
      - 923
      - top
-     - ``u_stream_split.u_pins.entry1[78]$_DFF_PP0_``
-     - ``u_stream_split.u_pins.entry0[182]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry0[10]$_DFF_PP0_``
+     - ``u_stream_split.u_pins.entry1[146]$_DFF_PP0_``
    * - 21
      - 923
      - top
-     - ``u_stream_split.u_pins.entry0[232]$_DFF_PP0_``
-     - ``g_queue[3].u_cand_queue.below_value[4]$_DFFE_PP0P_``
+     - ``u_stream_split.u_pins.entry1[240]$_DFF_PP0_``
+     - ``u_upsampler.expect_marker$_DFFE_PP0P_``
    * - 22
      - 923
      - top
-     - ``u_cfg_decoder.pin_row[4]$_DFFE_PP0P_``
-     - ``u_output_merge.head[3]$_DFF_PP0_``
+     - ``g_queue[0].u_cand_queue.row[2]$_DFFE_PP0P_``
+     - ``u_stream_split.row_count[6]$_DFFE_PP0P_``
    * - 23
      - 924
      - top
-     - ``u_mbist.read_word[126]$_DFF_P_``
-     - ``u_mbist.read_word[26]$_DFF_P_``
+     - ``u_mbist.read_word[5]$_DFF_P_``
+     - ``u_mbist.read_word[28]$_DFF_P_``
 
 The script writes one row a chain. The rows of the four engines, which are identical but
 for the instance, are joined, and ``u_engineE`` stands for ``u_engine0`` to ``u_engine3``. The chain pins lie

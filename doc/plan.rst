@@ -358,7 +358,8 @@ The engine floorplan computed its core in the same way from the synthesized cell
 release 1.3. The top's outline, pins and supply taps are built on the engine's outline of that
 sizing (853.44 by 1190.70 um), so from release 1.4 the engine's core is held at 845.76 by
 1183.14 um, and the floorplan stops where the cells would take more than 64% of its free rows. The
-field-open RTL of release 1.4 takes 62.3% (370,096 um2). The measured column is the first routed pass (see the run
+field-open RTL of release 1.4 takes 62.3% of the core outside the macros and their halos
+(370,096 um2), and 61.7% of the free rows. The measured column is the first routed pass (see the run
 records). The first synthesis was over both planned cell counts and gave an 8.08 mm2 die. The
 engine's vertical-first interpolation and the top's two-row coarse store then brought both
 levels well under. The routed die was 5.81 mm2 up to release 1.2 and is 5.48 mm2 at 2.25:1. By the same rules the die stays within

@@ -5,6 +5,23 @@ The release configurations run the kit's main DRC rules at the top alone, since 
 10,000 cells. ``make drc-extra`` runs the sign-off's ``drc`` check with the extra rules as well
 (``signoff/cepheus_me_drc.toml``) on the top's GDS, outside ``make signoff``.
 
+Release 1.4
+-----------
+
+It ran once on the top GDS of the working build of ``6a28ac8`` (``make all NUM_THREADS=4``), after
+both levels' sign-off record runs on that build, while the release run of ``f79e6f0`` ran beside it
+in a fresh clone. ``f79e6f0`` changes only the sign-off record after ``6a28ac8``, and the final DEFs
+of both levels in the two builds are equal byte for byte. It passed with no marker::
+
+    signoff 1.6d: cepheus_me_drc (block, ihp-sg13g2)
+    PASS  drc          3 of 3 items passed, 1960 s
+            note: black boxes, not checked inside: me_engine (passed in build/signoff/me_engine/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The whole command took 32 minutes 43 seconds. The engines and the SRAMs are black boxes, and
+density is not checked.
+
 Release 1.3
 -----------
 

@@ -1,6 +1,100 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``f79e6f0``: the engine's field start that keeps the words taken after its
+write, and both levels laid out anew at release 1.3's outline (``field_open.rst``, run 15). It was
+cloned into an empty folder beside the project, with ``build/`` linked to an empty cache folder, and
+``make -j4 signoff NUM_THREADS=4`` ran once. The prerequisite check passed before the first step.
+The run built both levels from the RTL to GDS, built and read back the hand-off views of all four
+modes, ran the floorplan, flow, four-state reset, field-open, random-start, scan shift and capture
+and BIST checks, then the sign-off command at each level and the project's own steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - whole run
+     - 47 minutes 10 seconds, ``WHOLE SIGN-OFF PASSED: both levels signed off; own steps PASSED
+       but for listed misses in: views-ports``, exit 0
+   * - ``me_engine``
+     - SIGNOFF PASS, 30 checks passed (lock among them), setup +0.607 ns, hold +0.083 ns, four modes
+   * - ``cepheus_me``
+     - SIGNOFF PASS, 31 checks passed, setup +0.346 ns, hold +0.076 ns, four modes, the engine's
+       run read by ``levels``, both die-area goals met (5,479,908 um2 against 5,490,000)
+   * - ``capture`` at sign-off
+     - engine setup +24.407 ns, hold +0.083 ns; top setup +1.498 ns, hold +0.076 ns
+   * - views read back (``make views-check``)
+     - every read-back passed, as in release 1.3, with 421 of 421 top pins routed from outside
+   * - floorplan and flow checks
+     - both levels passed, with 288 engine and 384 top spares tied and counted, both engine SRAM
+       channels 89.72 um, 61.7% of the engine's free rows at the floorplan
+   * - four-state reset, field-open bench, random start
+     - passed; the field-open bench's 17 runs; 8 of 8 random starts
+   * - scan shift and capture, BIST on the final netlists
+     - 4 engine chains (3,050 flops) and 24 top chains (19,585) shifted, 80 capture patterns and a
+       reset pattern with no mismatch at either level, 6 and 12 BIST checks passed
+   * - final netlists against the RTL
+     - both proved
+   * - flat timing, slow at maximum and fast at minimum RC
+     - setup +0.239 ns, hold +0.000 ns over four modes (the hold minimum at fast), ``capture``
+       +1.659 / +0.000 ns, across an engine edge +0.470 / +0.188 ns
+   * - grid report at 1.25 times peak
+     - 1.238% VDD, 0.874% VSS summed, worst density 26.5% of the DC limit (a north tap, VSS)
+   * - idle power
+     - 11.0% of the workload's standard-cell power
+   * - hand-off port slacks against the sign-off (``make views-ports``)
+     - engine within 36.5 ps; top up to 120.0 ps at slow, 81.2 ps at typ, 57.4 ps at fast against
+       100 ps, a listed miss of ``signoff/pending`` (``views_ports_cepheus_me``)
+
+The mutants were drawn by these runs. The engine's draw caught 29 of 30 (survivor 14) and 16 of 20
+control mutants (90, 95, 96 and 109), as in release 1.3. The top's caught 28 of 30 (5 and 8) and
+18 of 20 (91 and 97). Survivor 91 is new, since the field start's clear of the fill register is new
+(``field_open.rst``, Bench). The engine's coverage was 99.7% of lines and 99.4% of branches with the
+field-open bench, 99.6% and 99.0% by the top's bench alone, which binds at a release; the top's
+99.5% and 98.5%.
+
+The sign-off record (``signoff.csv``) was renewed with ``--record`` on the working build of
+``6a28ac8``, whose final DEFs equal the run's, and both levels' record checks passed against it.
+The kit's extra DRC rules ran outside the run on the same layout (``drc_extra.rst``) and passed.
+
+Sign-off excerpts::
+
+    signoff 1.6d: me_engine (block, ihp-sg13g2)
+    PASS  lock         3 of 3 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       15 of 15 items passed
+    figures: bench_block_cycles=243 synth_cells=21088 die_area_um2=1.0162e+06 ... power_mw=50.3
+             period_ns=6.45 setup_slack_ns=0.60728 hold_slack_ns=0.083153 timed_endpoints=29948
+    SIGNOFF PASS me_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: cepheus_me (block, ihp-sg13g2)
+    PASS  slack        96 of 96 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    figures: bench_block_cycles=243 synth_cells=21776 die_area_um2=5.4799e+06 ... power_mw=229.47
+             period_ns=6.45 setup_slack_ns=0.3461 hold_slack_ns=0.075833
+    SIGNOFF PASS cepheus_me: 31 passed; not applicable: frozen, rebuilt, faults
+
+Not run or not checked in this run:
+
+- The fault targets are not part of the release run. On the working build of ``6a28ac8`` the
+  equivalence faults (``make equiv-fault-LEVEL``, the engine's gate renamed ``_34471_``) were found
+  at both levels, and ``make field-open-fault`` on the RTL of ``6b620f5``. The other fault targets
+  were not run on this layout.
+- The top's DRC ran the kit's main rules; the extra rules ran outside the run.
+- ``make band-report`` and ``make sizing`` were not run on this layout.
+
 Release 1.3
 -----------
 

@@ -290,6 +290,27 @@ Sign-off rows give the sign-off's figures, and the others the flow's own final r
      - 0 (router and deck)
      - 853.4 x 1190.7
      - 410,360 (placed, SRAMs aside)
+   * - 15, release 1.4: the field-open RTL, SRAM pin edges 0.46 um from the last track, the engine's
+       load ECO and its held core (``f79e6f0``)
+     - cepheus_me
+     - sign-off, all checks
+     - +0.346
+     - 0
+     - +0.076
+     - 0 (11,594 gcell edges over the adjusted capacity)
+     - 0 (router and deck)
+     - 3513.8 x 1559.6
+     - 765,960 (placed, macros aside)
+   * - 15, release 1.4
+     - me_engine
+     - sign-off, all checks
+     - +0.607
+     - 0
+     - +0.083
+     - 0 (3,420 gcell edges over the adjusted capacity)
+     - 0 (router and deck)
+     - 853.4 x 1190.7
+     - 410,789 (placed, SRAMs aside)
 
 Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.rst`` and
 ``top_area_2.rst`` (the area work before run 4), ``first_route.rst`` (runs 4 and 5),
@@ -299,4 +320,4 @@ Records: ``sizing.rst`` (runs 1 and 2), ``top_area.rst`` (run 3), ``engine_area.
 ``constraints.rst``, ``grid_idle.rst`` and ``closure.rst`` (runs 6 and 7), ``release.rst`` (the
 release runs), ``spares.rst`` (the spare cells and the metal-only ECO), ``eco_release12.rst``,
 ``eco_flat.rst``, ``eco_vectors.rst`` and ``drc_extra.rst`` (runs 10 to 12), ``band.rst`` (runs 13
-and 14). Sign-off lines are in ``signoff_excerpts.rst``.
+and 14), ``field_open.rst`` (run 15). Sign-off lines are in ``signoff_excerpts.rst``.
