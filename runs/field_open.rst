@@ -86,6 +86,22 @@ The bench compares the six chosen vectors, so a corrupted word shows only where 
 choice. In scratch copies one fill group and one candidate swapped between two places went unseen,
 while three other corruptions were caught.
 
+The release run's draw of the top left one new survivor, 91: ``fill_valid`` of ``u_engine3`` held
+high in ``(fill_ready && fill_valid)`` of the fill register's field-start clear. The top offers an
+engine its first fill group 8 or more cycles after the write, so its bench cannot reach it. The
+field-open bench passed on the same mutation too, because it left the fill bus at the field's first
+group while ``fill_valid`` was low, and a stray copy of that group is written where the real one
+goes. With noise on the data inputs and ``fill_row_start`` low while valid is low, it still passed:
+a stray group without the row-start flag is overwritten by the field's first group and leaves no
+trace at the ports. After the release run the bench was changed to drive noise on ``fill_data``,
+``cand_type`` and ``cand_data`` and to hold ``fill_row_start`` high while valid is low, all of which
+the handshake leaves free. It then failed on the mutation in four cases (``active_early_streams_late``,
+``cand_at_e1``, ``cand_at_e2`` and ``active_at_e_cand_first``, each a stall after one fill group),
+still passed on the RTL in the simulator and in Verilator, and still failed on the frozen field
+start (``make field-open-fault``). The case catches the mutation only where ``fill_ready`` is high
+with no word offered in the field-start cycle, and the bench does not check that such a cycle
+occurs. The top's draw does not count the engine's bench, so 91 stays a survivor there.
+
 Engine layout
 -------------
 

@@ -34,12 +34,12 @@ module me_engine_open_tb;
   logic         eng_active     = 1'b0;
   logic         fill_valid     = 1'b0;
   logic         fill_ready;
-  logic [255:0] fill_data      = '0;
-  logic         fill_row_start = 1'b0;
+  logic [255:0] fill_data;
+  logic         fill_row_start;
   logic         cand_valid     = 1'b0;
   logic         cand_ready;
-  logic [2:0]   cand_type      = '0;
-  logic [23:0]  cand_data      = '0;
+  logic [2:0]   cand_type;
+  logic [23:0]  cand_data;
   logic         cfg_valid      = 1'b0;
   logic [3:0]   cfg_addr       = '0;
   logic [15:0]  cfg_data       = '0;
@@ -78,6 +78,23 @@ module me_engine_open_tb;
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail)
   );
+
+  // OFFERED AND IDLE WORDS
+  // While valid is low the data inputs carry noise that changes every cycle, so a word taken
+  // without valid cannot pass for a real one. The idle fill_row_start is high, because a stray
+  // group without it is overwritten by the field's first group and leaves no trace.
+  logic [255:0] offered_fill_data      = '0;
+  logic         offered_fill_row_start = 1'b0;
+  logic [2:0]   offered_cand_type      = '0;
+  logic [23:0]  offered_cand_data      = '0;
+  logic [255:0] idle_fill_data         = '0;
+  logic [2:0]   idle_cand_type         = '0;
+  logic [23:0]  idle_cand_data         = '0;
+
+  assign fill_data      = fill_valid ? offered_fill_data : idle_fill_data;
+  assign fill_row_start = fill_valid ? offered_fill_row_start : 1'b1;
+  assign cand_type      = cand_valid ? offered_cand_type : idle_cand_type;
+  assign cand_data      = cand_valid ? offered_cand_data : idle_cand_data;
 
   // CLOCK
   real period_ns = 6.45;
@@ -284,6 +301,17 @@ module me_engine_open_tb;
     end
   end
 
+  // IDLE NOISE
+  always @(posedge clk) begin
+    logic [31:0] value;
+    #(drive_delay);
+    for (int i = 0; i < 8; i++)
+      idle_fill_data[32 * i +: 32] = mix(3, 32'(8 * cycle + i));
+    value = mix(4, 32'(cycle));
+    idle_cand_type = value[26:24];
+    idle_cand_data = value[23:0];
+  end
+
   // DRIVERS
   task automatic step();
     @(posedge clk);
@@ -302,7 +330,6 @@ module me_engine_open_tb;
     rst_n = 1'b0;
     eng_active = 1'b0;
     fill_valid = 1'b0;
-    fill_row_start = 1'b0;
     cand_valid = 1'b0;
     cfg_valid = 1'b0;
     repeat (5) step();
@@ -338,8 +365,8 @@ module me_engine_open_tb;
     while (index < FillCount && !abort) begin
       if (index == 0 || cycle + 1 >= rest_edge) begin
         fill_valid = 1'b1;
-        fill_data = fill_words[index];
-        fill_row_start = (index % GroupsPerRow) == 0;
+        offered_fill_data = fill_words[index];
+        offered_fill_row_start = (index % GroupsPerRow) == 0;
       end
       step();
       if (s_fill_take)
@@ -348,7 +375,6 @@ module me_engine_open_tb;
         fill_valid = 1'b0;
     end
     fill_valid = 1'b0;
-    fill_row_start = 1'b0;
   endtask
 
   task automatic drive_candidates(input int first_edge, input int rest_edge);
@@ -358,8 +384,8 @@ module me_engine_open_tb;
     while (index < CandCount && !abort) begin
       if (index == 0 || cycle + 1 >= rest_edge) begin
         cand_valid = 1'b1;
-        cand_type = cand_types[index];
-        cand_data = cand_vectors[index];
+        offered_cand_type = cand_types[index];
+        offered_cand_data = cand_vectors[index];
       end
       step();
       if (s_cand_take)
@@ -434,11 +460,11 @@ module me_engine_open_tb;
     eng_active = 1'b0;
     repeat (QuietEdges) step();
     fill_valid = 1'b1;
-    fill_data = fill_words[0];
-    fill_row_start = 1'b1;
+    offered_fill_data = fill_words[0];
+    offered_fill_row_start = 1'b1;
     cand_valid = 1'b1;
-    cand_type = cand_types[0];
-    cand_data = cand_vectors[0];
+    offered_cand_type = cand_types[0];
+    offered_cand_data = cand_vectors[0];
     repeat (SpareCycles) step();
   endtask
 

@@ -110,9 +110,11 @@ Open, and listed in the run records rather than in `signoff/pending`, since no c
 - The surviving mutants of the release run: top 5, 8 and 97 and engine 14, 90, 95, 96 and 109, as in
   release 1.3, change nothing at a port or TAP register, by the reasoning in the record Mutant
   survivors. Top 91 is new: `fill_valid` held high in the engine's field-start clear of its fill
-  register. The top never offers an engine a fill group that early, and the engine's field-open
-  bench, with the fill and candidate buses held at their last word while valid is low, did not
-  catch the same mutation either (`runs/field_open.rst`).
+  register. The top's bench cannot reach it, since the top never offers an engine a fill group
+  that early. The engine's field-open bench did not catch the same mutation in the release run
+  either. It now drives noise on the data inputs while valid is low, with `fill_row_start` high,
+  and catches it in four cases (`runs/field_open.rst`, Bench). The top's draw does not count that
+  bench.
 - The release configurations run the kit's main DRC rules at the top; the extra rules run outside
   `make signoff` (`make drc-extra`), with the engines as black boxes there.
 - The top's views carry none of its path exceptions.
