@@ -841,12 +841,21 @@ views-arcs-fault: $(call level_views,me_engine) scripts/views/lib_compare.py
 	  --tolerance-ps $(ARC_TOLERANCE_PS),changed clk -> fill_data\[0\] setup_rising.*: 2\.00 ps)
 
 # PREREQUISITES
-# Every command, Python package and kit folder that the release run's steps use is checked when make
-# reads this file for the signoff goal, so that a missing one stops the run before its first step.
+# When make reads this file for the signoff goal, the Debian packages of the Python modules that the
+# steps import are installed where they are missing (as CI's script does), and then every command,
+# Python package and kit folder that the release run's steps use is checked, so that a missing one
+# stops the run before its first step.
 PREREQUISITE_ARGS = $(addprefix --command ,$(TEAM_TOOLS))
 
-.PHONY: prerequisites prerequisites-fault
-prerequisites:
+.PHONY: packages packages-fault prerequisites prerequisites-fault
+packages:
+	@scripts/install_packages.sh
+
+# A module that its package does not provide stays missing after the install.
+packages-fault:
+	$(call expect_failure,packages,scripts/install_packages.sh --package absent_package:python3-numpy,^PACKAGES FAIL: after the install)
+
+prerequisites: packages
 	@PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh $(PREREQUISITE_ARGS)
 
 prerequisites-fault:
@@ -855,7 +864,8 @@ prerequisites-fault:
 
 PREREQUISITE_GOALS ?= signoff
 ifneq ($(filter $(PREREQUISITE_GOALS),$(MAKECMDGOALS)),)
-PREREQUISITES_STATUS := $(shell PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh $(PREREQUISITE_ARGS) >&2; echo $$?)
+PREREQUISITES_STATUS := $(shell { scripts/install_packages.sh && \
+  PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh $(PREREQUISITE_ARGS); } >&2; echo $$?)
 ifneq ($(PREREQUISITES_STATUS),0)
 $(error the release run needs what is listed above)
 endif

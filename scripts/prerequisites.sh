@@ -43,7 +43,7 @@ done
 
 if [ ${#missing[@]} -gt 0 ]; then
   for item in "${missing[@]}"; do echo "PREREQUISITE MISSING: $item"; done
-  echo "PREREQUISITES FAIL: ${#missing[@]} missing (Debian packages: apt-get install python3-numpy python3-matplotlib)"
+  echo "PREREQUISITES FAIL: ${#missing[@]} missing (make packages installs the Python ones on Debian)"
   exit 1
 fi
 echo "PREREQUISITES PASS: ${#commands[@]} commands, ${#modules[@]} Python packages, the kit and the flow platform"

@@ -129,12 +129,14 @@ Open, and listed in the run records rather than in `signoff/pending`, since no c
 The tools are the IHP SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, Python 3 with pytest, NumPy
 and Matplotlib (Debian's `python3-matplotlib`, for the drop maps of `make grid-report`), the
 installed `signoff` command (the project's sign-off), and the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`. On Debian the Python packages come with
+equivalence tools named in `tools/README.rst`.
 
-    apt-get install python3-pytest python3-numpy python3-matplotlib
-
-`make signoff` checks every command, Python package and kit folder that its steps use before its
-first step, and stops with the list of what is missing (`make prerequisites` runs the check alone).
+`make signoff` first installs the Debian packages of the Python modules that it lacks
+(`python3-pytest`, `python3-numpy`, `python3-matplotlib`, through `apt-get` as root or with
+password-free `sudo`), as the CI script does. It then checks every command, Python package and kit
+folder that its steps use, and stops before its first step with the list of what is missing. `make
+packages` runs the install alone, and `make prerequisites` runs both. Where the packages can't be
+installed, the install stops with the apt line to run.
 
     make all          # both levels from synthesis to GDS, and the routed pictures
     make model        # regenerate tests/cases/center_first from the reference model
