@@ -13,20 +13,6 @@ cepheus_me,setup_slack_ns,0.346097
 cepheus_me,synth_cells,21776
 cepheus_me,timed_endpoints,96006
 cepheus_me,wire_length_um,3.50698e+06
-cepheus_me_eco,bench_block_cycles,243
-cepheus_me_eco,cell_area_um2,771574
-cepheus_me_eco,core_area_um2,1.41793e+06
-cepheus_me_eco,die_area_um2,5.81197e+06
-cepheus_me_eco,excepted_endpoints,584
-cepheus_me_eco,exceptions,24
-cepheus_me_eco,hold_slack_ns,0.045404
-cepheus_me_eco,max_delays_ns,6.45
-cepheus_me_eco,period_ns,6.45
-cepheus_me_eco,power_mw,229.97
-cepheus_me_eco,setup_slack_ns,0.180137
-cepheus_me_eco,synth_cells,21776
-cepheus_me_eco,timed_endpoints,96006
-cepheus_me_eco,wire_length_um,3.52355e+06
 me_engine,bench_block_cycles,243
 me_engine,cell_area_um2,410789
 me_engine,core_area_um2,1.00065e+06
@@ -40,16 +26,3 @@ me_engine,setup_slack_ns,0.607284
 me_engine,synth_cells,21088
 me_engine,timed_endpoints,29948
 me_engine,wire_length_um,1.49233e+06
-me_engine_eco,bench_block_cycles,243
-me_engine_eco,cell_area_um2,409298
-me_engine_eco,core_area_um2,1.00065e+06
-me_engine_eco,die_area_um2,1.01619e+06
-me_engine_eco,excepted_endpoints,0
-me_engine_eco,exceptions,4
-me_engine_eco,hold_slack_ns,0.089889
-me_engine_eco,period_ns,6.45
-me_engine_eco,power_mw,50.3048
-me_engine_eco,setup_slack_ns,0.472859
-me_engine_eco,synth_cells,21117
-me_engine_eco,timed_endpoints,29936
-me_engine_eco,wire_length_um,1.50274e+06
