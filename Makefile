@@ -853,7 +853,7 @@ packages:
 
 # A module that its package does not provide stays missing after the install.
 packages-fault:
-	$(call expect_failure,packages,scripts/install_packages.sh --package absent_package:python3-numpy,^PACKAGES FAIL: after the install)
+	$(call expect_failure,packages,scripts/install_packages.sh --package absent_package:python3-numpy,^PACKAGES FAIL: after the install .* cannot import absent_package)
 
 prerequisites: packages
 	@PYTHON=$(PYTHON) KLAYOUT_PY=$(KLAYOUT_PY) scripts/prerequisites.sh $(PREREQUISITE_ARGS)

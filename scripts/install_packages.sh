@@ -47,9 +47,12 @@ export DEBIAN_FRONTEND=noninteractive
 "${run[@]}" apt-get install -y -q "${needed[@]}" \
   || { "${run[@]}" apt-get update -q && "${run[@]}" apt-get install -y -q "${needed[@]}"; }
 
-still=($(missing_packages))
+still=()
+for entry in "${packages[@]}"; do
+  "$python" -c "import ${entry%%:*}" 2> /dev/null || still+=("${entry%%:*} (${entry#*:})")
+done
 if [ ${#still[@]} -gt 0 ]; then
-  echo "PACKAGES FAIL: after the install $python still lacks the modules of ${still[*]}"
+  echo "PACKAGES FAIL: after the install $python still cannot import ${still[*]}"
   exit 1
 fi
 echo "PACKAGES PASS: installed ${needed[*]}; ${#packages[@]} Python modules import in $python"
