@@ -95,6 +95,31 @@ Not run or not checked in this run:
 - The top's DRC ran the kit's main rules; the extra rules ran outside the run.
 - ``make band-report`` and ``make sizing`` were not run on this layout.
 
+Run again on a machine without the Python packages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``d5f2bed`` (release 1.4's design, layout scripts and checks; ``make signoff`` now installs the
+Python modules' Debian packages that it lacks, and the sign-off record holds the two signed-off
+configurations alone) the release run was repeated on a build machine that had NumPy but neither
+Matplotlib nor pytest, from a fresh clone with an empty ``build/``. ``make -j4 signoff
+NUM_THREADS=4`` first installed ``python3-matplotlib`` and ``python3-pytest`` through ``apt-get``
+(``PACKAGES PASS: installed python3-matplotlib python3-pytest``), passed the prerequisite check and
+ran every step:
+
+- 43 minutes 48 seconds, ``WHOLE SIGN-OFF PASSED: both levels signed off; own steps PASSED but
+  for listed misses in: views-ports``, exit 0.
+- ``me_engine`` SIGNOFF PASS, 30 checks, setup +0.607 ns, hold +0.083 ns; ``cepheus_me`` SIGNOFF
+  PASS, 31 checks, setup +0.346 ns, hold +0.076 ns, 229.47 mW, die 5.4799e+06 um2. Both record
+  checks passed.
+- Flat timing +0.239 / +0.000 ns, across an engine edge +0.470 / +0.188 ns; grid 1.238% VDD and
+  0.874% VSS; idle power 11.0%; coverage and mutants as in the release run; the top's port slacks
+  the same listed miss, up to 120.0 ps at slow.
+
+Every figure equals the release run's. After the run, on the same build, ``make packages-fault``
+(a module that its package does not provide) and ``make prerequisites-fault`` found their faults.
+With the two packages then removed again, the CI script passed on a clean clone of ``42e9843``
+with an empty home folder in 17 minutes, after installing them the same way.
+
 Release 1.3
 -----------
 

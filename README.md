@@ -14,6 +14,8 @@ outline, 3513.76 by 1559.56 um (2.25:1, 5.48 mm2), with the same pins and supply
 clone with an empty `build/`, one `make signoff` gave SIGNOFF PASS for `me_engine` and `cepheus_me`
 in four modes (`func`, `shift`, `capture` and `mbist`), slow and fast, and every own script passed
 but one, whose miss is listed in `signoff/pending` (below). The release needs no ECO script.
+Repeated at `d5f2bed` on a machine without Matplotlib and pytest, `make signoff` installed them
+and gave the same verdicts and figures.
 
 Releases 1.0 to 1.3 rebuild from commits `051188f`, `f3791f9`, `e32434a` and `9a9128c` (`make
 signoff` there); release 1.2's metal-only fix and its scripts run at `e32434a`. `runs/release.rst`
